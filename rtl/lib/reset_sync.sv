@@ -19,7 +19,13 @@ module reset_sync (
         end
     end
 
-    // In test mode the tester drives the reset pin directly, so scan can control it.
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // In test mode the tester drives the reset pin directly, so scan can control it. The bypass is a
+    // kept mux cell, so case analysis on test_mode cuts the raw reset out of every functional path.
+    clock_mux u_bypass (
+        .func_clk  (stage2),
+        .test_clk  (rst_in_n),
+        .test_mode (test_mode),
+        .clk       (rst_out_n)
+    );
 
 endmodule
