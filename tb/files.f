@@ -1,0 +1,2 @@
+model/collagen_model.sv
+tb/collagen_tb.sv
