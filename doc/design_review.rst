@@ -1,0 +1,122 @@
+Collagen-FCM design review
+==========================
+
+Before any design work the plan was reviewed by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it from the kit's LEF and Liberty figures and ran no flow. The plan was
+fixed for every finding. Cases found after the plan was fixed follow as L1 to
+L4, with what was decided. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - ``log_data`` rising through a test mux and the 30 mA pad lands about
+       0.5 ns outside the window at slow against a one-buffer ``clk_out``
+       branch. 5% OCV on two 5 ns branches alone costs 0.5 ns.
+     - high
+     - No test mux in an output branch (chains end on the beat registers).
+       Output registers beside their pads. ``clk_out`` is a replica branch
+       through a delay cell and the same pad, trailing rising data by 0.01 to
+       0.26 ns at slow. North clk_div leaves within 0.05 ns.
+     - sign-off output budgets in func at slow and fast, output skew report at
+       both corners
+   * - R2
+     - A compare lane released from soft reset in mid-traffic leaves the other
+       lanes 4 to 6 entries ahead for good. Latency becomes 13.5 to 15.6 core
+       cycles and a FIFO overruns. A late lane clock or a re-enabled lane does
+       the same.
+     - high
+     - Lanes join without trimming or stalling the others. Held lanes keep
+       their FIFO in reset, starving or overflowing lanes are dropped with a
+       sticky bit, and delays are recalibrated after each join. Join and drop
+       thresholds as amended by L1.
+     - bench runs lanes, latency and resets
+   * - R3
+     - The input pad rises in 0.13 ns and falls in about 0.7 ns at slow, which
+       uses 0.55 to 0.65 ns of the 0.8 ns lane spread. With 0.5 ns of lane
+       clock skew the spread reaches 0.89 ns, and scan taps load four pads per
+       lane.
+     - high
+     - Spread taken over every bit and both edges against the capture edge.
+       Budget: pad 0.55 to 0.65 ns, capture skew 0.05 ns on one leaf, routes
+       0.1 ns. One identical buffer beside every data pad, with the scan tap
+       behind it.
+     - per-lane spread report at slow and fast
+   * - R4
+     - Closing the write bank whenever the drain waits on it closes banks after
+       1, about 17 and about 240 records in an all-fail burst from empty. The
+       log is full at about 1,800 records and a 2,000-vector burst loses 200.
+     - high
+     - First limited to banks quiet for 16 core cycles. Replaced by the fix of
+       L2, which has no early close.
+     - bench run burst, bank hand-over proof (capacity property)
+   * - R5
+     - Four macro columns leave 152 um of width. Three gaps of about 50 um
+       (about 127 tracks each) can't carry 200 to 330 vertical signals, and
+       40 um channels between SRAMs fail global route on this kit.
+     - medium
+     - Banks paired at minimum spacing and flush with the core edges, leaving
+       one corridor of about 130 um with ``log_writer`` at its foot. If the
+       corridor overflows, the die is widened by a south supply pair.
+     - global-route overflow report and congestion picture
+   * - R6
+     - In shift ``clk_out`` carries clk_core with 1.2 ns setup uncertainty, so
+       the +/-1.0 ns window fails before OCV. Chains on separate tester clocks
+       would put scan data 2 ns from ``clk_out``.
+     - medium
+     - Window and ``log_hold`` budgets apply in func only. In shift every
+       register runs on clk_core through the root muxes, and ports are timed
+       against clk_core at its pin with half the tester period.
+     - sign-off timing in shift at slow and fast, scan shift simulation through
+       every chain
+   * - R7
+     - A register in front of ``log_hold`` lets one more beat go after the
+       receiver raises it.
+     - low
+     - ``log_hold`` gates the beat registers' enable directly.
+     - bench run hold (hold toggled on every beat)
+   * - L1
+     - A lane joins with one entry at a core edge. Its next entry is seen
+       10 ns later, just after the following edge, at which the sequencer lane
+       holds two entries. The two-entry rule drops the healthy lane one cycle
+       after it joined.
+     - high
+     - A lane joins with the newest entry already seen one core cycle before
+       the step. An empty joined lane is dropped only when another holds four.
+       The assertion holds three at most. The lockstep wait becomes about 2.15
+       cycles and the latency budget about 11.4 core cycles.
+     - bench runs lanes and latency
+   * - L2
+     - ``log_hold`` high, ten failing steps, a gap that closes bank 0 early,
+       then 1,536 failing steps. Banks 1 to 3 fill and the writer needs bank
+       0, which still holds ten records, so the log overflows with about 500
+       places free.
+     - high
+     - Record n goes to bank n mod 4, the drain reads in order, and a read
+       waits one cycle when that cycle writes the same bank. No early close.
+       Full means 2,048 records stored. Write and drain never share a bank in
+       any cycle. This also covers R4's case.
+     - bench run burst, bank hand-over proof (full only with 2,048 records
+       stored)
+   * - L3
+     - After ``rst_n`` the sequencer lane can join in the middle of a reload,
+       and its address beats are decoded as commands.
+     - medium
+     - The sequencer lane obeys no command until it has popped seven
+       consecutive IDLE beats (STATUS ``seq_synced``). The sequencer's start-up
+       rule is in the interface document.
+     - bench run sequencer
+   * - L4
+     - The plan did not say which step a reloaded address belongs to, so the
+       address in records near a reload could not be checked.
+     - low
+     - The address belongs to the step after the sixth beat, and the old count
+       continues until then. Most significant nibble first.
+     - bench run sequencer

@@ -1,0 +1,325 @@
+Collagen-FCM integration notes
+==============================
+
+Collagen-FCM sits on the tester's board between three pin-electronics chips, the
+sequencer and the log controller. These notes are for the board and for the
+devices around the chip. Port timing and register behaviour are in the
+interface document.
+
+Pad order
+---------
+
+The die is 4,000 by 1,746 um. Each pad is 80 um wide, and the corners are
+180 um square. Positions below are pad centres in die coordinates, from the
+die's lower left corner. The south row is full from corner to corner. The
+other rows have IO fillers where no pad is listed.
+
+South, west to east (42 pads, the board's lane order, each lane contiguous with
+its clock in the middle):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Slots
+     - Pads
+     - x (um)
+   * - 1, 2
+     - VDD, VSS
+     - 360, 440
+   * - 3 to 6
+     - ``rx0_data[0]`` to ``rx0_data[3]``
+     - 520 to 760
+   * - 7
+     - ``clk_rx0``
+     - 840
+   * - 8 to 11
+     - ``rx0_data[4]`` to ``rx0_data[7]``
+     - 920 to 1,160
+   * - 12, 13
+     - IOVDD, IOVSS
+     - 1,240, 1,320
+   * - 14 to 17
+     - ``rx1_data[0]`` to ``rx1_data[3]``
+     - 1,400 to 1,640
+   * - 18
+     - ``clk_rx1``
+     - 1,720
+   * - 19 to 22
+     - ``rx1_data[4]`` to ``rx1_data[7]``
+     - 1,800 to 2,040
+   * - 23, 24
+     - VDD, VSS
+     - 2,120, 2,200
+   * - 25 to 28
+     - ``rx2_data[0]`` to ``rx2_data[3]``
+     - 2,280 to 2,520
+   * - 29
+     - ``clk_rx2``
+     - 2,600
+   * - 30 to 33
+     - ``rx2_data[4]`` to ``rx2_data[7]``
+     - 2,680 to 2,920
+   * - 34, 35
+     - IOVDD, IOVSS
+     - 3,000, 3,080
+   * - 36, 37
+     - ``seq_data[0]``, ``seq_data[1]``
+     - 3,160, 3,240
+   * - 38
+     - ``clk_seq``
+     - 3,320
+   * - 39, 40
+     - ``seq_data[2]``, ``seq_data[3]``
+     - 3,400, 3,480
+   * - 41, 42
+     - VDD, VSS
+     - 3,560, 3,640
+
+North, west to east (35 pads). ``clk_out`` stands at the die centre, and IO
+supply pairs separate groups of five or six outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Slots
+     - Pads
+     - x (um)
+   * - 1, 2
+     - VDD, VSS
+     - 880, 960
+   * - 3, 4
+     - IOVDD, IOVSS
+     - 1,040, 1,120
+   * - 5 to 10
+     - ``log_data[0]`` to ``log_data[5]``
+     - 1,200 to 1,600
+   * - 11, 12
+     - IOVDD, IOVSS
+     - 1,680, 1,760
+   * - 13, 14
+     - ``log_data[6]``, ``log_data[7]``
+     - 1,840, 1,920
+   * - 15
+     - ``clk_out``
+     - 2,000
+   * - 16, 17
+     - ``log_data[8]``, ``log_data[9]``
+     - 2,080, 2,160
+   * - 18, 19
+     - IOVDD, IOVSS
+     - 2,240, 2,320
+   * - 20 to 25
+     - ``log_data[10]`` to ``log_data[15]``
+     - 2,400 to 2,800
+   * - 26, 27
+     - IOVDD, IOVSS
+     - 2,880, 2,960
+   * - 28
+     - ``log_valid``
+     - 3,040
+   * - 29 to 32
+     - ``site_fail[0]`` to ``site_fail[3]``
+     - 3,120 to 3,360
+   * - 33, 34
+     - IOVDD, IOVSS
+     - 3,440, 3,520
+   * - 35
+     - ``log_hold``
+     - 3,600
+
+West, south to north (12 pads). ``clk_core`` stands at the middle of the edge
+between an IOVDD and an IOVSS pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Slot
+     - Pad
+     - y (um)
+   * - 1, 2
+     - VDD, VSS
+     - 393, 473
+   * - 3
+     - ``rst_n``
+     - 553
+   * - 4
+     - ``spi_sclk``
+     - 633
+   * - 5
+     - ``spi_cs_n``
+     - 713
+   * - 6
+     - IOVDD
+     - 793
+   * - 7
+     - ``clk_core``
+     - 873
+   * - 8
+     - IOVSS
+     - 953
+   * - 9
+     - ``spi_mosi``
+     - 1,033
+   * - 10
+     - ``spi_miso``
+     - 1,113
+   * - 11
+     - ``test_mode``
+     - 1,193
+   * - 12
+     - ``scan_en``
+     - 1,273
+
+East, south to north (supply pads only): VDD and VSS at y 560 and 640 beside
+the south band, IOVDD and IOVSS at 833 and 913, VDD and VSS at 1,110 and 1,190
+beside the macro rows.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Pads
+   * - VDD, VSS
+     - 1.2 V core
+     - 7 pairs (south 3, east 2, north 1, west 1)
+   * - IOVDD, IOVSS
+     - 3.3 V pad ring
+     - 9 pairs (north 5, south 2, west 1, east 1)
+
+The pad ring carries IOVDD and IOVSS by abutment. The core ring takes VDD and
+VSS from the core supply pads. The north IO pairs serve the 22 outputs that
+drive 10 pF each, at most six outputs per pair.
+
+Sequencer lane timing
+---------------------
+
+The sequencer lane is the time reference. A channel's delay can only hold its
+fail bit back, so each channel's bit for a vector must reach the chip before
+the sequencer's beat for the same vector. We need:
+
+* the sequencer's beat for vector v at the chip's pins at least one vector
+  cycle later than the latest channel's fail bit for v
+* and at most ``ALIGN_DEPTH``-2 vector cycles (78 at the depth of 80) later
+  than the earliest channel's fail bit for v
+
+The vector of spare delay at each end absorbs the one-vector shift of a lane's
+offset that a reset can bring, so a recalibration never needs a negative delay
+or one beyond the depth. The sequencer's stop-on-fail logic can count the
+site-flag latency from its own beat, which is the same at any alignment.
+
+Start-up rule. After ``rst_n`` the chip obeys no sequencer command until it has
+popped seven consecutive IDLE beats, and it discards the beats that arrive
+before the sequencer lane joins. The sequencer therefore sends IDLE after
+``rst_n`` rises until STATUS ``seq_synced`` reads 1, or for at least 16 vector
+cycles after ``rst_n`` has risen and ``clk_seq`` runs. The 16 cover the lane's
+release from reset (three edges), the beats discarded at the join (about
+three) and the seven IDLE beats, with some margin (estimate, checked by the
+sequencer run).
+
+``clk_seq`` must run whenever the compare lanes run. Without sequencer beats no
+step happens, and the compare lanes overflow and are dropped within about ten
+vector cycles.
+
+Calibrating the channel delays
+------------------------------
+
+Each FIFO starts writing at its own first edge after a reset, so the offset
+between a compare lane and the sequencer lane can change by one vector at every
+reset. We calibrate after every ``rst_n`` and after every reset, enable or drop
+of a compare lane. After a lane's reset only that lane's channels need it.
+
+1. Wait until STATUS shows ``seq_synced`` and ``lane_joined`` for every enabled
+   lane.
+2. Write 0 to the DELAY words of the channels to calibrate, and clear the
+   locate results (COMMAND bit 0).
+3. Let the sequencer send START and run a calibration pattern in which every
+   channel to calibrate fails at vector V0 only, counted from the START beat,
+   with V0 at least ``ALIGN_DEPTH`` (100 is a good choice). The site masks do
+   not matter, since pin results ignore them. Then send STOP.
+4. Read PIN_INFO and PIN_FIRST_LO of each pin. Each must be valid with a fail
+   count of 1. Its first-fail cycle f gives the delay d = V0 - f.
+5. If any f is above V0, or any d above ``ALIGN_DEPTH``-1, the sequencer's lane
+   is too early or too late (see above). Correct it and start again.
+6. Write the delays, clear the results and run the pattern again. Every pin's
+   first-fail cycle must now be V0.
+
+A delay of 0 or ``ALIGN_DEPTH``-1 leaves no room for the next reset's shift and
+calls for moving the sequencer's lane.
+
+Resets
+------
+
+* ``rst_n`` is held low for at least 200 ns with ``clk_core`` running. The
+  lane clocks need not run.
+* After ``rst_n`` rises, ``spi_cs_n`` stays high for at least 100 ns before the
+  first frame.
+* A compare lane is reset through SPI (CONTROL ``lane_reset`` or
+  ``lane_enable``). Setting the bit in one frame and clearing it in the next
+  always meets the 100 ns minimum.
+* After any of these, the delays are calibrated again.
+
+Drain receiver
+--------------
+
+The receiver takes the log on ``log_data``, ``log_valid`` and ``clk_out``, and
+holds it back with ``log_hold``.
+
+* Every output changes within +/-1.0 ns of the rising edge of ``clk_out``, with
+  10 pF on each pin. ``clk_out`` comes from a toggle register and has about a
+  50% duty cycle, so sampling on its falling edge leaves about 7.7 ns of setup
+  and hold, less the board's skew.
+* A beat is taken at a rising edge of ``clk_out`` at which ``log_valid`` is 1
+  and ``log_hold`` is 0. ``log_hold`` is launched from the receiver's own
+  ``clk_out`` rising edge, reaches the pin within 8.0 ns and stays until the
+  next rising edge. It is therefore decided from the receiver's space before it
+  has seen the beat, and the beat is taken whole or not at all. There is no
+  skid.
+* The receiver counts taken beats modulo 8 from ``rst_n``. Beat 0 carries record
+  bits 15:0. The record number in bits 103:92 rises by one from record to
+  record, so a lost beat shows at the next record.
+* When ``rst_n`` falls, ``log_valid`` falls at once and ``clk_out`` stops low.
+  The receiver discards a record it has not received whole.
+
+Scan and test mode
+------------------
+
+With ``test_mode`` at 1, every register runs on ``clk_core``, every clock gate is
+open and ``rst_n`` reaches the registers without its synchronizers. The tester
+drives ``clk_core`` at up to 25 MHz. The lane clock pads are not used.
+
+* 16 chains. Chain k starts on ``rx{n}_data[b]`` for k = 4n+b (k = 0 to 11)
+  and on ``seq_data[b]`` for k = 12+b. The tap is behind the pad's buffer,
+  so every data pad of a lane sees the same load.
+* Chain k ends on the beat register of ``log_data[k]``, which drives that pad in
+  both modes. There are no other scan outputs.
+* Chains are balanced to within one register. At about 5,300 registers that is
+  about 330 per chain (estimate, replaced by the scan insertion report).
+* ``scan_en`` at 1 shifts and at 0 captures. The port timing in test is in the
+  interface document.
+* During test, ``rst_n`` is held high, ``log_hold`` low and ``spi_cs_n`` high.
+  ``test_mode`` changes only with ``clk_core`` stopped.
+
+Inside the chains, falling-edge capture registers come first, a lockup latch
+sits where a chain passes from one clock tree to another, and no chain ends on a
+synchronizer's first stage.
+
+Hand-off views
+--------------
+
+The Makefile builds these from the final routed layout:
+
+* GDS of the chip, with seal ring and fill
+* LEF of the chip
+* Liberty timing views at the slow and fast corners
+* gate-level netlist, with the pads
+* SPEF at the slow and fast corners
+* SDC for func and for shift
+* the pad order above
+* per-lane spread and output skew reports at the slow and fast corners

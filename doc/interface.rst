@@ -1,0 +1,715 @@
+Collagen-FCM interface
+======================
+
+Collagen-FCM takes fail bits for 24 tester channels on three compare lanes and
+commands on a sequencer lane, each lane with its own forwarded clock. It gives
+four site flags, a log of failing cycles on a 16-bit drain port, and an SPI
+target for settings and results. This document states what is seen at the
+ports and registers, and is what the testbench and the reference model are
+written from.
+
+Signal levels are 3.3 V CMOS on IOVDD. The core runs at 1.2 V on VDD. Time in
+this document is at the chip's pins unless stated otherwise. A core cycle is
+one period of ``clk_core``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 10 19 12 36
+
+   * - Port
+     - Dir
+     - Side
+     - Pad cell
+     - Clock
+     - Timing budget
+   * - ``rx0_data[7:0]``, ``rx1_data[7:0]``, ``rx2_data[7:0]``
+     - in
+     - south
+     - sg13g2_IOPadIn
+     - ``clk_rx0`` to ``clk_rx2``
+     - edge-aligned to the rising edge of the lane's clock, +/-1.2 ns. Inside
+       the chip the spread of data delay minus clock delay over the lane's
+       bits and both edges is at most 0.8 ns.
+   * - ``clk_rx0``, ``clk_rx1``, ``clk_rx2``
+     - in
+     - south
+     - sg13g2_IOPadIn
+     - own
+     - 100 MHz, 50% duty cycle assumed, asynchronous to ``clk_core`` and to
+       each other
+   * - ``seq_data[3:0]``
+     - in
+     - south
+     - sg13g2_IOPadIn
+     - ``clk_seq``
+     - as the compare lanes
+   * - ``clk_seq``
+     - in
+     - south
+     - sg13g2_IOPadIn
+     - own
+     - 100 MHz, asynchronous
+   * - ``clk_core``
+     - in
+     - west, middle
+     - sg13g2_IOPadIn
+     - own
+     - 115 MHz (8.696 ns) in func, at most 25 MHz in test
+   * - ``rst_n``
+     - in
+     - west
+     - sg13g2_IOPadIn
+     - asynchronous
+     - low for at least 200 ns with ``clk_core`` running
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - west
+     - sg13g2_IOPadIn
+     - sampled by ``clk_core``
+     - see SPI timing
+   * - ``spi_miso``
+     - out
+     - west
+     - sg13g2_IOPadOut16mA
+     - ``clk_core``
+     - see SPI timing
+   * - ``test_mode``
+     - in
+     - west
+     - sg13g2_IOPadIn
+     - static
+     - 0 in func, 1 in test, changed only with ``clk_core`` stopped
+   * - ``scan_en``
+     - in
+     - west
+     - sg13g2_IOPadIn
+     - ``clk_core`` in test
+     - 0 in func, see Test mode
+   * - ``log_data[15:0]``, ``log_valid``, ``site_fail[3:0]``
+     - out
+     - north
+     - sg13g2_IOPadOut30mA
+     - ``clk_out``
+     - every pin within +/-1.0 ns of the rising edge of ``clk_out``, with
+       10 pF on every pin, at both corners
+   * - ``clk_out``
+     - out
+     - north
+     - sg13g2_IOPadOut30mA
+     - ``clk_core`` / 2
+     - 57.5 MHz (17.392 ns), 10 pF
+   * - ``log_hold``
+     - in
+     - north, east end
+     - sg13g2_IOPadIn
+     - ``clk_out``
+     - valid from 8.0 ns after a rising edge of ``clk_out`` until the next
+       rising edge
+
+The supply pads are VDD and VSS (sg13g2_IOPadVdd, sg13g2_IOPadVss) and IOVDD and
+IOVSS (sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss). The pad order is in the
+integration notes.
+
+Compare lanes
+-------------
+
+Each compare lane carries one beat per vector cycle. Bit b of lane n is
+channel 8n+b, and 1 means fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Data
+     - Clock
+     - Channels
+   * - 0
+     - ``rx0_data[7:0]``
+     - ``clk_rx0``
+     - 0 to 7
+   * - 1
+     - ``rx1_data[7:0]``
+     - ``clk_rx1``
+     - 8 to 15
+   * - 2
+     - ``rx2_data[7:0]``
+     - ``clk_rx2``
+     - 16 to 23
+
+Data change at the rising edge of the lane's clock and are captured on its
+falling edge. Each lane writes a FIFO of sixteen entries. A write into a full
+FIFO is dropped and sets the lane's overflow flag, which stays set until the
+lane's next reset.
+
+Sequencer lane
+--------------
+
+The sequencer lane carries one 4-bit nibble on ``seq_data[3:0]`` per vector
+cycle, with ``clk_seq``, at the same timing and into the same kind of FIFO as
+a compare lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Code
+     - Name
+     - Effect in the step that carries it
+   * - 0x0
+     - IDLE
+     - none
+   * - 0x1
+     - START
+     - this step is the first running step, with cycle number 0. A START while
+       running restarts the cycle number at 0.
+   * - 0x2
+     - STOP
+     - this step and the following ones are not running. No effect when not
+       running.
+   * - 0x3
+     - RELOAD
+     - the next six beats carry a 24-bit vector address, most significant
+       nibble first
+   * - 0x4 to 0xF
+     - reserved
+     - none, and not IDLE
+
+Rules:
+
+* The six beats after a RELOAD are data and are never decoded as commands.
+* Every step has a 24-bit vector address. The first step after ``rst_n`` has
+  address 0, and each later step has the previous step's address plus one,
+  modulo 2^24. The exception is the step after the sixth address beat, whose
+  address is the reloaded value A. The steps of the RELOAD and of its six beats
+  continue the old count. For a RELOAD in step s, steps s to s+6 get the old
+  count plus one each, step s+7 has A and step s+8 has A+1.
+* A running step has a 40-bit cycle number, the number of running steps
+  between the last START and it. The START step has 0 and the next running
+  step 1. It wraps modulo 2^40.
+* Start-up rule. After ``rst_n`` the sequencer lane obeys no command (START,
+  STOP, RELOAD) until it has popped seven consecutive IDLE beats. Reserved
+  codes break the count. Seven zeros in a row can't all be address beats, so
+  the beat after them is always a command. STATUS ``seq_synced`` shows that the
+  rule has been met. Beats before the sequencer lane joins are discarded (see
+  Steps), so the sequencer sends IDLE after ``rst_n`` for longer than seven
+  beats, as the integration notes say.
+* Only ``rst_n`` interrupts a reload. The sequencer lane has no soft reset.
+
+Steps and lockstep
+------------------
+
+A lane's FIFO count, as used below, is the count seen in ``clk_core`` through
+the synchronized write pointer. The sequencer lane is always part of the
+lockstep once it has joined, and a compare lane takes part only while it is
+joined.
+
+* Step. In a core cycle in which the sequencer lane is joined and non-empty and
+  every joined compare lane is non-empty, one entry is popped from each. That
+  is one step.
+* Join. A lane that is not joined and not held in reset joins at a step in
+  which it was non-empty one core cycle before. Its entry for that step is the
+  newest entry it held in that earlier cycle. Lanes already joined are never
+  trimmed or stalled for it. The sequencer lane joins this way at the first
+  step after ``rst_n``, and no step happens before it has joined.
+* Waiting. While a lane is not joined and not held, the core keeps only the
+  newest entry that it saw in the previous cycle and discards the older ones.
+  The lane's FIFO therefore never fills while it waits, also when the
+  sequencer lane starts late.
+* Drop. A joined compare lane is dropped when it is empty in a core cycle in
+  which another joined lane, the sequencer lane included, holds four or more
+  entries. It is also dropped when its overflow flag is seen. A lane dropped
+  in a cycle no longer holds back that cycle's step. A dropped lane is held in
+  reset until its ``lane_reset`` bit is set or its ``lane_enable`` bit is
+  cleared, and may join again once the bit returns. STATUS ``lane_dropped``
+  records the drop.
+* The sequencer lane is never dropped. A write into its full FIFO sets STATUS
+  ``seq_overflow`` and steps go on.
+* While a compare lane is not joined, its channels read as passing (0) at P0.
+* In steady state (every joined lane's clock running and no join in the last
+  eight core cycles) every joined FIFO holds three entries or fewer. The
+  testbench asserts this.
+
+A compare lane whose clock stops is dropped once another lane holds four
+entries. If ``clk_seq`` stops, no step happens, and the compare lanes
+overflow and are dropped.
+
+Alignment, site flags and locate results
+----------------------------------------
+
+Steps pass four register stages, P0 to P3 (the plan describes them). Each
+setting is read as a step passes the stage that uses it.
+
+Alignment. The aligned bit of channel c in step s is channel c's P0 bit in step
+s-d, where d is the channel's delay in force when step s enters P1. Delays count
+steps, not vector cycles. Delay 0 passes the step's own bit. A delay value
+above ``ALIGN_DEPTH``-1 acts as ``ALIGN_DEPTH``-1 (80 in this design, so 79). Steps
+before ``rst_n`` count as 0. A lane leaving the lockstep does not clear its
+delay line, so bits it delivered before still come out at their delays.
+
+Site flags. Site flag k of step s is 1 when s is running and any channel c has
+its aligned bit set and bit c of ``SITE_MASK[k]`` set, with the mask in force
+when s enters P2. A failing step is a running step with any site flag set.
+
+Pin results. In every running step, each channel with its aligned bit set adds
+one to its fail count (16 bits, saturating at 65,535). If the pin's result is
+not yet valid, its first-fail cycle becomes the step's cycle number and it
+becomes valid. Pin results do not depend on the site masks.
+
+Site results. In every running step in which site flag k is set, if site k's
+result is not yet valid, it takes the step's cycle number, vector address and
+failing pins (aligned bits AND ``SITE_MASK[k]``, with the mask that raised the
+flag), and becomes valid.
+
+Once valid, a first-fail value does not change until the results are cleared
+(COMMAND bit 0) or ``rst_n``.
+
+Log
+---
+
+Every failing step writes one 128-bit record into the log, in step order. The
+log holds 2,048 records in four banks of two 512x64 macros each. Record n goes
+to bank n mod 4, at word n/4 (modulo 512).
+
+Record format (the lo half is bits 63:0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 39:0
+     - cycle number of the step
+   * - 63:40
+     - vector address of the step
+   * - 87:64
+     - failing pins: aligned fail bits of all 24 channels in the step, not
+       masked (bit 64+c is channel c)
+   * - 91:88
+     - site flags of the step (bit 88+k is site k)
+   * - 103:92
+     - record number modulo 4,096 (records written since ``rst_n``)
+   * - 119:104
+     - low 16 bits of the lost count when the record is written
+   * - 122:120
+     - compare lanes joined in the step (bit 120+n is lane n)
+   * - 123
+     - 1 in the first record written after the overflow flag was cleared
+   * - 127:124
+     - sequencer nibble of the step
+
+Capacity and overflow:
+
+* A record counts as stored from its write until the drain reads it from its
+  bank. LOG_LEVEL shows the count, 0 to 2,048.
+* The drain holds at most two records outside the banks: the one whose beats
+  it is sending and the next one, read ahead so that records leave back to
+  back. It reads whenever it holds fewer than two and a record is stored. A
+  record's place in the drain is freed when its last beat is launched onto the
+  pins, where that beat stays until it is taken.
+* The log is full with 2,048 records stored, judged at the start of the core
+  cycle in which the failing step is at P3.
+* A failing step that finds the log full while the overflow flag is clear is
+  lost, sets the overflow flag and adds one to the lost count.
+* A failing step while the overflow flag is set is lost and adds one to the
+  lost count, even if the log is no longer full. Logging resumes only after
+  the flag is cleared through SPI.
+* The lost count has 24 bits and saturates at 2^24-1.
+* The pin and site results keep updating while records are lost.
+
+With ``log_hold`` high from an empty log, 2,050 failing steps are kept (one on
+the port, one in the drain, 2,048 in the banks) and the 2,051st is the first
+lost.
+
+The drain reads records in order. A read whose bank is written in the same
+core cycle waits one cycle. Consecutive records lie in different banks, so a
+read waits at most one cycle, and this is not visible at the port.
+
+Drain port
+----------
+
+A record leaves as eight beats, beat k being record bits 16k+15 to 16k, beat 0
+first. ``log_valid`` is 1 while the pins carry a beat. It stays 1 through the
+eight beats of a record, and falls between records only when no record is
+ready. The first beat after ``rst_n`` is beat 0 of record 0, so the receiver
+counts beats modulo 8.
+
+At each rising edge of ``clk_out`` at which ``log_valid`` is 1 and ``log_hold``
+is 0, the beat on the pins is taken and the next beat is launched, or
+``log_valid`` falls if none is ready. When ``log_valid`` is 1 and ``log_hold`` is
+1, the pins keep their beat. When ``log_valid`` is 0, ``log_hold`` has no effect
+and a beat is launched as soon as one is ready. ``log_hold`` acts at the edge
+for which it was driven, so the port has no skid.
+
+``site_fail[k]`` changes at rising edges of ``clk_out``. It is 1 for the
+``clk_out`` cycle after an edge when site k's flag was set at P3 in either of
+the two core cycles before that edge. Every site flag is therefore shown once,
+and none is lost at the slower rate. The latency from lane capture to
+``site_fail`` is at most 12 core cycles at zero alignment.
+
+SPI
+---
+
+The SPI target works in mode 0 (clock idle low, data sampled on rising edges),
+most significant bit first, at up to 10 MHz. ``clk_core`` samples all three
+inputs through synchronizers.
+
+A frame starts when ``spi_cs_n`` falls. The first eight bits are the command:
+bit 7 is 1 for a read and 0 for a write, and bits 6:0 are the word address.
+Thirty-two data bits follow.
+
+* Write. The data bits come on ``spi_mosi``. The write completes in the core
+  cycle in which the 40th rising edge of the frame is seen, and the register
+  holds the new value from the next core cycle.
+* Read. The register's value is taken in the core cycle in which the 8th
+  rising edge is seen. Bit 31 appears on ``spi_miso`` after the 8th falling
+  edge and bit 0 after the 39th. ``spi_miso`` changes only after falling edges,
+  and is 0 outside the data bits and during writes.
+* Bits after the 40th, up to the rise of ``spi_cs_n``, are ignored.
+* A frame that ends before its 40th rising edge writes nothing.
+* A frame counts only if ``spi_cs_n`` was seen high after ``rst_n`` ended.
+
+SPI timing at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Parameter
+     - Min
+     - Max
+   * - ``spi_sclk`` period
+     - 100 ns
+     -
+   * - ``spi_sclk`` high, low
+     - 40 ns
+     -
+   * - ``spi_cs_n`` fall to first ``spi_sclk`` rise
+     - 50 ns
+     -
+   * - last ``spi_sclk`` fall to ``spi_cs_n`` rise
+     - 50 ns
+     -
+   * - ``spi_cs_n`` high between frames
+     - 100 ns
+     -
+   * - ``spi_cs_n`` high after ``rst_n`` rises, before a frame
+     - 100 ns
+     -
+   * - ``spi_mosi`` setup to ``spi_sclk`` rise
+     - 10 ns
+     -
+   * - ``spi_mosi`` hold after ``spi_sclk`` rise
+     - 20 ns
+     -
+   * - ``spi_miso`` change after ``spi_sclk`` fall (estimate: three core
+       cycles and the pad)
+     -
+     - 35 ns
+
+Registers
+---------
+
+Registers are 32 bits wide at 7-bit word addresses. Unmapped addresses read 0
+and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - ro
+     - 0x46434D01
+     - "FCM" in ASCII and version 1
+   * - 0x01
+     - CONTROL
+     - rw
+     - 0x00000007
+     - lane enables and soft resets (below)
+   * - 0x02
+     - STATUS
+     - ro, w1c
+     - see below
+     - lane, sequencer and log status (below)
+   * - 0x03
+     - LOG_LEVEL
+     - ro
+     - 0
+     - [11:0] records stored, 0 to 2,048
+   * - 0x04
+     - LOST_COUNT
+     - ro
+     - 0
+     - [23:0] lost records, saturating
+   * - 0x05
+     - COMMAND
+     - wo, self-clearing
+     - 0
+     - [0] clear locate results, [1] clear lost count. Reads 0.
+   * - 0x08 to 0x0B
+     - SITE_MASK0 to 3
+     - rw
+     - 0
+     - [23:0] bit c set: channel c counts for the site
+   * - 0x10 to 0x15
+     - DELAY0 to 5
+     - rw
+     - 0
+     - word k holds the delay of channel 4k+j in bits 8j+6 to 8j, for j = 0
+       to 3
+   * - 0x20 to 0x37
+     - PIN_FIRST_LO[p]
+     - ro
+     - 0
+     - [31:0] first-fail cycle bits 31:0 of pin p = address - 0x20
+   * - 0x38 to 0x4F
+     - PIN_INFO[p]
+     - ro
+     - 0
+     - pin p = address - 0x38: [15:0] fail count (saturating), [23:16]
+       first-fail cycle bits 39:32, [31] valid
+   * - 0x50 to 0x53
+     - SITE_FIRST_LO[k]
+     - ro
+     - 0
+     - [31:0] first-fail cycle bits 31:0 of site k
+   * - 0x54 to 0x57
+     - SITE_INFO[k]
+     - ro
+     - 0
+     - [7:0] first-fail cycle bits 39:32, [31] valid
+   * - 0x58 to 0x5B
+     - SITE_ADDR[k]
+     - ro
+     - 0
+     - [23:0] vector address of the site's first fail
+   * - 0x5C to 0x5F
+     - SITE_PINS[k]
+     - ro
+     - 0
+     - [23:0] masked failing pins of the site's first fail
+
+The site masks reset to 0, so no site flag is raised and nothing is logged
+until the masks are written.
+
+CONTROL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 2:0
+     - ``lane_enable``
+     - 111
+     - bit n at 0 holds compare lane n in reset
+   * - 6:4
+     - ``lane_reset``
+     - 000
+     - bit 4+n at 1 holds compare lane n in reset
+
+STATUS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 60
+
+   * - Bits
+     - Field
+     - Access
+     - Meaning
+   * - 2:0
+     - ``lane_joined``
+     - ro
+     - compare lane n takes part in the lockstep
+   * - 6:4
+     - ``lane_dropped``
+     - w1c
+     - compare lane n was dropped
+   * - 10:8
+     - ``lane_overflow``
+     - w1c
+     - compare lane n's overflow flag was seen
+   * - 11
+     - ``seq_overflow``
+     - w1c
+     - the sequencer lane's overflow flag is seen. The flag stays until
+       ``rst_n``, so the bit is set again after a clear.
+   * - 12
+     - ``running``
+     - ro
+     - the last step was running
+   * - 13
+     - ``log_overflow``
+     - w1c
+     - the overflow flag. Clearing it resumes logging.
+   * - 14
+     - ``log_empty``
+     - ro
+     - no record is stored and the drain holds none
+   * - 15
+     - ``seq_synced``
+     - ro
+     - the start-up rule has been met since ``rst_n``
+
+STATUS reads 0x00004000 after ``rst_n``, until a lane joins. A w1c bit is
+cleared by writing 1 to it, and a write of 0 leaves it. A compare lane's
+overflow flag ends with the lane's reset, and after that a clear of
+``lane_overflow`` lasts.
+
+A 40-bit first-fail cycle is read in two words. Read the INFO word first and,
+if it is valid, the LO word, which no longer changes until a clear.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - What it resets
+     - The ports meanwhile
+     - After release
+   * - ``rst_n``, low for at least 200 ns with ``clk_core`` running
+     - every register in every domain, so settings, pointers, results, counts
+       and flags return to their reset values. The macros keep their contents
+       but no record is readable.
+     - no lane beat is captured, SPI is ignored and ``spi_miso`` is 0,
+       ``log_valid``, ``log_data`` and ``site_fail`` are 0 and ``clk_out`` is
+       low
+     - each domain leaves reset at the second edge of its own clock. The
+       lanes join as their FIFOs fill, the start-up rule applies, and the
+       delays are calibrated again.
+   * - lane hold of compare lane n, at least 100 ns
+     - lane n's capture register, both sides of its FIFO, its pointer
+       synchronizers, its overflow flag and its place in the lockstep
+     - beats on ``rx{n}_data`` are not captured
+     - lane n joins at the first step after its FIFO has been non-empty for a
+       core cycle. Lane n's delays are calibrated again.
+
+A lane hold is the only reset of one domain alone. It is in force while
+``lane_reset[n]`` is 1, while ``lane_enable[n]`` is 0, or while the lane is
+dropped. From the core cycle after the hold begins, steps go on without the
+lane and its channels read 0 at P0. The other lanes, the delay lines, the
+locate results, the log, the drain and the registers are not touched. The
+sequencer lane, ``clk_core`` and ``clk_div`` have no reset of their own.
+
+Minimum lengths:
+
+* ``rst_n`` low for 200 ns covers the pad and the reset trees and more than ten
+  cycles of ``clk_div``, the slowest clock, so every reset synchronizer and
+  pointer synchronizer is in reset for several of its own edges. Assertion is
+  asynchronous, so the lane clocks need not run. A lane domain whose clock
+  starts late stays in reset until its clock has run for two edges.
+* A lane hold of 100 ns gives the lane domain ten of its edges in reset. A hold
+  set and cleared through SPI always meets it, since two frames are at least
+  4 us apart.
+
+First transfers after a reset ends:
+
+* A lane beat is captured from the first falling edge after the lane domain
+  leaves reset. Earlier beats are not captured.
+* An SPI frame is taken whole if ``spi_cs_n`` was seen high after ``rst_n``
+  ended, which 100 ns of ``spi_cs_n`` high after ``rst_n`` rises ensures. A
+  frame that starts sooner is either ignored whole or taken whole, never in
+  part.
+* ``log_valid`` rises no earlier than the first record after release.
+
+Test mode
+---------
+
+``test_mode`` at 1 selects ``clk_core`` at the root of every lane clock and of
+``clk_div``, opens every clock gate and bypasses every reset synchronizer, so
+``rst_n`` acts on the registers directly. The chip has 16 scan chains. Chain k
+starts at ``scan_in[k]`` and ends on the beat register of ``log_data[k]``,
+whose output drives the pad in both modes, so there are no separate scan
+outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain k
+     - Input pad
+   * - 4n+b (n = 0 to 2, b = 0 to 3)
+     - ``rx{n}_data[b]``
+   * - 12+b (b = 0 to 3)
+     - ``seq_data[b]``
+
+``scan_en`` at 1 shifts and at 0 captures. In test the ports are timed against
+the rising edge of ``clk_core`` at its pin: inputs change half a period after
+it (20 ns at 25 MHz) and hold until half a period after the next, and outputs
+are valid within half a period. ``rst_n`` is held high and ``log_hold`` low
+during shift.
+
+Meeting points
+--------------
+
+SPI and the lanes are asynchronous to each other, so the step at which an SPI
+write lands is known at the ports only to within a vector. The outcomes below
+are exact in core cycles. A test that works from the ports changes settings
+between failing steps or accepts either outcome for the steps in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests that meet
+     - Outcome
+   * - a register write during traffic
+     - the new value holds from the core cycle after the write completes.
+       DELAY applies to steps that enter P1 from that cycle, SITE_MASK to steps
+       that enter P2, so one step can be aligned with the old delays and
+       reduced with the new mask.
+   * - a lane reset or disable during a step
+     - the lane leaves the lockstep from the next core cycle. A step popped in
+       the write's cycle keeps the lane's bits, and so do the steps already
+       in P0 to P3.
+   * - a lane's hold and its join in one cycle
+     - the hold wins and the lane does not join
+   * - a lane's drop and overflow in one cycle
+     - both status bits are set
+   * - clear locate results and a locate update in one cycle
+     - the clear wins. The pin update of the step in P2 and the site update of
+       the step in P3 in that cycle are lost, and later steps count.
+   * - the writer and the drain on one bank in one cycle
+     - never happens. The read waits one cycle.
+   * - a failing step with the log full while the drain reads
+     - full is judged at the start of the cycle, so the step is lost and sets
+       the overflow flag. The place that the read frees is used once the flag
+       is cleared.
+   * - overflow-flag clear and a failing step in one cycle
+     - the step is lost and counted, and the flag ends clear, also when the
+       step found the log full. The next failing step is logged if the log is
+       not full, with record bit 123 set.
+   * - lost-count clear and a lost record in one cycle
+     - the count ends at 0
+   * - both COMMAND bits in one write
+     - both clears happen in the same cycle
+   * - a w1c write and the event that sets the bit in one cycle
+     - the event wins and the bit stays set, except for ``log_overflow``
+       (above)
+   * - an SPI read while the register changes
+     - the value in the core cycle in which the 8th rising edge is seen
+   * - SPI during ``rst_n``
+     - ignored. A frame cut by ``rst_n`` is discarded whole, and the next
+       frame counts only after ``spi_cs_n`` has been seen high after release.
+   * - ``rst_n`` during a drain transfer
+     - ``log_valid`` falls at once and the record in flight is lost with the
+       rest of the log
+   * - a command nibble among a reload's six beats
+     - it is address data
