@@ -1,0 +1,114 @@
+# CLOCKS
+create_clock -name clk_core -period 8.696 [get_ports clk_core]
+set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+
+# Each lane clock is forwarded by its own sender, so it is asynchronous to clk_core and to the other lanes.
+create_clock -name clk_rx0 -period 10.0 [get_ports clk_rx0]
+create_clock -name clk_rx1 -period 10.0 [get_ports clk_rx1]
+create_clock -name clk_rx2 -period 10.0 [get_ports clk_rx2]
+create_clock -name clk_seq -period 10.0 [get_ports clk_seq]
+set_clock_uncertainty -setup 0.30 [get_clocks {clk_rx0 clk_rx1 clk_rx2 clk_seq}]
+
+set divider_mux_out [get_pins -of_objects [get_cells *u_div_mux.u_cell] -filter "direction == output"]
+
+# Defined on the clock mux after the divider register, because a clock on the register's own output stops the tree builder.
+create_generated_clock -name clk_div -source [get_ports clk_core] -divide_by 2 $divider_mux_out
+
+# Defined on the pin so that the log outputs are timed against the forwarded clock where the board sees it.
+create_generated_clock -name clk_out -source $divider_mux_out -master_clock clk_div -divide_by 1 [get_ports clk_out]
+set_clock_uncertainty -setup 0.522 [get_clocks {clk_div clk_out}]
+
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Functional mode: every clock mux passes its functional clock and the resets pass their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode: the scan flip-flops take their data inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# LANE INPUTS
+foreach {clock data} {clk_rx0 rx0_data* clk_rx1 rx1_data* clk_rx2 rx2_data* clk_seq seq_data*} {
+    set_input_delay -clock $clock -max 1.2 [get_ports $data]
+    set_input_delay -clock $clock -min -1.2 [get_ports $data]
+}
+
+# LOG PORT
+set log_outputs [get_ports {log_data* log_valid site_fail*}]
+set_output_delay -clock clk_out -max -1.0 $log_outputs
+set_output_delay -clock clk_out -min 1.0 $log_outputs
+
+# Setup is checked at the clk_out edge that launches the log outputs, since clk_out leaves beside them.
+set_multicycle_path 0 -setup -to $log_outputs
+# Hold is checked at that same clk_out edge, which gives the window of plus and minus 1.0 ns.
+set_multicycle_path -1 -hold -to $log_outputs
+
+# The forwarded clock pin carries no data; a zero delay on its master keeps it from counting as an unconstrained endpoint.
+set_output_delay -clock clk_div 0.0 [get_ports clk_out]
+
+set_input_delay -clock clk_out -max 8.0 [get_ports log_hold]
+set_input_delay -clock clk_out -min 0.0 [get_ports log_hold]
+
+# SPI AND CONTROL PINS
+set_input_delay -clock clk_core 0.0 [get_ports {rst_n spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
+set_output_delay -clock clk_core -max -8.0 [get_ports spi_miso]
+set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
+
+# LANE CROSSINGS
+# A lane FIFO word is read in clk_core only after its write pointer has passed the synchronizer.
+set fifo_words [get_cells *.storage*]
+set step_inputs [get_pins {*u_step.fails*/D *u_step.nibble*/D}]
+set_max_delay 8.696 -ignore_clock_latency -from $fifo_words -to $step_inputs
+# Hold is not checked on the FIFO words, which stand still while they are read.
+set_false_path -hold -from $fifo_words -to $step_inputs
+
+# Gray write pointers enter clk_core through two-stage synchronizers.
+set write_pointers [get_cells *.write_gray*]
+set write_synchronizers [get_pins *u_write_sync.stage1*/D]
+set_max_delay 8.696 -ignore_clock_latency -from $write_pointers -to $write_synchronizers
+# Hold is not checked into the write pointer synchronizers, which change one bit at a time.
+set_false_path -hold -from $write_pointers -to $write_synchronizers
+
+# Gray read pointers return to the lane clocks through two-stage synchronizers.
+set read_pointers [get_cells *.read_gray*]
+set read_synchronizers [get_pins *u_read_sync.stage1*/D]
+set_max_delay 8.696 -ignore_clock_latency -from $read_pointers -to $read_synchronizers
+# Hold is not checked into the read pointer synchronizers, which change one bit at a time.
+set_false_path -hold -from $read_pointers -to $read_synchronizers
+
+# The lane overflow flag is a level that enters clk_core through a synchronizer.
+set lane_overflows [get_cells *.overflow_lane*]
+set overflow_synchronizers [get_pins *u_overflow_sync.stage1*/D]
+set_max_delay 8.696 -ignore_clock_latency -from $lane_overflows -to $overflow_synchronizers
+# Hold is not checked into the overflow synchronizers, whose input is a level.
+set_false_path -hold -from $lane_overflows -to $overflow_synchronizers
+
+# Lane enable, lane reset and the core reset hold each lane through its own reset synchronizer.
+set lane_holds [get_cells {*u_step.run* *u_core_reset.stage2*}]
+set lane_reset_pins [get_pins *u_lane_reset.stage*/RESET_B]
+set_max_delay 8.696 -ignore_clock_latency -from $lane_holds -to $lane_reset_pins
+# Removal is not checked into the lane reset synchronizers, which release in the lane clock.
+set_false_path -hold -from $lane_holds -to $lane_reset_pins
+
+# RESET AND SPI CROSSINGS
+# The reset pin asserts the core reset synchronizer at once, and it releases in clk_core.
+set core_reset_pins [get_pins *u_core_reset.stage*/RESET_B]
+set_max_delay 8.696 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_pins
+# Removal is not checked from the reset pin, whose release is synchronized.
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_pins
+
+# SPI pins are sampled by clk_core through two-stage synchronizers.
+set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
+set spi_synchronizers [get_pins *u_pin_sync.stage1*/D]
+set_max_delay 8.696 -ignore_clock_latency -from $spi_inputs -to $spi_synchronizers
+# Hold is not checked into the SPI synchronizers, since the pins are asynchronous to clk_core.
+set_false_path -hold -from $spi_inputs -to $spi_synchronizers
