@@ -1,0 +1,172 @@
+# OWN CHECKS
+# Each session of a check writes a report that ends in its verdict line, "NAME PASS: ..." or
+# "NAME FAIL: ...". A session that stops before its verdict, or whose tool fails after it, is
+# given a FAIL line, so a check that cannot run never passes.
+include tools/checks.mk
+
+CHECKS_DIR ?= $(DESIGN_DIR)/checks
+CHECK_OPENROAD ?= openroad
+CHECK_STA ?= sta
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# placed design and flow settings
+FLOORPLAN_DEF ?= $(DESIGN_DIR)/place/$(TOP).def
+FLOORPLAN_CONFIG ?= flow/config.mk
+SCAN_STITCHED ?= 1
+
+# routed design, with the parasitics that sign-off extracts
+FINAL_DIR ?= $(DESIGN_DIR)/final
+FINAL_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+FINAL_GDS ?= $(FINAL_DIR)/$(TOP).gds
+PARASITICS_DIR ?= build/signoff/$(DESIGN)/parasitics
+SPEF_slow ?= $(PARASITICS_DIR)/slow_1p08V_125C.spef
+SPEF_fast ?= $(PARASITICS_DIR)/fast_1p32V_m40C.spef
+FUNC_SDC ?= constraints/collagen_func.sdc
+SHIFT_SDC ?= constraints/collagen_shift.sdc
+CHECK_SDF ?=
+TM2_LAYOUT ?= $(FINAL_GDS)
+
+# simulations and the bench
+LATENCY_LOG ?= $(BUILD_DIR)/sim/latency.log
+XCHECK_SOURCES ?= $(FINAL_NETLIST)
+XCHECK_RESET_NS ?= 200
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_FLUSH_ARGS ?=
+
+# SESSIONS
+# $(1) report name, $(2) verdict name, $(3) command, which finds its report in CHECK_REPORT
+check_session = mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/$(1).rpt; \
+    CHECK_REPORT=$(CHECKS_DIR)/$(1).rpt $(3) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+    if ! tail -n 1 $(CHECKS_DIR)/$(1).rpt 2>/dev/null | grep -q "^$(2) \(PASS\|FAIL\)"; then \
+        tail -n 5 $(CHECKS_DIR)/$(1).log; \
+        echo "$(2) FAIL: stopped before its verdict (exit $$status), see $(CHECKS_DIR)/$(1).log" >> $(CHECKS_DIR)/$(1).rpt; \
+    elif [ $$status -ne 0 ] && tail -n 1 $(CHECKS_DIR)/$(1).rpt | grep -q "^$(2) PASS"; then \
+        echo "$(2) FAIL: the tool exited with $$status, see $(CHECKS_DIR)/$(1).log" >> $(CHECKS_DIR)/$(1).rpt; \
+    fi; \
+    cat $(CHECKS_DIR)/$(1).rpt
+
+# $(1) check name, $(2) its session reports; a check of several sessions prints a verdict of its own
+check_verdict = failed=""; \
+    for report in $(2); do \
+        tail -n 1 $(CHECKS_DIR)/$$report.rpt 2>/dev/null | grep -q "^$(1)[ a-z]* PASS" || failed="$$failed $$report"; \
+    done; \
+    if [ -n "$$failed" ]; then $(if $(word 2,$(2)),echo "$(1) FAIL: a miss in$$failed";) exit 1; fi; \
+    $(if $(word 2,$(2)),echo "$(1) PASS: $(2)",true)
+
+# $(1) check, $(2) corner, $(3) SDC files, $(4) mode
+timing_session = CHECK_CORNER=$(2) CHECK_MODE=$(4) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(SPEF_$(2)) \
+    CHECK_SDC="$(3)" CHECK_SDF=$(CHECK_SDF) $(CHECK_STA) -no_init -no_splash -exit checks/$(1).tcl
+
+# FLOORPLAN
+# CI sets SCAN_STITCHED=0 until the chains are stitched.
+check-floorplan:
+	@$(call check_session,floorplan,floorplan,FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=$(FLOORPLAN_CONFIG) \
+	    FLOORPLAN_DOC=doc/integration.rst SCAN_STITCHED=$(SCAN_STITCHED) \
+	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/floorplan.tcl)
+	@$(call check_verdict,floorplan,floorplan)
+
+# TIMING OF THE ROUTED DESIGN
+check-lane-spread:
+	@$(foreach corner,slow fast,$(call check_session,lane_spread_$(corner),lane_spread $(corner),\
+	    $(call timing_session,lane_spread,$(corner),$(FUNC_SDC),func));)
+	@$(call check_verdict,lane_spread,lane_spread_slow lane_spread_fast)
+
+check-output-skew:
+	@$(foreach corner,slow fast,$(call check_session,output_skew_$(corner),output_skew $(corner),\
+	    $(call timing_session,output_skew,$(corner),$(FUNC_SDC),func));)
+	@$(call check_verdict,output_skew,output_skew_slow output_skew_fast)
+
+# Shift mode is timed only for clock-pin slew, and only where its SDC sets a clock-path limit.
+CLOCK_TREE_SHIFT = $(if $(shell grep -s -e '-clock_path' $(SHIFT_SDC)),slow fast)
+
+check-clock-tree:
+	@$(foreach corner,slow fast,$(call check_session,clock_tree_func_$(corner),clock_tree $(corner),\
+	    $(call timing_session,clock_tree,$(corner),$(FUNC_SDC),func));)
+	@$(foreach corner,$(CLOCK_TREE_SHIFT),$(call check_session,clock_tree_shift_$(corner),clock_tree $(corner),\
+	    $(call timing_session,clock_tree,$(corner),$(SHIFT_SDC),shift));)
+	@$(call check_verdict,clock_tree,clock_tree_func_slow clock_tree_func_fast \
+	    $(addprefix clock_tree_shift_,$(CLOCK_TREE_SHIFT)))
+
+# LAYOUT
+check-tm2-spacing:
+	@$(call check_session,tm2_spacing,tm2_spacing,$(CHECK_PYTHON) checks/tm2_spacing.py $(TM2_LAYOUT))
+	@$(call check_verdict,tm2_spacing,tm2_spacing)
+
+# BENCH AND SIMULATIONS
+check-latency:
+	@$(call check_session,latency,latency,$(CHECK_PYTHON) checks/latency.py $(LATENCY_LOG))
+	@$(call check_verdict,latency,latency)
+
+check-reset-xcheck:
+	@$(call check_session,reset_xcheck,reset_xcheck,$(call CHECK_SIMULATE,reset_xcheck_tb,\
+	    $(XCHECK_SOURCES) tests/reset_xcheck_tb.sv,+report=$(CHECKS_DIR)/reset_xcheck.rpt +reset_ns=$(XCHECK_RESET_NS)))
+	@$(call check_verdict,reset_xcheck,reset_xcheck)
+
+# The chains are traced in the netlist first, and their lengths handed to the shift harness.
+check-scan-flush:
+	@$(call check_session,scan_chains,scan_chains,SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(CHECKS_DIR)/scan_lengths.txt \
+	    $(CHECK_STA) -no_init -no_splash -exit checks/scan_chains.tcl)
+	@$(call check_verdict,scan_chains,scan_chains)
+	@$(call check_session,scan_flush,scan_flush,$(call CHECK_SIMULATE,scan_flush_tb,\
+	    $(SCAN_NETLIST) tests/scan_flush_tb.sv,+report=$(CHECKS_DIR)/scan_flush.rpt \
+	    $(SCAN_FLUSH_ARGS) $$(cat $(CHECKS_DIR)/scan_lengths.txt)))
+	@$(call check_verdict,scan_flush,scan_flush)
+
+# GROUPS
+# The routed checks run after sign-off, whose timing run leaves the parasitics.
+checks-ci: check-floorplan
+
+checks: check-floorplan check-lane-spread check-output-skew check-clock-tree check-tm2-spacing \
+    check-latency check-reset-xcheck check-scan-flush
+
+# DELIBERATE BAD INPUTS
+# Each check must fail on its bad input, with the miss that the input was made for.
+# $(1) check target, $(2) make arguments with the bad input, $(3) text of the expected miss
+expect_miss = mkdir -p $(CHECKS_DIR)/faults; \
+    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) CHECKS_DIR=$(CHECKS_DIR)/faults > $(CHECKS_DIR)/faults/$(1).out 2>&1; then \
+        cat $(CHECKS_DIR)/faults/$(1).out; echo "$(1) passed a deliberate bad input"; exit 1; \
+    fi; \
+    if ! grep -q -e "$(3)" $(CHECKS_DIR)/faults/$(1).out; then \
+        cat $(CHECKS_DIR)/faults/$(1).out; echo "$(1) failed on a deliberate bad input, but without: $(3)"; exit 1; \
+    fi; \
+    grep -e "$(3)" $(CHECKS_DIR)/faults/$(1).out | head -n 2; echo "$(1) fails on its deliberate bad input, as it should"
+
+check-floorplan-fault:
+	@$(call expect_miss,check-floorplan,FLOORPLAN_CONFIG=tests/cases/floorplan_layers.mk,MAX_ROUTING_LAYER is TopMetal1)
+
+check-lane-spread-fault:
+	@$(call expect_miss,check-lane-spread,CHECK_SDF=tests/cases/lane_spread_slow_bit.sdf,MISS rx1: spread)
+
+check-output-skew-fault:
+	@$(call expect_miss,check-output-skew,CHECK_SDF=tests/cases/output_skew_slow_pin.sdf,MISS log_data.9. rise)
+
+check-clock-tree-fault:
+	@$(call expect_miss,check-clock-tree,FUNC_SDC="$(FUNC_SDC) tests/cases/clock_tree_slew.sdc",over the 0.010 ns slew limit)
+
+check-tm2-spacing-fault:
+	@$(call expect_miss,check-tm2-spacing,TM2_LAYOUT=tests/cases/tm2_close.def,MISS 4.000 um between TopMetal2 lines)
+
+check-latency-fault:
+	@$(call expect_miss,check-latency,LATENCY_LOG=tests/cases/latency_over.log,over 12)
+
+# The RTL serves here, so that the case runs before there is a netlist.
+check-reset-xcheck-fault:
+	@$(call expect_miss,check-reset-xcheck,XCHECK_SOURCES="-f $(RTL_LIST)" XCHECK_RESET_NS=0,control outputs unknown after reset)
+
+# The small stitched netlist shifts whole; with a link cut, or one chain given a flop too many,
+# the check must fail.
+check-scan-flush-fault:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-flush SCAN_NETLIST=tests/cases/scan_chains.v CHECKS_DIR=$(CHECKS_DIR)/faults
+	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains_cut.v,chain 8 is cut)
+	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains.v SCAN_FLUSH_ARGS=+length5=4,MISS chain 5)
+
+# The cases of the routed checks need the routed design and its parasitics.
+checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault \
+    check-scan-flush-fault
+
+checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault
+
+.PHONY: check-floorplan check-lane-spread check-output-skew check-clock-tree check-tm2-spacing \
+    check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \
+    check-floorplan-fault check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
+    check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault check-scan-flush-fault

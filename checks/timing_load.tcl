@@ -1,0 +1,84 @@
+# LIBRARIES
+set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(CHECK_CORNER)
+set corner_views [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}]
+foreach folder {sg13g2_stdcell sg13g2_io sg13g2_sram} view [dict get $corner_views $corner] {
+    read_liberty $libraries/$folder/lib/$view.lib
+}
+
+# DESIGN
+read_verilog $::env(CHECK_NETLIST)
+link_design collagen_chip
+foreach sdc $::env(CHECK_SDC) {
+    read_sdc $sdc
+}
+
+# The limits hold the layout's own delays at each corner, so the SDC's OCV derates are taken off.
+unset_timing_derate
+
+set report [open $::env(CHECK_REPORT) w]
+set misses {}
+
+proc note {text} {
+    puts $::report $text
+}
+
+proc miss {text} {
+    lappend ::misses $text
+    puts $::report "MISS $text"
+}
+
+proc verdict {check summary} {
+    if {[llength $::misses] == 0} {
+        puts $::report "$check $::corner PASS: $summary"
+    } else {
+        puts $::report "$check $::corner FAIL: [llength $::misses] misses, first: [lindex $::misses 0]"
+    }
+    close $::report
+    exit [expr {[llength $::misses] > 0}]
+}
+
+# Parasitics come after any load that a check sets, since a later load is not timed with them.
+proc read_parasitics {} {
+    read_spef $::env(CHECK_SPEF)
+    set_propagated_clock [all_clocks]
+
+    # Delays in an SDF file, where one is given, stand in for those of the cells that it names.
+    if {[info exists ::env(CHECK_SDF)] && $::env(CHECK_SDF) ne ""} {
+        read_sdf $::env(CHECK_SDF)
+    }
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > 0} {
+        miss "the parasitics do not cover the netlist: [string trim $annotation]"
+    }
+
+    # Arrivals are found on demand. The worst slack reports find them at every pin before
+    # single pins are read.
+    sta::redirect_string_begin
+    report_worst_slack -max
+    report_worst_slack -min
+    sta::redirect_string_end
+}
+
+# Worst arrival of a rising edge at PIN, as a path, or "" where no clock or data arrives.
+proc rising_arrival {pin min_max} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+    expr {$path eq "NULL" ? "" : $path}
+}
+
+# Delay of the clock edge that reaches PIN rising, from the clock's source, as {delay_ns
+# source_name source_edge}. Every register and SRAM of the kit acts on a rising clock pin, so a
+# falling-edge capture shows as the source's falling edge. A generated clock's source is the
+# pin that it is defined on.
+proc clock_latency {pin {min_max max}} {
+    set path [rising_arrival $pin $min_max]
+    if {$path eq ""} {
+        return ""
+    }
+    set start [$path start_path]
+    list [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]] [get_full_name [$start pin]] [$start edge]
+}
