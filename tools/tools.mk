@@ -67,7 +67,8 @@ $(EQ_DIR)/netlist.sha256: FORCE
 $(EQ_DIR)/passed: $(EQ_DIR)/in/reference.v $(EQ_DIR)/netlist.sha256
 	rm -f $@
 	rm -rf $(EQ_DIR)/in/stages
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	# The bond pads are drawn cells with no function, and the checker has no view of them.
+	grep -v '^ *bondpad_70x70 ' $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(RING_LIBERTY) $(EQ_DIR)/in/sg13g2_io_ring.lib
 	sed -e 's|@PDK_LIBS@|$(PDK_LIBS)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck/collagen.yaml > $(EQ_DIR)/job.yaml
