@@ -58,7 +58,7 @@ timing_session = CHECK_CORNER=$(2) CHECK_MODE=$(4) CHECK_NETLIST=$(FINAL_NETLIST
     CHECK_SDC="$(3)" CHECK_SDF=$(CHECK_SDF) $(CHECK_STA) -no_init -no_splash -exit checks/$(1).tcl
 
 # FLOORPLAN
-# CI sets SCAN_STITCHED=0 until the chains are stitched.
+# SCAN_STITCHED=0 accepts a placement whose chains are not stitched yet.
 check-floorplan:
 	@$(call check_session,floorplan,floorplan,FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=$(FLOORPLAN_CONFIG) \
 	    FLOORPLAN_DOC=doc/integration.rst SCAN_STITCHED=$(SCAN_STITCHED) \

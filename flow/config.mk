@@ -1,0 +1,73 @@
+# DESIGN
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = collagen_chip
+export DESIGN_NICKNAME = collagen
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/collagen/synth/collagen_chip.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/collagen_flow.sdc
+
+export NUM_CORES = 4
+export OR_SEED = 7
+
+# Signals stay on Metal2 to Metal5 (Metal1 inside the cells), supplies on TopMetal1 and 2.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+IO_LIB = $(PLATFORM_DIR)/lib/sg13g2_io
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(IO_LIB)_slow_1p08V_3p0V_125C.lib \
+    $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(IO_LIB)_fast_1p32V_3p6V_m40C.lib \
+    $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Repair must not take pads for buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# Decap cells break M1.b next to some cells, so the rows are filled with fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+# Die and core follow from the pad row and the utilization in outline.tcl.
+export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl die)
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core)
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_touch.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# The ports sit on the pads' bond pins, where a buffer cannot go.
+export DONT_BUFFER_PORTS = 1
+
+# PLACE
+# About three quarters of the cell area belongs in the south band, where it fills about a
+# third of the rows. A target density of 0.40 lets each lane spread over the band above its
+# own pads instead of packing at the die centre, where the record and the drain meet.
+export PLACE_DENSITY = 0.40
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Placement follows the wires alone. The setup misses at this stage are logic depth, and
+# timing is repaired once the clock tree exists.
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/channel_release.tcl
+
+# Scan chains are stitched by location once the cells have been placed; the script, when
+# present, runs right after global placement.
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
