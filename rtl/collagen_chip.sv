@@ -65,8 +65,6 @@ module collagen_chip #(
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n4 ();
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_n0 ();
     (* keep *) sg13g2_IOPadVss u_pad_vss_n0 ();
-    (* keep *) sg13g2_IOPadVdd u_pad_vdd_n1 ();
-    (* keep *) sg13g2_IOPadVss u_pad_vss_n1 ();
 
     // west
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_w0 ();

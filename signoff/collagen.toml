@@ -42,4 +42,51 @@ reason = "the board's 10 pF load is over the output pads' Liberty capacitance li
 
 [[macro]]
 name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"
 model = ["tb/cells/sg13g2_corner.v"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+model = ["tests/bondpad_70x70.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "the scan chains are stitched after global placement, with lockup latches and tap buffers; scan_in taps the lane pad buffers and the chains end on the log_data beat registers, so no port is added"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain enters a lane tree or passes from one clock tree to another"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+to = ["u_core.u_spi_target.u_pin_sync.stage1"]
+reason = "the SPI pins are sampled by clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx0.overflow_lane", "u_core.u_rx0.read_gray", "u_core.u_rx0.write_gray", "u_core.u_rx1.overflow_lane", "u_core.u_rx1.read_gray", "u_core.u_rx1.write_gray", "u_core.u_rx2.overflow_lane", "u_core.u_rx2.read_gray", "u_core.u_rx2.write_gray", "u_core.u_seq.overflow_lane", "u_core.u_seq.read_gray", "u_core.u_seq.write_gray"]
+reason = "Gray pointers of the lane FIFOs both ways, and each lane's overflow level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2"]
+reason = "the reset pin enters clk_core through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_core_reset.stage2", "u_core.u_step.run"]
+reason = "the core reset and each lane's hold enter the lane domains through the lanes' reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_seq.storage", "u_core.u_rx0.storage", "u_core.u_rx1.storage", "u_core.u_rx2.storage"]
+reason = "FIFO words, read only at entries whose write pointer has passed the Gray pointer synchronizer"
