@@ -154,6 +154,7 @@ module collagen_tb;
   // LANE STATE
   longint lane_phase [4];
   bit lane_run [4];
+  bit lane_park_high [4];
   bit lane_quiet [3];
   bit global_quiet;
   int lane_source [3];
@@ -183,10 +184,12 @@ module collagen_tb;
   int burst_last;
   logic [23:0] burst_mask;
   int tester_shift;           // vector v lands in step v + tester_shift
+  logic [23:0] silent;        // channels that never fail
   bit tester_check;
 
   // Sequencer lane script
   logic [3:0] seq_script [$];
+  logic [3:0] seq_planned [int];  // beats fixed to sequencer words
   int seq_noise_ppm;
   int step_of_start;
 
@@ -332,7 +335,7 @@ module collagen_tb;
           channel = 8 * lane + b;
           vector = word - channel_pipe[channel];
           pattern = vector_pattern(vector);
-          if (pattern[channel]) begin
+          if (pattern[channel] && !silent[channel]) begin
             bits[b] = 1'b1;
             slot = ((vector % HISTORY) + HISTORY) % HISTORY;
             pattern_sent[slot][channel] = 1'b1;
@@ -360,6 +363,15 @@ module collagen_tb;
     endcase
   endtask
 
+  function automatic logic lane_clock(int lane);
+    case (lane)
+      0: return clk_rx0;
+      1: return clk_rx1;
+      2: return clk_rx2;
+      default: return clk_seq;
+    endcase
+  endfunction
+
   task automatic set_lane_clock(int lane, logic value);
     case (lane)
       0: clk_rx0 = value;
@@ -372,37 +384,45 @@ module collagen_tb;
   // One word per lane period, captured by the design on the falling edge. One
   // word in eight moves within the skew window around the rising edge and the
   // rest move with it, because every extra event time slows the simulation.
+  // Each edge follows lane_run at its own time. A parked lane stops with its clock high, after the
+  // rising edge that writes its last captured word, so no captured word waits for a later edge.
   task automatic lane_driver(int lane);
     longint rise;
     int word;
     int skew;
     int slot;
-    bit run;
     logic [7:0] value;
     forever begin
       word = word_at(lane, now_ps()) + 1;
       rise = lane_phase[lane] + longint'(word) * LANE_PERIOD;
       skew = (random32() % 8 == 0) ? random_range(-SKEW_MAX, SKEW_MAX) : 0;
-      run = lane_run[lane];
-      value = (lane == 3) ? {4'b0, sequencer_word()} : compare_word(lane, word);
+      if (lane == 3 && seq_planned.exists(word)) begin
+        value = {4'b0, seq_planned[word]};
+        seq_planned.delete(word);
+      end else begin
+        value = (lane == 3) ? {4'b0, sequencer_word()} : compare_word(lane, word);
+      end
       slot = word % HISTORY;
       word_value[lane][slot] = value;
       word_tag[lane][slot] = word;
       capture_ps[lane][slot] = rise + LANE_HALF;
-      captured[lane][slot] = run;
+      captured[lane][slot] = 1'b0;
       if (skew < 0) begin
         wait_until(rise + skew);
         set_lane_pins(lane, value);
         wait_until(rise);
-        if (run) set_lane_clock(lane, 1'b1);
+        if (lane_run[lane]) set_lane_clock(lane, 1'b1);
       end else begin
         wait_until(rise);
-        if (run) set_lane_clock(lane, 1'b1);
+        if (lane_run[lane]) set_lane_clock(lane, 1'b1);
         wait_until(rise + skew);
         set_lane_pins(lane, value);
       end
       wait_until(rise + LANE_HALF);
-      set_lane_clock(lane, 1'b0);
+      if (lane_run[lane] || !lane_park_high[lane]) begin
+        captured[lane][slot] = (lane_clock(lane) === 1'b1);
+        set_lane_clock(lane, 1'b0);
+      end
     end
   endtask
 
@@ -1272,6 +1292,7 @@ module collagen_tb;
     for (int l = 0; l < 4; l++) begin
       lane_phase[l] = random_range(0, 9999);
       lane_run[l] = 1'b1;
+      lane_park_high[l] = 1'b0;
       for (int i = 0; i < HISTORY; i++) begin
         word_value[l][i] = '0;
         word_tag[l][i] = -1;
@@ -1318,6 +1339,7 @@ module collagen_tb;
     burst_mask = '0;
     tester_shift = 0;
     tester_check = 1'b0;
+    silent = '0;
     seq_noise_ppm = 0;
     step_of_start = 0;
     hold_mode = HOLD_LOW;
@@ -1471,6 +1493,15 @@ module collagen_tb;
     endcase
   endtask
 
+  task automatic read_all_results();
+    logic [31:0] value;
+    for (int p = 0; p < 24; p++) begin
+      reg_read(REG_PIN_INFO + p, value);
+      reg_read(REG_PIN_FIRST_LO + p, value);
+    end
+    for (int a = REG_SITE_FIRST_LO; a <= REG_SITE_PINS + 3; a++) reg_read(a, value);
+  endtask
+
   // rst_n at its minimum length, a session, and one site that sees every channel
   task automatic restart(int site, logic [23:0] address);
     reset_assert();
@@ -1575,11 +1606,16 @@ module collagen_tb;
     int target;
     int offset;
     int lane_seen [3];
+    int reference [3];
     int delay_value [24];
     logic [31:0] first;
     logic [31:0] word;
 
     tester_shift = shift;
+    for (int l = 0; l < 3; l++) begin
+      reference[l] = 8 * l;
+      while (silent[reference[l]]) reference[l]++;
+    end
     global_quiet = 1'b1;
     wait_words(30);
     vector = step_now() + 40;
@@ -1587,15 +1623,16 @@ module collagen_tb;
     for (int c = 0; c < 24; c++) if (channel_pipe[c] < lowest) lowest = channel_pipe[c];
     limit = vector + lowest - OFFSET_RANGE - 1;
     feed_limit = limit;
-    for (int c = 0; c < 24; c++) force_word(c / 8, vector + channel_pipe[c], 8'(1) << (c % 8));
+    for (int c = 0; c < 24; c++)
+      if (!silent[c]) force_word(c / 8, vector + channel_pipe[c], 8'(1) << (c % 8));
     wait_step(vector + 60 + 100);
     target = vector + shift - step_of_start;
 
-    // the first pin of each lane gives its word offset, so the feed can go on
+    // one pin of each lane gives its word offset, so the feed can go on
     for (int l = 0; l < 3; l++) begin
-      reg_read(REG_PIN_FIRST_LO + 8 * l, first);
-      if (first == 0) fail($sformatf("calibration vector never reached pin %0d", 8 * l));
-      offset = vector + channel_pipe[8 * l] - (step_of_start + int'(first));
+      reg_read(REG_PIN_FIRST_LO + reference[l], first);
+      if (first == 0) fail($sformatf("calibration vector never reached pin %0d", reference[l]));
+      offset = vector + channel_pipe[reference[l]] - (step_of_start + int'(first));
       if (offset < -OFFSET_RANGE || offset > OFFSET_RANGE) begin
         fail($sformatf("lane %0d word offset %0d is outside +/-%0d", l, offset, OFFSET_RANGE));
         offset = 0;
@@ -1604,13 +1641,14 @@ module collagen_tb;
       lane_offset[l] = offset;
       lane_status[l] = LANE_IN;
       lane_event(l, limit, LANE_IN, offset);
-      delay_value[8 * l] = target - int'(first);
+      delay_value[reference[l]] = target - int'(first);
     end
     feed_limit = NEVER;
 
-    // every pin's first-fail cycle sets its delay
+    // every other pin's first-fail cycle sets its delay
     for (int c = 0; c < 24; c++) begin
-      if (c % 8 != 0) begin
+      if (silent[c]) delay_value[c] = 0;
+      else if (c != reference[c / 8]) begin
         reg_read(REG_PIN_FIRST_LO + c, first);
         delay_value[c] = target - int'(first);
         offset = vector + channel_pipe[c] - (step_of_start + int'(first));
@@ -1640,8 +1678,14 @@ module collagen_tb;
     seq_reload(24'(random32()));
     seq_start(step_of_start);
     for (int c = 0; c < 24; c++) channel_pipe[c] = random_range(0, 40);
+
+    // one pin of each lane never fails, the lowest in odd seeds and the highest in even ones
+    silent = (seed % 2 == 1) ? 24'h010101 : 24'h808080;
     full_calibration(50);
     for (int l = 0; l < 3; l++) lane_source[l] = SOURCE_VECTOR;
+
+    // results from here on come from traffic alone
+    quiet_write(REG_COMMAND, 32'h1);
     write_masks(random_mask(400000), random_mask(300000), random_mask(300000), random_mask(500000));
     tester_check = 1'b1;
     hold_mode = HOLD_RANDOM;
@@ -1670,6 +1714,7 @@ module collagen_tb;
       endcase
       fail_ppm = random_range(500, 4000);
     end
+    read_all_results();
     reg_read(REG_DELAY + random_range(0, 5), value);
     finish_run();
   endtask
@@ -2250,6 +2295,47 @@ module collagen_tb;
     finish_run();
   endtask
 
+  // SEQUENCER FIFO FULL POINT
+  // Parks a lane clock high just after a rising edge, so every captured word is written.
+  task automatic park_lane(int lane);
+    int word;
+    word = word_at(lane, now_ps()) + 1;
+    lane_park_high[lane] = 1'b1;
+    wait_until(lane_phase[lane] + longint'(word) * LANE_PERIOD + LANE_HALF / 2);
+    lane_run[lane] = 1'b0;
+  endtask
+
+  // Whole cycles of a parked lane, falling edge first: words first_word onwards are captured
+  // and written, and the clock is parked high again.
+  task automatic run_parked_lane(int lane, int first_word, int cycles);
+    wait_until(lane_phase[lane] + longint'(first_word) * LANE_PERIOD + LANE_HALF / 2);
+    lane_run[lane] = 1'b1;
+    wait_until(lane_phase[lane] + longint'(first_word + cycles) * LANE_PERIOD + LANE_HALF / 2);
+    lane_run[lane] = 1'b0;
+  endtask
+
+  // clk_seq is parked and its FIFO drained, then it runs the given number of cycles while
+  // clk_core is stopped. Every word is idle but the 16th and 17th. Returns STATUS afterwards.
+  // The lane side sees reads only at its own edges, so clk_seq runs freely between fills: a
+  // fill straight after a parked drain would find the FIFO still full from the lane's side.
+  task automatic seq_fill(int cycles, logic [3:0] word_16, logic [3:0] word_17, output logic [31:0] status);
+    int first;
+    park_lane(3);
+    wait_words(20);
+    core_enable = 1'b0;
+    #(core_period);
+    first = word_at(3, now_ps()) + 3;
+    for (int i = 0; i < cycles; i++) seq_planned[first + i] = (i == 15) ? word_16 : (i == 16) ? word_17 : CODE_IDLE;
+    run_parked_lane(3, first, cycles);
+    wait_words(2);
+    core_enable = 1'b1;
+    wait_words(100);
+    reg_peek(REG_STATUS, status);
+    lane_park_high[3] = 1'b0;
+    lane_run[3] = 1'b1;
+    wait_words(random_range(20, 25));
+  endtask
+
   // SPI
   task automatic test_spi();
     logic [31:0] value;
@@ -2320,8 +2406,7 @@ module collagen_tb;
     quiet_write(REG_STATUS, 32'h0000_2000);
     read_status(1'b1);
 
-    // a stopped sequencer clock overflows every compare lane, and a stopped
-    // core clock then overflows the sequencer lane
+    // a stopped sequencer clock overflows every compare lane
     global_quiet = 1'b1;
     wait_words(100);
     feed_to(step_now() - OFFSET_RANGE - 1);
@@ -2335,12 +2420,30 @@ module collagen_tb;
     reg_peek(REG_STATUS, value);
     if (value[2:0] !== 3'b000 || value[6:4] !== 3'b111 || value[10:8] !== 3'b111 || value[11] !== 1'b0)
       fail($sformatf("STATUS %08h after the sequencer clock stopped (want joined 000, dropped 111, overflow 111, seq 0)", value));
-    core_enable = 1'b0;
+    seq_send(CODE_STOP);
     wait_words(40);
-    core_enable = 1'b1;
-    wait_words(200);
     reg_peek(REG_STATUS, value);
-    if (value[11] !== 1'b1) fail($sformatf("STATUS %08h after the core clock stopped (want seq_overflow 1)", value));
+    if (value[ST_RUNNING] !== 1'b0 || value[11] !== 1'b0)
+      fail($sformatf("STATUS %08h after STOP (want running 0, seq_overflow 0)", value));
+
+    // sixteen words fit, the seventeenth is dropped and sets seq_overflow
+    seq_fill(17, CODE_START, CODE_STOP, value);
+    if (value[11] !== 1'b1 || value[ST_RUNNING] !== 1'b1)
+      fail($sformatf("STATUS %08h after 17 sequencer words with clk_core stopped (want seq_overflow 1, running 1)",
+                     value));
+    seq_fill(16, CODE_STOP, CODE_IDLE, value);
+    if (value[ST_RUNNING] !== 1'b0)
+      fail($sformatf("STATUS %08h after 16 sequencer words with clk_core stopped (want running 0 from the 16th word)",
+                     value));
+    seq_fill(16, CODE_START, CODE_IDLE, value);
+    if (value[ST_RUNNING] !== 1'b1)
+      fail($sformatf("STATUS %08h after 16 sequencer words with clk_core stopped (want running 1 from the 16th word)",
+                     value));
+    seq_fill(17, CODE_STOP, CODE_START, value);
+    if (value[11] !== 1'b1 || value[ST_RUNNING] !== 1'b0)
+      fail($sformatf("STATUS %08h after 17 sequencer words with clk_core stopped (want seq_overflow 1, running 0)",
+                     value));
+    wait_words(100);
 
     // each write-one-to-clear bit alone
     previous = value;
