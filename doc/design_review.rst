@@ -65,7 +65,11 @@ L4, with what was decided. Each row names the test or run that covers it.
      - Banks paired at minimum spacing and flush with the core edges, leaving
        one corridor of about 130 um with ``log_writer`` at its foot. If the
        corridor overflows, the die is widened by a south supply pair.
-     - global-route overflow report and congestion picture
+       The channel between the macro rows was then set to 160 um from the
+       congestion map.
+     - ``make congestion``: global-route overflow and picture of the placed
+       design, recorded in runs/place_channels.rst (775 tracks, 109% in the
+       tightest gcell, at the channel's mouth into the corridor; still open)
    * - R6
      - In shift ``clk_out`` carries clk_core with 1.2 ns setup uncertainty, so
        the +/-1.0 ns window fails before OCV. Chains on separate tester clocks

@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C)
+with 5% derates and the specification's uncertainty. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+     - Record
+   * - synthesis, ALIGN_DEPTH 64, 8-entry lane FIFOs
+     - synthesis
+     - 0.00 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 400,010
+     - `synthesis and alignment depth <synth_align_depth.rst>`_
+   * - synthesis, ALIGN_DEPTH 80, 16-entry lane FIFOs
+     - synthesis
+     - -0.66 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 451,000
+     - `synthesis and alignment depth <synth_align_depth.rst>`_
+   * - channel 100 um, density 0.60
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 7,019
+     - n/a
+     - n/a
+     - `channels from the congestion map <place_channels.rst>`_
+   * - channel 160 um, read registers fenced
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 502
+     - n/a
+     - n/a
+     - `channels from the congestion map <place_channels.rst>`_
+   * - first placement with stitched scan chains
+     - global route
+     - -5.89 (ideal clocks, no repair)
+     - -133.3
+     - -0.57
+     - 775
+     - n/a
+     - 623,620
+     - `first placement <place_first.rst>`_

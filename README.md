@@ -1,0 +1,74 @@
+# Collagen-FCM
+
+Collagen-FCM is a fail-capture and first-fail locator chip in IHP SG13G2. It receives
+pass/fail bits for 24 tester channels on three forwarded-clock compare lanes and commands
+on a sequencer lane, aligns each channel by 0 to 79 vector cycles, reduces the channels to
+four site fail flags, finds the first fail per pin and per site, logs every failing cycle
+as a 128-bit record in four banks of two 512x64 SRAMs, and drains the log on a 16-bit
+forwarded-clock port. The core clock is 115 MHz. The chip is one flat design with its pad
+ring (4,002 x 1,747 um die).
+
+![Placed layout](doc/layout.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
+with [integration notes](doc/integration.rst) and the [design review](doc/design_review.rst).
+Runs that decided something are recorded in [runs/](runs/runs.rst).
+
+## Status
+
+The design is not signed off. Figures below come from commit cce0ffa and the runs named
+in each row. RTL, bench, model, constraints and the flow through placement are in place;
+clock trees, routing, GDS and the whole sign-off run are not done yet, and RTL freeze is
+not declared.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
+| Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
+| Site-flag latency at zero alignment | 12 core cycles | 9.63 (RTL, zero wire delay) | bench `latency` |
+| Bench | all runs pass | 12 of 12 | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | `signoff --only coverage` |
+| Log FIFO bank hand-over | proof | k-induction passes at 8 records | `make formal` |
+| Size | about 30,000 cells (estimate) | 22,670 synthesized at ALIGN_DEPTH 80 | `make synth` |
+| Utilization at placement | 53% | 53.3% | `make place`, `make checks-ci` |
+| Global-route overflow | 0 | 775 tracks | `make congestion` |
+| Setup at slow, placement | WNS no worse than -0.43 ns | -5.89 ns, ideal clocks, no repair | [first placement](runs/place_first.rst) |
+| Setup and hold, both modes, routed | 0 | not run | |
+| Lane spread per lane | 0.8 ns | not run on a routed layout | `make check-lane-spread` |
+| Output window against clk_out | +/-1.0 ns | not run on a routed layout | `make check-output-skew` |
+| Clock insertion and skew | 3.5 ns; 0.6 / 0.5 ns | not run on a routed layout | `make check-clock-tree` |
+| Static IR drop | 3% | not run | |
+| DRC, LVS | clean | not run | |
+
+Open items are listed with their figures in [signoff/pending](signoff/pending).
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
+function checks (lock, design, bench, coverage, mutants), the log FIFO proof, the flow
+through placement (which fails on an unconstrained endpoint, an unmatched constraint, an
+illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL,
+the early sign-off run on the placed design, and the floorplan and scan targets.
+
+| Command | What it does |
+|---|---|
+| `make sim` | the twelve bench runs in the simulator, logs in build/sim/ |
+| `make synth` | synthesis at the slow corner into build/collagen/synth/ |
+| `make place` | floorplan, pads, macros, power grid, scan, placement |
+| `make congestion` | global route of the placed design, overflow and picture |
+| `make eq` | equivalence of a netlist with the RTL |
+| `make formal` | the bank hand-over proof of the log FIFO |
+| `make checks` | the project's own checks of the targets that sign-off does not measure |
+
+`build/` may be a link to a cache folder. Every stage is redone when the content of its
+inputs changes.
+
+## Tools
+
+The sign-off is the installed `signoff` command, configured in signoff/ (the locked limits
+are signoff/collagen.limits.toml). Only its SIGNOFF PASS counts as signed off.
+Synthesis, place and route, simulation and equivalence run on the team's tools; their
+settings, versions and the step each one runs are in [tools/](tools/README.rst).
+OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys with SymbiYosys,
+Verilator and KLayout do the rest.
