@@ -41,7 +41,7 @@ layout-tool:
 # before it.
 layout_settings = awk '/^\# $(1)$$/ { keep = 1; next } /^\# [A-Z][A-Z ]*$$/ { keep = 0 } keep' $(LAYOUT_CONFIG)
 
-$(LAYOUT_STAMPS)/floorplan.sha256: FORCE
+$(LAYOUT_STAMPS)/floorplan.sha256: $(LAYOUT_NETLIST) FORCE
 	$(call content_stamp,sha256sum $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS) && \
 	    $(call layout_settings,DESIGN) | sha256sum && $(call layout_settings,FLOORPLAN) | sha256sum)
 
