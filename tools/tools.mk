@@ -62,13 +62,12 @@ $(EQ_DIR)/in/reference.v: $(EQ_DIR)/reference.sha256 $(RING_LIBERTY)
 	    || { tail -n 30 $(EQ_DIR)/reference.log; exit 1; }
 
 $(EQ_DIR)/netlist.sha256: FORCE
-	$(call content_stamp,sha256sum $(EQ_NETLIST) tools/eqcheck/collagen.yaml && $(EQCHECK) --version && find $(SYNTH_DIR)/stages -type f | sort | xargs sha256sum)
+	$(call content_stamp,sha256sum $(EQ_NETLIST) tools/eqcheck/collagen.yaml tools/eqcheck/prepare_netlist.py && $(EQCHECK) --version && find $(SYNTH_DIR)/stages -type f | sort | xargs sha256sum)
 
 $(EQ_DIR)/passed: $(EQ_DIR)/in/reference.v $(EQ_DIR)/netlist.sha256
 	rm -f $@
 	rm -rf $(EQ_DIR)/in/stages
-	# The bond pads are drawn cells with no function, and the checker has no view of them.
-	grep -v '^ *bondpad_70x70 ' $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	python3 tools/eqcheck/prepare_netlist.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(RING_LIBERTY) $(EQ_DIR)/in/sg13g2_io_ring.lib
 	sed -e 's|@PDK_LIBS@|$(PDK_LIBS)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck/collagen.yaml > $(EQ_DIR)/job.yaml
