@@ -71,3 +71,34 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/channel_release.tcl
 # Scan chains are stitched by location once the cells have been placed; the script, when
 # present, runs right after global placement.
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+
+# CTS
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster may be larger. CTS_ARGS
+# replaces the two settings above it, so it repeats them. The builder spends skew on data
+# paths unless -max_skew bounds it. A buffer distance of 200 um lays clk_core as a trunk from
+# the west pad to the die centre, which branches out from there.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.3 \
+    -repair_clock_nets -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+
+# Port budgets are measured from the built tree, so timing is repaired in the hook above,
+# after the constraints have been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC := $(SDC_FILE)
+
+# Hold into the SRAM inputs needs a margin, because their hold time is about 1 ns at slow.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+
+# ROUTE
+# Metal2 next to the pins is given the most room in global routing (route_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_gate.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Detailed routing starts only within this much of setup and hold at global route.
+export ROUTE_GATE_SLACK = -0.10

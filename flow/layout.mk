@@ -1,9 +1,10 @@
 LAYOUT_BUILD ?= $(DESIGN_DIR)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FLOW_SDC)
+LAYOUT_TIMING_SDC ?= constraints/collagen_func.sdc
 LAYOUT_CONFIG := flow/config.mk
 LAYOUT_VIEWER ?= openroad
-LAYOUT += place congestion
+LAYOUT += place congestion cts route eco final
 
 LAYOUT_STAMPS = $(LAYOUT_BUILD)/stamps
 LAYOUT_WORK = $(abspath $(LAYOUT_BUILD)/flow)
@@ -15,11 +16,22 @@ PLACE_DEF = $(LAYOUT_BUILD)/place/$(TOP).def
 PLACE_NETLIST = $(LAYOUT_BUILD)/place/$(TOP).v
 PLACE_TIMING = $(LAYOUT_BUILD)/place/timing_slow.rpt
 CONGESTION_REPORT = $(LAYOUT_BUILD)/congestion/overflow.rpt
+CTS_DB = $(LAYOUT_BUILD)/cts/$(TOP).odb
+ROUTE_DB = $(LAYOUT_BUILD)/route/$(TOP).odb
+FINAL_DIR = $(LAYOUT_BUILD)/final
+FINAL_DB = $(FINAL_DIR)/$(TOP).odb
+ECO_DIR = $(LAYOUT_BUILD)/eco
+LAYOUT_ECO_FIXES ?=
+PNR_EXTRACT_ARGS ?=
 
 FLOORPLAN_SCRIPTS = flow/outline.tcl flow/dont_touch.tcl flow/pad_ring.tcl flow/tracks.tcl \
     flow/fastroute.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/outline.tcl flow/place_setup.tcl flow/channel_release.tcl \
     flow/place_check.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_SCRIPTS = flow/clock_prepare.tcl flow/clock_leaves.tcl flow/clock_trim.tcl flow/clock_repair.tcl flow/clock_report.tcl
+ROUTE_SCRIPTS = flow/route_layers.tcl flow/route_gate.tcl flow/route_check.tcl
+FINAL_SCRIPTS = flow/final_write.tcl flow/gds_finish.py flow/gds_fill.py
+ECO_SCRIPTS = flow/eco.tcl
 
 # The flow runs in a make of its own, with the place-and-route tool that tools/tools.mk
 # exports as OPENROAD_EXE. Pictures come from the open viewer, which reads the DEF.
@@ -27,10 +39,13 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(LAYOUT_WORK) \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC))
 LAYOUT_RUN = $(LAYOUT_FLOW) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(abspath $(1))
+# The seal ring and fill are added to the GDS alone, with the kit's own cells and fill scripts.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+LAYOUT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v $(LAYOUT_VIEWER)) \
     RUN_LOG_NAME_STEM=picture RUN_SCRIPT=$(abspath flow/picture.tcl)
 
-.PHONY: layout-tool floorplan place place-timing congestion layout-clean
+.PHONY: layout-tool floorplan place place-timing congestion cts route final eco layout-clean
 
 layout-tool:
 	@test -x "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE names no program: include tools/tools.mk"; exit 1; }
@@ -53,6 +68,18 @@ $(LAYOUT_STAMPS)/place_timing.sha256: $(LAYOUT_STAMPS)/place.sha256 FORCE
 
 $(LAYOUT_STAMPS)/congestion.sha256: $(LAYOUT_STAMPS)/place.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum flow/congestion.tcl flow/route_layers.tcl flow/picture.tcl)
+
+$(LAYOUT_STAMPS)/cts.sha256: $(LAYOUT_STAMPS)/place.sha256 FORCE
+	$(call content_stamp,cat $< && sha256sum $(CTS_SCRIPTS) $(LAYOUT_TIMING_SDC) && $(call layout_settings,CTS) | sha256sum)
+
+$(LAYOUT_STAMPS)/route.sha256: $(LAYOUT_STAMPS)/cts.sha256 FORCE
+	$(call content_stamp,cat $< && sha256sum $(ROUTE_SCRIPTS) && $(call layout_settings,ROUTE) | sha256sum)
+
+$(LAYOUT_STAMPS)/final.sha256: $(LAYOUT_STAMPS)/eco.sha256 FORCE
+	$(call content_stamp,cat $< && sha256sum $(FINAL_SCRIPTS) flow/picture.tcl && $(call layout_settings,FINAL) | sha256sum)
+
+$(LAYOUT_STAMPS)/eco.sha256: $(LAYOUT_STAMPS)/route.sha256 FORCE
+	$(call content_stamp,cat $< && sha256sum $(ECO_SCRIPTS) $(LAYOUT_ECO_FIXES))
 
 # FLOORPLAN
 # pads, scan flops, macros, rows and the power grid
@@ -98,6 +125,77 @@ $(CONGESTION_REPORT): $(LAYOUT_STAMPS)/congestion.sha256 | $(PLACE_DB) layout-to
 congestion: $(CONGESTION_REPORT)
 	@cat $<
 
+# CTS
+# Clock trees, then timing repair at both corners against the constraints as the trees give
+# them. Insertion delay and skew are reported one corner a session.
+$(CTS_DB): $(LAYOUT_STAMPS)/cts.sha256 | $(PLACE_DB) layout-tool
+	mkdir -p $(@D)
+	rm -f $@ $(LAYOUT_RESULTS)/4_*
+	$(LAYOUT_FLOW) do-cts
+	for corner in slow fast; do \
+	    LAYOUT_TIMING_SDC=$(abspath $(LAYOUT_TIMING_SDC)) LAYOUT_STAGE_DB=4_cts.odb LAYOUT_CORNER=$$corner LAYOUT_REPORT=$(abspath $(@D))/clocks_$$corner.rpt \
+	        $(call LAYOUT_RUN,flow/clock_report.tcl) || exit 1; \
+	done
+	cp $(LAYOUT_RESULTS)/4_cts.odb $@
+
+cts: $(CTS_DB)
+	@head -n 4 $(<D)/clocks_slow.rpt $(<D)/clocks_fast.rpt
+
+# ROUTE
+# Detailed routing starts only from a global route without overflow and with timing
+# nearly met; route_gate.tcl stops the stage otherwise.
+$(ROUTE_DB): $(LAYOUT_STAMPS)/route.sha256 | $(CTS_DB) layout-tool
+	mkdir -p $(@D)
+	rm -f $@ $(LAYOUT_RESULTS)/5_*
+	LAYOUT_REPORT=$(abspath $(@D))/global_route.rpt $(LAYOUT_FLOW) do-5_1_grt
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	LAYOUT_REPORT=$(abspath $(@D))/route.rpt $(call LAYOUT_RUN,flow/route_check.tcl)
+	for corner in slow fast; do \
+	    LAYOUT_TIMING_SDC=$(abspath $(LAYOUT_TIMING_SDC)) LAYOUT_STAGE_DB=5_route.odb LAYOUT_EXTRACT=1 LAYOUT_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" LAYOUT_CORNER=$$corner \
+	        LAYOUT_REPORT=$(abspath $(@D))/timing_$$corner.rpt $(call LAYOUT_RUN,flow/clock_report.tcl) || exit 1; \
+	done
+	cp $(LAYOUT_RESULTS)/5_route.odb $@
+
+route: $(ROUTE_DB)
+	@cat $(<D)/route.rpt
+	@head -n 4 $(<D)/timing_slow.rpt $(<D)/timing_fast.rpt
+
+# FINAL
+# Database, DEF and netlist of the routed design after the ECO stage, the merged GDS, then the seal ring and
+# metal and active fill in the GDS alone.
+$(FINAL_DB): $(LAYOUT_STAMPS)/final.sha256 | $(ECO_DIR)/$(TOP).odb layout-tool
+	mkdir -p $(FINAL_DIR)
+	rm -f $@ $(LAYOUT_RESULTS)/6_*
+	LAYOUT_FINAL_IN=$(abspath $(ECO_DIR))/$(TOP).odb $(call LAYOUT_RUN,flow/final_write.tcl)
+	$(LAYOUT_FLOW) do-gds
+	FINAL_IN=$(LAYOUT_RESULTS)/6_final.gds FINAL_OUT=$(LAYOUT_RESULTS)/6_sealed.gds \
+	    FINAL_DEF=$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_KLAYOUT) -r flow/gds_finish.py
+	$(LAYOUT_KLAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	    -rd output_file=$(LAYOUT_RESULTS)/6_metal_fill.gds $(LAYOUT_RESULTS)/6_sealed.gds
+	FILL_IN=$(LAYOUT_RESULTS)/6_metal_fill.gds FILL_OUT=$(abspath $(FINAL_DIR))/$(TOP).gds \
+	    $(LAYOUT_KLAYOUT) -r flow/gds_fill.py
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
+	LAYOUT_DEF=$(abspath $(FINAL_DIR))/$(TOP).def LAYOUT_IMAGE=$(abspath $(FINAL_DIR))/layout.png $(LAYOUT_DRAW)
+	cp $(LAYOUT_RESULTS)/6_final.odb $@
+
+final: $(FINAL_DB)
+
+# ECO
+# Fixes on the routed database, routed again incrementally and filled; without fixes the
+# stage writes the routed design through unchanged.
+$(ECO_DIR)/$(TOP).odb: $(LAYOUT_STAMPS)/eco.sha256 | $(ROUTE_DB) layout-tool
+	mkdir -p $(@D)
+	rm -f $@
+	LAYOUT_ECO_IN=$(abspath $(ROUTE_DB)) LAYOUT_ECO_OUT=$(abspath $@) LAYOUT_REPORT=$(abspath $(@D))/eco.rpt \
+	    LAYOUT_ECO_FIXES="$(abspath $(LAYOUT_ECO_FIXES))" \
+	    $(call LAYOUT_RUN,flow/eco.tcl)
+	@test -f $@
+
+eco: $(ECO_DIR)/$(TOP).odb
+	@cat $(ECO_DIR)/eco.rpt
+
 layout-clean:
 	rm -rf $(LAYOUT_WORK) $(LAYOUT_STAMPS) $(LAYOUT_BUILD)/floorplan $(LAYOUT_BUILD)/place \
-	    $(LAYOUT_BUILD)/congestion
+	    $(LAYOUT_BUILD)/congestion $(LAYOUT_BUILD)/cts $(LAYOUT_BUILD)/route $(FINAL_DIR) $(ECO_DIR)

@@ -30,6 +30,7 @@ not declared.
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | `signoff --only coverage` |
 | Log FIFO bank hand-over | proof | k-induction passes at 8 records | `make formal` |
+| Placed netlist equal to the RTL | proof | EQUIVALENT (scan_en held at 0) | `make eq` |
 | Size | about 30,000 cells (estimate) | 22,670 synthesized at ALIGN_DEPTH 80 | `make synth` |
 | Utilization at placement | 53% | 53.3% | `make place`, `make checks-ci` |
 | Global-route overflow | 0 | 775 tracks | `make congestion` |
