@@ -1,0 +1,226 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Cells kept from repair (the delay cell) are opened for the move and kept again.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+# Inversions between a clock net and a net above it in the tree; the negative-edge registers
+# hang behind an inverter of the tree, and a new leaf must keep that edge.
+proc inversions {net root} {
+    set count 0
+    while {$net ne $root} {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![regexp {sg13g2_(buf|inv)_} $master]} {
+            utl::error FLW 856 "[$net getName] is not below [$root getName] in the clock tree."
+        }
+        if {[string match "*inv*" $master]} {
+            incr count
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$count % 2}]
+}
+
+# Buffers and inverters left without loads after the moves below are taken out, from the
+# leaves up.
+proc remove_dead_tree_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [output_net $inst]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+# LANE CAPTURE LEAVES
+# The falling-edge capture registers of each lane share one leaf beside the lane's clock pad.
+# The input pad falls about 0.6 ns slower than it rises, so this leaf runs ahead of the rest of
+# the lane's tree, to keep the capture edge within the skew limit of the lane's mean arrival.
+foreach lane {rx0 rx1 rx2 seq} {
+    set mux [$block findInst u_core.u_clk_${lane}_mux.u_cell]
+    set root [output_net $mux]
+    set sinks {}
+    set x 0
+    set y 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_core.u_${lane}.capture*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            set clock [$inst findITerm CLK]
+            lappend sinks $clock
+            lassign [$clock getAvgXY] found sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+    }
+    set edges [lsort -unique [lmap clock $sinks {inversions [$clock getNet] $root}]]
+    if {[llength $edges] != 1} {
+        utl::error FLW 857 "The capture registers of lane $lane see both edges of its clock."
+    }
+    # The leaf hangs halfway down the lane's tree on the way to the first capture register,
+    # so that its edge follows the depth of that tree.
+    set path {}
+    set step [[lindex $sinks 0] getNet]
+    while {$step ne $root} {
+        lappend path $step
+        set step [[[[$step getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set source $root
+    if {[llength $path] > 2} {
+        set source [lindex $path [expr {[llength $path] / 2}]]
+    }
+    set edges [expr {$edges ^ [inversions $source $root]}]
+    set cell [expr {$edges ? "sg13g2_inv_4" : "sg13g2_buf_4"}]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_capture_$lane]
+    set net [odb::dbNet_create $block clknet_capture_$lane]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $source
+    [$leaf findITerm [expr {$edges ? "Y" : "X"}]] connect $net
+    foreach clock $sinks {
+        move_pin $clock $net
+    }
+    $leaf setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks] - 4 * $dbu}]
+    $leaf setPlacementStatus PLACED
+    utl::info FLW 853 "Lane $lane: [llength $sinks] capture registers on their own leaf ($cell) from [$source getName]."
+}
+
+# LOG PORT LEAVES
+# The log output registers and the clk_out delay cell get leaves of their own, at most six
+# neighbours each in the order of their pads, all driven from the net above the delay cell's
+# first leaf. Their clock paths then part only at these matched leaves, which balances them
+# and leaves the timer little reconvergence pessimism between the data branches and the
+# clk_out replica.
+# The new leaves are buffers, so the common net is the nearest one above the delay cell
+# with the same polarity; the tree may end in inverters.
+set delay_input [[$block findInst u_core.u_out_stage.u_out_delay.u_cell] findITerm A]
+set common [$delay_input getNet]
+set inverted 0
+while {1} {
+    set driver [[$common getFirstOutput] getInst]
+    if {[string match "*inv*" [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+    }
+    set common [[$driver findITerm A] getNet]
+    if {!$inverted} {
+        break
+    }
+}
+set sinks [list $delay_input]
+foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
+        continue
+    }
+    foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getInst] ne $pad && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+            lappend sinks [[$iterm getInst] findITerm CLK]
+        }
+    }
+}
+set divider_root [output_net [$block findInst u_core.u_out_stage.u_div_mux.u_cell]]
+set edge [inversions [$delay_input getNet] $divider_root]
+foreach sink $sinks {
+    if {[inversions [$sink getNet] $divider_root] != $edge} {
+        utl::error FLW 858 "[[$sink getInst] getName] is clocked on the other edge of clk_div."
+    }
+}
+set ordered {}
+foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend ordered [list $x $y $sink]
+}
+set ordered [lsort -integer -index 0 $ordered]
+set groups [expr {([llength $ordered] + 5) / 6}]
+set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Two neighbouring leaves share a branch buffer halfway between them, and the common driver
+# moves halfway between the branches, so every leaf sees the same length of wire.
+set branches {}
+for {set group 0} {$group < $groups} {incr group} {
+    if {$group % 2 == 0} {
+        set branch [odb::dbInst_create $block $master clkbuf_log_branch_[expr {$group / 2}]]
+        set branch_net [odb::dbNet_create $block clknet_log_branch_[expr {$group / 2}]]
+        $branch_net setSigType CLOCK
+        [$branch findITerm A] connect $common
+        [$branch findITerm X] connect $branch_net
+        lappend branches [list $branch {}]
+    }
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set leaf [odb::dbInst_create $block $master clkbuf_log_$group]
+    set net [odb::dbNet_create $block clknet_log_$group]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $branch_net
+    [$leaf findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach member $members {
+        move_pin [lindex $member 2] $net
+        incr x [lindex $member 0]
+        incr y [lindex $member 1]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members] - 6 * $dbu}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set last [lindex $branches end]
+    lset branches end [list [lindex $last 0] [concat [lindex $last 1] [list [list $x $y]]]]
+}
+set points {}
+foreach entry $branches {
+    lassign $entry branch places
+    set x 0
+    set y 0
+    foreach place $places {
+        incr x [lindex $place 0]
+        incr y [lindex $place 1]
+    }
+    set x [expr {$x / [llength $places]}]
+    set y [expr {$y / [llength $places] - 6 * $dbu}]
+    $branch setLocation $x $y
+    $branch setPlacementStatus PLACED
+    lappend points [list $x $y]
+}
+utl::info FLW 855 "Removed [remove_dead_tree_cells] buffers and inverters left without loads."
+set driver [[$common getFirstOutput] getInst]
+set strong [regsub {_[0-9]+$} [[$driver getMaster] getName] _16]
+replace_cell [get_cells [$driver getName]] $strong
+set x 0
+set y 0
+foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+}
+$driver setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points] - 6 * $dbu}]
+utl::info FLW 854 "clk_div: $groups log port leaves on [llength $branches] branches under [$common getName], fanout [expr {[llength [$common getITerms]] - 1}]."
+detailed_placement

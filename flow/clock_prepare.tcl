@@ -1,0 +1,50 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTPUT BRANCHES
+# Every output register must drive its pad alone, so that the data branches of the log port
+# match each other and the clk_out replica. Logic that also reads the register's output is
+# moved behind a small buffer beside the register.
+set split 0
+foreach pad [$block getInsts] {
+    if {![string match "sg13g2_IOPadOut*" [[$pad getMaster] getName]]} {
+        continue
+    }
+    set net [[$pad findITerm c2p] getNet]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $pad} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        continue
+    }
+    lassign [[$driver findITerm Q] getAvgXY] found x y
+    set name [regsub -all {[^A-Za-z0-9]+} [$pad getName] _]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]] \
+        -buffer_name ${name}_feedback -net_name ${name}_feedback]
+    $net setDoNotTouch 1
+
+    # A register in a fenced strip keeps its buffer in the same fence.
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                foreach group [$region getGroups] {
+                    $group addInst [$block findInst [get_full_name $buffer]]
+                }
+            }
+        }
+    }
+    incr split
+}
+utl::info FLW 851 "Split the feedback loads off $split output register nets."
+detailed_placement
