@@ -61,3 +61,21 @@ with 5% derates and the specification's uncertainty. Area is standard-cell area.
      - n/a
      - 623,620
      - `first placement <place_first.rst>`_
+   * - routed, unstitched, capture leaf per lane (run 6)
+     - final GDS
+     - +0.047 (sign-off, func)
+     - 0
+     - -2.41 (shift)
+     - 0
+     - 0 router markers; 23 density markers
+     - 665,643
+     - `first routed layouts <route_first.rst>`_
+   * - routed, stitched scan (run 10)
+     - final GDS
+     - -0.097 (sign-off, scan latch paths in func)
+     - n/a
+     - -3.52 (shift), -2.30 (func, scan latch)
+     - 0
+     - 0 router markers
+     - 661,017
+     - `first routed layouts <route_first.rst>`_

@@ -8,7 +8,7 @@ as a 128-bit record in four banks of two 512x64 SRAMs, and drains the log on a 1
 forwarded-clock port. The core clock is 115 MHz. The chip is one flat design with its pad
 ring (4,002 x 1,747 um die).
 
-![Placed layout](doc/layout.png)
+![Routed layout with pad ring and seal ring](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
 with [integration notes](doc/integration.rst) and the [design review](doc/design_review.rst).
@@ -16,10 +16,12 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is not signed off. Figures below come from commit cce0ffa and the runs named
-in each row. RTL, bench, model, constraints and the flow through placement are in place;
-clock trees, routing, GDS and the whole sign-off run are not done yet, and RTL freeze is
-not declared.
+The design is not signed off. The flow reaches a routed GDS with the seal ring and fill,
+and in the sign-off command's timing group every functional path meets setup, hold and
+the output window at slow, typical and fast. What still fails is listed below and in
+signoff/pending. RTL freeze is not declared. Figures come from commit 9e12cdb, with the
+run for each row; the routed figures come from the runs recorded in
+[runs/route_first.rst](runs/route_first.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,16 +33,19 @@ not declared.
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | `signoff --only coverage` |
 | Log FIFO bank hand-over | proof | k-induction passes at 8 records | `make formal` |
 | Placed netlist equal to the RTL | proof | EQUIVALENT (scan_en held at 0) | `make eq` |
-| Size | about 30,000 cells (estimate) | 22,670 synthesized at ALIGN_DEPTH 80 | `make synth` |
+| Size | about 30,000 cells (estimate) | 22,670 synthesized at ALIGN_DEPTH 80; 33,936 routed | `make synth`, run 10 |
 | Utilization at placement | 53% | 53.3% | `make place`, `make checks-ci` |
-| Global-route overflow | 0 | 775 tracks | `make congestion` |
-| Setup at slow, placement | WNS no worse than -0.43 ns | -5.89 ns, ideal clocks, no repair | [first placement](runs/place_first.rst) |
-| Setup and hold, both modes, routed | 0 | not run | |
-| Lane spread per lane | 0.8 ns | not run on a routed layout | `make check-lane-spread` |
-| Output window against clk_out | +/-1.0 ns | not run on a routed layout | `make check-output-skew` |
-| Clock insertion and skew | 3.5 ns; 0.6 / 0.5 ns | not run on a routed layout | `make check-clock-tree` |
+| Setup, func, slow/typical/fast | 0 | met on every functional path; -0.097 ns on 3 scan-latch paths | sign-off timing group, run 10 |
+| Hold, func | 0 | met on every functional path; -2.303 ns on 16 scan-latch paths | sign-off timing group, run 10 |
+| Setup and hold, shift | 0 | setup -0.581 ns, hold -3.521 ns at port budgets | sign-off timing group, run 10 |
+| Output window against clk_out | +/-1.0 ns | met at slow and fast; clk_out trails rising data by 0.037 to 0.115 ns at slow | sign-off, run 6 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.90 ns, 0.45 ns at slow | sign-off, run 6 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | 1.40 ns, 0.46 ns at slow; port skew passes | sign-off, runs 6 and 10 |
+| Routing | no marker, Metal1 to Metal5 | 0 router markers, 0 antenna; 63 port pins on TopMetal2 bond pads | sign-off, run 10 |
+| Global-route overflow | 0 | 0 after the clock tree; 775 tracks at placement alone | runs 10 and `make congestion` |
+| Lane spread per lane | 0.8 ns | not run on the committed layout | `make check-lane-spread` |
 | Static IR drop | 3% | not run | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | LVS 25 of 25 and 23 density markers on an earlier layout; no finished run | run 7 |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending).
 
@@ -58,6 +63,7 @@ the early sign-off run on the placed design, and the floorplan and scan targets.
 | `make synth` | synthesis at the slow corner into build/collagen/synth/ |
 | `make place` | floorplan, pads, macros, power grid, scan, placement |
 | `make congestion` | global route of the placed design, overflow and picture |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees and repair, routing, the ECO stage, the GDS with seal ring and fill into build/collagen/final/ |
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal` | the bank hand-over proof of the log FIFO |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
