@@ -43,7 +43,8 @@ run for each row; the routed figures come from the runs recorded in
 | Lane clock insertion, skew | 3.5 ns, 0.5 ns | 1.40 ns, 0.46 ns at slow; port skew passes | sign-off, runs 6 and 10 |
 | Routing | no marker, Metal1 to Metal5 | 0 router markers, 0 antenna; 63 port pins on TopMetal2 bond pads | sign-off, run 10 |
 | Global-route overflow | 0 | 0 after the clock tree; 775 tracks at placement alone | runs 10 and `make congestion` |
-| Lane spread per lane | 0.8 ns | not run on the committed layout | `make check-lane-spread` |
+| Lane spread per lane | 0.8 ns | no verdict: the 63 port nets lack parasitics | `make check-lane-spread`, run 10 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes on the routed GDS | `make check-tm2-spacing`, run 10 |
 | Static IR drop | 3% | not run | |
 | DRC, LVS | clean | LVS 25 of 25 and 23 density markers on an earlier layout; no finished run | run 7 |
 
