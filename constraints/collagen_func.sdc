@@ -112,3 +112,19 @@ set spi_synchronizers [get_pins *u_pin_sync.stage1*/D]
 set_max_delay 8.696 -ignore_clock_latency -from $spi_inputs -to $spi_synchronizers
 # Hold is not checked into the SPI synchronizers, since the pins are asynchronous to clk_core.
 set_false_path -hold -from $spi_inputs -to $spi_synchronizers
+
+# SCAN LOCKUP LATCHES
+# A lockup latch drives only the scan data pin of the next chain segment, so in func, with
+# scan_en at 0, no path through it carries data. A latch on a lane clock is a crossing into
+# clk_core or another lane there, and keeps a bound.
+set lane_lockups [all_registers -level_sensitive -cells -clock {clk_rx0 clk_rx1 clk_rx2 clk_seq}]
+if {[llength $lane_lockups] > 0} {
+    set scan_data_pins [get_pins */SCD]
+    # The lane lockup latches carry scan data only in shift, where every clock mux passes clk_core.
+    set_max_delay 8.696 -ignore_clock_latency -from $lane_lockups -to $scan_data_pins
+    # Hold is not checked from the lane lockup latches, whose paths carry data only in shift.
+    set_false_path -hold -from $lane_lockups -to $scan_data_pins
+
+    # Hold is not checked from the lane data pins into a chain's first lockup latch, which drives only a scan data pin.
+    set_false_path -hold -from [get_ports {rx0_data* rx1_data* rx2_data* seq_data*}] -to [get_pins scan_lockup_*/D]
+}

@@ -42,3 +42,14 @@ set_input_delay -clock clk_core -min 0.0 $tester_inputs
 set tester_outputs [get_ports {log_data* log_valid site_fail* spi_miso clk_out}]
 set_output_delay -clock clk_core -max 20.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
+
+# PATHS THAT SHIFT DOES NOT USE
+# In shift every scan flip-flop takes its scan input, so the data pins below hold no value that
+# shift needs. The scan flush simulation drives these pins at random while the chains shift.
+set unused_inputs [get_ports {spi_sclk spi_cs_n spi_mosi log_hold}]
+# The SPI pins and log_hold reach only data pins of their synchronizers and log port registers in shift.
+set_false_path -from $unused_inputs
+
+set capture_inputs [get_pins *.capture*/D]
+# Setup is not checked from the lane data pins into the capture registers' data pins, which shift does not use.
+set_false_path -setup -from [get_ports {rx0_data* rx1_data* rx2_data* seq_data*}] -to $capture_inputs
