@@ -9,10 +9,12 @@ interface document.
 Pad order
 ---------
 
-The die is 4,000 by 1,746 um. Each pad is 80 um wide, and the corners are
+The die is 4,002 by 1,754 um. Each pad is 80 um wide, and the corners are
 180 um square. Positions below are pad centres in die coordinates, from the
 die's lower left corner. The south row is full from corner to corner. The
-other rows have IO fillers where no pad is listed.
+other rows have IO fillers where no pad is listed. A 1 um IO filler stands
+between an IOVDD and an IOVSS pad wherever they would abut, because the kit's
+rules fail at that joint.
 
 South, west to east (42 pads, the board's lane order, each lane contiguous with
 its clock in the middle):
@@ -38,43 +40,43 @@ its clock in the middle):
      - 920 to 1,160
    * - 12, 13
      - IOVDD, IOVSS
-     - 1,240, 1,320
+     - 1,240, 1,321
    * - 14 to 17
      - ``rx1_data[0]`` to ``rx1_data[3]``
-     - 1,400 to 1,640
+     - 1,401 to 1,641
    * - 18
      - ``clk_rx1``
-     - 1,720
+     - 1,721
    * - 19 to 22
      - ``rx1_data[4]`` to ``rx1_data[7]``
-     - 1,800 to 2,040
+     - 1,801 to 2,041
    * - 23, 24
      - VDD, VSS
-     - 2,120, 2,200
+     - 2,121, 2,201
    * - 25 to 28
      - ``rx2_data[0]`` to ``rx2_data[3]``
-     - 2,280 to 2,520
+     - 2,281 to 2,521
    * - 29
      - ``clk_rx2``
-     - 2,600
+     - 2,601
    * - 30 to 33
      - ``rx2_data[4]`` to ``rx2_data[7]``
-     - 2,680 to 2,920
+     - 2,681 to 2,921
    * - 34, 35
      - IOVDD, IOVSS
-     - 3,000, 3,080
+     - 3,001, 3,082
    * - 36, 37
      - ``seq_data[0]``, ``seq_data[1]``
-     - 3,160, 3,240
+     - 3,162, 3,242
    * - 38
      - ``clk_seq``
-     - 3,320
+     - 3,322
    * - 39, 40
      - ``seq_data[2]``, ``seq_data[3]``
-     - 3,400, 3,480
+     - 3,402, 3,482
    * - 41, 42
      - VDD, VSS
-     - 3,560, 3,640
+     - 3,562, 3,642
 
 North, west to east (35 pads). ``clk_out`` stands at the die centre, and IO
 supply pairs separate groups of five or six outputs.
@@ -88,46 +90,46 @@ supply pairs separate groups of five or six outputs.
      - x (um)
    * - 1, 2
      - VDD, VSS
-     - 880, 960
+     - 879, 959
    * - 3, 4
      - IOVDD, IOVSS
-     - 1,040, 1,120
+     - 1,039, 1,120
    * - 5 to 10
      - ``log_data[0]`` to ``log_data[5]``
      - 1,200 to 1,600
    * - 11, 12
      - IOVDD, IOVSS
-     - 1,680, 1,760
+     - 1,680, 1,761
    * - 13, 14
      - ``log_data[6]``, ``log_data[7]``
-     - 1,840, 1,920
+     - 1,841, 1,921
    * - 15
      - ``clk_out``
-     - 2,000
+     - 2,001
    * - 16, 17
      - ``log_data[8]``, ``log_data[9]``
-     - 2,080, 2,160
+     - 2,081, 2,161
    * - 18, 19
      - IOVDD, IOVSS
-     - 2,240, 2,320
+     - 2,241, 2,322
    * - 20 to 25
      - ``log_data[10]`` to ``log_data[15]``
-     - 2,400 to 2,800
+     - 2,402 to 2,802
    * - 26, 27
      - IOVDD, IOVSS
-     - 2,880, 2,960
+     - 2,882, 2,963
    * - 28
      - ``log_valid``
-     - 3,040
+     - 3,043
    * - 29 to 32
      - ``site_fail[0]`` to ``site_fail[3]``
-     - 3,120 to 3,360
+     - 3,123 to 3,363
    * - 33, 34
      - IOVDD, IOVSS
-     - 3,440, 3,520
+     - 3,443, 3,524
    * - 35
      - ``log_hold``
-     - 3,600
+     - 3,604
 
 West, south to north (12 pads). ``clk_core`` stands at the middle of the edge
 between an IOVDD and an IOVSS pad.
@@ -141,40 +143,40 @@ between an IOVDD and an IOVSS pad.
      - y (um)
    * - 1, 2
      - VDD, VSS
-     - 393, 473
+     - 397, 477
    * - 3
      - ``rst_n``
-     - 553
+     - 557
    * - 4
      - ``spi_sclk``
-     - 633
+     - 637
    * - 5
      - ``spi_cs_n``
-     - 713
+     - 717
    * - 6
      - IOVDD
-     - 793
+     - 797
    * - 7
      - ``clk_core``
-     - 873
+     - 877
    * - 8
      - IOVSS
-     - 953
+     - 957
    * - 9
      - ``spi_mosi``
-     - 1,033
+     - 1,037
    * - 10
      - ``spi_miso``
-     - 1,113
+     - 1,117
    * - 11
      - ``test_mode``
-     - 1,193
+     - 1,197
    * - 12
      - ``scan_en``
-     - 1,273
+     - 1,277
 
-East, south to north (supply pads only): VDD and VSS at y 560 and 640 beside
-the south band, IOVDD and IOVSS at 833 and 913, VDD and VSS at 1,110 and 1,190
+East, south to north (supply pads only): VDD and VSS at y 518 and 598 beside
+the south band, IOVDD and IOVSS at 837 and 918, VDD and VSS at 1,156 and 1,236
 beside the macro rows.
 
 Supplies

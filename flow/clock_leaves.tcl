@@ -147,6 +147,36 @@ foreach pad [$block getInsts] {
         }
     }
 }
+
+# The registers that capture log_hold are port registers of clk_div as well, so they join the
+# same leaves. They are found through the logic behind the log_hold pad, up to the first
+# register of each path.
+set visited [dict create]
+set queue [list [[$block findInst u_pad_log_hold] findITerm p2c]]
+set queue [list [[lindex $queue 0] getNet]]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $visited [$inst getName]]} {
+            continue
+        }
+        dict set visited [$inst getName] 1
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+            if {[lsearch -exact $sinks $clock] < 0} {
+                lappend sinks $clock
+            }
+            continue
+        }
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+            lappend queue $next
+        }
+    }
+}
+
 set divider_root [output_net [$block findInst u_core.u_out_stage.u_div_mux.u_cell]]
 set edge [inversions [$delay_input getNet] $divider_root]
 foreach sink $sinks {

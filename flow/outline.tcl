@@ -19,7 +19,7 @@ namespace eval outline {
     variable macro_count 8
     variable macro_width 784.48
     variable macro_height 191.34
-    variable cell_area 600000.0           ;# um2 of standard cells at RTL freeze
+    variable cell_area 615357.0           ;# um2 of placed standard cells at RTL freeze
     variable utilization 0.53
 
     # MACRO ROWS
