@@ -155,6 +155,7 @@ module collagen_tb;
   longint lane_phase [4];
   bit lane_run [4];
   bit lane_park_high [4];
+  bit pins_held;              // lane pins driven by a test, not by the lane drivers
   bit lane_quiet [3];
   bit global_quiet;
   int lane_source [3];
@@ -393,6 +394,7 @@ module collagen_tb;
     int slot;
     logic [7:0] value;
     forever begin
+      if (pins_held) wait (!pins_held);
       word = word_at(lane, now_ps()) + 1;
       rise = lane_phase[lane] + longint'(word) * LANE_PERIOD;
       skew = (random32() % 8 == 0) ? random_range(-SKEW_MAX, SKEW_MAX) : 0;
@@ -409,14 +411,14 @@ module collagen_tb;
       captured[lane][slot] = 1'b0;
       if (skew < 0) begin
         wait_until(rise + skew);
-        set_lane_pins(lane, value);
+        if (!pins_held) set_lane_pins(lane, value);
         wait_until(rise);
         if (lane_run[lane]) set_lane_clock(lane, 1'b1);
       end else begin
         wait_until(rise);
         if (lane_run[lane]) set_lane_clock(lane, 1'b1);
         wait_until(rise + skew);
-        set_lane_pins(lane, value);
+        if (!pins_held) set_lane_pins(lane, value);
       end
       wait_until(rise + LANE_HALF);
       if (lane_run[lane] || !lane_park_high[lane]) begin
@@ -1332,6 +1334,7 @@ module collagen_tb;
       last_flag_step[s] = -1000;
       mask_setting[s] = '0;
     end
+    pins_held = 1'b0;
     global_quiet = 1'b0;
     fail_ppm = 0;
     burst_first = NEVER;
@@ -2216,11 +2219,119 @@ module collagen_tb;
     reg_read(REG_ID, value);
   endtask
 
+  // TEST MODE
+  // test_mode changes only while clk_core is stopped. clk_core is then the clock of every lane, so
+  // the bench drives the lane pins from it, and the drain receiver's checks, which assume clk_div,
+  // rest. Every clock gate is open, so every delay row loads at every edge and a channel with any
+  // delay above 0 gives the bit of the step before. Each failing word is then counted exactly once.
+  // The fail counts are taken to their limit here, where a step comes in every core cycle and no
+  // lane clock runs, because that is several times faster to simulate than in func mode.
+  localparam int TEST_FAILS = 120;
+  localparam int SATURATING_FAILS = 65600;
+
+  task automatic set_test_pins(logic [3:0] nibble, logic [7:0] bits);
+    @(posedge clk_core);
+    #(core_half / 2);
+    seq_data = nibble;
+    rx0_data = bits;
+    rx1_data = bits;
+    rx2_data = bits;
+  endtask
+
+  task automatic switch_test_mode(logic value);
+    core_enable = 1'b0;
+    #(2 * core_period);
+    test_mode = value;
+    core_enable = 1'b1;
+  endtask
+
+  task automatic test_mode_capture();
+    logic [31:0] value;
+    logic [31:0] first_cycle;
+    logic [31:0] word;
+    int delay_value [24];
+
+    reset_assert();
+    armed = 1'b0;
+    for (int l = 0; l < 4; l++) lane_run[l] = 1'b0;
+    pins_held = 1'b1;
+    seq_data = CODE_IDLE;
+    rx0_data = '0;
+    rx1_data = '0;
+    rx2_data = '0;
+    switch_test_mode(1'b1);
+
+    // clk_core at clk_out, outputs held by rst_n
+    for (int i = 0; i < 20; i++) begin
+      @(posedge clk_core);
+      #(core_half / 2);
+      if (clk_out !== 1'b1 || log_valid !== 1'b0 || log_data !== 16'h0 || site_fail !== 4'h0)
+        fail($sformatf("test mode in reset: clk_out %b valid %b data %04h site %b after a clk_core rise",
+                       clk_out, log_valid, log_data, site_fail));
+      @(negedge clk_core);
+      #(core_half / 2);
+      if (clk_out !== 1'b0) fail("test mode: clk_out is high while clk_core is low");
+    end
+    rst_n = 1'b1;
+    for (int i = 0; i < 30; i++) set_test_pins(CODE_IDLE, 8'h00);
+
+    // delays from 1 to past the deepest row
+    for (int c = 0; c < 24; c++) delay_value[c] = 1 + (c * 37) % 100;
+    for (int k = 0; k < 6; k++) begin
+      word = '0;
+      for (int j = 0; j < 4; j++) word[8 * j +: 7] = 7'(delay_value[4 * k + j]);
+      raw_write(REG_DELAY + k, word);
+    end
+
+    // START, a failing word on every channel in every other step, STOP
+    for (int i = 0; i < 30; i++) set_test_pins(CODE_IDLE, 8'h00);
+    set_test_pins(CODE_START, 8'h00);
+    for (int i = 0; i < 20; i++) set_test_pins(CODE_IDLE, 8'h00);
+    for (int i = 0; i < 2 * TEST_FAILS; i++) set_test_pins(CODE_IDLE, (i % 2 == 0) ? 8'hFF : 8'h00);
+    for (int i = 0; i < 20; i++) set_test_pins(CODE_IDLE, 8'h00);
+    set_test_pins(CODE_STOP, 8'h00);
+    for (int i = 0; i < 20; i++) set_test_pins(CODE_IDLE, 8'h00);
+
+    for (int c = 0; c < 24; c++) begin
+      reg_peek(REG_PIN_INFO + c, value);
+      if (value[31] !== 1'b1 || value[15:0] !== 16'(TEST_FAILS))
+        fail($sformatf("test mode: PIN_INFO[%0d] %08h, want valid and %0d fails at delay %0d", c, value,
+                       TEST_FAILS, delay_value[c]));
+      reg_peek(REG_PIN_FIRST_LO + c, value);
+      if (c == 0) first_cycle = value;
+      else if (value !== first_cycle)
+        fail($sformatf("test mode: pin %0d first fails at cycle %0d, pin 0 at %0d", c, value, first_cycle));
+    end
+
+    // fail counts stop at 65,535
+    set_test_pins(CODE_START, 8'h00);
+    set_test_pins(CODE_IDLE, 8'hFF);
+    #(longint'(SATURATING_FAILS) * core_period);
+    set_test_pins(CODE_STOP, 8'h00);
+    for (int i = 0; i < 20; i++) set_test_pins(CODE_IDLE, 8'h00);
+    for (int c = 0; c < 24; c++) begin
+      reg_peek(REG_PIN_INFO + c, value);
+      if (value[31] !== 1'b1 || value[15:0] !== 16'hFFFF)
+        fail($sformatf("test mode: PIN_INFO[%0d] %08h after %0d more fails, want valid and 65,535", c, value,
+                       SATURATING_FAILS));
+    end
+    reg_peek(REG_PIN_FIRST_LO + random_range(0, 23), value);
+    if (value !== first_cycle) fail($sformatf("test mode: a restart moved a first-fail cycle to %0d", value));
+
+    // back to func mode through rst_n
+    rst_n = 1'b0;
+    switch_test_mode(1'b0);
+    pins_held = 1'b0;
+    for (int l = 0; l < 4; l++) lane_run[l] = 1'b1;
+    #(RESET_MIN);
+    reset_release();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int first_lane;
     logic [2:0] lanes;
-    watchdog_ps = 64'd1000000000;
+    watchdog_ps = 64'd2000000000;
     power_up();
     first_cycle_access();
     start_session(24'h000600);
@@ -2292,6 +2403,7 @@ module collagen_tb;
     measure_offsets(3'b111, 1'b1);
     for (int l = 0; l < 3; l++) lane_quiet[l] = 1'b0;
     wait_words(800);
+    test_mode_capture();
     finish_run();
   endtask
 
