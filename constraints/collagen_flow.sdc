@@ -48,6 +48,9 @@ foreach {clock data} {clk_rx0 rx0_data* clk_rx1 rx1_data* clk_rx2 rx2_data* clk_
 
 # The lane data pins also carry scan_in, driven by the tester at the rising edge of clk_core in shift mode.
 set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports {rx0_data* rx1_data* rx2_data* seq_data*}]
+# Hold is not repaired from clk_core into the capture registers' data pins, which take lane data
+# only in func, on the lane clock. A delay cell there would widen the lane's spread.
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins *.capture*/D]
 
 # LOG PORT
 set log_outputs [get_ports {log_data* log_valid site_fail*}]

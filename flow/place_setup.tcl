@@ -119,6 +119,42 @@ foreach inst $macros {
 }
 utl::info FLW 831 "Fenced $fenced read registers along the pin edges of [llength $macros] macros."
 
+# CAPTURE REGISTERS
+# Each lane's capture registers are fenced into four rows above its pads, just over the row of
+# the pad buffers, so that every data bit runs the same short way from pad to register and
+# the lane's spread stays within its budget.
+set core_bottom [expr {[$core yMin] / $dbu}]
+foreach lane {rx0 rx1 rx2 seq} {
+    set left ""
+    set right ""
+    foreach pad [$block getInsts] {
+        if {![string match "u_pad_${lane}_data_*" [$pad getName]] && [$pad getName] ne "u_pad_clk_${lane}"} {
+            continue
+        }
+        set box [$pad getBBox]
+        if {$left eq "" || [$box xMin] < $left} {
+            set left [$box xMin]
+        }
+        if {$right eq "" || [$box xMax] > $right} {
+            set right [$box xMax]
+        }
+    }
+    set name "capture_registers_$lane"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $left [expr {round(($core_bottom + $outline::row_height) * $dbu)}] \
+        $right [expr {round(($core_bottom + 5 * $outline::row_height) * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_core.u_${lane}.capture*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    utl::info FLW 833 "Fenced $count capture registers of lane $lane above its pads."
+}
+
 # CHANNEL KEEP-OUT
 # The datapath channel carries the write data out to all eight macros and the read data of
 # every bank in to the corridor. Other cells there take the tracks that this traffic needs,
