@@ -47,11 +47,13 @@ layout: $(LAYOUT)
 
 # SIGN-OFF
 # The whole sign-off run on the layout rebuilt to GDS, then the project's own checks, which read
-# the parasitics that the run leaves. The checks run even where the sign-off run fails.
+# the parasitics that the run leaves, and their deliberate bad inputs. The checks run even where
+# the sign-off run fails.
 signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-faults || status=1; \
 	exit $$status
 
 # FORMAL

@@ -18,7 +18,7 @@ SCAN_STITCHED ?= 1
 FINAL_DIR ?= $(DESIGN_DIR)/final
 FINAL_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 FINAL_GDS ?= $(FINAL_DIR)/$(TOP).gds
-PARASITICS_DIR ?= build/signoff/$(DESIGN)/parasitics
+PARASITICS_DIR ?= $(SIGNOFF_DIR)/$(DESIGN)/parasitics
 SPEF_slow ?= $(PARASITICS_DIR)/slow_1p08V_125C.spef
 SPEF_fast ?= $(PARASITICS_DIR)/fast_1p32V_m40C.spef
 FUNC_SDC ?= constraints/collagen_func.sdc
@@ -119,6 +119,49 @@ checks-ci: check-floorplan
 checks: check-floorplan check-lane-spread check-output-skew check-clock-tree check-tm2-spacing \
     check-latency check-reset-xcheck check-scan-flush
 
+# AFTER SIGN-OFF
+# Runs once a whole sign-off run has left its parasitics in PARASITICS_DIR. The latency run of
+# the bench comes first, then every check runs even after a miss, and the target fails if any
+# of them did. Old reports are removed first, so that a check that stops early cannot show a
+# verdict from an earlier run.
+SIGNOFF_CHECKS = floorplan lane-spread output-skew clock-tree tm2-spacing latency reset-xcheck scan-flush
+
+signoff_reports_floorplan = floorplan
+signoff_reports_lane-spread = lane_spread_slow lane_spread_fast
+signoff_reports_output-skew = output_skew_slow output_skew_fast
+signoff_reports_clock-tree = clock_tree_func_slow clock_tree_func_fast $(addprefix clock_tree_shift_,$(CLOCK_TREE_SHIFT))
+signoff_reports_tm2-spacing = tm2_spacing
+signoff_reports_latency = latency
+signoff_reports_reset-xcheck = reset_xcheck
+signoff_reports_scan-flush = scan_chains scan_flush
+
+# $(1) check; prints one line with the verdict of every session of the check
+signoff_summary = result=PASS; verdicts=""; \
+    for report in $(signoff_reports_$(1)); do \
+        line=$$(tail -n 1 $(CHECKS_DIR)/$$report.rpt 2>/dev/null); \
+        if [ -z "$$line" ]; then line="$$report: no report"; fi; \
+        echo "$$line" | grep -q "^[^:]* PASS:" || result=FAIL; \
+        verdicts="$$verdicts$${verdicts:+; }$$line"; \
+    done; \
+    echo "check-$(1) $$result: $$verdicts"; \
+    if [ $$result != PASS ]; then failed=$$((failed + 1)); fi
+
+# The removal stands on a line of its own, so that make -n only prints it.
+signoff-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/*.rpt $(CHECKS_DIR)/scan_lengths.txt $(LATENCY_LOG)
+	@if [ ! -f $(SPEF_slow) ] || [ ! -f $(SPEF_fast) ]; then echo "signoff-checks: no parasitics in $(PARASITICS_DIR)"; fi; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-latency; then latency_run=PASS; \
+	else latency_run=FAIL; rm -f $(LATENCY_LOG); fi; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix check-,$(SIGNOFF_CHECKS)); \
+	failed=0; \
+	echo "OWN CHECKS AFTER SIGN-OFF"; \
+	echo "sim-latency $$latency_run: log in $(LATENCY_LOG)"; \
+	if [ $$latency_run != PASS ]; then failed=1; fi; \
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_summary,$(check));) \
+	if [ $$failed -gt 0 ]; then echo "signoff-checks FAIL: $$failed of $(words sim-latency $(SIGNOFF_CHECKS)) missed"; exit 1; fi; \
+	echo "signoff-checks PASS: sim-latency and $(words $(SIGNOFF_CHECKS)) checks"
+
 # DELIBERATE BAD INPUTS
 # Each check must fail on its bad input, with the miss that the input was made for.
 # $(1) check target, $(2) make arguments with the bad input, $(3) text of the expected miss
@@ -135,13 +178,30 @@ check-floorplan-fault:
 	@$(call expect_miss,check-floorplan,FLOORPLAN_CONFIG=tests/cases/floorplan_layers.mk,MAX_ROUTING_LAYER is TopMetal1)
 
 check-lane-spread-fault:
-	@$(call expect_miss,check-lane-spread,CHECK_SDF=tests/cases/lane_spread_slow_bit.sdf,MISS rx1: spread)
+	@$(call expect_miss,check-lane-spread,CHECK_SDF=tests/cases/lane_spread_slow_bit.sdf,MISS rx1: spread .* to rx1_data.5.)
 
 check-output-skew-fault:
 	@$(call expect_miss,check-output-skew,CHECK_SDF=tests/cases/output_skew_slow_pin.sdf,MISS log_data.9. rise)
 
 check-clock-tree-fault:
 	@$(call expect_miss,check-clock-tree,FUNC_SDC="$(FUNC_SDC) tests/cases/clock_tree_slew.sdc",over the 0.010 ns slew limit)
+
+# The slow parasitics lose the net of one csr register, which no check may accept.
+PARASITICS_CASE = $(CHECKS_DIR)/faults/parasitics_missing_net.spef
+
+$(PARASITICS_CASE): tests/cases/parasitics_missing_net.txt $(SPEF_slow)
+	@mkdir -p $(dir $@)
+	@MISSING_NET="$$(cat $<)" awk 'BEGIN { net = ENVIRON["MISSING_NET"] } \
+	    /^\*NAME_MAP/ { names = 1 } \
+	    /^\*(PORTS|D_NET)/ { names = 0 } \
+	    names && $$2 == net { alias = $$1 } \
+	    /^\*D_NET/ { skip = ($$2 == alias || $$2 == net) } \
+	    skip && /^\*END/ { skip = 0; dropped = 1; next } \
+	    !skip { print } \
+	    END { exit !dropped }' $(SPEF_slow) > $@ || { rm -f $@; echo "no net $$(cat $<) in $(SPEF_slow)"; exit 1; }
+
+check-parasitics-fault: $(PARASITICS_CASE)
+	@$(call expect_miss,check-clock-tree,SPEF_slow=$(PARASITICS_CASE),drivers without parasitics beyond the bond pad nets)
 
 check-tm2-spacing-fault:
 	@$(call expect_miss,check-tm2-spacing,TM2_LAYOUT=tests/cases/tm2_close.def,MISS 4.000 um between TopMetal2 lines)
@@ -153,20 +213,22 @@ check-latency-fault:
 check-reset-xcheck-fault:
 	@$(call expect_miss,check-reset-xcheck,XCHECK_SOURCES="-f $(RTL_LIST)" XCHECK_RESET_NS=0,control outputs unknown after reset)
 
-# The small stitched netlist shifts whole; with a link cut, or one chain given a flop too many,
-# the check must fail.
+# The small stitched netlist shifts whole; with a link cut, one chain given a flop too many, or
+# a scan enable that log_hold can take away, the check must fail.
 check-scan-flush-fault:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-flush SCAN_NETLIST=tests/cases/scan_chains.v CHECKS_DIR=$(CHECKS_DIR)/faults
 	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains_cut.v,chain 8 is cut)
 	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains.v SCAN_FLUSH_ARGS=+length5=4,MISS chain 5)
+	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains_hold.v,MISS chain 6)
 
 # The cases of the routed checks need the routed design and its parasitics.
 checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault \
     check-scan-flush-fault
 
-checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault
+checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
+    check-parasitics-fault
 
-.PHONY: check-floorplan check-lane-spread check-output-skew check-clock-tree check-tm2-spacing \
+.PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-clock-tree check-tm2-spacing \
     check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \
     check-floorplan-fault check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
-    check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault check-scan-flush-fault
+    check-parasitics-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault check-scan-flush-fault

@@ -15,6 +15,11 @@ set lanes {
 set worst_spread 0.0
 set worst_lane ""
 foreach {lane clock width} $lanes {
+    # The scan lockup latches on a lane clock take a lane pin too, but only in shift.
+    array unset capture_pins
+    foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
+        set capture_pins([get_full_name $pin]) 1
+    }
     set offsets {}
     for {set bit 0} {$bit < $width} {incr bit} {
         set port "${lane}_data\[$bit\]"
@@ -25,7 +30,8 @@ foreach {lane clock width} $lanes {
             foreach end $ends {
                 set endpoint [get_property $end endpoint]
                 if {[get_name [get_property $end endpoint_clock]] ne $clock
-                    || [get_property $endpoint lib_pin_name] ne "D"} {
+                    || [get_property $endpoint lib_pin_name] ne "D"
+                    || ![info exists capture_pins([get_full_name $endpoint])]} {
                     continue
                 }
                 set points [get_property $end points]
@@ -54,7 +60,7 @@ foreach {lane clock width} $lanes {
         $lane $spread $lowest $lowest_what $lowest_data $lowest_clock \
         $highest $highest_what $highest_data $highest_clock]
     if {$spread > $spread_limit} {
-        miss [format "%s: spread %.3f ns over %.1f ns" $lane $spread $spread_limit]
+        miss [format "%s: spread %.3f ns over %.1f ns, from %s to %s" $lane $spread $spread_limit $lowest_what $highest_what]
     }
     if {$spread >= $worst_spread} {
         set worst_spread $spread

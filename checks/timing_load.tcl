@@ -40,6 +40,82 @@ proc verdict {check summary} {
     exit [expr {[llength $::misses] > 0}]
 }
 
+# PARASITIC ANNOTATION
+# True where NET joins one top-level port to the pad pin of one pad cell, with at most the
+# bond pad on it besides.
+proc bond_pad_net {net} {
+    if {[llength [get_ports -quiet -of_objects $net]] != 1} {
+        return 0
+    }
+    set pad_pins 0
+    set bond_pads 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set cell [get_property [$pin instance] ref_name]
+        if {$cell eq "bondpad_70x70"} {
+            incr bond_pads
+        } elseif {[regexp {^sg13g2_IOPad} $cell] && [$pin port_name] eq "pad"} {
+            incr pad_pins
+        } else {
+            return 0
+        }
+    }
+    expr {$pad_pins == 1 && $bond_pads <= 1}
+}
+
+# The extraction leaves the nets between bond pads and pad cells unannotated. Their wire is the
+# bond pad's own TopMetal2 above the pad cell, and the pad cell's Liberty models the pad pin, so
+# they are timed without parasitics. Every other driver must be annotated in full.
+proc check_annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [split [sta::redirect_string_end] "\n"]
+    set section ""
+    set bond_pad_nets 0
+    set others {}
+    set partial {}
+    foreach line $annotation {
+        set line [string trim $line]
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set section unannotated
+            continue
+        }
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set section partial
+            continue
+        }
+        if {$line eq "" || $section eq ""} {
+            continue
+        }
+        if {$section eq "partial"} {
+            lappend partial $line
+            continue
+        }
+        set port [get_ports -quiet $line]
+        set pin [get_pins -quiet $line]
+        set net NULL
+        if {$port ne ""} {
+            set net [[[sta::get_port_pin $port] term] net]
+        } elseif {[llength $pin] == 1} {
+            set net [$pin net]
+        }
+        if {$net ne "NULL" && [bond_pad_net $net]} {
+            incr bond_pad_nets
+        } else {
+            lappend others $line
+        }
+    }
+    if {$section ne "partial"} {
+        miss "the parasitic annotation report was not understood"
+    }
+    note "$bond_pad_nets port nets between a bond pad and its pad cell are timed without parasitics, since their wire is the bond pad's own metal and the pad cell's Liberty models the pad pin"
+    if {[llength $others] > 0} {
+        miss "drivers without parasitics beyond the bond pad nets: [llength $others], first [lindex $others 0]"
+    }
+    if {[llength $partial] > 0} {
+        miss "drivers with partial parasitics: [llength $partial], first [lindex $partial 0]"
+    }
+}
+
 # Parasitics come after any load that a check sets, since a later load is not timed with them.
 proc read_parasitics {} {
     read_spef $::env(CHECK_SPEF)
@@ -49,12 +125,7 @@ proc read_parasitics {} {
     if {[info exists ::env(CHECK_SDF)] && $::env(CHECK_SDF) ne ""} {
         read_sdf $::env(CHECK_SDF)
     }
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > 0} {
-        miss "the parasitics do not cover the netlist: [string trim $annotation]"
-    }
+    check_annotation
 
     # Arrivals are found on demand. The worst slack reports find them at every pin before
     # single pins are read.

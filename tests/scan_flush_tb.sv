@@ -5,7 +5,7 @@ module scan_flush_tb;
 
     localparam realtime SHIFT_PERIOD = 40ns;     // 25 MHz shift
     localparam int CHAINS = 16;
-    localparam int COMPARED = 64;                // bits compared at the end of each chain
+    localparam int COMPARED = 512;               // fewest bits compared per chain
 
     // PORTS
     logic clk_core = 1'b0;
@@ -17,9 +17,10 @@ module scan_flush_tb;
     logic test_mode = 1'b1;
     logic scan_en = 1'b1;
     logic [CHAINS-1:0] scan_in = '0;
-    wire  [7:0] rx0_data = {4'b0000, scan_in[3:0]};
-    wire  [7:0] rx1_data = {4'b0000, scan_in[7:4]};
-    wire  [7:0] rx2_data = {4'b0000, scan_in[11:8]};
+    logic [11:0] lane_free = '0;                 // lane data bits that carry no scan_in
+    wire  [7:0] rx0_data = {lane_free[3:0], scan_in[3:0]};
+    wire  [7:0] rx1_data = {lane_free[7:4], scan_in[7:4]};
+    wire  [7:0] rx2_data = {lane_free[11:8], scan_in[11:8]};
     wire  [3:0] seq_data = scan_in[15:12];
     logic clk_rx0 = 1'b0;
     logic clk_rx1 = 1'b0;
@@ -32,6 +33,39 @@ module scan_flush_tb;
     logic log_hold = 1'b0;
 
     collagen_chip dut (.*);
+
+    // FUNCTIONAL INPUTS
+    // Shift must not depend on any input that is not a scan input, because the shift constraints
+    // leave these pins untimed into the registers' data pins. They get new random values at both
+    // edges of every shift clock, in the same time step as the edge.
+    localparam int FREE_INPUTS = 16;
+    wire [FREE_INPUTS-1:0] free_inputs = {lane_free, log_hold, spi_mosi, spi_cs_n, spi_sclk};
+    string free_names [FREE_INPUTS];
+    int free_rises [FREE_INPUTS];
+    int free_falls [FREE_INPUTS];
+    int free_changes = 0;
+
+    task automatic drive_free_inputs();
+        {lane_free, log_hold, spi_mosi, spi_cs_n, spi_sclk} = FREE_INPUTS'($urandom);
+        free_changes++;
+    endtask
+
+    always @(free_inputs) begin
+        for (int index = 0; index < FREE_INPUTS; index++) begin
+            if (free_inputs[index] === 1'b1) free_rises[index]++;
+            if (free_inputs[index] === 1'b0) free_falls[index]++;
+        end
+    end
+
+    initial begin
+        free_names[0] = "spi_sclk";
+        free_names[1] = "spi_cs_n";
+        free_names[2] = "spi_mosi";
+        free_names[3] = "log_hold";
+        for (int bit_index = 0; bit_index < 12; bit_index++) begin
+            free_names[4 + bit_index] = $sformatf("rx%0d_data[%0d]", bit_index / 4, 4 + bit_index % 4);
+        end
+    end
 
     // SHIFT
     // Chain k shifts bit n in at clock n, so after clock c its last flop holds bit c - length.
@@ -63,6 +97,8 @@ module scan_flush_tb;
             if (length[chain] > longest) longest = length[chain];
         end
 
+        // Every bit that leaves a chain after it has filled is compared, so each flop passes at
+        // least COMPARED random bits while the functional inputs change.
         for (int clock = 1; clock <= longest + COMPARED; clock++) begin
             for (int chain = 0; chain < CHAINS; chain++) begin
                 pattern[chain].push_back(1'($urandom));
@@ -70,9 +106,10 @@ module scan_flush_tb;
             end
             #(SHIFT_PERIOD / 4);
             clk_core = 1'b1;
+            drive_free_inputs();
             #(SHIFT_PERIOD / 2);
             for (int chain = 0; chain < CHAINS; chain++) begin
-                if (clock >= length[chain] && clock < length[chain] + COMPARED) begin
+                if (clock >= length[chain]) begin
                     compared[chain]++;
                     if (log_data[chain] !== pattern[chain][clock - length[chain]]) begin
                         if (wrong[chain] == 0) first_wrong[chain] = $sformatf("clock %0d gave %b for %b", clock,
@@ -82,8 +119,18 @@ module scan_flush_tb;
                 end
             end
             clk_core = 1'b0;
+            drive_free_inputs();
             #(SHIFT_PERIOD / 4);
         end
+
+        for (int index = 0; index < FREE_INPUTS; index++) begin
+            if (free_rises[index] == 0 || free_falls[index] == 0) begin
+                $fdisplay(report, "MISS %s was not driven to both values while shifting", free_names[index]);
+                failing++;
+            end
+        end
+        $fdisplay(report, "functional inputs driven at random at both edges of every shift clock, %0d changes: %s",
+                  free_changes, describe_free_inputs());
 
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (wrong[chain] > 0) begin
@@ -95,14 +142,20 @@ module scan_flush_tb;
             end
         end
         if (failing > 0) begin
-            $fdisplay(report, "scan_flush FAIL: %0d chains do not shift", failing);
-            $error("%0d chains do not shift", failing);
+            $fdisplay(report, "scan_flush FAIL: %0d misses", failing);
+            $error("%0d misses in the scan flush", failing);
         end else begin
-            $fdisplay(report, "scan_flush PASS: %0d chains, %0d bits through each, longest chain %0d flops",
-                      CHAINS, COMPARED, longest);
+            $fdisplay(report, "scan_flush PASS: %0d chains, at least %0d bits through each, longest chain %0d flops, %0d functional inputs random",
+                      CHAINS, COMPARED, longest, FREE_INPUTS);
         end
         $fclose(report);
         $finish;
     end
+
+    function automatic string describe_free_inputs();
+        string text = free_names[0];
+        for (int index = 1; index < FREE_INPUTS; index++) text = {text, " ", free_names[index]};
+        return text;
+    endfunction
 
 endmodule
