@@ -49,6 +49,7 @@ model = ["tb/cells/sg13g2_corner.v"]
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+lib = "tests/bondpad_70x70.lib"
 model = ["tests/bondpad_70x70.sv"]
 
 # SCAN

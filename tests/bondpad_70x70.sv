@@ -1,5 +1,5 @@
 // Bond pad, a cell of the layout with no function.
 module bondpad_70x70 (
-    inout wire pad
+    input wire pad
 );
 endmodule

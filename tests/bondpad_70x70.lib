@@ -1,0 +1,24 @@
+library (bondpad_70x70) {
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  capacitive_load_unit (1, pf);
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1nW";
+  nom_process : 1.0;
+  nom_voltage : 1.2;
+  nom_temperature : 25.0;
+
+  /* The bond pad is the metal above a pad cell's pad pin, with no function. Its own load of a
+     few tens of fF stands beside the board's 10 pF and is left out. */
+  cell (bondpad_70x70) {
+    area : 4900.0;
+    dont_touch : true;
+    dont_use : true;
+    pin (pad) {
+      direction : input;
+      capacitance : 0.0;
+    }
+  }
+}
