@@ -2113,6 +2113,58 @@ module collagen_tb;
     lane_status[lane] = LANE_OUT;
   endtask
 
+  // A lane that joins in the step that drops another. Lane 1 runs on lane 2's clock, so it joins with
+  // the newest entry that lane 2 held in the cycle before. Lane 2 holds four entries only in a cycle
+  // that steps, because the empty lane 0 is dropped in that cycle and no longer holds the step back,
+  // so lane 1 leads lane 2 by two words at most.
+  task automatic join_at_drop();
+    int lead;
+
+    for (int l = 0; l < 3; l++) lane_quiet[l] = 1'b1;
+    wait_words(longest_delay() + 30);
+    for (int l = 0; l < 3; l++) set_lane_state(l, LANE_UNKNOWN, 0);
+
+    // lanes 1 and 2 on one clock, just ahead of the sequencer lane
+    write_control(3'b001, 3'b000);
+    lane_run[1] = 1'b0;
+    lane_run[2] = 1'b0;
+    wait_words(20);
+    lane_phase[2] = (lane_phase[3] + LANE_PERIOD - 1000) % LANE_PERIOD;
+    lane_phase[1] = lane_phase[2];
+    lane_run[2] = 1'b1;
+    wait_words(30);
+
+    // Lane 1 is enabled with its clock stopped, so it waits without joining.
+    write_control(3'b111, 3'b000);
+    wait_words(100);
+
+    // lane 0 stops as lane 1 starts
+    expect_dropped_care[0] = 1'b0;
+    lane_run[0] = 1'b0;
+    lane_run[1] = 1'b1;
+    wait_words(100);
+    lane_event(0, step_now() - 50, LANE_OUT, 0);
+    lane_status[0] = LANE_OUT;
+    expect_dropped[0] = 1'b1;
+    expect_dropped_care[0] = 1'b1;
+    lane_run[0] = 1'b1;
+    read_status(1'b0);
+
+    measure_offsets(3'b110, 1'b1);
+    lead = lane_offset[1] - lane_offset[2];
+    note($sformatf("lane 1 joined as lane 0 was dropped and leads lane 2 by %0d words", lead));
+    if (lead > 2) fail($sformatf("lane 1 leads lane 2 by %0d words after joining as lane 0 was dropped", lead));
+
+    // lane 0 back
+    reg_write(REG_STATUS, 32'h1 << 4);
+    write_control(3'b111, 3'b001);
+    set_lane_state(0, LANE_UNKNOWN, 0);
+    write_control(3'b111, 3'b000);
+    lane_quiet[1] = 1'b0;
+    lane_quiet[2] = 1'b0;
+    rejoin(0, "drop at a join");
+  endtask
+
   task automatic test_lanes();
     logic [31:0] value;
     int l;
@@ -2184,6 +2236,8 @@ module collagen_tb;
     for (l = 0; l < 3; l++) lane_quiet[l] = 1'b0;
     measure_offsets(3'b111, 1'b1);
     wait_words(200);
+
+    join_at_drop();
 
     // lane clocks that start after rst_n, one at a time in mid-traffic
     reset_assert();
