@@ -31,6 +31,7 @@ EQ_DIR := $(DESIGN_DIR)/eq
 SIGNOFF_CONFIG := signoff/collagen.toml
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include tools/sim.mk
@@ -48,10 +49,10 @@ layout: $(LAYOUT)
 # SIGN-OFF
 # The whole sign-off run on the layout rebuilt to GDS, then the project's own checks, which read
 # the parasitics that the run leaves, and their deliberate bad inputs. The checks run even where
-# the sign-off run fails.
+# the sign-off run fails. SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 signoff: layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-faults || status=1; \
 	exit $$status
