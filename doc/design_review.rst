@@ -25,8 +25,11 @@ L4, with what was decided. Each row names the test or run that covers it.
        Output registers beside their pads. ``clk_out`` is a replica branch
        through a delay cell and the same pad, trailing rising data by 0.01 to
        0.26 ns at slow. North clk_div leaves within 0.05 ns.
-     - sign-off output budgets in func at slow and fast, output skew report at
-       both corners
+     - sign-off ``slack`` (output budgets in func at slow, typical and fast) and
+       ``make check-output-skew`` at slow and fast, both on run 14
+       (runs/signoff_first.rst): output setup 0.259 ns and output hold
+       0.694 ns worst at slow (0.329 and 0.778 ns at fast); output skew -0.418
+       ns at slow and -0.449 ns at fast against the +/-1.0 ns window
    * - R2
      - A compare lane released from soft reset in mid-traffic leaves the other
        lanes 4 to 6 entries ahead for good. Latency becomes 13.5 to 15.6 core
@@ -48,7 +51,9 @@ L4, with what was decided. Each row names the test or run that covers it.
        Budget: pad 0.55 to 0.65 ns, capture skew 0.05 ns on one leaf, routes
        0.1 ns. One identical buffer beside every data pad, with the scan tap
        behind it.
-     - per-lane spread report at slow and fast
+     - ``make check-lane-spread`` at slow and fast on run 14
+       (runs/signoff_first.rst): worst spread 0.728 ns (rx1) at slow and
+       0.279 ns at fast against 0.8 ns, every data bit and both edges
    * - R4
      - Closing the write bank whenever the drain waits on it closes banks after
        1, about 17 and about 240 records in an all-fail burst from empty. The
@@ -67,9 +72,10 @@ L4, with what was decided. Each row names the test or run that covers it.
        corridor overflows, the die is widened by a south supply pair.
        The channel between the macro rows was then set to 160 um from the
        congestion map.
-     - ``make congestion``: global-route overflow and picture of the placed
-       design, recorded in runs/place_channels.rst (775 tracks, 109% in the
-       tightest gcell, at the channel's mouth into the corridor; still open)
+     - ``make congestion`` on the placed design (runs/place_channels.rst) and the
+       global route of the routed layout of run 14 (runs/signoff_first.rst):
+       no gcell edge short of tracks, the tightest gcell at 100% at the top of
+       the corridor, and 0 markers after detailed routing
    * - R6
      - In shift ``clk_out`` carries clk_core with 1.2 ns setup uncertainty, so
        the +/-1.0 ns window fails before OCV. Chains on separate tester clocks
@@ -78,8 +84,11 @@ L4, with what was decided. Each row names the test or run that covers it.
      - Window and ``log_hold`` budgets apply in func only. In shift every
        register runs on clk_core through the root muxes, and ports are timed
        against clk_core at its pin with half the tester period.
-     - sign-off timing in shift at slow and fast, scan shift simulation through
-       every chain
+     - sign-off ``slack`` in shift at slow, typical and fast, and
+       ``make check-scan-flush`` through all 16 chains, both on run 14
+       (runs/signoff_first.rst): shift setup met (0 ns on a latch that
+       borrows) and hold 0.179 ns at slow and 0.033 ns at fast; all 16 chains
+       shift 512 random bits with the functional inputs random
    * - R7
      - A register in front of ``log_hold`` lets one more beat go after the
        receiver raises it.

@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C)
 with 5% derates and the specification's uncertainty. Area is standard-cell area.
+``signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` writes it with the
+sign-off run's main figures (run 15), and the record check of later runs compares them.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,21 @@ with 5% derates and the specification's uncertainty. Area is standard-cell area.
      - 0 router markers
      - 661,017
      - `first routed layouts <route_first.rst>`_
+   * - routed, outline from the area at RTL freeze (run 12)
+     - whole sign-off
+     - 0 (sign-off, both modes)
+     - 0
+     - +0.044
+     - 0
+     - 25 density markers
+     - 666,603
+     - `first full pass <signoff_first.rst>`_
+   * - capture registers fenced, new fill, ``make signoff`` (runs 14 and 15)
+     - whole sign-off
+     - 0 (sign-off, a latch borrowing; 0.259 at the log outputs)
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 661,394
+     - `first full pass <signoff_first.rst>`_
