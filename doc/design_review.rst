@@ -26,7 +26,7 @@ L4, with what was decided. Each row names the test or run that covers it.
        through a delay cell and the same pad, trailing rising data by 0.01 to
        0.26 ns at slow. North clk_div leaves within 0.05 ns.
      - sign-off ``slack`` (output budgets in func at slow, typical and fast) and
-       ``make check-output-skew`` at slow and fast, both on run 14
+       ``make check-output-skew`` at slow and fast, both on runs 14 and 15
        (runs/signoff_first.rst): output setup 0.259 ns and output hold
        0.694 ns worst at slow (0.329 and 0.778 ns at fast); output skew -0.418
        ns at slow and -0.449 ns at fast against the +/-1.0 ns window
@@ -51,7 +51,7 @@ L4, with what was decided. Each row names the test or run that covers it.
        Budget: pad 0.55 to 0.65 ns, capture skew 0.05 ns on one leaf, routes
        0.1 ns. One identical buffer beside every data pad, with the scan tap
        behind it.
-     - ``make check-lane-spread`` at slow and fast on run 14
+     - ``make check-lane-spread`` at slow and fast on runs 14 and 15
        (runs/signoff_first.rst): worst spread 0.728 ns (rx1) at slow and
        0.279 ns at fast against 0.8 ns, every data bit and both edges
    * - R4
@@ -73,7 +73,7 @@ L4, with what was decided. Each row names the test or run that covers it.
        The channel between the macro rows was then set to 160 um from the
        congestion map.
      - ``make congestion`` on the placed design (runs/place_channels.rst) and the
-       global route of the routed layout of run 14 (runs/signoff_first.rst):
+       global route of the routed layout of runs 14 and 15 (runs/signoff_first.rst):
        no gcell edge short of tracks, the tightest gcell at 100% at the top of
        the corridor, and 0 markers after detailed routing
    * - R6
@@ -85,7 +85,7 @@ L4, with what was decided. Each row names the test or run that covers it.
        register runs on clk_core through the root muxes, and ports are timed
        against clk_core at its pin with half the tester period.
      - sign-off ``slack`` in shift at slow, typical and fast, and
-       ``make check-scan-flush`` through all 16 chains, both on run 14
+       ``make check-scan-flush`` through all 16 chains, both on runs 14 and 15
        (runs/signoff_first.rst): shift setup met (0 ns on a latch that
        borrows) and hold 0.179 ns at slow and 0.033 ns at fast; all 16 chains
        shift 512 random bits with the functional inputs random

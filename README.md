@@ -43,15 +43,15 @@ run 14's at commit 7d7460e), except where the table names another run.
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93%), 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off `coverage` |
 | Log FIFO bank hand-over | proof | k-induction passes at 8 records | `make formal` |
-| Final netlist equal to the RTL | proof | sign-off `equiv` and `rtl` pass (scan_en held at 0) | run 14 |
-| Size | about 30,000 cells (estimate) | 22,670 synthesized at ALIGN_DEPTH 80; 34,209 routed | `make synth`, run 14 |
-| Utilization | 53% | 52.9% at placement | `make check-floorplan`, run 14 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: setup 0 ns on a latch that borrows, 0.259 ns at the log outputs; hold 0.033 ns worst (fast), in both modes | sign-off `slack`, run 14 |
+| Final netlist equal to the RTL | proof | sign-off `equiv` and `rtl` pass (scan_en held at 0) | run 15 |
+| Size | about 30,000 cells (estimate) | 22,670 synthesized at ALIGN_DEPTH 80; 34,209 routed | `make synth`, run 15 |
+| Utilization | 53% | 52.9% at placement | `make check-floorplan`, run 15 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: setup 0 ns on a latch that borrows, 0.259 ns at the log outputs; hold 0.033 ns worst (fast), in both modes | sign-off `slack`, run 15 |
 | Output window against clk_out | +/-1.0 ns at 10 pF | met: worst -0.418 ns at slow, -0.449 ns at fast; output setup 0.259 ns, hold 0.694 ns at slow | sign-off `slack`, `make check-output-skew` |
 | clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.73 to 3.30 ns, 0.565 ns at slow; 1.20 to 1.41 ns, 0.212 ns at fast | `make check-clock-tree` |
 | Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.83 ns, 0.238 ns at slow; port skew 0.120 ns at most | `make check-clock-tree`, sign-off `clocks` |
 | Lane spread per lane | 0.8 ns | 0.728 ns worst at slow (rx1), 0.279 ns at fast | `make check-lane-spread` |
-| Global-route overflow | 0 | no gcell edge short of tracks; 1,213 tracks of the detailed-route reserve used on 1,070 edges | run 14, route stage |
+| Global-route overflow | 0 | no gcell edge short of tracks; 1,213 tracks of the detailed-route reserve used on 1,070 edges | run 15, route stage |
 | Routing | no marker, signals on Metal1 to Metal5 | 0 router markers, 0 antenna violations; 63 port pins on the TopMetal2 bond pads (open) | sign-off `routing`, `antenna` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes | `make check-tm2-spacing` |
 | Static IR drop | 3% | 0.947% on VDD, 0.727% on VSS | sign-off `ir` |
