@@ -1,10 +1,9 @@
 Collagen-FCM design review
 ==========================
 
-Before any design work the plan was reviewed by reviewers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it from the kit's LEF and Liberty figures and ran no flow. The plan was
-fixed for every finding. Cases found after the plan was fixed follow as L1 to
+The plan was reviewed before any design work, against the requirements alone.
+The cases R1 to R7 were worked through from the kit's LEF and Liberty figures,
+without a flow run, and the plan was fixed for every finding. Cases found after the plan was fixed follow as L1 to
 L4, with what was decided. Each row names the test or run that covers it.
 
 .. list-table::
