@@ -6,7 +6,9 @@ cells = 60000                      # ceiling: twice the 30,000-cell estimate
 ir_drop_pct = 3
 
 [routing]
-top_layer = "Metal5"
+# Signal wires stay on Metal1 to Metal5, and the project's own check of the routed layout
+# measures that. The chip's signal ports are its bond pads on TopMetal2, and the routing
+# check counts port shapes as nets, so top_layer is not set here.
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -107,3 +109,8 @@ max = 16.0
 [[goal]]
 figure = "bench_vector_cycles_per_record"
 max = 1.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 7020000                      # 4,002 x 1,754 um: width from the south pad row, height from 53% utilization at RTL freeze
