@@ -18,6 +18,7 @@ SCAN_STITCHED ?= 1
 FINAL_DIR ?= $(DESIGN_DIR)/final
 FINAL_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 FINAL_GDS ?= $(FINAL_DIR)/$(TOP).gds
+ROUTED_DEF ?= $(FINAL_DIR)/$(TOP).def
 PARASITICS_DIR ?= $(SIGNOFF_DIR)/$(DESIGN)/parasitics
 SPEF_slow ?= $(PARASITICS_DIR)/slow_1p08V_125C.spef
 SPEF_fast ?= $(PARASITICS_DIR)/fast_1p32V_m40C.spef
@@ -28,6 +29,7 @@ TM2_LAYOUT ?= $(FINAL_GDS)
 
 # simulations and the bench
 LATENCY_LOG ?= $(BUILD_DIR)/sim/latency.log
+LATENCY_CORNERS ?= slow fast
 XCHECK_SOURCES ?= $(FINAL_NETLIST)
 XCHECK_RESET_NS ?= 200
 SCAN_NETLIST ?= $(FINAL_NETLIST)
@@ -88,13 +90,24 @@ check-clock-tree:
 	    $(addprefix clock_tree_shift_,$(CLOCK_TREE_SHIFT)))
 
 # LAYOUT
+check-signal-layers:
+	@$(call check_session,signal_layers,signal_layers,ROUTED_DEF=$(ROUTED_DEF) \
+	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/signal_layers.tcl)
+	@$(call check_verdict,signal_layers,signal_layers)
+
 check-tm2-spacing:
 	@$(call check_session,tm2_spacing,tm2_spacing,$(CHECK_PYTHON) checks/tm2_spacing.py $(TM2_LAYOUT))
 	@$(call check_verdict,tm2_spacing,tm2_spacing)
 
 # BENCH AND SIMULATIONS
+# The bench's latency is taken at zero delay, and the routed timing of each corner adds the
+# delays of the layout at the pins.
 check-latency:
-	@$(call check_session,latency,latency,$(CHECK_PYTHON) checks/latency.py $(LATENCY_LOG))
+	@rm -f $(foreach corner,slow fast,$(CHECKS_DIR)/latency_pins_$(corner).rpt)
+	@$(foreach corner,$(LATENCY_CORNERS),$(call check_session,latency_pins_$(corner),latency_pins $(corner),\
+	    $(call timing_session,latency_pins,$(corner),$(FUNC_SDC),func));)
+	@$(call check_session,latency,latency,$(CHECK_PYTHON) checks/latency.py $(LATENCY_LOG) $(CHECKS_DIR)/latency.csv \
+	    $(foreach corner,slow fast,$(corner)=$(CHECKS_DIR)/latency_pins_$(corner).rpt))
 	@$(call check_verdict,latency,latency)
 
 check-reset-xcheck:
@@ -116,7 +129,7 @@ check-scan-flush:
 # The routed checks run after sign-off, whose timing run leaves the parasitics.
 checks-ci: check-floorplan
 
-checks: check-floorplan check-lane-spread check-output-skew check-clock-tree check-tm2-spacing \
+checks: check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers check-tm2-spacing \
     check-latency check-reset-xcheck check-scan-flush
 
 # AFTER SIGN-OFF
@@ -124,14 +137,15 @@ checks: check-floorplan check-lane-spread check-output-skew check-clock-tree che
 # the bench comes first, then every check runs even after a miss, and the target fails if any
 # of them did. Old reports are removed first, so that a check that stops early cannot show a
 # verdict from an earlier run.
-SIGNOFF_CHECKS = floorplan lane-spread output-skew clock-tree tm2-spacing latency reset-xcheck scan-flush
+SIGNOFF_CHECKS = floorplan lane-spread output-skew clock-tree signal-layers tm2-spacing latency reset-xcheck scan-flush
 
 signoff_reports_floorplan = floorplan
 signoff_reports_lane-spread = lane_spread_slow lane_spread_fast
 signoff_reports_output-skew = output_skew_slow output_skew_fast
 signoff_reports_clock-tree = clock_tree_func_slow clock_tree_func_fast $(addprefix clock_tree_shift_,$(CLOCK_TREE_SHIFT))
+signoff_reports_signal-layers = signal_layers
 signoff_reports_tm2-spacing = tm2_spacing
-signoff_reports_latency = latency
+signoff_reports_latency = latency_pins_slow latency_pins_fast latency
 signoff_reports_reset-xcheck = reset_xcheck
 signoff_reports_scan-flush = scan_chains scan_flush
 
@@ -149,7 +163,7 @@ signoff_summary = result=PASS; verdicts=""; \
 # The removal stands on a line of its own, so that make -n only prints it.
 signoff-checks:
 	@mkdir -p $(CHECKS_DIR)
-	@rm -f $(CHECKS_DIR)/*.rpt $(CHECKS_DIR)/scan_lengths.txt $(LATENCY_LOG)
+	@rm -f $(CHECKS_DIR)/*.rpt $(CHECKS_DIR)/scan_lengths.txt $(CHECKS_DIR)/latency.csv $(LATENCY_LOG)
 	@if [ ! -f $(SPEF_slow) ] || [ ! -f $(SPEF_fast) ]; then echo "signoff-checks: no parasitics in $(PARASITICS_DIR)"; fi; \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-latency; then latency_run=PASS; \
 	else latency_run=FAIL; rm -f $(LATENCY_LOG); fi; \
@@ -203,11 +217,32 @@ $(PARASITICS_CASE): tests/cases/parasitics_missing_net.txt $(SPEF_slow)
 check-parasitics-fault: $(PARASITICS_CASE)
 	@$(call expect_miss,check-clock-tree,SPEF_slow=$(PARASITICS_CASE),drivers without parasitics beyond the bond pad nets)
 
+# The routed layout with one wire of a signal net moved up to TopMetal1.
+SIGNAL_LAYERS_CASE = $(CHECKS_DIR)/faults/signal_layers_top_metal.def
+
+$(SIGNAL_LAYERS_CASE): tests/cases/signal_layers_net.txt $(ROUTED_DEF)
+	@mkdir -p $(dir $@)
+	@MOVED_NET="$$(cat $<)" awk 'BEGIN { net = ENVIRON["MOVED_NET"] } \
+	    /^ *- / { inside = ($$2 == net) } \
+	    inside && !moved && /^ *(NEW|\+ ROUTED) Metal[1-5] \( [^)]*\) \( [^)]*\) *$$/ { sub(/Metal[1-5]/, "TopMetal1"); moved = 1 } \
+	    { print } \
+	    END { exit !moved }' $(ROUTED_DEF) > $@ || { rm -f $@; echo "no plain wire of net $$(cat $<) in $(ROUTED_DEF)"; exit 1; }
+
+check-signal-layers-fault: $(SIGNAL_LAYERS_CASE)
+	@$(call expect_miss,check-signal-layers,ROUTED_DEF=$(SIGNAL_LAYERS_CASE),MISS net $$(cat tests/cases/signal_layers_net.txt): TopMetal1 at)
+
 check-tm2-spacing-fault:
 	@$(call expect_miss,check-tm2-spacing,TM2_LAYOUT=tests/cases/tm2_close.def,MISS 4.000 um between TopMetal2 lines)
 
+# Without the routed design only the bench's figure is judged, and it alone is over the limit.
 check-latency-fault:
-	@$(call expect_miss,check-latency,LATENCY_LOG=tests/cases/latency_over.log,over 12)
+	@$(call expect_miss,check-latency,LATENCY_LOG=tests/cases/latency_over.log LATENCY_CORNERS=,MISS the bench's 12.40 core cycles are over 12)
+
+# A slow site_fail pad pushes the routed figure over the limit, and a corner without
+# parasitics leaves the check without a figure.
+check-latency-routed-fault:
+	@$(call expect_miss,check-latency,CHECK_SDF=tests/cases/latency_site_pad.sdf,latency slow FAIL: .* core cycles at the pins, over 12)
+	@$(call expect_miss,check-latency,SPEF_fast=$(CHECKS_DIR)/faults/missing.spef,latency fast FAIL: the routed timing did not complete)
 
 # The RTL serves here, so that the case runs before there is a netlist.
 check-reset-xcheck-fault:
@@ -226,9 +261,11 @@ checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fa
     check-scan-flush-fault
 
 checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
-    check-parasitics-fault
+    check-parasitics-fault check-signal-layers-fault check-latency-routed-fault \
+    pad-order-fault reports-fault
 
-.PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-clock-tree check-tm2-spacing \
-    check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \
+.PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers \
+    check-tm2-spacing check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \
     check-floorplan-fault check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
-    check-parasitics-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault check-scan-flush-fault
+    check-parasitics-fault check-signal-layers-fault check-tm2-spacing-fault check-latency-fault \
+    check-latency-routed-fault check-reset-xcheck-fault check-scan-flush-fault

@@ -295,7 +295,7 @@ if {[dict size $banks] != 8} {
 
 # ROUTING LAYERS
 # The flow's settings bound the router, and no special wire of a signal lies above Metal5.
-# Routed signal wires are held to Metal5 by the sign-off routing check.
+# The routed wires are held to Metal5 by the signal-layer check of the final layout.
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set file [open $::env(FLOORPLAN_CONFIG)]
 set settings [read $file]
