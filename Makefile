@@ -37,6 +37,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/layout.mk
 include checks/checks.mk
+include checks/reports.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-early signoff
 
@@ -48,9 +49,10 @@ layout: $(LAYOUT)
 
 # SIGN-OFF
 # The whole sign-off run on the layout rebuilt to GDS, then the project's own checks, which read
-# the parasitics that the run leaves, and their deliberate bad inputs. The checks run even where
+# the parasitics that the run leaves, and their deliberate bad inputs. The pad order is rebuilt
+# first, since the run compares the committed copy with it. The checks run even where
 # the sign-off run fails. SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
-signoff: layout
+signoff: layout pad-order
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \

@@ -9,175 +9,278 @@ interface document.
 Pad order
 ---------
 
-The die is 4,002 by 1,754 um. Each pad is 80 um wide, and the corners are
-180 um square. Positions below are pad centres in die coordinates, from the
-die's lower left corner. The south row is full from corner to corner. The
-other rows have IO fillers where no pad is listed. A 1 um IO filler stands
-between an IOVDD and an IOVSS pad wherever they would abut, because the kit's
-rules fail at that joint.
+The die is 4,002 by 1,754 um. Each pad cell is 80 by 180 um and the corner
+cells are 180 um square. A 70 um bond pad lies outside every pad cell, on the
+line through the cell's centre. A 1 um IO filler stands between an IOVDD and an
+IOVSS pad wherever they would abut, because the kit's rules fail at that joint.
+The other gaps in the rows hold IO fillers, which carry no net and are not
+listed.
+
+The build writes the pad order from the final layout (``make pad-order``) and
+fails unless every port is on its side and the lanes run rx0, rx1, rx2 and seq
+from west to east, each whole with its clock in the middle. The result is kept
+as doc/pad_order.csv, which gives for every pad and corner cell its side, slot,
+net, pad cell and instance, and the centres of the pad cell and of its bond pad
+in die coordinates (um). Sign-off compares the committed copy with the one
+built from the layout. The tables below are written from that file by
+``checks/pad_order.py --table``.
+
+Slots count from 1 at the corner named below and rise along the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Slots counted from
+     - Pad cell centres (um)
+     - Bond pad centres (um)
+   * - South
+     - SW corner, eastwards
+     - y = 230
+     - y = 105
+   * - North
+     - NW corner, eastwards
+     - y = 1524
+     - y = 1649
+   * - West
+     - SW corner, northwards
+     - x = 230
+     - x = 105
+   * - East
+     - SE corner, northwards
+     - x = 3772
+     - x = 3897
+
+The corner cells (sg13g2_Corner) are centred at (230, 230), (3772, 230),
+(230, 1524) and (3772, 1524).
 
 South, west to east (42 pads, the board's lane order, each lane contiguous with
 its clock in the middle):
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 12 40 30 18
 
    * - Slots
      - Pads
+     - Cell
      - x (um)
    * - 1, 2
      - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
      - 360, 440
    * - 3 to 6
      - ``rx0_data[0]`` to ``rx0_data[3]``
+     - sg13g2_IOPadIn
      - 520 to 760
    * - 7
      - ``clk_rx0``
+     - sg13g2_IOPadIn
      - 840
    * - 8 to 11
      - ``rx0_data[4]`` to ``rx0_data[7]``
-     - 920 to 1,160
+     - sg13g2_IOPadIn
+     - 920 to 1160
    * - 12, 13
      - IOVDD, IOVSS
-     - 1,240, 1,321
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 1240, 1321
    * - 14 to 17
      - ``rx1_data[0]`` to ``rx1_data[3]``
-     - 1,401 to 1,641
+     - sg13g2_IOPadIn
+     - 1401 to 1641
    * - 18
      - ``clk_rx1``
-     - 1,721
+     - sg13g2_IOPadIn
+     - 1721
    * - 19 to 22
      - ``rx1_data[4]`` to ``rx1_data[7]``
-     - 1,801 to 2,041
+     - sg13g2_IOPadIn
+     - 1801 to 2041
    * - 23, 24
      - VDD, VSS
-     - 2,121, 2,201
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - 2121, 2201
    * - 25 to 28
      - ``rx2_data[0]`` to ``rx2_data[3]``
-     - 2,281 to 2,521
+     - sg13g2_IOPadIn
+     - 2281 to 2521
    * - 29
      - ``clk_rx2``
-     - 2,601
+     - sg13g2_IOPadIn
+     - 2601
    * - 30 to 33
      - ``rx2_data[4]`` to ``rx2_data[7]``
-     - 2,681 to 2,921
+     - sg13g2_IOPadIn
+     - 2681 to 2921
    * - 34, 35
      - IOVDD, IOVSS
-     - 3,001, 3,082
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 3001, 3082
    * - 36, 37
      - ``seq_data[0]``, ``seq_data[1]``
-     - 3,162, 3,242
+     - sg13g2_IOPadIn
+     - 3162, 3242
    * - 38
      - ``clk_seq``
-     - 3,322
+     - sg13g2_IOPadIn
+     - 3322
    * - 39, 40
      - ``seq_data[2]``, ``seq_data[3]``
-     - 3,402, 3,482
+     - sg13g2_IOPadIn
+     - 3402, 3482
    * - 41, 42
      - VDD, VSS
-     - 3,562, 3,642
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - 3562, 3642
 
 North, west to east (35 pads). ``clk_out`` stands at the die centre, and IO
 supply pairs separate groups of five or six outputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 12 40 30 18
 
    * - Slots
      - Pads
+     - Cell
      - x (um)
    * - 1, 2
      - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
      - 879, 959
    * - 3, 4
      - IOVDD, IOVSS
-     - 1,039, 1,120
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 1039, 1120
    * - 5 to 10
      - ``log_data[0]`` to ``log_data[5]``
-     - 1,200 to 1,600
+     - sg13g2_IOPadOut30mA
+     - 1200 to 1600
    * - 11, 12
      - IOVDD, IOVSS
-     - 1,680, 1,761
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 1680, 1761
    * - 13, 14
      - ``log_data[6]``, ``log_data[7]``
-     - 1,841, 1,921
+     - sg13g2_IOPadOut30mA
+     - 1841, 1921
    * - 15
      - ``clk_out``
-     - 2,001
+     - sg13g2_IOPadOut30mA
+     - 2001
    * - 16, 17
      - ``log_data[8]``, ``log_data[9]``
-     - 2,081, 2,161
+     - sg13g2_IOPadOut30mA
+     - 2081, 2161
    * - 18, 19
      - IOVDD, IOVSS
-     - 2,241, 2,322
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 2241, 2322
    * - 20 to 25
      - ``log_data[10]`` to ``log_data[15]``
-     - 2,402 to 2,802
+     - sg13g2_IOPadOut30mA
+     - 2402 to 2802
    * - 26, 27
      - IOVDD, IOVSS
-     - 2,882, 2,963
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 2882, 2963
    * - 28
      - ``log_valid``
-     - 3,043
+     - sg13g2_IOPadOut30mA
+     - 3043
    * - 29 to 32
      - ``site_fail[0]`` to ``site_fail[3]``
-     - 3,123 to 3,363
+     - sg13g2_IOPadOut30mA
+     - 3123 to 3363
    * - 33, 34
      - IOVDD, IOVSS
-     - 3,443, 3,524
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 3443, 3524
    * - 35
      - ``log_hold``
-     - 3,604
+     - sg13g2_IOPadIn
+     - 3604
 
 West, south to north (12 pads). ``clk_core`` stands at the middle of the edge
 between an IOVDD and an IOVSS pad.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 12 40 30 18
 
-   * - Slot
-     - Pad
+   * - Slots
+     - Pads
+     - Cell
      - y (um)
    * - 1, 2
      - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
      - 397, 477
    * - 3
      - ``rst_n``
+     - sg13g2_IOPadIn
      - 557
    * - 4
      - ``spi_sclk``
+     - sg13g2_IOPadIn
      - 637
    * - 5
      - ``spi_cs_n``
+     - sg13g2_IOPadIn
      - 717
    * - 6
      - IOVDD
+     - sg13g2_IOPadIOVdd
      - 797
    * - 7
      - ``clk_core``
+     - sg13g2_IOPadIn
      - 877
    * - 8
      - IOVSS
+     - sg13g2_IOPadIOVss
      - 957
    * - 9
      - ``spi_mosi``
-     - 1,037
+     - sg13g2_IOPadIn
+     - 1037
    * - 10
      - ``spi_miso``
-     - 1,117
+     - sg13g2_IOPadOut16mA
+     - 1117
    * - 11
      - ``test_mode``
-     - 1,197
+     - sg13g2_IOPadIn
+     - 1197
    * - 12
      - ``scan_en``
-     - 1,277
+     - sg13g2_IOPadIn
+     - 1277
 
-East, south to north (supply pads only): VDD and VSS at y 518 and 598 beside
-the south band, IOVDD and IOVSS at 837 and 918, VDD and VSS at 1,156 and 1,236
-beside the macro rows.
+East, south to north (supply pads only). The core pairs lie beside the south
+band and the macro rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - Slots
+     - Pads
+     - Cell
+     - y (um)
+   * - 1, 2
+     - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - 518, 598
+   * - 3, 4
+     - IOVDD, IOVSS
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - 837, 918
+   * - 5, 6
+     - VDD, VSS
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - 1156, 1236
 
 Supplies
 --------

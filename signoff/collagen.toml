@@ -91,3 +91,8 @@ reason = "the core reset and each lane's hold enter the lane domains through the
 scheme = "qualified"
 from = ["u_core.u_seq.storage", "u_core.u_rx0.storage", "u_core.u_rx1.storage", "u_core.u_rx2.storage"]
 reason = "FIFO words, read only at entries whose write pointer has passed the Gray pointer synchronizer"
+
+# HAND-OFF
+[[rebuilt]]
+committed = "doc/pad_order.csv"
+built = "build/collagen/views/pad_order.csv"
