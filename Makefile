@@ -38,6 +38,7 @@ include tools/sim.mk
 include flow/layout.mk
 include checks/checks.mk
 include checks/reports.mk
+include flow/views.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-early signoff
 

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] views_wrapper.tcl]
+
+set report [open $::env(CHECK_REPORT) w]
+set misses {}
+set corner $::env(VIEWS_CORNER)
+set top $::env(VIEWS_TOP)
+
+# MODEL
+sta::redirect_string_begin
+read_liberty $::env(VIEWS_MODEL)
+set warnings [sta::redirect_string_end]
+if {[string trim $warnings] ne ""} {
+    lappend misses "reading the model warned: [lindex [split [string trim $warnings] \n] 0]"
+}
+write_wrapper $::env(VIEWS_NETLIST) $top $::env(VIEWS_WRAPPER)
+read_verilog $::env(VIEWS_WRAPPER)
+link_design views_top
+set chip [get_cells u_chip]
+set pins [llength [get_pins u_chip/*]]
+puts $report "model [get_full_name [get_lib_cells */$top]], $pins pins linked in place of the netlist's top"
+
+# ARCS
+set edges [concat {*}[get_timing_edges -of_objects $chip]]
+set types [dict create]
+foreach edge $edges {
+    dict incr types [$edge role]
+}
+puts $report "[llength $edges] timing arcs: [join [lmap {type count} $types { format {%s %d} $type $count }] {, }]"
+
+# Each lane data pin must carry setup and hold against its lane clock.
+foreach {clock data} {clk_rx0 rx0_data clk_rx1 rx1_data clk_rx2 rx2_data clk_seq seq_data} {
+    foreach pin [get_pins u_chip/$data*] {
+        set checks [lmap edge [concat {*}[get_timing_edges -from [get_pins u_chip/$clock] -to $pin]] { $edge role }]
+        if {[llength [lsearch -all -glob $checks setup*]] == 0 || [llength [lsearch -all -glob $checks hold*]] == 0} {
+            lappend misses "no setup and hold from $clock to [get_full_name $pin]"
+        }
+    }
+}
+
+# Outputs that the model leaves without an arc are noted; the log port is clocked by a
+# generated clock, which the model cannot hold.
+set bare {}
+foreach pin [get_pins -filter "direction == output" u_chip/*] {
+    if {[llength [concat {*}[get_timing_edges -to $pin]]] == 0} {
+        lappend bare [get_property $pin lib_pin_name]
+    }
+}
+puts $report "outputs without an arc: [llength $bare] ([join $bare { }])"
+
+if {[llength $misses] > 0} {
+    foreach miss $misses {
+        puts $report "MISS $miss"
+    }
+    puts $report "views liberty $corner FAIL: [llength $misses] misses, first: [lindex $misses 0]"
+} else {
+    puts $report "views liberty $corner PASS: $top read and linked with $pins pins, [llength $edges] arcs, setup and hold on every lane data pin, [llength $bare] outputs without an arc"
+}
+close $report
+exit [expr {[llength $misses] > 0}]
