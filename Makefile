@@ -61,11 +61,71 @@ signoff: layout pad-order
 	exit $$status
 
 # FORMAL
-# bank hand-over of the log FIFO, k-induction at a reduced depth
-formal:
-	rm -rf $(BUILD_DIR)/formal
-	mkdir -p $(BUILD_DIR)/formal
-	cd formal && sby -f -d ../$(BUILD_DIR)/formal/log_fifo log_fifo.sby prove
+# The bank hand-over of the log FIFO (k-induction at a reduced depth), and the proofs that
+# mutants 4 and 17 of the sign-off mutant run are equivalent to the RTL. The mutants are copies
+# of the RTL made here, and each copy is checked to hold its change, since an unchanged copy
+# would pass for nothing.
+FORMAL_DIR = $(abspath $(BUILD_DIR))/formal
+FORMAL_MUTANTS = $(FORMAL_DIR)/mutants
+FORMAL_RUNS := log_fifo:prove seq_overflow:prove seq_overflow:cover seq_lane:prove seq_lane:cover \
+    seq_overflow_core:prove div_reset:prove reset_quiet:prove
+
+# $(1) mutant, $(2) text that the change leaves in exactly one line
+formal_mutated = test "$$(grep -c -F "$(2)" $(1))" = 1 || { echo "$(1) does not hold its change: $(2)"; exit 1; }
+
+formal-mutants:
+	mkdir -p $(FORMAL_MUTANTS)
+	sed -e 's/^module lane_step\b/module lane_step_mutant/' \
+	    -e "s/(seq_overflowed & ~clear_seq_overflow)/(1'b0 \& ~clear_seq_overflow)/" \
+	    rtl/lane_step.sv > $(FORMAL_MUTANTS)/lane_step_mutant.sv
+	@$(call formal_mutated,$(FORMAL_MUTANTS)/lane_step_mutant.sv,(1'b0 & ~clear_seq_overflow))
+	sed -e 's/^module reset_sync\b/module reset_sync_mutant/' -e "/stage1 <= 1'b[01];/d" \
+	    -e "s/^\( *\)logic stage2;/&\n\n\1always_ff @(posedge clk) stage1 <= 1'b1;/" \
+	    rtl/lib/reset_sync.sv > $(FORMAL_MUTANTS)/reset_sync_mutant.sv
+	@$(call formal_mutated,$(FORMAL_MUTANTS)/reset_sync_mutant.sv,stage1 <=)
+	@$(call formal_mutated,$(FORMAL_MUTANTS)/reset_sync_mutant.sv,always_ff @(posedge clk) stage1 <= 1'b1;)
+	sed -e 's/^module out_stage\b/module out_stage_mutant/' \
+	    -e 's/^\( *\)reset_sync u_div_reset\b/\1reset_sync_mutant u_div_reset/' \
+	    rtl/out_stage.sv > $(FORMAL_MUTANTS)/out_stage_mutant.sv
+	@$(call formal_mutated,$(FORMAL_MUTANTS)/out_stage_mutant.sv,reset_sync_mutant u_div_reset)
+
+formal: formal-mutants
+	cd formal && for run in $(FORMAL_RUNS); do \
+	    proof=$${run%:*}; task=$${run#*:}; \
+	    FORMAL_MUTANTS=$(FORMAL_MUTANTS) sby -f -d $(FORMAL_DIR)/$${proof}_$${task} $$proof.sby $$task || exit 1; \
+	done
+
+# DELIBERATE BAD INPUTS OF THE PROOFS
+# Each must end in a counterexample, and an error or a pass fails the target. The log FIFO proof
+# runs on a copy of its sources in which the drain may read the bank that the writer is using.
+# $(1) folder of the .sby file, $(2) proof, $(3) task with the bad input
+formal_expect_fail = log=$(FORMAL_DIR)/faults/$(2)_$(3).out; \
+    if (cd $(1) && FORMAL_MUTANTS=$(FORMAL_MUTANTS) sby -f -d $(FORMAL_DIR)/faults/$(2)_$(3) $(2).sby $(3)) > $$log 2>&1; then \
+        cat $$log; echo "$(2) passed its deliberate bad input $(3)"; exit 1; \
+    fi; \
+    if ! grep -q "DONE (FAIL" $$log || ! grep -q "failed assertion" $$log; then \
+        cat $$log; echo "$(2) ended its bad input $(3) without a counterexample"; exit 1; \
+    fi; \
+    grep -e "failed assertion" $$log | head -n 1; echo "$(2) fails on its deliberate bad input $(3), as it should"
+
+FORMAL_BROKEN_FIFO = $(FORMAL_DIR)/faults/log_fifo_source
+
+formal-faults: formal-mutants
+	rm -rf $(FORMAL_DIR)/faults
+	mkdir -p $(FORMAL_BROKEN_FIFO)/rtl/lib $(FORMAL_BROKEN_FIFO)/formal
+	cp rtl/log_writer.sv rtl/log_bank.sv rtl/log_drain.sv $(FORMAL_BROKEN_FIFO)/rtl/
+	cp rtl/lib/sram_512x64.sv $(FORMAL_BROKEN_FIFO)/rtl/lib/
+	cp formal/log_fifo.sby formal/log_fifo_props.sv formal/macro_model.sv $(FORMAL_BROKEN_FIFO)/formal/
+	patch -s -d $(FORMAL_BROKEN_FIFO) -p1 < tests/faults/log_fifo_broken.patch
+	@$(call formal_expect_fail,$(FORMAL_BROKEN_FIFO)/formal,log_fifo,prove)
+	@$(call formal_expect_fail,formal,seq_overflow,fault)
+	@$(call formal_expect_fail,formal,seq_lane,fault)
+	@$(call formal_expect_fail,formal,seq_overflow_core,fault)
+	@$(call formal_expect_fail,formal,div_reset,fault)
+	@$(call formal_expect_fail,formal,reset_quiet,record)
+	@$(call formal_expect_fail,formal,reset_quiet,flags)
+
+.PHONY: formal-mutants formal-faults
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow through placement with its own checks, equivalence of the
@@ -81,7 +141,7 @@ ci-eq: place
 	@$(MAKE) --no-print-directory eq || { grep -q '^eq ' signoff/pending \
 	    && echo "ci-eq: failed, and listed in signoff/pending: $$(grep '^eq ' signoff/pending)"; }
 
-ci: ci-function formal place ci-eq ci-early
+ci: ci-function formal formal-faults place ci-eq ci-early
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
 	@echo "ci: every step passed or is listed in signoff/pending"
