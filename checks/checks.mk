@@ -262,7 +262,7 @@ checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fa
 
 checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-latency-routed-fault \
-    pad-order-fault reports-fault
+    pad-order-fault reports-fault views-fault
 
 .PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers \
     check-tm2-spacing check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \

@@ -36,11 +36,10 @@ if {$side eq "flat"} {
     set_input_delay -clock clk_rx0 -max 1.2 [get_ports rx0_data*]
     set_input_delay -clock clk_rx0 -min -1.2 [get_ports rx0_data*]
 
-    # The model has no arc to clk_out, so the forwarded clock can only be created where the
-    # chip's clock enters, which leaves the log outputs without a reference.
-    set log_outputs [get_ports {log_data* log_valid site_fail*}]
-    set_output_delay -clock clk_core -max -1.0 $log_outputs
-    set_output_delay -clock clk_core -min 1.0 $log_outputs
+    # The model's arcs carry no derate, so the model gets the sign-off derates as any
+    # consumer of it would.
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
 }
 set_propagated_clock [all_clocks]
 
@@ -61,14 +60,52 @@ proc worst {direction port min_max} {
     list $slack [sta::time_sta_ui [expr {[$end data_arrival_time] - [$edge time] - [$end target_clk_delay]}]]
 }
 
+# Worst arrival at a port of one transition, as the delay from the edge of clk_core that
+# launched it, in ns; "" where the port has no arrival.
+proc arrival {port transition min_max} {
+    set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+    set worst ""
+    set iterator [$vertex path_iterator $transition $min_max]
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v])} [$path tag] -> clock edge]} {
+            continue
+        }
+        set launch [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]]
+        set delay [expr {[sta::time_sta_ui [$path arrival]] - $launch}]
+        if {$worst eq "" || ($min_max eq "max" ? $delay > $worst : $delay < $worst)} {
+            set worst $delay
+        }
+    }
+    $iterator finish
+    return $worst
+}
+
 set results [dict create]
 foreach port $lane_pins {
     dict set results $port setup [worst from $port max]
     dict set results $port hold [worst from $port min]
 }
+
+# Output window of each log pin against the rising edge of clk_out, as {early late} in ns.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set clock_late [arrival clk_out rise max]
+set clock_early [arrival clk_out rise min]
 foreach port $log_pins {
-    dict set results $port setup [worst to $port max]
-    dict set results $port hold [worst to $port min]
+    set late ""
+    set early ""
+    foreach transition {rise fall} {
+        set value [arrival $port $transition max]
+        if {$value ne "" && $clock_late ne "" && ($late eq "" || $value - $clock_late > $late)} {
+            set late [expr {$value - $clock_late}]
+        }
+        set value [arrival $port $transition min]
+        if {$value ne "" && $clock_early ne "" && ($early eq "" || $value - $clock_early < $early)} {
+            set early [expr {$value - $clock_early}]
+        }
+    }
+    dict set results $port window [list $early $late]
 }
 set out [open $::env(VIEWS_RESULTS) w]
 puts $out $results
@@ -125,41 +162,40 @@ foreach port $lane_pins {
 }
 
 puts $report ""
-puts $report "LOG PORT AT THE PINS (slow corner, 10 pF, data against clk_out in ps, slack in ps)"
-puts $report [format "%-14s %8s %8s %8s %8s %8s" pin early_flat late_flat setup_slk hold_slk model]
+puts $report "LOG PORT WINDOW AGAINST CLK_OUT RISING (slow corner, 10 pF, output arrival minus clk_out arrival in ps)"
+puts $report [format "%-14s %8s %8s %8s %8s %8s %8s" pin early_flat model diff late_flat model diff]
+set largest_window 0
+set largest_window_pin ""
 foreach port $log_pins {
-    lassign [dict get $flat $port setup] setup_slack late
-    lassign [dict get $flat $port hold] hold_slack early
-    if {$late eq "" || $early eq ""} {
-        lappend missing "$port window on the flat side"
+    set row {}
+    foreach index {0 1} side {early late} {
+        set flat_value [lindex [dict get $flat $port window] $index]
+        set model_value [lindex [dict get $results $port window] $index]
+        if {$flat_value eq ""} {
+            lappend missing "$port $side window on the flat side"
+        }
+        if {$model_value eq ""} {
+            lappend missing "$port $side window in the model"
+        }
+        set diff ""
+        if {$flat_value ne "" && $model_value ne ""} {
+            set diff [expr {$model_value - $flat_value}]
+            if {abs($diff) >= $largest_window} {
+                set largest_window [expr {abs($diff)}]
+                set largest_window_pin "$port $side"
+            }
+        }
+        lappend row [ps $flat_value] [ps $model_value] [ps $diff]
     }
-    set model [expr {[dict get $results $port setup] eq "" ? "no arc" : "arc"}]
-    puts $report [format "%-14s %8s %8s %8s %8s %8s" $port [ps $early] [ps $late] [ps $setup_slack] [ps $hold_slack] $model]
+    puts $report [format "%-14s %8s %8s %8s %8s %8s %8s" $port {*}$row]
 }
 
-
-set window_low ""
-set window_high ""
-foreach port $log_pins {
-    set late [lindex [dict get $flat $port setup] 1]
-    set early [lindex [dict get $flat $port hold] 1]
-    if {$late eq "" || $early eq ""} {
-        continue
-    }
-    if {$window_high eq "" || $late > $window_high} {
-        set window_high $late
-    }
-    if {$window_low eq "" || $early < $window_low} {
-        set window_low $early
-    }
-}
-if {$window_low ne ""} {
-    puts $report "flat window of the log port against clk_out: [ps $window_low] to [ps $window_high] ps"
-}
-
+set limit $::env(VIEWS_WINDOW_LIMIT)
 if {[llength $missing] > 0} {
     puts $report "views compare FAIL: [llength $missing] results missing, first: [lindex $missing 0]"
+} elseif {$largest_window > $limit} {
+    puts $report "views compare FAIL: window of $largest_window_pin differs by [ps $largest_window] ps, over [ps $limit] ps"
 } else {
-    puts $report "views compare PASS: rx0 lane compared on [llength $lane_pins] pins, largest slack difference [ps $largest] ps ($largest_pin), log port has no arc in the model"
+    puts $report "views compare PASS: rx0 lane compared on [llength $lane_pins] pins, largest slack difference [ps $largest] ps ($largest_pin), log port window compared on [llength $log_pins] pins, largest difference [ps $largest_window] ps ($largest_window_pin) within [ps $limit] ps"
 }
 close $report

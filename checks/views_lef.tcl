@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
     }
     set pad [$inst getBBox]
     set pad_box [list TopMetal2 [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]
-    if {$pad_box ni [dict get $shapes $port]} {
+    if {![dict exists $shapes $port] || $pad_box ni [dict get $shapes $port]} {
         lappend misses "port $port has no TopMetal2 pin on bond pad [$inst getName]"
     } else {
         lappend covered [list $port $pad_box]

@@ -37,12 +37,17 @@ foreach {clock data} {clk_rx0 rx0_data clk_rx1 rx1_data clk_rx2 rx2_data clk_seq
     }
 }
 
-# Outputs that the model leaves without an arc are noted; the log port is clocked by a
-# generated clock, which the model cannot hold.
+# Every output must carry an arc, and the log port and clk_out one from clk_core, which the
+# model's build measures on the generated clocks.
 set bare {}
 foreach pin [get_pins -filter "direction == output" u_chip/*] {
+    set name [get_property $pin lib_pin_name]
     if {[llength [concat {*}[get_timing_edges -to $pin]]] == 0} {
-        lappend bare [get_property $pin lib_pin_name]
+        lappend bare $name
+        lappend misses "no arc to $name"
+    } elseif {[regexp {^(clk_out|log_data|log_valid|site_fail)} $name]
+              && [llength [concat {*}[get_timing_edges -from [get_pins u_chip/clk_core] -to $pin]]] == 0} {
+        lappend misses "no arc from clk_core to $name"
     }
 }
 puts $report "outputs without an arc: [llength $bare] ([join $bare { }])"
@@ -53,7 +58,7 @@ if {[llength $misses] > 0} {
     }
     puts $report "views liberty $corner FAIL: [llength $misses] misses, first: [lindex $misses 0]"
 } else {
-    puts $report "views liberty $corner PASS: $top read and linked with $pins pins, [llength $edges] arcs, setup and hold on every lane data pin, [llength $bare] outputs without an arc"
+    puts $report "views liberty $corner PASS: $top read and linked with $pins pins, [llength $edges] arcs, setup and hold on every lane data pin, an arc on every output"
 }
 close $report
 exit [expr {[llength $misses] > 0}]

@@ -42,7 +42,8 @@ VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spe
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_NETLIST_PG) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
 
-.PHONY: views views-build views-readback views-compare
+.PHONY: views views-build views-readback views-compare views-fault views-check-gds views-check-lef \
+    views-check-netlist views-check-netlist_pg
 
 $(VIEWS_GDS): $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -76,9 +77,9 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/model.sdc $(FINAL_NETLIST) $(PARASITICS
 	@mkdir -p $(@D)
 	VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) \
 	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_SPEF=$(PARASITICS_DIR)/$*.spef VIEWS_CORNER=$* VIEWS_OUT=$@ \
-	    $(VIEWS_STA) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
+	    VIEWS_ARCS=$(VIEWS_WORK)/arcs_$*.txt $(VIEWS_STA) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(VIEWS_WORK)/model_$*.log; exit 1; }
-	$(VIEWS_PYTHON) flow/views_model.py $@
+	$(VIEWS_PYTHON) flow/views_model.py $@ $(VIEWS_WORK)/arcs_$*.txt || { rm -f $@; exit 1; }
 
 # CONSTRAINTS
 # Each mode's SDC as the timer applies it to the final netlist, with its worst slacks for
@@ -94,31 +95,57 @@ views-build: $(VIEWS)
 
 # READ-BACK
 # Each view is read by its consumer, which prints "views NAME PASS: ..." or "... FAIL: ...".
-# The sessions keep their reports in VIEWS_WORK/readback.
+# The sessions keep their reports in VIEWS_WORK/readback. VIEWS_CHECKED names another file for
+# the one view that a session reads, as the cases of views-fault do.
 views-readback: CHECKS_DIR = $(VIEWS_WORK)/readback
 VIEWS_READBACK = gds lef netlist netlist_pg $(addprefix liberty_,$(VIEWS_CORNERS)) \
     $(addprefix sdc_,$(VIEWS_MODES)) $(addprefix spef_,$(VIEWS_CORNERS))
+VIEWS_NETLIST_REPORT ?= $(CHECKS_DIR)/netlist.rpt
+VIEWS_CHECKED ?=
 
-views-readback:
-	@$(call check_session,gds,views gds,$(VIEWS_PYTHON) checks/views_gds.py $(VIEWS_GDS) $(FINAL_DEF) $(TOP))
-	@$(call check_session,lef,views lef,VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LEF=$(VIEWS_LEF) VIEWS_DEF=$(FINAL_DEF) \
-	    VIEWS_TOP=$(TOP) $(VIEWS_OPENROAD) checks/views_lef.tcl)
-	@$(call check_session,netlist,views netlist,VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_NETLIST=$(VIEWS_NETLIST) \
+views-check-gds:
+	@$(call check_session,gds,views gds,$(VIEWS_PYTHON) checks/views_gds.py $(or $(VIEWS_CHECKED),$(VIEWS_GDS)) $(FINAL_DEF) $(TOP))
+	@$(call check_verdict,views gds,gds)
+
+views-check-lef:
+	@$(call check_session,lef,views lef,VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LEF=$(or $(VIEWS_CHECKED),$(VIEWS_LEF)) \
+	    VIEWS_DEF=$(FINAL_DEF) VIEWS_TOP=$(TOP) $(VIEWS_OPENROAD) checks/views_lef.tcl)
+	@$(call check_verdict,views lef,lef)
+
+views-check-netlist:
+	@$(call check_session,netlist,views netlist,VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_NETLIST=$(or $(VIEWS_CHECKED),$(VIEWS_NETLIST)) \
 	    VIEWS_NAME=netlist VIEWS_PORTS=63 VIEWS_TOP=$(TOP) $(VIEWS_OPENROAD) checks/views_netlist.tcl)
-	@$(call check_session,netlist_pg,views netlist_pg,VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_NETLIST=$(VIEWS_NETLIST_PG) \
-	    VIEWS_NAME=netlist_pg VIEWS_PORTS=67 VIEWS_SAME_AS=$(CHECKS_DIR)/netlist.rpt VIEWS_TOP=$(TOP) \
-	    $(VIEWS_OPENROAD) checks/views_netlist.tcl)
-	@$(foreach corner,$(VIEWS_CORNERS),$(call check_session,liberty_$(corner),views liberty $(corner),\
-	    VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_$(corner).lib VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_TOP=$(TOP) \
-	    VIEWS_CORNER=$(corner) VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper_$(corner).v $(VIEWS_STA) checks/views_liberty.tcl);)
-	@$(foreach mode,$(VIEWS_MODES),$(call check_session,sdc_$(mode),views sdc $(mode),\
-	    VIEWS_LIBERTY="$(call views_liberty,slow_1p08V_125C)" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_TOP=$(TOP) \
-	    VIEWS_MODE=$(mode) VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$(mode).sdc VIEWS_SOURCE_SDC="$(views_sdc_$(mode))" \
-	    VIEWS_SLACK=$(VIEWS_WORK)/$(mode).slack $(VIEWS_STA) checks/views_constraints.tcl);)
-	@$(foreach corner,$(VIEWS_CORNERS),$(call check_session,spef_$(corner),views spef $(corner),\
-	    VIEWS_LIBERTY="$(call views_liberty,$(corner))" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_TOP=$(TOP) \
-	    VIEWS_CORNER=$(corner) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(corner).spef VIEWS_BOND_PAD_NETS=63 \
-	    $(VIEWS_STA) checks/views_parasitics.tcl);)
+	@$(call check_verdict,views netlist,netlist)
+
+views-check-netlist_pg:
+	@$(call check_session,netlist_pg,views netlist_pg,VIEWS_LEFS="$(VIEWS_LEFS)" \
+	    VIEWS_NETLIST=$(or $(VIEWS_CHECKED),$(VIEWS_NETLIST_PG)) VIEWS_NAME=netlist_pg VIEWS_PORTS=67 \
+	    VIEWS_SAME_AS=$(VIEWS_NETLIST_REPORT) VIEWS_TOP=$(TOP) $(VIEWS_OPENROAD) checks/views_netlist.tcl)
+	@$(call check_verdict,views netlist_pg,netlist_pg)
+
+views-check-liberty_%:
+	@$(call check_session,liberty_$*,views liberty $*,VIEWS_MODEL=$(or $(VIEWS_CHECKED),$(VIEWS_DIR)/$(TOP)_$*.lib) \
+	    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper_$*.v \
+	    $(VIEWS_STA) checks/views_liberty.tcl)
+	@$(call check_verdict,views liberty $*,liberty_$*)
+
+views-check-sdc_%:
+	@$(call check_session,sdc_$*,views sdc $*,VIEWS_LIBERTY="$(call views_liberty,slow_1p08V_125C)" \
+	    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_TOP=$(TOP) VIEWS_MODE=$* VIEWS_SDC=$(or $(VIEWS_CHECKED),$(VIEWS_DIR)/$(TOP)_$*.sdc) \
+	    VIEWS_SOURCE_SDC="$(views_sdc_$*)" VIEWS_SLACK=$(VIEWS_WORK)/$*.slack $(VIEWS_STA) checks/views_constraints.tcl)
+	@$(call check_verdict,views sdc $*,sdc_$*)
+
+views-check-spef_%:
+	@$(call check_session,spef_$*,views spef $*,VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_NETLIST=$(VIEWS_NETLIST) \
+	    VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_SPEF=$(or $(VIEWS_CHECKED),$(VIEWS_DIR)/$(TOP)_$*.spef) \
+	    VIEWS_BOND_PAD_NETS=63 $(VIEWS_STA) checks/views_parasitics.tcl)
+	@$(call check_verdict,views spef $*,spef_$*)
+
+# Every session runs even after a miss, one at a time. The netlist comes before the one with
+# supply pins, which compares its instance count.
+views-readback:
+	@$(MAKE) --no-print-directory -k -j 1 -f $(firstword $(MAKEFILE_LIST)) CHECKS_DIR=$(CHECKS_DIR) \
+	    $(addprefix views-check-,$(VIEWS_READBACK)) || true
 	@failed=""; \
 	for report in $(VIEWS_READBACK); do \
 	    tail -n 1 $(CHECKS_DIR)/$$report.rpt 2>/dev/null | grep -q "^views [a-z_]*[ a-z0-9_A-Z]* PASS:" || failed="$$failed $$report"; \
@@ -134,15 +161,82 @@ views: views-build
 
 # MODEL AGAINST FLAT TIMING
 # The slow model against the routed chip with its parasitics, on the rx0 lane and the log port.
+# The model's log port arcs hold late delays only, so its early window is off by the spread
+# between early and late delays of the clk_out and data paths, about 5 ps at the slow corner.
+VIEWS_WINDOW_LIMIT ?= 0.010
 views-compare: CHECKS_DIR = $(VIEWS_WORK)/compare
-views-compare: $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
-	@rm -rf $(CHECKS_DIR)
+VIEWS_COMPARE_MODEL ?= $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
+views-compare: $(VIEWS_COMPARE_MODEL)
+	@rm -f $(addprefix $(CHECKS_DIR)/,flat.rpt flat.txt compare.rpt model.txt)
 	@$(call check_session,flat,views compare flat,VIEWS_SIDE=flat VIEWS_LIBERTY="$(call views_liberty,slow_1p08V_125C)" \
 	    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) VIEWS_SDC=$(FUNC_SDC) VIEWS_SPEF=$(SPEF_slow) \
 	    VIEWS_RESULTS=$(CHECKS_DIR)/flat.txt $(VIEWS_STA) checks/views_compare.tcl)
 	@$(call check_session,compare,views compare,VIEWS_SIDE=model \
 	    VIEWS_LIBERTY=$(PLATFORM_HOME)/lib/sg13g2_stdcell_slow_1p08V_125C.lib VIEWS_MODEL=$< \
 	    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper.v \
-	    VIEWS_RESULTS=$(CHECKS_DIR)/model.txt VIEWS_FLAT_RESULTS=$(CHECKS_DIR)/flat.txt \
+	    VIEWS_RESULTS=$(CHECKS_DIR)/model.txt VIEWS_FLAT_RESULTS=$(CHECKS_DIR)/flat.txt VIEWS_WINDOW_LIMIT=$(VIEWS_WINDOW_LIMIT) \
 	    $(VIEWS_STA) checks/views_compare.tcl)
 	@tail -n 1 $(CHECKS_DIR)/compare.rpt | grep -q "^views compare PASS:"
+
+# DELIBERATE BAD INPUTS
+# Each case is made from the built views and must fail its read-back with its own miss.
+VIEWS_FAULTS = $(VIEWS_WORK)/faults
+views-fault: CHECKS_DIR = $(VIEWS_WORK)
+
+$(VIEWS_FAULTS)/die_box.def: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	awk '!moved && /^DIEAREA / { $$8 += 5000; moved = 1 } { print } END { exit !moved }' $< > $@ || { rm -f $@; exit 1; }
+
+$(VIEWS_FAULTS)/no_cutouts.lef: $(VIEWS_LEF)
+	@mkdir -p $(@D)
+	cp $(VIEWS_WORK)/$(TOP)_raw.lef $@
+
+$(VIEWS_FAULTS)/no_vss.lef: $(VIEWS_LEF)
+	@mkdir -p $(@D)
+	awk '/^  PIN VSS$$/ { skip = 1; dropped = 1 } !skip { print } /^  END VSS$$/ { skip = 0 } END { exit !dropped }' $< > $@ \
+	    || { rm -f $@; exit 1; }
+
+$(VIEWS_FAULTS)/open_supply.v: $(VIEWS_NETLIST_PG)
+	@mkdir -p $(@D)
+	awk '!dropped && /^ *\.VSS\(VSS\),$$/ { dropped = 1; next } { print } END { exit !dropped }' $< > $@ || { rm -f $@; exit 1; }
+
+# The model loses both arcs of log_data[9], or has them 50 ps late for the comparison.
+VIEWS_FAULT_MODEL = $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
+
+$(VIEWS_FAULTS)/no_arc.lib: $(VIEWS_FAULT_MODEL)
+	@mkdir -p $(@D)
+	awk '/^    pin\("log_data\[9\]"\)/ { inside = 1 } inside && /^    \}$$/ { inside = 0 } \
+	    inside && /^      timing\(\) \{/ { skip = 1; dropped = 1 } !skip { print } skip && /^      \}$$/ { skip = 0 } \
+	    END { exit !dropped }' $< > $@ || { rm -f $@; exit 1; }
+
+$(VIEWS_FAULTS)/late_arc.lib: $(VIEWS_FAULT_MODEL)
+	@mkdir -p $(@D)
+	awk '/^    pin\("log_data\[9\]"\)/ { inside = 1 } inside && /^    \}$$/ { inside = 0 } \
+	    inside && /^          values\("[0-9.]+"\);$$/ && previous ~ /cell_(rise|fall)/ { \
+	        split($$0, parts, "\""); sub(/"[0-9.]+"/, sprintf("\"%.5f\"", parts[2] + 0.050)); moved++ } \
+	    { previous = $$0; print } END { exit moved != 2 }' $< > $@ || { rm -f $@; exit 1; }
+
+$(VIEWS_FAULTS)/missing_pin.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+	echo 'set_false_path -to [get_pins u_core.u_out_stage.missing_register/D]' >> $@
+
+$(VIEWS_FAULTS)/missing_net.spef: $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef
+	@mkdir -p $(@D)
+	awk '!dropped && /^\*D_NET / { skip = 1 } skip && /^\*END/ { skip = 0; dropped = 1; next } !skip { print } \
+	    END { exit !dropped }' $< > $@ || { rm -f $@; exit 1; }
+
+VIEWS_FAULT_CASES = $(addprefix $(VIEWS_FAULTS)/,die_box.def no_cutouts.lef no_vss.lef open_supply.v no_arc.lib \
+    late_arc.lib missing_pin.sdc missing_net.spef)
+
+views-fault: $(VIEWS_FAULT_CASES)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-netlist CHECKS_DIR=$(VIEWS_FAULTS)
+	@$(call expect_miss,views-check-gds,FINAL_DEF=$(VIEWS_FAULTS)/die_box.def,bounding box differs from the die area by 5.000 um)
+	@$(call expect_miss,views-check-lef,VIEWS_CHECKED=$(VIEWS_FAULTS)/no_cutouts.lef,a TopMetal2 obstruction covers bond pad)
+	@$(call expect_miss,views-check-lef,VIEWS_CHECKED=$(VIEWS_FAULTS)/no_vss.lef,MISS port VSS has no pin)
+	@$(call expect_miss,views-check-netlist_pg,VIEWS_CHECKED=$(VIEWS_FAULTS)/open_supply.v,1 of [0-9]* supply pins unconnected)
+	@$(call expect_miss,views-check-liberty_slow_1p08V_125C,VIEWS_CHECKED=$(VIEWS_FAULTS)/no_arc.lib,MISS no arc to log_data.9.)
+	@$(call expect_miss,views-check-sdc_func,VIEWS_CHECKED=$(VIEWS_FAULTS)/missing_pin.sdc,warnings reading the SDC, first: .*missing_register)
+	@$(call expect_miss,views-check-spef_slow_1p08V_125C,VIEWS_CHECKED=$(VIEWS_FAULTS)/missing_net.spef,drivers without parasitics beyond the bond pad nets)
+	@$(call expect_miss,views-compare,VIEWS_COMPARE_MODEL=$(VIEWS_FAULTS)/late_arc.lib,window of log_data.9. late differs by 5[0-9] ps)
+	@echo "views-fault PASS: $(words $(VIEWS_FAULT_CASES)) bad inputs, each failed with its own miss"
