@@ -228,13 +228,90 @@ joined.
 * The sequencer lane is never dropped. A write into its full FIFO sets STATUS
   ``seq_overflow`` and steps go on.
 * While a compare lane is not joined, its channels read as passing (0) at P0.
-* In steady state (every joined lane's clock running and no join in the last
-  eight core cycles) every joined FIFO holds three entries or fewer. The
-  testbench asserts this.
+* In steady state (every joined lane's clock running, no join in the last
+  eight core cycles and no slip since the lanes joined) every joined FIFO
+  holds three entries or fewer. The testbench asserts this.
 
 A compare lane whose clock stops is dropped once another lane holds four
 entries. If ``clk_seq`` stops, no step happens, and the compare lanes
 overflow and are dropped.
+
+Slip detection
+--------------
+
+Every joined lane pops in the same step, so the difference between the FIFO
+counts of a compare lane and of the sequencer lane changes only when one of
+the two lanes gains or loses a write. A clock pause shorter than an overflow
+leaves a lane that many vectors ahead of or behind the others, and every later
+cycle number and address is then off. The chip detects this per compare lane
+and sets STATUS ``lane_slipped[n]``.
+
+For compare lane n, let d = (count of lane n) - (count of the sequencer lane),
+with both counts as seen in ``clk_core`` as above. Cycles are counted from the
+first core cycle in which ``lane_joined[n]`` reads 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Core cycles
+     - Monitor of lane n
+   * - 0 to 15
+     - ignored, while the join settles
+   * - 16 to 271
+     - learning: the monitor keeps the minimum and the maximum of d
+   * - 272 on
+     - watching: ``lane_slipped[n]`` is set at the end of every cycle in which
+       d is below the minimum or above the maximum
+
+The monitor runs only while lane n stays joined. When the lane leaves the
+lockstep (dropped, ``lane_reset``, ``lane_enable`` cleared) the monitor stops
+and forgets its range, and it learns again from the next join. ``rst_n``
+stops every monitor.
+
+A slip of N vectors moves d by exactly N. These events set the bit:
+
+* a pause of ``clk_seq`` of one or more lane cycles while compare lanes run
+  sets the bit of every compare lane that is watching
+* a pause of one compare lane's clock sets that lane's bit
+* ``clk_seq`` stopping for good while compare lanes run sets their bits
+  before the lanes overflow and are dropped
+
+``lane_slipped`` is sticky and w1c, and the event wins over a clear in the
+same cycle. A slipped lane stays outside its range, so the bit is set again
+in the next cycle in which d lies outside it, and a read after the clear shows
+it set. The bit therefore holds until the lane has been reset and has joined
+again, which is the recalibration:
+
+1. Set ``lane_reset[n]`` in CONTROL for each slipped compare lane, and clear
+   it in the next frame, which meets the minimum length of a lane hold.
+2. Wait until STATUS shows ``lane_joined[n]``, and then for at least 272 core
+   cycles (2.4 us) for the learning window to pass.
+3. Calibrate the delays of the lane's channels again.
+4. Write 1 to ``lane_slipped[n]``. The bit now stays clear until the next
+   slip.
+
+If ``clk_seq`` paused, every compare lane has slipped and every one is reset.
+
+Limits:
+
+* A slip inside a lane's learning window widens its range and is not flagged.
+  A slip in the first 16 cycles after a join changes the lane's offset before
+  learning starts and is likewise not flagged. Both are caught by the
+  calibration that follows every join.
+* In silicon, a lane clock edge that falls within a synchronizer's aperture of
+  a ``clk_core`` edge can move d by one for a cycle beyond the range that was
+  learned. The 256-cycle learning window makes this unlikely but cannot
+  exclude it. A false flag only asks for a recalibration.
+* A compare lane whose clock rises within about 0.5 ns of ``clk_seq`` can be
+  flagged without a slip when ``clk_core`` drifts against the lane clocks.
+  At 115 MHz against 100 MHz, 256 core cycles sample the lane period in 23
+  groups about 435 ps apart, so d takes its rarer value only in some stretches
+  of cycles, and a learning window that falls between them misses it. With
+  ``clk_core`` derived from the same reference as the lane clocks, the
+  pattern repeats every 23 core cycles and the window sees all of it. A
+  recalibration does not change the phases, so such a lane can be flagged
+  again.
 
 Alignment, site flags and locate results
 ----------------------------------------
@@ -563,6 +640,12 @@ STATUS:
      - ``seq_synced``
      - ro
      - the start-up rule has been met since ``rst_n``
+   * - 18:16
+     - ``lane_slipped``
+     - w1c
+     - compare lane n has slipped against the sequencer lane since its monitor
+       learned its range (see Slip detection). Set again after a clear until
+       the lane has been reset and has joined again.
 
 STATUS reads 0x00004000 after ``rst_n``, until a lane joins. A w1c bit is
 cleared by writing 1 to it, and a write of 0 leaves it. A compare lane's
@@ -600,7 +683,8 @@ No port accepts a transfer while the logic behind it is in reset.
        synchronizers, its overflow flag and its place in the lockstep
      - beats on ``rx{n}_data`` are not captured
      - lane n joins at the first step after its FIFO has been non-empty for a
-       core cycle. Lane n's delays are calibrated again.
+       core cycle. Its slip monitor learns again, and lane n's delays are
+       calibrated again.
 
 A lane hold is the only reset of one domain alone. It is in force while
 ``lane_reset[n]`` is 1, while ``lane_enable[n]`` is 0, or while the lane is
@@ -629,6 +713,87 @@ First transfers after a reset ends:
   frame that starts sooner is either ignored whole or taken whole, never in
   part.
 * ``log_valid`` rises no earlier than the first record after release.
+
+Release timing
+~~~~~~~~~~~~~~
+
+The release of each reset is given below in edges of a named clock, as
+measured in RTL simulation. Edge k of a clock is its k-th rising edge after
+the event named. ``rst_n`` is taken to rise between two ``clk_core`` edges,
+and the lane clocks to run throughout. In silicon a crossing whose two clock
+edges fall within a synchronizer's aperture of each other can take one cycle
+of the receiving clock more.
+
+After ``rst_n`` rises (edges of ``clk_core`` unless stated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Timing
+   * - core leaves reset
+     - at ``clk_core`` edge 2. Core registers can change from edge 3.
+   * - ``clk_out``
+     - low until edge 3. Its first rising edge follows edge 3 (by the divider
+       and the output delay), and later ones follow edges 5, 7, 9 and so on.
+   * - ``clk_div`` domain leaves reset
+     - at ``clk_out`` edge 2 (after ``clk_core`` edge 5). Its registers load
+       from ``clk_out`` edge 3 (after ``clk_core`` edge 7).
+   * - ``log_data``, ``log_valid``, ``site_fail``
+     - 0 from ``rst_n`` until the first record or failing step reaches them.
+       Every register of the ``clk_div`` domain is loaded with its reset
+       value at every edge until then, because its inputs (record, record
+       toggle, site flags) hold their reset values until a site mask has been
+       written and a failing step has passed P3. The release of the
+       ``clk_div`` domain therefore has no effect at the pins.
+   * - first SPI frame
+     - a frame counts if ``spi_cs_n`` is high at edge 3 or at any later edge
+       before the frame's falling edge of ``spi_cs_n``. A frame whose
+       ``spi_cs_n`` was high only at edge 2 or earlier is ignored whole.
+   * - sequencer lane
+     - its lane domain leaves reset at the second rising edge of ``clk_seq``
+       after ``clk_core`` edge 2. The first beat is captured at the next
+       falling edge and written at the third rising edge. The lane joins at
+       the fourth ``clk_core`` edge after that write.
+   * - compare lane n
+     - its FIFO leaves reset on the core side at edge 3, and on the lane side
+       at the second rising edge of ``clk_rx{n}`` after edge 3. The first beat
+       is captured at the next falling edge and written at the third rising
+       edge. The lane joins, and ``lane_joined[n]`` reads 1, at the fourth
+       ``clk_core`` edge after that write at the earliest, and otherwise at
+       the first later edge that ends a step.
+
+For a lane hold through CONTROL, let edge E be the ``clk_core`` edge at which
+CONTROL takes the value that sets ``lane_reset[n]`` or clears
+``lane_enable[n]``, which ends the core cycle in which the write completes.
+Let edge R be the one at which CONTROL takes the value that ends the hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Timing
+   * - hold begins
+     - at edge E+1 lane n leaves the lockstep, ``lane_joined[n]`` reads 0 and
+       both sides of its FIFO are reset. Steps popped up to edge E+1 keep the
+       lane's bits.
+   * - FIFO leaves reset
+     - on the core side at edge R+1, and on the lane side at the second
+       rising edge of ``clk_rx{n}`` after edge R+1
+   * - lane joins
+     - the first beat is captured at the next falling edge of ``clk_rx{n}``
+       and written at its third rising edge after edge R+1. The lane joins,
+       and ``lane_joined[n]`` reads 1, at the fourth ``clk_core`` edge after
+       that write at the earliest, and otherwise at the first later edge
+       that ends a step.
+   * - slip monitor
+     - learns from ``clk_core`` cycle 16 to 271 after the join (see Slip
+       detection)
+
+A dropped lane stays held until ``lane_reset[n]`` is set or ``lane_enable[n]``
+is cleared, and edge R is then the edge at which that bit returns.
 
 Test mode
 ---------
@@ -676,9 +841,10 @@ between failing steps or accepts either outcome for the steps in flight.
        that enter P2, so one step can be aligned with the old delays and
        reduced with the new mask.
    * - a lane reset or disable during a step
-     - the lane leaves the lockstep from the next core cycle. A step popped in
-       the write's cycle keeps the lane's bits, and so do the steps already
-       in P0 to P3.
+     - the lane leaves the lockstep two core cycles after the write's cycle
+       (edge E+1 in Release timing). Steps popped in the write's cycle and
+       the next one keep the lane's bits, and so do the steps already in P0
+       to P3.
    * - a lane's hold and its join in one cycle
      - the hold wins and the lane does not join
    * - a lane's drop and overflow in one cycle
@@ -703,6 +869,12 @@ between failing steps or accepts either outcome for the steps in flight.
    * - a w1c write and the event that sets the bit in one cycle
      - the event wins and the bit stays set, except for ``log_overflow``
        (above)
+   * - a ``lane_slipped`` clear while the lane is outside its range
+     - the bit is set again in the next cycle in which d lies outside the
+       range, until the lane is reset and joins again
+   * - a lane's hold and a slip in one cycle
+     - the slip is flagged, since the lane is still joined in that cycle.
+       The monitor stops from the next core cycle.
    * - an SPI read while the register changes
      - the value in the core cycle in which the 8th rising edge is seen
    * - SPI during ``rst_n``

@@ -88,10 +88,12 @@ module collagen_core #(
     logic [2:0]   clear_dropped;
     logic [2:0]   clear_lane_overflow;
     logic         clear_seq_overflow;
+    logic [2:0]   clear_slipped;
     logic [2:0]   lane_joined;
     logic [2:0]   lane_dropped;
     logic [2:0]   lane_overflow;
     logic         seq_overflow;
+    logic [2:0]   lane_slipped;
     logic         seq_synced;
 
     // RECEIVE LANES
@@ -205,10 +207,12 @@ module collagen_core #(
         .clear_dropped      (clear_dropped),
         .clear_overflow     (clear_lane_overflow),
         .clear_seq_overflow (clear_seq_overflow),
+        .clear_slipped      (clear_slipped),
         .lane_joined        (lane_joined),
         .lane_dropped       (lane_dropped),
         .lane_overflow      (lane_overflow),
-        .seq_overflowed     (seq_overflow)
+        .seq_overflowed     (seq_overflow),
+        .lane_slipped       (lane_slipped)
     );
 
     // SEQUENCER DECODE AND ALIGNMENT (P1)
@@ -441,10 +445,12 @@ module collagen_core #(
         .clear_dropped       (clear_dropped),
         .clear_lane_overflow (clear_lane_overflow),
         .clear_seq_overflow  (clear_seq_overflow),
+        .clear_slipped       (clear_slipped),
         .lane_joined         (lane_joined),
         .lane_dropped        (lane_dropped),
         .lane_overflow       (lane_overflow),
         .seq_overflow        (seq_overflow),
+        .lane_slipped        (lane_slipped),
         .running             (p1_running),
         .log_overflow        (log_overflow),
         .log_empty           (log_empty),

@@ -22,12 +22,14 @@ module csr (
     output logic [2:0]         clear_dropped,
     output logic [2:0]         clear_lane_overflow,
     output logic               clear_seq_overflow,
+    output logic [2:0]         clear_slipped,
 
     // status
     input  logic [2:0]         lane_joined,
     input  logic [2:0]         lane_dropped,
     input  logic [2:0]         lane_overflow,
     input  logic               seq_overflow,
+    input  logic [2:0]         lane_slipped,
     input  logic               running,
     input  logic               log_overflow,
     input  logic               log_empty,
@@ -123,12 +125,14 @@ module csr (
             clear_dropped <= '0;
             clear_lane_overflow <= '0;
             clear_seq_overflow <= 1'b0;
+            clear_slipped <= '0;
         end else begin
             clear_results <= command_write && write_data[0];
             lost_clear <= command_write && write_data[1];
             clear_dropped <= {3{status_write}} & write_data[6:4];
             clear_lane_overflow <= {3{status_write}} & write_data[10:8];
             clear_seq_overflow <= status_write && write_data[11];
+            clear_slipped <= {3{status_write}} & write_data[18:16];
             overflow_clear <= status_write && write_data[13];
         end
     end
@@ -189,7 +193,7 @@ module csr (
         end else if (register_address == CONTROL) begin
             read_value = {25'd0, lane_reset, 1'b0, lane_enable};
         end else if (register_address == STATUS) begin
-            read_value = {16'd0, seq_synced, log_empty, log_overflow, running, seq_overflow,
+            read_value = {13'd0, lane_slipped, seq_synced, log_empty, log_overflow, running, seq_overflow,
                           lane_overflow, 1'b0, lane_dropped, 1'b0, lane_joined};
         end else if (register_address == LOG_LEVEL) begin
             read_value = {20'd0, log_level};

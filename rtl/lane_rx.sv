@@ -156,11 +156,12 @@ module lane_rx #(
                || (count_last == POINTER_WIDTH'(4) && (arrived || !pop_last))
                || (count_last == POINTER_WIDTH'(3) && arrived && !pop_last);
 
-    // The lane clock is slower than clk_core, so the short form equals the count. It does not once
-    // clk_core has stopped long enough for the FIFO to overflow, which only a reset of the lane ends.
-    // The assertion reads rst_n only as its disable condition.
+    // The lane clock is slower than clk_core, so the short form equals the count. It does not in the
+    // cycle after clk_core was stopped while the lane clock ran, where more than one entry arrives at
+    // once, so that cycle alone is left out. The assertion reads rst_n only as its disable condition.
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (!rst_n || overflow) deep == (count >= POINTER_WIDTH'(4)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+        write_bin_sync - $past(write_bin_sync) > POINTER_WIDTH'(1) || deep == (count >= POINTER_WIDTH'(4)));
     /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -33,10 +33,12 @@ module lane_step (
     input  logic [2:0]  clear_dropped,
     input  logic [2:0]  clear_overflow,
     input  logic        clear_seq_overflow,
+    input  logic [2:0]  clear_slipped,
     output logic [2:0]  lane_joined,
     output logic [2:0]  lane_dropped,
     output logic [2:0]  lane_overflow,
-    output logic        seq_overflowed
+    output logic        seq_overflowed,
+    output logic [2:0]  lane_slipped
 );
 
     // LANE VIEW
@@ -152,20 +154,82 @@ module lane_step (
 
     assign lane_joined = joined_now[2:0];
 
+    // SLIP MONITOR
+    // Joined lanes pop together, so d = count(lane) - count(seq lane) moves only when one of the two
+    // gains or loses a write. From each join the monitor skips 16 cycles, learns the range of d over
+    // the next 256 and then flags every cycle outside it. The flag beats a clear in the same cycle.
+    localparam logic [8:0] LEARN_START = 9'd16;
+    localparam logic [8:0] WATCH_START = 9'd272;
+
+    logic signed [5:0] offset [3];         // d of each compare lane
+    logic [8:0]        joined_cycles [3];  // cycles since the join, saturating
+    logic signed [5:0] offset_min [3];
+    logic signed [5:0] offset_max [3];
+    logic [2:0]        learning;
+    logic [2:0]        watching;
+    logic [2:0]        outside;            // watching and d outside the learned range
+
+    always_comb begin
+        for (int l = 0; l < 3; l++) begin
+            offset[l] = $signed({1'b0, lane_count[l]}) - $signed({1'b0, lane_count[3]});
+            learning[l] = joined_now[l] && joined_cycles[l] >= LEARN_START && joined_cycles[l] < WATCH_START;
+            watching[l] = joined_now[l] && joined_cycles[l] == WATCH_START;
+            outside[l] = watching[l] && (offset[l] < offset_min[l] || offset[l] > offset_max[l]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int l = 0; l < 3; l++) begin
+                joined_cycles[l] <= '0;
+                offset_min[l] <= '0;
+                offset_max[l] <= '0;
+            end
+            lane_slipped <= '0;
+        end else begin
+            for (int l = 0; l < 3; l++) begin
+                if (!joined_now[l]) begin
+                    joined_cycles[l] <= '0;
+                end else if (joined_cycles[l] != WATCH_START) begin
+                    joined_cycles[l] <= joined_cycles[l] + 9'd1;
+                end
+                if (learning[l] && (joined_cycles[l] == LEARN_START || offset[l] < offset_min[l])) begin
+                    offset_min[l] <= offset[l];
+                end
+                if (learning[l] && (joined_cycles[l] == LEARN_START || offset[l] > offset_max[l])) begin
+                    offset_max[l] <= offset[l];
+                end
+            end
+            lane_slipped <= (lane_slipped & ~clear_slipped) | outside;
+        end
+    end
+
     // SHALLOW FIFOS
     // Once the set of joined lanes has stayed the same for 20 cycles and steps keep coming, every
     // joined FIFO holds three entries or fewer unless a lane is being dropped; a deeper one is a
     // backlog that adds site-flag latency and never drains. While clk_seq stops there is no step, and
     // the compare lanes fill until they overflow and are dropped. Once the seq FIFO has overflowed
-    // (its flag holds until rst_n) its backlog drains only at the rate difference of the clocks.
+    // (its flag holds until rst_n) its backlog drains only at the rate difference of the clocks, so
+    // from then on a seq FIFO deeper than three must be shallower than it was eight cycles before,
+    // unless it held three or fewer then: a stopped clk_core fills it at once.
+    // A slip leaves a backlog for good: a compare lane that slips ahead holds it itself, and one that
+    // slips behind leaves it in the seq lane and the other joined lanes. The check therefore skips
+    // every lane while any compare lane is outside its learned range or has its lane_slipped bit set,
+    // and checks every lane again once the slipped lanes have been reset and their bits cleared.
     // The assertion reads rst_n only as its disable condition, and its 20-cycle history is small.
+    logic slip_excluded;
+
+    assign slip_excluded = |(outside | lane_slipped);
+
     /* verilator lint_off SYNCASYNCNET */
     /* verilator lint_off TICKCOUNT */
     for (genvar l = 0; l < 4; l++) begin : g_shallow
         assert property (@(posedge clk) disable iff (!rst_n)
             !(joined_now[l] && joined_now == $past(joined_now, 20) && !(|drop) && (step || $past(step))
-              && !seq_overflow)
-            || lane_count[l] <= 5'd3);
+              && !slip_excluded)
+            || lane_count[l] <= 5'd3
+            || (l == 3 && seq_overflow
+                && ($past(lane_count[3], 8) <= 5'd3 || lane_count[3] < $past(lane_count[3], 8))));
     end
     /* verilator lint_on TICKCOUNT */
     /* verilator lint_on SYNCASYNCNET */
