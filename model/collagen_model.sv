@@ -34,6 +34,7 @@ package collagen_model_pkg;
   localparam int ST_LOG_OVERFLOW = 13;
   localparam int ST_LOG_EMPTY = 14;
   localparam int ST_SEQ_SYNCED = 15;
+  localparam int ST_LANE_SLIPPED = 16;
 
   // Window kinds: what must not happen while the step of a register write is uncertain
   localparam int WINDOW_CONFIG = 0;
@@ -474,6 +475,7 @@ package collagen_model_pkg;
         REG_CONTROL: value = {25'b0, control};
         REG_STATUS: begin
           care[11:0] = '0;                  // lane bits come from the bench
+          care[18:16] = '0;
           value[ST_RUNNING] = running;
           value[ST_LOG_OVERFLOW] = overflow;
           value[ST_LOG_EMPTY] = (written == released);

@@ -241,6 +241,9 @@ module collagen_tb;
   bit expect_lane_overflow [3];
   bit expect_seq_overflow;
   bit expect_overflow_care;
+  bit expect_slipped [3];
+  bit slip_active [3];        // joined and outside the range its monitor learned
+  bit slip_unknown [3];       // a slip flag without a slip can't be ruled out
 
   // TIME AND STEPS
   function automatic longint now_ps();
@@ -256,6 +259,28 @@ module collagen_tb;
 
   function automatic int step_now();
     return word_at(3, now_ps());
+  endfunction
+
+  // SLIP MONITOR
+  // At 8.696 ns, 256 core cycles sample the lane period in 23 groups about 435 ps apart. A lane
+  // whose clock rises closer than that to clk_seq's can show, after its learning window, a count
+  // difference that the window never saw, so its slip flag may be set without a slip.
+  localparam int SLIP_PHASE_MIN = 500;
+
+  function automatic longint phase_gap(int lane);
+    longint gap;
+    gap = ((lane_phase[lane] - lane_phase[3]) % LANE_PERIOD + LANE_PERIOD) % LANE_PERIOD;
+    return (gap < LANE_PERIOD - gap) ? gap : LANE_PERIOD - gap;
+  endfunction
+
+  function automatic bit phase_close(int lane);
+    return phase_gap(lane) < SLIP_PHASE_MIN;
+  endfunction
+
+  // A slip of a lane whose monitor watches, long after its join
+  function automatic void note_slip(int lane);
+    expect_slipped[lane] = 1'b1;
+    slip_active[lane] = 1'b1;
   endfunction
 
   task automatic wait_until(longint t);
@@ -513,6 +538,10 @@ module collagen_tb;
       value[11] = expect_seq_overflow;
       care[11] = 1'b1;
     end
+    for (int l = 0; l < 3; l++) begin
+      value[ST_LANE_SLIPPED + l] = expect_slipped[l];
+      care[ST_LANE_SLIPPED + l] = !slip_unknown[l];
+    end
   endfunction
 
   task automatic spi_server();
@@ -637,6 +666,10 @@ module collagen_tb;
           if (value[8 + l]) expect_lane_overflow[l] = 1'b0;
         end
         if (value[11]) expect_seq_overflow = 1'b0;
+        for (int l = 0; l < 3; l++) begin
+          if (value[ST_LANE_SLIPPED + l] && !slip_active[l]) expect_slipped[l] = 1'b0;
+          if (value[ST_LANE_SLIPPED + l] && !(lane_status[l] != LANE_OUT && phase_close(l))) slip_unknown[l] = 1'b0;
+        end
       end
       REG_COMMAND: begin
         if (value[0]) push_event(first, EVENT_CLEAR_RESULTS, 0, 0, last);
@@ -958,6 +991,7 @@ module collagen_tb;
     forever begin
       tick();
       feed_to(step_now() - LAG);
+      for (int l = 0; l < 3; l++) if (lane_status[l] != LANE_OUT && phase_close(l)) slip_unknown[l] = 1'b1;
     end
   endtask
 
@@ -968,6 +1002,7 @@ module collagen_tb;
   int last_lane_event [3];
 
   task automatic lane_event(int lane, int step, int mode, int offset);
+    if (mode == LANE_OUT) slip_active[lane] = 1'b0;
     if (step < last_lane_event[lane]) step = last_lane_event[lane];
     last_lane_event[lane] = step;
     push_event(step, EVENT_LANE, lane, mode, offset);
@@ -1009,6 +1044,9 @@ module collagen_tb;
       expect_dropped[l] = 1'b0;
       expect_dropped_care[l] = 1'b1;
       expect_lane_overflow[l] = 1'b0;
+      expect_slipped[l] = 1'b0;
+      slip_active[l] = 1'b0;
+      slip_unknown[l] = 1'b0;
     end
     for (int c = 0; c < 24; c++) delay_setting[c] = 0;
     for (int s = 0; s < 4; s++) mask_setting[s] = '0;
@@ -1314,6 +1352,9 @@ module collagen_tb;
       expect_dropped[l] = 1'b0;
       expect_dropped_care[l] = 1'b1;
       expect_lane_overflow[l] = 1'b0;
+      expect_slipped[l] = 1'b0;
+      slip_active[l] = 1'b0;
+      slip_unknown[l] = 1'b0;
       for (int i = 0; i < HISTORY; i++) begin
         force_value[l][i] = '0;
         force_tag[l][i] = -1;
@@ -2147,6 +2188,7 @@ module collagen_tb;
     lane_status[0] = LANE_OUT;
     expect_dropped[0] = 1'b1;
     expect_dropped_care[0] = 1'b1;
+    expect_slipped[0] = 1'b1;
     lane_run[0] = 1'b1;
     read_status(1'b0);
 
@@ -2206,6 +2248,7 @@ module collagen_tb;
     lane_status[l] = LANE_OUT;
     expect_dropped[l] = 1'b1;
     expect_dropped_care[l] = 1'b1;
+    expect_slipped[l] = 1'b1;
     lane_run[l] = 1'b1;
     read_status(1'b0);
     reg_write(REG_STATUS, 32'h1 << (4 + l));
@@ -2256,7 +2299,124 @@ module collagen_tb;
       set_lane_state(l, LANE_UNKNOWN, 0);
       rejoin(l, "late clock start");
     end
+
+    slips();
     finish_run();
+  endtask
+
+  // SLIPS
+  // Stops a lane clock for whole cycles from the rising edge of word first, so that words first
+  // to first+cycles-1 are never captured. The capture before the pause is written at the first
+  // rising edge after it.
+  task automatic stop_clock(int lane, int first, int cycles);
+    wait_until(lane_phase[lane] + longint'(first) * LANE_PERIOD - LANE_HALF / 2);
+    lane_run[lane] = 1'b0;
+    wait_until(lane_phase[lane] + longint'(first + cycles - 1) * LANE_PERIOD + LANE_HALF / 2);
+    lane_run[lane] = 1'b1;
+  endtask
+
+  // Reset, rejoin and calibrate the given lanes, then clear their slip flags, which must stay clear.
+  task automatic recalibrate(bit [2:0] lanes);
+    for (int l = 0; l < 3; l++) if (lanes[l]) settle_lane_quiet(l);
+    write_control(3'b111, lanes);
+    for (int l = 0; l < 3; l++)
+      if (lanes[l]) begin
+        lane_event(l, step_now(), LANE_OUT, 0);
+        lane_status[l] = LANE_OUT;
+        set_lane_state(l, LANE_UNKNOWN, 0);
+      end
+    write_control(3'b111, 3'b000);
+    wait_words(100);
+    for (int l = 0; l < 3; l++) if (lanes[l]) lane_status[l] = LANE_IN;
+    measure_offsets(lanes, 1'b1);
+    for (int l = 0; l < 3; l++) if (lanes[l]) lane_quiet[l] = 1'b0;
+    wait_words(100);
+    blackout_to[blackout_to.size() - 1] = now_ps();
+    reg_write(REG_STATUS, {13'b0, lanes, 16'b0});
+    read_status(1'b0);
+    wait_words(300);
+    read_status(1'b0);
+  endtask
+
+  // Pauses of clk_seq leave every compare lane that many words ahead, and a pause of one compare
+  // lane's clock leaves that lane one word behind. Lane clocks rise well away from clk_seq here,
+  // so every slip flag is determined. Site flag latency is not judged while lanes have slipped.
+  // A pause of ten words leaves the compare FIFOs short of full.
+  task automatic slips();
+    int pauses [3];
+    int first;
+    int l;
+    logic [31:0] value;
+    pauses = '{1, 4, 10};
+    reset_assert();
+    for (int n = 0; n < 3; n++)
+      do lane_phase[n] = random_range(0, 9999); while (phase_gap(n) < 2 * SLIP_PHASE_MIN);
+    #(RESET_MIN);
+    reset_release();
+    start_session(24'h000A00);
+    write_masks(24'h0000FF, 24'h00FF00, 24'hFF0000, 24'h924924);
+    traffic(1500);
+    wait_words(300);
+
+    foreach (pauses[p]) begin
+      blackout_from.push_back(now_ps());
+      blackout_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      first = step_now() + 3;
+      for (int n = 0; n < 3; n++) begin
+        lane_offset[n] = lane_offset[n] - pauses[p];
+        lane_event(n, first, LANE_IN, lane_offset[n]);
+      end
+      stop_clock(3, first, pauses[p]);
+      for (int n = 0; n < 3; n++) note_slip(n);
+
+      // cycle numbers skip the sequencer words that were never captured
+      step_of_start = step_of_start + pauses[p];
+      wait_words(300);
+      read_status(1'b0);
+      read_results();
+
+      // a clear does not last while the lanes are still out of their range
+      reg_write(REG_STATUS, 32'h7 << ST_LANE_SLIPPED);
+      read_status(1'b0);
+      recalibrate(3'b111);
+    end
+
+    // Twelve words overflow a compare FIFO at most phases. How full a FIFO is on its lane side is
+    // not seen at the ports, so either outcome is taken for each lane, with the lanes quiet.
+    for (int n = 0; n < 3; n++) settle_lane_quiet(n);
+    blackout_from.push_back(now_ps());
+    blackout_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    stop_clock(3, step_now() + 3, 12);
+    step_of_start = step_of_start + 12;
+    for (int n = 0; n < 3; n++) note_slip(n);
+    wait_words(300);
+    reg_peek(REG_STATUS, value);
+    for (int n = 0; n < 3; n++) begin
+      if (value[ST_LANE_SLIPPED + n] !== 1'b1
+          || ({value[n], value[4 + n], value[8 + n]} !== 3'b100 && {value[n], value[4 + n], value[8 + n]} !== 3'b011))
+        fail($sformatf("STATUS %08h after a 12-word clk_seq pause: lane %0d must be slipped, and joined or else dropped with an overflow",
+                       value, n));
+      expect_dropped[n] = value[4 + n];
+      expect_lane_overflow[n] = value[8 + n];
+    end
+    read_status(1'b0);
+    reg_write(REG_STATUS, 32'h0000_0770);
+    recalibrate(3'b111);
+
+    // one compare lane
+    l = random_range(0, 2);
+    blackout_from.push_back(now_ps());
+    blackout_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    first = word_at(l, now_ps()) + 3;
+    lane_event(l, first - lane_offset[l], LANE_IN, lane_offset[l] + 1);
+    lane_offset[l] = lane_offset[l] + 1;
+    stop_clock(l, first, 1);
+    note_slip(l);
+    wait_words(300);
+    read_status(1'b0);
+    read_results();
+    recalibrate(3'b1 << l);
+    read_results();
   endtask
 
   // RESETS
@@ -2381,6 +2541,124 @@ module collagen_tb;
     reset_release();
   endtask
 
+  // RELEASE TIMING
+  // rst_n rises half way through a low phase of clk_core. The core domain leaves reset at the second
+  // rising edge of clk_core after it, so clk_out first rises after the third and then after every
+  // second one. The drain port and the site flags read 0 at every clk_out edge until the first
+  // failing step.
+  task automatic check_release_pins(int edges);
+    for (int e = 1; e <= 7; e++) begin
+      @(posedge clk_core);
+      #(core_half / 2);
+      if (clk_out !== (e >= 3 && e % 2 == 1))
+        fail($sformatf("clk_out is %b after clk_core edge %0d after rst_n rose (want it high after edges 3, 5 and 7)",
+                       clk_out, e));
+    end
+    for (int e = 1; e <= edges; e++) begin
+      @(posedge clk_out);
+      #(core_half / 2);
+      if (log_valid !== 1'b0 || log_data !== 16'h0 || site_fail !== 4'h0)
+        fail($sformatf("clk_out edge %0d after rst_n: valid %b data %04h site %b before any failing step", e,
+                       log_valid, log_data, site_fail));
+    end
+  endtask
+
+  task automatic release_reset_timed();
+    @(negedge clk_core);
+    #(core_half / 2);
+    fork
+      check_release_pins(100);
+    join_none
+    reset_release();
+  endtask
+
+  function automatic longint rise_distance(int lane, longint t);
+    longint offset;
+    offset = ((t - lane_phase[lane]) % LANE_PERIOD + LANE_PERIOD) % LANE_PERIOD;
+    return (offset < LANE_PERIOD - offset) ? offset : LANE_PERIOD - offset;
+  endfunction
+
+  // The sequencer lane leaves reset at the second rising edge of clk_seq after clk_core edge 2, and
+  // the beat captured at the next falling edge is the first step. An idle run that starts at that
+  // beat meets the start-up rule in time for a START seven beats later, and one that starts a beat
+  // earlier loses its first idle. rst_n rises where clk_core edge 2 is well away from clk_seq.
+  task automatic first_sequencer_beat(int early);
+    logic [31:0] value;
+    longint release_time;
+    longint edge_2;
+    int first;
+    int idle_from;
+    global_quiet = 1'b1;
+    reset_assert();
+    #(RESET_MIN);
+    do begin
+      @(negedge clk_core);
+      release_time = now_ps() + core_half / 2;
+      edge_2 = release_time + core_half / 2 + core_period;
+    end while (rise_distance(3, edge_2) < 1000);
+    first = word_at(3, edge_2) + 2;
+    idle_from = first - early;
+    for (int w = step_now() + 2; w < idle_from; w++) seq_planned[w] = 4'h4;
+    for (int w = idle_from; w < idle_from + 7; w++) seq_planned[w] = CODE_IDLE;
+    seq_planned[idle_from + 7] = CODE_START;
+    wait_until(release_time);
+    fork
+      check_release_pins(30);
+    join_none
+    reset_release();
+    feed_next = first;
+    model.skip_to(first);
+    wait_words(40);
+    reg_peek(REG_STATUS, value);
+    if (value[ST_RUNNING] !== (early == 0))
+      fail($sformatf("STATUS %08h with the idle run from beat %0d, where the first step is beat %0d (want running %0d)",
+                     value, idle_from, first, early == 0));
+    read_status(1'b1);
+  endtask
+
+  // A frame counts only if spi_cs_n is high at clk_core edge 3 after rst_n rises or later. Here
+  // spi_cs_n is high around one edge alone, and falls after it to start a write of SITE_MASK3.
+  task automatic first_frame(int high_edge);
+    logic [39:0] bits;
+    logic [31:0] value;
+    longint edge_time;
+    reset_assert();
+    spi_cs_n = 1'b0;
+    #(RESET_MIN);
+    @(negedge clk_core);
+    #(core_half / 2);
+    edge_time = now_ps() + core_half / 2 + longint'(high_edge - 1) * core_period;
+    fork
+      check_release_pins(30);
+    join_none
+    fork
+      begin
+        wait_until(edge_time - core_half);
+        spi_cs_n = 1'b1;
+        wait_until(edge_time + core_half);
+        spi_cs_n = 1'b0;
+        bits = {1'b0, 7'(REG_SITE_MASK + 3), 32'h00C0FFEE};
+        for (int i = 0; i < 40; i++) begin
+          spi_mosi = bits[39 - i];
+          #(SPI_HALF);
+          spi_sclk = 1'b1;
+          #(SPI_HALF);
+          spi_sclk = 1'b0;
+        end
+        spi_mosi = 1'b0;
+        #(SPI_HALF);
+        spi_cs_n = 1'b1;
+      end
+    join_none
+    reset_release();
+    wait_until(edge_time + 42 * 2 * SPI_HALF);
+    reg_peek(REG_SITE_MASK + 3, value);
+    if (value !== ((high_edge >= 3) ? 32'h00C0FFEE : 32'h0))
+      fail($sformatf("SITE_MASK3 %08h after a first frame with spi_cs_n high only at clk_core edge %0d after rst_n",
+                     value, high_edge));
+    if (value != 0) reg_write(REG_SITE_MASK + 3, 32'h0);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int first_lane;
@@ -2408,13 +2686,13 @@ module collagen_tb;
         #(20 * 2 * SPI_HALF);
         reset_assert();
         #(RESET_MIN);
-        reset_release();
+        release_reset_timed();
         #(25 * 2 * SPI_HALF);
         reg_read(REG_SITE_MASK + 2, value);
       end else begin
         reset_assert();
         #(RESET_MIN);
-        reset_release();
+        release_reset_timed();
         first_cycle_access();
       end
       start_session(24'h000700 + 24'(r));
@@ -2423,12 +2701,18 @@ module collagen_tb;
       wait_words(400);
     end
 
+    // the first step and the first frame after rst_n, a clk_core edge either side
+    first_sequencer_beat(0);
+    first_sequencer_beat(1);
+    first_frame(2);
+    first_frame(3);
+
     // frames during rst_n are ignored
     reset_assert();
     #(RESET_MIN);
     raw_write(REG_SITE_MASK + 0, 32'h00ABCDEF);
     raw_write(REG_CONTROL, 32'h00000070);
-    reset_release();
+    release_reset_timed();
     first_cycle_access();
     reg_read(REG_SITE_MASK + 0, value);
     reg_read(REG_CONTROL, value);
@@ -2584,8 +2868,18 @@ module collagen_tb;
     lane_run[3] = 1'b1;
     wait_words(200);
     reg_peek(REG_STATUS, value);
-    if (value[2:0] !== 3'b000 || value[6:4] !== 3'b111 || value[10:8] !== 3'b111 || value[11] !== 1'b0)
-      fail($sformatf("STATUS %08h after the sequencer clock stopped (want joined 000, dropped 111, overflow 111, seq 0)", value));
+    if (value[2:0] !== 3'b000 || value[6:4] !== 3'b111 || value[10:8] !== 3'b111 || value[11] !== 1'b0
+        || value[18:16] !== 3'b111)
+      fail($sformatf("STATUS %08h after the sequencer clock stopped (want joined 000, dropped 111, overflow 111, seq 0, slipped 111)",
+                     value));
+
+    // the lanes are out, so their slip flags now clear for good
+    raw_write(REG_STATUS, 32'h7 << ST_LANE_SLIPPED);
+    reg_peek(REG_STATUS, value);
+    if (value[18:16] !== 3'b000) fail($sformatf("STATUS %08h after clearing lane_slipped of dropped lanes", value));
+    wait_words(100);
+    reg_peek(REG_STATUS, value);
+    if (value[18:16] !== 3'b000) fail($sformatf("STATUS %08h: lane_slipped of dropped lanes set again", value));
     seq_send(CODE_STOP);
     wait_words(40);
     reg_peek(REG_STATUS, value);
