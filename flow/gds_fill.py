@@ -64,6 +64,40 @@ front_end_tile = tile("collagen_front_end_fill", [((1, 22), (0.8, 0.8, 4.2, 4.2)
 top.fill_region_multi(front_end_free, front_end_tile, db.Box(0, 0, microns(5.0), microns(5.0)),
                       db.Vector(microns(5.0), 0), db.Vector(0, microns(5.0)), db.Vector(0, 0))
 
+# CLOCK AND CAPTURE KEEP-OUT
+# Fill stays 2.52 um from every wire of the clock trees and of the lane capture nets, because
+# it is not in the parasitics. In the kit's extraction rules (the OpenRCX pattern rules used by
+# sign-off) a neighbour 0.42 um away adds 25 to 63% of a Metal2 to Metal5 wire's own
+# capacitance, 2.1 um away at most 3%, and 2.52 um is the widest spacing the rules tabulate.
+keepout_distance = microns(2.52)
+gds_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+keepout = {layer: db.Region() for layer in gds_layers.values()}
+with open(os.environ["FILL_KEEPOUT"]) as wires:
+    for line in wires:
+        name, *box = line.split()
+        keepout[gds_layers[name]].insert(db.DBox(*map(float, box)).to_itype(dbu))
+for layer in keepout:
+    keepout[layer].merge()
+    keepout[layer] = keepout[layer].sized(keepout_distance)
+
+# The kit's metal fill cells that come nearer are taken out again.
+kit_fill = {f"Met{index}_{size}_FILL_CELL": layer
+            for index, layer in enumerate(gds_layers.values(), start=1) for size in "MS"}
+# Every box is read before the first deletion, since a deletion makes the next box query
+# sort the top cell's instances again.
+cell_layers = {layout.cell(name).cell_index(): layer for name, layer in kit_fill.items() if layout.cell(name)}
+kit_instances = [instance for instance in top.each_inst() if instance.cell_index in cell_layers]
+doomed = []
+for layer in keepout:
+    instances = [instance for instance in kit_instances if cell_layers[instance.cell_index] == layer]
+    boxes = db.Region([instance.bbox() for instance in instances])
+    boxes.merged_semantics = False
+    near = {polygon.bbox() for polygon in boxes.interacting(keepout[layer]).each()}
+    doomed += [instance for instance in instances if instance.bbox() in near]
+for instance in doomed:
+    instance.delete()
+print(f"clock and capture keep-out: removed {len(doomed)} kit fill cells")
+
 # METAL FILL
 # The kit's metal fill keeps a coarse grid and leaves the routed rows near 15% on Metal2 to
 # Metal5, so this pass adds 2 um and then 1 um tiles 0.42 um from any metal, outside macros
@@ -82,7 +116,7 @@ metal_area &= pieces
 
 for layer in (10, 30, 50, 67):
     metal = flat_shapes([(layer, 0), (layer, 2), (layer, 22)], metal_search)
-    metal_free = metal_area - metal.sized(microns(0.21))
+    metal_free = metal_area - metal.sized(microns(0.21)) - keepout[layer]
     metal_free -= flat_shapes([(26, 0)], db.Region(top.bbox())).sized(microns(0.79))
     metal_free -= flat_shapes([(layer, 23), (layer, 24), (160, 0)], metal_search).sized(microns(0.21))
 

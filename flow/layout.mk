@@ -64,7 +64,7 @@ $(LAYOUT_STAMPS)/place.sha256: $(LAYOUT_STAMPS)/floorplan.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum $(PLACE_SCRIPTS) && $(call layout_settings,PLACE) | sha256sum)
 
 $(LAYOUT_STAMPS)/place_timing.sha256: $(LAYOUT_STAMPS)/place.sha256 FORCE
-	$(call content_stamp,cat $< && sha256sum flow/place_timing.tcl)
+	$(call content_stamp,cat $< && sha256sum flow/place_timing.tcl $(LAYOUT_TIMING_SDC))
 
 $(LAYOUT_STAMPS)/congestion.sha256: $(LAYOUT_STAMPS)/place.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum flow/congestion.tcl flow/route_layers.tcl flow/picture.tcl)
@@ -107,7 +107,7 @@ $(PLACE_DB): $(LAYOUT_STAMPS)/place.sha256 | $(FLOORPLAN_DB) layout-tool
 place: $(PLACE_DB)
 
 $(PLACE_TIMING): $(LAYOUT_STAMPS)/place_timing.sha256 | $(PLACE_DB) layout-tool
-	LAYOUT_REPORT=$(abspath $@) $(call LAYOUT_RUN,flow/place_timing.tcl)
+	LAYOUT_TIMING_SDC=$(abspath $(LAYOUT_TIMING_SDC)) LAYOUT_REPORT=$(abspath $@) $(call LAYOUT_RUN,flow/place_timing.tcl)
 	@test -s $@
 
 place-timing: $(PLACE_TIMING)
@@ -173,6 +173,7 @@ $(FINAL_DB): $(LAYOUT_STAMPS)/final.sha256 | $(ECO_DIR)/$(TOP).odb layout-tool
 	$(LAYOUT_KLAYOUT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
 	    -rd output_file=$(LAYOUT_RESULTS)/6_metal_fill.gds $(LAYOUT_RESULTS)/6_sealed.gds
 	FILL_IN=$(LAYOUT_RESULTS)/6_metal_fill.gds FILL_OUT=$(abspath $(FINAL_DIR))/$(TOP).gds \
+	    FILL_KEEPOUT=$(LAYOUT_RESULTS)/6_final_clock_wires.txt \
 	    $(LAYOUT_KLAYOUT) -r flow/gds_fill.py
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
