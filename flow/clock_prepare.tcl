@@ -1,6 +1,40 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK GATES
+# A clock gate placed away from its registers gets a tree of small inverters of its own below
+# it, which made those registers the latest sinks of clk_core. Each gate is moved to the middle
+# of the registers that it clocks before the tree is built.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        incr count
+    }
+    if {$count == 0} {
+        continue
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+utl::info FLW 852 "Moved $moved clock gates to the middle of their registers."
+
 # OUTPUT BRANCHES
 # Every output register must drive its pad alone, so that the data branches of the log port
 # match each other and the clk_out replica. Logic that also reads the register's output is
