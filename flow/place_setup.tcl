@@ -155,6 +155,53 @@ foreach lane {rx0 rx1 rx2 seq} {
     utl::info FLW 833 "Fenced $count capture registers of lane $lane above its pads."
 }
 
+# Left to the placer, a capture register landed up to 540 um along the fence from the buffer of
+# its own pad, and the wire from buffer to register set the lane's spread. Each register is
+# therefore placed in the first fence row straight above its buffer, and marked FIRM.
+set fence_bottom [expr {round(($core_bottom + $outline::row_height) * $dbu)}]
+set captured 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_core\.u_(rx[0-2]|seq)\.capture} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set buffer [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$buffer eq "NULL" || ![string match "u_buf_*_data_*" [[$buffer getInst] getName]]} {
+        utl::error FLW 834 "[$inst getName] is not fed by a lane pad buffer."
+    }
+    set buffer_box [[$buffer getInst] getBBox]
+    set target_x [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $fence_bottom} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {$target_x - $width / 2}]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+        set y [$row_box yMin]
+        set free 1
+        foreach box $taken {
+            lassign $box x0 y0 x1
+            if {$y == $y0 && $x < $x1 && $x0 < $x + $width} {
+                set free 0
+            }
+        }
+        set distance [expr {abs($x + $width / 2 - $target_x) + ($y - $fence_bottom)}]
+        if {$free && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $x $y [$row getOrient]]
+        }
+    }
+    lassign $best distance x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x $y [expr {$x + $width}]]
+    incr captured
+}
+utl::info FLW 835 "Placed $captured capture registers above the buffers of their pads."
+
 # CHANNEL KEEP-OUT
 # The datapath channel carries the write data out to all eight macros and the read data of
 # every bank in to the corridor. Other cells there take the tracks that this traffic needs,
