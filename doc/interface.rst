@@ -228,9 +228,13 @@ joined.
 * The sequencer lane is never dropped. A write into its full FIFO sets STATUS
   ``seq_overflow`` and steps go on.
 * While a compare lane is not joined, its channels read as passing (0) at P0.
-* In steady state (every joined lane's clock running, no join in the last
-  eight core cycles and no slip since the lanes joined) every joined FIFO
-  holds three entries or fewer. The testbench asserts this.
+* In steady state (every joined lane's clock running and no join in the last
+  20 core cycles) every joined FIFO holds three entries or fewer, unless a
+  slip has left it a backlog. A compare lane that slips ahead by N vectors
+  holds N entries more from then on. One that slips behind leaves N entries
+  more in the sequencer lane and in the other joined compare lanes, which
+  drain once the slipped lane is held (see Slip detection). The testbench
+  asserts the bound for every joined lane that no slip has left a backlog.
 
 A compare lane whose clock stops is dropped once another lane holds four
 entries. If ``clk_seq`` stops, no step happens, and the compare lanes
@@ -247,8 +251,14 @@ cycle number and address is then off. The chip detects this per compare lane
 and sets STATUS ``lane_slipped[n]``.
 
 For compare lane n, let d = (count of lane n) - (count of the sequencer lane),
-with both counts as seen in ``clk_core`` as above. Cycles are counted from the
-first core cycle in which ``lane_joined[n]`` reads 1:
+with both counts as seen in ``clk_core`` as above. Without a slip, d still
+changes from cycle to cycle. At 115 MHz against 100 MHz the core samples the
+lane period at 23 points about 435 ps apart, and the points move slowly as
+``clk_core`` drifts against the lane clocks. A lane whose clock rises near
+``clk_seq`` therefore shows two values of d, in a proportion that changes over
+time. A slip of N vectors moves the mean of d by exactly N, so the monitor
+compares sums of d over windows of 128 core cycles. Cycles are counted from
+the first core cycle in which ``lane_joined[n]`` reads 1:
 
 .. list-table::
    :header-rows: 1
@@ -258,35 +268,55 @@ first core cycle in which ``lane_joined[n]`` reads 1:
      - Monitor of lane n
    * - 0 to 15
      - ignored, while the join settles
-   * - 16 to 271
-     - learning: the monitor keeps the minimum and the maximum of d
-   * - 272 on
-     - watching: ``lane_slipped[n]`` is set at the end of every cycle in which
-       d is below the minimum or above the maximum
+   * - 16 to 143
+     - reference: the monitor keeps the sum of d over these 128 cycles
+   * - 144 on
+     - windows of 128 cycles (144 to 271, 272 to 399 and so on). At the end
+       of each window ``lane_slipped[n]`` is set if the window's sum of d
+       differs from the reference by 64 or more.
+
+The threshold stands for a shift of half a vector in the mean of d. Without a
+slip, a window can hold about 128/23, or six, more or fewer samples of the
+rarer value than the reference. In RTL simulation we saw differences of at
+most 7 without a slip, over lanes from -1000 to +1100 ps from ``clk_seq`` and
+``clk_core`` periods from 8.680 to 8.700 ns, and from 123 to 134 after a slip
+of one vector.
 
 The monitor runs only while lane n stays joined. When the lane leaves the
 lockstep (dropped, ``lane_reset``, ``lane_enable`` cleared) the monitor stops
-and forgets its range, and it learns again from the next join. ``rst_n``
-stops every monitor.
+and forgets its reference, and it starts again from cycle 0 at the next join.
+``rst_n`` stops every monitor.
 
-A slip of N vectors moves d by exactly N. These events set the bit:
+A slip from cycle 144 on is flagged at the end of the window in which it
+shows in the counts, or else at the end of the next window. The bit is
+therefore set at most 256 core cycles (2.23 us) after the slip. The earliest
+flag after a join is at the end of cycle 271, so ``lane_slipped[n]`` reads 1
+at the soonest 272 core cycles (2.37 us) after the join.
 
-* a pause of ``clk_seq`` of one or more lane cycles while compare lanes run
-  sets the bit of every compare lane that is watching
+These events set the bit:
+
+* a pause of ``clk_seq`` of one or more lane cycles, too short to overflow a
+  compare FIFO, sets the bit of every compare lane past cycle 143
 * a pause of one compare lane's clock sets that lane's bit
-* ``clk_seq`` stopping for good while compare lanes run sets their bits
-  before the lanes overflow and are dropped
+
+A clock that stops for good, or a pause of ``clk_seq`` that overflows the
+compare FIFOs (12 lane cycles in RTL simulation), ends in drops instead. If
+``clk_seq`` stops, the compare lanes are dropped about 20 core cycles later,
+with ``lane_dropped`` and ``lane_overflow`` set. If a compare lane's clock
+stops, that lane is dropped once another lane holds four entries. In both
+cases ``lane_slipped[n]`` is set only where a window of lane n ended before
+the drop with a sum 64 or more off its reference.
 
 ``lane_slipped`` is sticky and w1c, and the event wins over a clear in the
-same cycle. A slipped lane stays outside its range, so the bit is set again
-in the next cycle in which d lies outside it, and a read after the clear shows
-it set. The bit therefore holds until the lane has been reset and has joined
-again, which is the recalibration:
+same cycle. A slipped lane stays off its reference, so after a clear the bit
+is set again at the next window end, at most 128 core cycles (1.11 us) later.
+The bit therefore holds until the lane has been reset and has joined again,
+which is the recalibration:
 
 1. Set ``lane_reset[n]`` in CONTROL for each slipped compare lane, and clear
    it in the next frame, which meets the minimum length of a lane hold.
-2. Wait until STATUS shows ``lane_joined[n]``, and then for at least 272 core
-   cycles (2.4 us) for the learning window to pass.
+2. Wait until STATUS shows ``lane_joined[n]``, and then for at least 144 core
+   cycles (1.25 us) while the monitor takes its reference.
 3. Calibrate the delays of the lane's channels again.
 4. Write 1 to ``lane_slipped[n]``. The bit now stays clear until the next
    slip.
@@ -295,23 +325,18 @@ If ``clk_seq`` paused, every compare lane has slipped and every one is reset.
 
 Limits:
 
-* A slip inside a lane's learning window widens its range and is not flagged.
-  A slip in the first 16 cycles after a join changes the lane's offset before
-  learning starts and is likewise not flagged. Both are caught by the
-  calibration that follows every join.
+* A slip in the first 16 cycles after a join goes into the reference and is
+  not flagged. A slip of N vectors inside the reference window is flagged
+  only if about 64/N cycles or more of the window came before it, so a slip
+  of one vector in the first half of the window is missed. The calibration
+  that follows every join catches these.
 * In silicon, a lane clock edge that falls within a synchronizer's aperture of
-  a ``clk_core`` edge can move d by one for a cycle beyond the range that was
-  learned. The 256-cycle learning window makes this unlikely but cannot
-  exclude it. A false flag only asks for a recalibration.
-* A compare lane whose clock rises within about 0.5 ns of ``clk_seq`` can be
-  flagged without a slip when ``clk_core`` drifts against the lane clocks.
-  At 115 MHz against 100 MHz, 256 core cycles sample the lane period in 23
-  groups about 435 ps apart, so d takes its rarer value only in some stretches
-  of cycles, and a learning window that falls between them misses it. With
-  ``clk_core`` derived from the same reference as the lane clocks, the
-  pattern repeats every 23 core cycles and the window sees all of it. A
-  recalibration does not change the phases, so such a lane can be flagged
-  again.
+  a ``clk_core`` edge can move d by one for a cycle. This moves a window's sum
+  by a count or two.
+* The margin rests on ``clk_core`` sampling the lane period at many points in
+  every window, as it does at 115 MHz. A core clock near 100 MHz or 200 MHz
+  would sample it at one or two points for long stretches, and could flag a
+  lane whose clock rises near ``clk_seq``.
 
 Alignment, site flags and locate results
 ----------------------------------------
@@ -644,7 +669,7 @@ STATUS:
      - ``lane_slipped``
      - w1c
      - compare lane n has slipped against the sequencer lane since its monitor
-       learned its range (see Slip detection). Set again after a clear until
+       took its reference (see Slip detection). Set again after a clear until
        the lane has been reset and has joined again.
 
 STATUS reads 0x00004000 after ``rst_n``, until a lane joins. A w1c bit is
@@ -789,8 +814,9 @@ Let edge R be the one at which CONTROL takes the value that ends the hold.
        that write at the earliest, and otherwise at the first later edge
        that ends a step.
    * - slip monitor
-     - learns from ``clk_core`` cycle 16 to 271 after the join (see Slip
-       detection)
+     - ignores ``clk_core`` cycles 0 to 15 after the join, takes its reference
+       over cycles 16 to 143, and compares a window at the end of cycle 271
+       and of every 128th cycle after it (see Slip detection)
 
 A dropped lane stays held until ``lane_reset[n]`` is set or ``lane_enable[n]``
 is cleared, and edge R is then the edge at which that bit returns.
@@ -869,10 +895,10 @@ between failing steps or accepts either outcome for the steps in flight.
    * - a w1c write and the event that sets the bit in one cycle
      - the event wins and the bit stays set, except for ``log_overflow``
        (above)
-   * - a ``lane_slipped`` clear while the lane is outside its range
-     - the bit is set again in the next cycle in which d lies outside the
-       range, until the lane is reset and joins again
-   * - a lane's hold and a slip in one cycle
+   * - a ``lane_slipped`` clear while the lane is still off its reference
+     - the bit is set again at the end of the next window, until the lane is
+       reset and joins again
+   * - a lane's hold and a window end that flags a slip, in one cycle
      - the slip is flagged, since the lane is still joined in that cycle.
        The monitor stops from the next core cycle.
    * - an SPI read while the register changes

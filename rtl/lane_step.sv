@@ -156,51 +156,64 @@ module lane_step (
 
     // SLIP MONITOR
     // Joined lanes pop together, so d = count(lane) - count(seq lane) moves only when one of the two
-    // gains or loses a write. From each join the monitor skips 16 cycles, learns the range of d over
-    // the next 256 and then flags every cycle outside it. The flag beats a clear in the same cycle.
-    localparam logic [8:0] LEARN_START = 9'd16;
-    localparam logic [8:0] WATCH_START = 9'd272;
+    // gains or loses a write, and a slip of N vectors moves its mean by exactly N. The sampling phase
+    // of the lane clocks drifts against clk_core, so single values of d are not compared. From each
+    // join the monitor skips 16 cycles, sums d over one window as the reference and then compares the
+    // sum of every later window with it. The flag beats a clear in the same cycle.
+    localparam int         WINDOW = 128;
+    localparam logic [6:0] JOIN_POSITION = 7'(WINDOW - 16);
+    localparam logic [1:0] SETTLE = 2'd0;
+    localparam logic [1:0] REFERENCE = 2'd1;
+    localparam logic [1:0] WATCH = 2'd2;
 
-    logic signed [5:0] offset [3];         // d of each compare lane
-    logic [8:0]        joined_cycles [3];  // cycles since the join, saturating
-    logic signed [5:0] offset_min [3];
-    logic signed [5:0] offset_max [3];
-    logic [2:0]        learning;
-    logic [2:0]        watching;
-    logic [2:0]        outside;            // watching and d outside the learned range
+    logic signed [5:0]  offset [3];           // d of each compare lane, -16 to 16
+    logic [6:0]         window_position [3];
+    logic [1:0]         monitor_phase [3];
+    logic signed [12:0] window_sum [3];       // 128 values of d
+    logic signed [12:0] reference_sum [3];
+    logic signed [12:0] window_total [3];     // sum including this cycle
+    logic signed [13:0] window_shift [3];
+    logic [2:0]         window_end;
+    logic [2:0]         slip;
 
     always_comb begin
         for (int l = 0; l < 3; l++) begin
             offset[l] = $signed({1'b0, lane_count[l]}) - $signed({1'b0, lane_count[3]});
-            learning[l] = joined_now[l] && joined_cycles[l] >= LEARN_START && joined_cycles[l] < WATCH_START;
-            watching[l] = joined_now[l] && joined_cycles[l] == WATCH_START;
-            outside[l] = watching[l] && (offset[l] < offset_min[l] || offset[l] > offset_max[l]);
+            window_total[l] = window_sum[l] + 13'(offset[l]);
+            window_shift[l] = 14'(window_total[l]) - 14'(reference_sum[l]);
+            window_end[l] = joined_now[l] && window_position[l] == 7'(WINDOW - 1);
+            slip[l] = window_end[l] && monitor_phase[l] == WATCH
+                      && (window_shift[l] >= 14'(WINDOW / 2) || window_shift[l] <= -14'(WINDOW / 2));
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int l = 0; l < 3; l++) begin
-                joined_cycles[l] <= '0;
-                offset_min[l] <= '0;
-                offset_max[l] <= '0;
+                window_position[l] <= JOIN_POSITION;
+                monitor_phase[l] <= SETTLE;
+                window_sum[l] <= '0;
+                reference_sum[l] <= '0;
             end
             lane_slipped <= '0;
         end else begin
             for (int l = 0; l < 3; l++) begin
                 if (!joined_now[l]) begin
-                    joined_cycles[l] <= '0;
-                end else if (joined_cycles[l] != WATCH_START) begin
-                    joined_cycles[l] <= joined_cycles[l] + 9'd1;
-                end
-                if (learning[l] && (joined_cycles[l] == LEARN_START || offset[l] < offset_min[l])) begin
-                    offset_min[l] <= offset[l];
-                end
-                if (learning[l] && (joined_cycles[l] == LEARN_START || offset[l] > offset_max[l])) begin
-                    offset_max[l] <= offset[l];
+                    window_position[l] <= JOIN_POSITION;
+                    monitor_phase[l] <= SETTLE;
+                    window_sum[l] <= '0;
+                end else begin
+                    window_position[l] <= window_position[l] + 7'd1;
+                    window_sum[l] <= window_end[l] ? 13'sd0 : window_total[l];
+                    if (window_end[l] && monitor_phase[l] == REFERENCE) begin
+                        reference_sum[l] <= window_total[l];
+                    end
+                    if (window_end[l] && monitor_phase[l] != WATCH) begin
+                        monitor_phase[l] <= monitor_phase[l] + 2'd1;
+                    end
                 end
             end
-            lane_slipped <= (lane_slipped & ~clear_slipped) | outside;
+            lane_slipped <= (lane_slipped & ~clear_slipped) | slip;
         end
     end
 
@@ -212,21 +225,32 @@ module lane_step (
     // (its flag holds until rst_n) its backlog drains only at the rate difference of the clocks, so
     // from then on a seq FIFO deeper than three must be shallower than it was eight cycles before,
     // unless it held three or fewer then: a stopped clk_core fills it at once.
-    // A slip leaves a backlog for good: a compare lane that slips ahead holds it itself, and one that
-    // slips behind leaves it in the seq lane and the other joined lanes. The check therefore skips
-    // every lane while any compare lane is outside its learned range or has its lane_slipped bit set,
-    // and checks every lane again once the slipped lanes have been reset and their bits cleared.
+    // A slip leaves a backlog for good: a compare lane that slipped ahead holds it itself, and one that
+    // slipped behind leaves it in the seq lane and the other joined lanes. The check therefore skips a
+    // compare lane in every cycle in which its d stands a whole vector or more above the mean of its
+    // reference window, and every other lane while some d stands that far below. A slip of one vector
+    // keeps every FIFO within the bound, so the cycles in which its d comes back within a vector of the
+    // mean need no exclusion. Nothing else reads these terms, so synthesis leaves them out.
     // The assertion reads rst_n only as its disable condition, and its 20-cycle history is small.
-    logic slip_excluded;
+    logic signed [15:0] excess [3];       // WINDOW * d - reference sum
+    logic [3:0]         ahead;
+    logic [2:0]         behind;
 
-    assign slip_excluded = |(outside | lane_slipped);
+    always_comb begin
+        ahead[3] = 1'b0;
+        for (int l = 0; l < 3; l++) begin
+            excess[l] = 16'(offset[l]) * 16'(WINDOW) - 16'(reference_sum[l]);
+            ahead[l] = monitor_phase[l] == WATCH && excess[l] >= 16'(WINDOW);
+            behind[l] = monitor_phase[l] == WATCH && excess[l] <= -16'(WINDOW);
+        end
+    end
 
     /* verilator lint_off SYNCASYNCNET */
     /* verilator lint_off TICKCOUNT */
     for (genvar l = 0; l < 4; l++) begin : g_shallow
         assert property (@(posedge clk) disable iff (!rst_n)
             !(joined_now[l] && joined_now == $past(joined_now, 20) && !(|drop) && (step || $past(step))
-              && !slip_excluded)
+              && !ahead[l] && !(|(behind & ~3'(1 << l))))
             || lane_count[l] <= 5'd3
             || (l == 3 && seq_overflow
                 && ($past(lane_count[3], 8) <= 5'd3 || lane_count[3] < $past(lane_count[3], 8))));
