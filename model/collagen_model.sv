@@ -36,6 +36,10 @@ package collagen_model_pkg;
   localparam int ST_SEQ_SYNCED = 15;
   localparam int ST_LANE_SLIPPED = 16;
 
+  // SLIP MONITOR (core cycles)
+  localparam int SLIP_SETTLE = 16;
+  localparam int SLIP_WINDOW = 128;
+
   // Window kinds: what must not happen while the step of a register write is uncertain
   localparam int WINDOW_CONFIG = 0;
   localparam int WINDOW_CLEAR_RESULTS = 1;

@@ -242,8 +242,9 @@ module collagen_tb;
   bit expect_seq_overflow;
   bit expect_overflow_care;
   bit expect_slipped [3];
-  bit slip_active [3];        // joined and outside the range its monitor learned
-  bit slip_unknown [3];       // a slip flag without a slip can't be ruled out
+  bit slip_active [3];        // joined and slipped, so every window end sets the bit again
+  longint slip_judged_from [3];
+  longint slip_watching_from [3];
 
   // TIME AND STEPS
   function automatic longint now_ps();
@@ -262,25 +263,27 @@ module collagen_tb;
   endfunction
 
   // SLIP MONITOR
-  // At 8.696 ns, 256 core cycles sample the lane period in 23 groups about 435 ps apart. A lane
-  // whose clock rises closer than that to clk_seq's can show, after its learning window, a count
-  // difference that the window never saw, so its slip flag may be set without a slip.
-  localparam int SLIP_PHASE_MIN = 500;
+  // A lane's bit is judged only from slip_judged_from on. Tests slip a lane only after
+  // slip_watching_from, by which time its monitor has taken its reference. The margin covers the
+  // pointer synchronizers and the SPI capture.
+  localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int SLIP_MARGIN = 8;
 
-  function automatic longint phase_gap(int lane);
-    longint gap;
-    gap = ((lane_phase[lane] - lane_phase[3]) % LANE_PERIOD + LANE_PERIOD) % LANE_PERIOD;
-    return (gap < LANE_PERIOD - gap) ? gap : LANE_PERIOD - gap;
+  function automatic longint slip_cycles_ps(int cycles);
+    return longint'(cycles) * core_period;
   endfunction
 
-  function automatic bit phase_close(int lane);
-    return phase_gap(lane) < SLIP_PHASE_MIN;
+  function automatic void judge_slip_after(int lane, longint t);
+    if (t > slip_judged_from[lane]) slip_judged_from[lane] = t;
   endfunction
 
-  // A slip of a lane whose monitor watches, long after its join
+  // A slip of a watching lane is flagged at most two windows after it ends.
   function automatic void note_slip(int lane);
+    if (now_ps() < slip_watching_from[lane])
+      model.bench_error($sformatf("lane %0d slipped before its slip monitor took its reference", lane));
     expect_slipped[lane] = 1'b1;
     slip_active[lane] = 1'b1;
+    judge_slip_after(lane, now_ps() + slip_cycles_ps(2 * SLIP_WINDOW + SLIP_MARGIN));
   endfunction
 
   task automatic wait_until(longint t);
@@ -540,7 +543,7 @@ module collagen_tb;
     end
     for (int l = 0; l < 3; l++) begin
       value[ST_LANE_SLIPPED + l] = expect_slipped[l];
-      care[ST_LANE_SLIPPED + l] = !slip_unknown[l];
+      care[ST_LANE_SLIPPED + l] = now_ps() >= slip_judged_from[l];
     end
   endfunction
 
@@ -666,9 +669,15 @@ module collagen_tb;
           if (value[8 + l]) expect_lane_overflow[l] = 1'b0;
         end
         if (value[11]) expect_seq_overflow = 1'b0;
+        // A slipped lane that is still joined sets its bit again at the next window end.
         for (int l = 0; l < 3; l++) begin
-          if (value[ST_LANE_SLIPPED + l] && !slip_active[l]) expect_slipped[l] = 1'b0;
-          if (value[ST_LANE_SLIPPED + l] && !(lane_status[l] != LANE_OUT && phase_close(l))) slip_unknown[l] = 1'b0;
+          if (!value[ST_LANE_SLIPPED + l]) continue;
+          if (slip_active[l]) begin
+            judge_slip_after(l, now_ps() + slip_cycles_ps(SLIP_WINDOW + SLIP_MARGIN));
+          end else begin
+            expect_slipped[l] = 1'b0;
+            slip_judged_from[l] = 0;
+          end
         end
       end
       REG_COMMAND: begin
@@ -991,7 +1000,6 @@ module collagen_tb;
     forever begin
       tick();
       feed_to(step_now() - LAG);
-      for (int l = 0; l < 3; l++) if (lane_status[l] != LANE_OUT && phase_close(l)) slip_unknown[l] = 1'b1;
     end
   endtask
 
@@ -1002,7 +1010,12 @@ module collagen_tb;
   int last_lane_event [3];
 
   task automatic lane_event(int lane, int step, int mode, int offset);
-    if (mode == LANE_OUT) slip_active[lane] = 1'b0;
+    if (mode == LANE_OUT) begin
+      slip_active[lane] = 1'b0;
+      slip_watching_from[lane] = FOREVER;
+    end
+    if (mode == LANE_IN && slip_watching_from[lane] == FOREVER)
+      slip_watching_from[lane] = now_ps() + slip_cycles_ps(SLIP_SETTLE + SLIP_WINDOW + SLIP_MARGIN);
     if (step < last_lane_event[lane]) step = last_lane_event[lane];
     last_lane_event[lane] = step;
     push_event(step, EVENT_LANE, lane, mode, offset);
@@ -1046,7 +1059,8 @@ module collagen_tb;
       expect_lane_overflow[l] = 1'b0;
       expect_slipped[l] = 1'b0;
       slip_active[l] = 1'b0;
-      slip_unknown[l] = 1'b0;
+      slip_judged_from[l] = 0;
+      slip_watching_from[l] = FOREVER;
     end
     for (int c = 0; c < 24; c++) delay_setting[c] = 0;
     for (int s = 0; s < 4; s++) mask_setting[s] = '0;
@@ -1354,7 +1368,8 @@ module collagen_tb;
       expect_lane_overflow[l] = 1'b0;
       expect_slipped[l] = 1'b0;
       slip_active[l] = 1'b0;
-      slip_unknown[l] = 1'b0;
+      slip_judged_from[l] = 0;
+      slip_watching_from[l] = FOREVER;
       for (int i = 0; i < HISTORY; i++) begin
         force_value[l][i] = '0;
         force_tag[l][i] = -1;
@@ -2188,7 +2203,6 @@ module collagen_tb;
     lane_status[0] = LANE_OUT;
     expect_dropped[0] = 1'b1;
     expect_dropped_care[0] = 1'b1;
-    expect_slipped[0] = 1'b1;
     lane_run[0] = 1'b1;
     read_status(1'b0);
 
@@ -2236,7 +2250,8 @@ module collagen_tb;
       rejoin(l, "disable");
     end
 
-    // a stopped clock drops the lane until its reset is pulsed
+    // A stopped clock drops the lane until its reset is pulsed. The drop comes a few cycles after the
+    // stop, far too soon for a window sum to move by half a window, so lane_slipped stays clear.
     l = seed % 3;
     settle_lane_quiet(l);
     blackout_from.push_back(now_ps());
@@ -2248,7 +2263,6 @@ module collagen_tb;
     lane_status[l] = LANE_OUT;
     expect_dropped[l] = 1'b1;
     expect_dropped_care[l] = 1'b1;
-    expect_slipped[l] = 1'b1;
     lane_run[l] = 1'b1;
     read_status(1'b0);
     reg_write(REG_STATUS, 32'h1 << (4 + l));
@@ -2338,29 +2352,49 @@ module collagen_tb;
     read_status(1'b0);
   endtask
 
+  // Waits until the slip bits of the given lanes are judged again.
+  task automatic wait_slip_judged(bit [2:0] lanes);
+    for (int l = 0; l < 3; l++) if (lanes[l] && slip_judged_from[l] != FOREVER) wait_until(slip_judged_from[l]);
+    tick();
+  endtask
+
+  function automatic longint phase_near_sequencer(int offset);
+    return (lane_phase[3] + longint'(offset) + LANE_PERIOD) % LANE_PERIOD;
+  endfunction
+
   // Pauses of clk_seq leave every compare lane that many words ahead, and a pause of one compare
-  // lane's clock leaves that lane one word behind. Lane clocks rise well away from clk_seq here,
-  // so every slip flag is determined. Site flag latency is not judged while lanes have slipped.
-  // A pause of ten words leaves the compare FIFOs short of full.
+  // lane's clock leaves that lane one word behind. One compare lane's clock rises within 100 ps of
+  // clk_seq's and another within 500 ps, and neither may be flagged without a slip. Site flag
+  // latency is not judged while lanes have slipped. A pause of ten words leaves the compare FIFOs
+  // short of full.
   task automatic slips();
     int pauses [3];
     int first;
+    int near;
     int l;
     logic [31:0] value;
     pauses = '{1, 4, 10};
     reset_assert();
+    near = random_range(0, 2);
+    lane_phase[near] = phase_near_sequencer(random_range(-100, 100));
+    lane_phase[(near + 1) % 3] = phase_near_sequencer((random_range(0, 1) ? 1 : -1) * random_range(100, 500));
+    lane_phase[(near + 2) % 3] = random_range(0, 9999);
     for (int n = 0; n < 3; n++)
-      do lane_phase[n] = random_range(0, 9999); while (phase_gap(n) < 2 * SLIP_PHASE_MIN);
+      note($sformatf("lane %0d rises %0d ps from clk_seq", n,
+                     ((lane_phase[n] - lane_phase[3] + LANE_HALF) % LANE_PERIOD + LANE_PERIOD) % LANE_PERIOD - LANE_HALF));
     #(RESET_MIN);
     reset_release();
     start_session(24'h000A00);
     write_masks(24'h0000FF, 24'h00FF00, 24'hFF0000, 24'h924924);
     traffic(1500);
     wait_words(300);
+    read_status(1'b0);
+    note($sformatf("no slip flag over the %0d windows since lane %0d took its reference",
+                   (now_ps() - slip_watching_from[near]) / slip_cycles_ps(SLIP_WINDOW), near));
 
     foreach (pauses[p]) begin
       blackout_from.push_back(now_ps());
-      blackout_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      blackout_to.push_back(FOREVER);
       first = step_now() + 3;
       for (int n = 0; n < 3; n++) begin
         lane_offset[n] = lane_offset[n] - pauses[p];
@@ -2371,12 +2405,13 @@ module collagen_tb;
 
       // cycle numbers skip the sequencer words that were never captured
       step_of_start = step_of_start + pauses[p];
-      wait_words(300);
-      read_status(1'b0);
       read_results();
+      wait_slip_judged(3'b111);
+      read_status(1'b0);
 
-      // a clear does not last while the lanes are still out of their range
+      // A clear does not last while the lanes stay joined, since the next window end sets the bits again.
       reg_write(REG_STATUS, 32'h7 << ST_LANE_SLIPPED);
+      wait_slip_judged(3'b111);
       read_status(1'b0);
       recalibrate(3'b111);
     end
@@ -2385,17 +2420,24 @@ module collagen_tb;
     // not seen at the ports, so either outcome is taken for each lane, with the lanes quiet.
     for (int n = 0; n < 3; n++) settle_lane_quiet(n);
     blackout_from.push_back(now_ps());
-    blackout_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    blackout_to.push_back(FOREVER);
     stop_clock(3, step_now() + 3, 12);
     step_of_start = step_of_start + 12;
     for (int n = 0; n < 3; n++) note_slip(n);
-    wait_words(300);
+    wait_slip_judged(3'b111);
     reg_peek(REG_STATUS, value);
     for (int n = 0; n < 3; n++) begin
-      if (value[ST_LANE_SLIPPED + n] !== 1'b1
-          || ({value[n], value[4 + n], value[8 + n]} !== 3'b100 && {value[n], value[4 + n], value[8 + n]} !== 3'b011))
-        fail($sformatf("STATUS %08h after a 12-word clk_seq pause: lane %0d must be slipped, and joined or else dropped with an overflow",
-                       value, n));
+      case ({value[n], value[4 + n], value[8 + n]})
+        3'b100: if (value[ST_LANE_SLIPPED + n] !== 1'b1)
+          fail($sformatf("STATUS %08h after a 12-word clk_seq pause: lane %0d stayed joined but is not slipped",
+                         value, n));
+        3'b011: begin
+          expect_slipped[n] = value[ST_LANE_SLIPPED + n];
+          slip_active[n] = 1'b0;
+        end
+        default: fail($sformatf("STATUS %08h after a 12-word clk_seq pause: lane %0d must be joined or else dropped with an overflow",
+                                value, n));
+      endcase
       expect_dropped[n] = value[4 + n];
       expect_lane_overflow[n] = value[8 + n];
     end
@@ -2406,15 +2448,15 @@ module collagen_tb;
     // one compare lane
     l = random_range(0, 2);
     blackout_from.push_back(now_ps());
-    blackout_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    blackout_to.push_back(FOREVER);
     first = word_at(l, now_ps()) + 3;
     lane_event(l, first - lane_offset[l], LANE_IN, lane_offset[l] + 1);
     lane_offset[l] = lane_offset[l] + 1;
     stop_clock(l, first, 1);
     note_slip(l);
-    wait_words(300);
-    read_status(1'b0);
     read_results();
+    wait_slip_judged(3'b1 << l);
+    read_status(1'b0);
     recalibrate(3'b1 << l);
     read_results();
   endtask
@@ -2867,11 +2909,12 @@ module collagen_tb;
     wait_words(30);
     lane_run[3] = 1'b1;
     wait_words(200);
+    // A lane's slip flag is set only where one of its windows ended in the few cycles before the drop.
     reg_peek(REG_STATUS, value);
-    if (value[2:0] !== 3'b000 || value[6:4] !== 3'b111 || value[10:8] !== 3'b111 || value[11] !== 1'b0
-        || value[18:16] !== 3'b111)
-      fail($sformatf("STATUS %08h after the sequencer clock stopped (want joined 000, dropped 111, overflow 111, seq 0, slipped 111)",
+    if (value[2:0] !== 3'b000 || value[6:4] !== 3'b111 || value[10:8] !== 3'b111 || value[11] !== 1'b0)
+      fail($sformatf("STATUS %08h after the sequencer clock stopped (want joined 000, dropped 111, overflow 111, seq 0)",
                      value));
+    note($sformatf("lane_slipped %b after the sequencer clock stopped", value[18:16]));
 
     // the lanes are out, so their slip flags now clear for good
     raw_write(REG_STATUS, 32'h7 << ST_LANE_SLIPPED);
