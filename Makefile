@@ -128,8 +128,10 @@ formal-faults: formal-mutants
 .PHONY: formal-mutants formal-faults
 
 # CONTINUOUS INTEGRATION
-# The function checks, the flow through placement with its own checks, equivalence of the
-# placed netlist, the early sign-off run on the placed design and the floorplan targets.
+# The function checks, the bench runs in the simulator (which alone evaluates the RTL's
+# assertions), the proofs and their bad inputs, the flow through placement with its own checks,
+# equivalence of the placed netlist, the early sign-off run on the placed design and the
+# floorplan targets.
 # A step of our own that fails passes CI only while signoff/pending lists it by its name.
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_function
@@ -141,7 +143,7 @@ ci-eq: place
 	@$(MAKE) --no-print-directory eq || { grep -q '^eq ' signoff/pending \
 	    && echo "ci-eq: failed, and listed in signoff/pending: $$(grep '^eq ' signoff/pending)"; }
 
-ci: ci-function formal formal-faults place ci-eq ci-early
+ci: ci-function sim formal formal-faults place ci-eq ci-early
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
 	@echo "ci: every step passed or is listed in signoff/pending"
