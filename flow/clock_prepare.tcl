@@ -3,9 +3,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK GATES
 # A clock gate placed away from its registers gets a tree of small inverters of its own below
-# it, which made those registers the latest sinks of clk_core. Each gate is moved to the middle
-# of the registers that it clocks before the tree is built.
+# it, which made those registers the latest sinks of clk_core. So did a register placed far
+# from the others of its gate, where the placer had drawn it to its data: one alignment row
+# had a register 500 um from the other seven and a subtree of eight levels. A register more
+# than 450 um from the median of its gate's registers is moved to that median (the typical
+# spread is under 200 um, so no other register moves), and each gate then to the middle of its
+# registers, before the tree is built. Detailed placement legalizes them after the tree.
+set reach [expr {450 * $dbu}]
 set moved 0
+set pulled 0
 foreach inst [$block getInsts] {
     if {![string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} {
         continue
@@ -14,26 +20,48 @@ foreach inst [$block getInsts] {
     if {$gated eq "NULL"} {
         continue
     }
-    set x 0
-    set y 0
-    set count 0
+    set sinks {}
     foreach iterm [$gated getITerms] {
-        if {[$iterm getInst] eq $inst} {
-            continue
+        if {[$iterm getInst] ne $inst} {
+            lappend sinks [$iterm getInst]
         }
-        lassign [$iterm getAvgXY] found sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-        incr count
     }
-    if {$count == 0} {
+    if {[llength $sinks] == 0} {
         continue
     }
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        lappend xs $sink_x
+        lappend ys $sink_y
+    }
+    set middle [expr {[llength $sinks] / 2}]
+    set median_x [lindex [lsort -integer $xs] $middle]
+    set median_y [lindex [lsort -integer $ys] $middle]
+    foreach sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        if {[[$sink getMaster] isSequential] && [$sink getPlacementStatus] eq "PLACED"
+            && abs($sink_x - $median_x) + abs($sink_y - $median_y) > $reach} {
+            $sink setLocation $median_x $median_y
+            incr pulled
+        }
+    }
+
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
     $inst setPlacementStatus PLACED
     incr moved
 }
 utl::info FLW 852 "Moved $moved clock gates to the middle of their registers."
+utl::info FLW 859 "Moved $pulled registers to the others of their clock gate."
 
 # OUTPUT BRANCHES
 # Every output register must drive its pad alone, so that the data branches of the log port

@@ -75,11 +75,14 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 # CTS
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster may be larger. CTS_ARGS
 # replaces the two settings above it, so it repeats them. The builder spends skew on data
-# paths unless -max_skew bounds it. A buffer distance of 200 um lays clk_core as a trunk from
-# the west pad to the die centre, which branches out from there.
+# paths unless -max_skew bounds it. clk_core runs as a trunk from the west pad to the die
+# centre and branches out from there. Where cells stand further apart than the buffer distance,
+# the builder spaces its buffers at the widest gap instead, so the trunk followed one far cell:
+# 321 um gave 2.4 to 3.2 ns of insertion, and 233 um, once that cell had moved, 3.1 to 3.5 ns.
+# A distance of 320 um keeps the trunk short whatever the placement.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.3 \
+export CTS_BUF_DISTANCE = 320
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 320 -max_skew 0.3 \
     -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
