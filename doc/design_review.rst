@@ -4,7 +4,9 @@ Collagen-FCM design review
 The plan was reviewed before any design work, against the requirements alone.
 The cases R1 to R7 were worked through from the kit's LEF and Liberty figures,
 without a flow run, and the plan was fixed for every finding. Cases found after the plan was fixed follow as L1 to
-L4, with what was decided. Each row names the test or run that covers it.
+L4, with what was decided. The first full pass (run 15) was then read against its run records,
+constraints, checks and layout, and its findings follow as F1 to F6. Each row names the test or
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,89 @@ L4, with what was decided. Each row names the test or run that covers it.
      - The address belongs to the step after the sixth beat, and the old count
        continues until then. Most significant nibble first.
      - bench run sequencer
+   * - F1
+     - ``clk_seq`` stops for a few lane cycles while the compare lanes run,
+       fewer than an overflow takes. No step happens meanwhile, so every
+       joined compare FIFO gains that many entries and keeps them, and every
+       later cycle number, address and locate result is off by the pause. No
+       lane is empty, so none is dropped, and no STATUS bit changed.
+     - high
+     - RTL change after the freeze: STATUS ``lane_slipped`` (one bit per
+       compare lane, w1c). From each join the monitor sums the difference
+       between the lane's and the sequencer lane's FIFO counts over
+       windows of 128 core cycles and flags a window whose sum moves by half a
+       vector from the first. The bit holds until the lane has been reset
+       and has joined again, and the integration notes give the
+       recalibration.
+     - bench run lanes: ``clk_seq`` pauses of 1, 4 and 10 lane cycles and a
+       one-cycle pause of ``clk_rx`` flag exactly the slipped lanes, and
+       every record after the recalibration matches the model; lanes within
+       100 ps of ``clk_seq`` raise no flag. Sign-off ``bench`` on run 26, and
+       ``coverage`` and ``mutants`` on the same RTL (28 of 30 and 20 of 20;
+       every mutant drawn in the monitor is caught).
+   * - F2
+     - The site-flag latency of 9.63 core cycles came from the RTL bench at
+       zero delay, while the limit of 12 applies at the pins.
+     - medium
+     - ``make check-latency`` adds the routed delays at slow and fast: the
+       lane side up to the pointer synchronizer against ``clk_core`` there,
+       and ``clk_core`` to the ``site_fail`` pins through the divider, the
+       ``clk_div`` tree and the pad into 10 pF.
+     - ``make check-latency`` on run 26 (runs/closure.rst): 10.71 core cycles at slow
+       (9.63 and 9.37 ns) and 10.09 at fast (9.63 and 4.02 ns) against 12
+   * - F3
+     - Mutants 4 (the sequencer overflow flag without its sticky term) and 17
+       (the ``clk_div`` reset synchronizer's first stage never reset) survived
+       and were called equivalent by reasoning.
+     - medium
+     - The release of every reset is now given edge by edge in the interface
+       and tested exactly, but neither mutant changes a port. Both are proven
+       equivalent with SymbiYosys: mutant 4 given that the synchronized
+       overflow never falls out of reset (proven on the sequencer lane with
+       two free clocks, and once more end to end), mutant 17 given that the
+       record and site flags keep their reset values until the third core
+       edge after release (proven: until edges 5 and 9).
+     - ``make formal`` (six proofs) and ``make formal-faults`` (each proof fails
+       on its bad input); bench run resets for the release timing
+   * - F4
+     - The bench's lane-step and depth-flag assertions were switched off after
+       an overflow, so a later lockstep or depth fault went unseen.
+     - medium
+     - Both stay on. The depth-flag assertion leaves out only the cycle in
+       which several entries arrive at once after ``clk_core`` stopped. The
+       shallow-FIFO assertion holds an overflowed sequencer FIFO to draining
+       and skips lanes only while a lane has slipped.
+     - ``make sim`` (the simulator evaluates the RTL assertions): each fires on
+       a deliberate fault after an overflow that passed silently before
+   * - F5
+     - ``place_wns`` read -5.888 ns on ``log_valid`` against ``clk_out``, whose
+       replica branch exists only after the tree, so the figure said nothing
+       about the placement.
+     - low
+     - Placement timing reads the functional constraints with the plan's
+       budgeted latencies and reports the forwarded-clock window apart.
+     - ``make place-timing`` on run 26: the rest reads -2.02 ns as placed and
+       +0.92 ns after a trial setup repair (goal -0.43 ns with repair); the
+       window -1.15 ns, with ``log_valid``'s feedback loads still on it
+   * - F6
+     - Metal fill stood 0.42 um from signal wires, outside the parasitics,
+       with 35 ps of ``clk_core`` skew margin and 72 ps of lane spread margin
+       left at slow.
+     - medium
+     - Fill keeps 2.52 um from every clock-tree and lane-capture wire on
+       Metal1 to Metal5, where the extraction rules give no coupling. The
+       skew was cut at its cause: clock gates stood away from their
+       registers, with small inverters under them, and are now placed among
+       them before the tree.
+     - sign-off ``drc`` with density and ``make check-clock-tree`` on
+       run 16 (DRC 0 markers) and run 26: clk_core skew 0.348 ns at slow
+       (0.565 before), insertion 2.37 to 2.72 ns; lane spread 0.700 ns
+       (0.728 before)
+   * - Limits
+     - The routing limit of Metal5 counted the bond pads' TopMetal2 pins as
+       signal nets.
+     - low
+     - The limit is dropped from the specification's limits, and the project's
+       own check holds every signal and clock wire to Metal1 to Metal5.
+     - ``make check-signal-layers`` on run 26: 561,585 shapes of 35,571 signal
+       nets on Metal1 to Metal5, the 63 port pins above them on the pads

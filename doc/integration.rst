@@ -302,6 +302,38 @@ The pad ring carries IOVDD and IOVSS by abutment. The core ring takes VDD and
 VSS from the core supply pads. The north IO pairs serve the 22 outputs that
 drive 10 pF each, at most six outputs per pair.
 
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Frequency
+     - Requirements
+   * - ``clk_core``
+     - 115 MHz (8.696 ns) in func, at most 25 MHz in test
+     - 50% duty cycle. Must run while ``rst_n`` is low and whenever a lane
+       runs, and must stay faster than the vector rate, since the chip steps
+       at most one vector per core cycle.
+   * - ``clk_rx0`` to ``clk_rx2``, ``clk_seq``
+     - 100 MHz (10 ns)
+     - 50% duty cycle at the pin. All four come from one source frequency
+       with any phase between them, and each is asynchronous to ``clk_core``.
+       Each lane's data is edge-aligned to its clock's rising edge within
+       +/-1.2 ns at the pins.
+   * - ``clk_out``
+     - 57.5 MHz (17.392 ns), an output
+     - ``clk_core`` divided by two, forwarded beside the log outputs. It
+       stops low while the core is in reset.
+
+The lanes' phases are free, but their frequencies are not. A lane clock that
+pauses or loses an edge while the others run moves that lane against the
+sequencer lane by a vector. The chip flags this as a slip (below), and the
+lane must then be recalibrated. ``clk_seq`` must therefore start and stop with
+the compare lanes.
+
 Sequencer lane timing
 ---------------------
 
@@ -330,7 +362,8 @@ sequencer run).
 
 ``clk_seq`` must run whenever the compare lanes run. Without sequencer beats no
 step happens, and the compare lanes overflow and are dropped within about ten
-vector cycles.
+vector cycles. A shorter pause leaves the compare lanes ahead of the sequencer
+lane for good, which the chip flags as a slip.
 
 Calibrating the channel delays
 ------------------------------
@@ -358,6 +391,27 @@ of a compare lane. After a lane's reset only that lane's channels need it.
 A delay of 0 or ``ALIGN_DEPTH``-1 leaves no room for the next reset's shift and
 calls for moving the sequencer's lane.
 
+Recalibrating after a slip
+--------------------------
+
+STATUS ``lane_slipped`` shows a compare lane whose vector offset against the
+sequencer lane has moved since it joined, because a lane clock paused or lost
+an edge while the others ran. Every later cycle number, address and locate
+result of that lane's channels is then off by the slip. The bit comes within
+2.3 us of the slip and holds until the lane has been reset. We recalibrate as
+follows:
+
+1. Set CONTROL ``lane_reset`` for every slipped lane in one frame and clear it
+   in the next.
+2. Wait until STATUS ``lane_joined`` shows the lanes again, and then at least
+   144 core cycles (1.25 us) while each lane's monitor takes its reference.
+3. Calibrate the delays of those lanes' channels as above.
+4. Write 1 to ``lane_slipped`` of those lanes. The bit must stay clear.
+
+A pause of ``clk_seq`` slips every joined compare lane at once, so all three
+are recalibrated. A slip in the first 1.25 us after a join is not flagged,
+which the calibration after every join covers.
+
 Resets
 ------
 
@@ -369,6 +423,15 @@ Resets
   ``lane_enable``). Setting the bit in one frame and clearing it in the next
   always meets the 100 ns minimum.
 * After any of these, the delays are calibrated again.
+
+The release of each reset is given edge by edge in the interface document
+(Resets, Release timing). In short, the core leaves reset at the second
+``clk_core`` edge after ``rst_n`` rises, ``clk_out`` rises first after the
+third, and an SPI frame counts if ``spi_cs_n`` was high at the third edge or
+later. A lane joins at the fourth ``clk_core`` edge after its FIFO's first
+write, which comes at the third edge of the lane's clock after its release.
+The log outputs stay low until the first record or failing step reaches
+them.
 
 Drain receiver
 --------------
@@ -404,8 +467,9 @@ drives ``clk_core`` at up to 25 MHz. The lane clock pads are not used.
   so every data pad of a lane sees the same load.
 * Chain k ends on the beat register of ``log_data[k]``, which drives that pad in
   both modes. There are no other scan outputs.
-* Chains are balanced to within one register. At about 5,300 registers that is
-  about 330 per chain (estimate, replaced by the scan insertion report).
+* Chains are balanced to within one register: 391 to 392 registers each in
+  the final netlist, as ``make check-scan-flush`` traces them, with every one
+  of the 6,265 registers on a chain.
 * ``scan_en`` at 1 shifts and at 0 captures. The port timing in test is in the
   interface document.
 * During test, ``rst_n`` is held high, ``log_hold`` low and ``spi_cs_n`` high.
@@ -418,13 +482,64 @@ synchronizer's first stage.
 Hand-off views
 --------------
 
-The Makefile builds these from the final routed layout:
+``make views`` builds these into build/collagen/views/ from the final layout
+and the parasitics of the sign-off run, so it runs after ``make signoff``.
+Each view is read back by its consumer before the target passes.
 
-* GDS of the chip, with seal ring and fill
-* LEF of the chip
-* Liberty timing views at the slow and fast corners
-* gate-level netlist, with the pads
-* SPEF at the slow and fast corners
-* SDC for func and for shift
-* the pad order above
-* per-lane spread and output skew reports at the slow and fast corners
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents and read-back
+   * - ``collagen_chip.gds``
+     - the sign-off GDS, with seal ring and fill. KLayout reads its top cell,
+       its layers and its box, which must equal the die.
+   * - ``collagen_chip.lef``
+     - abstract of the chip. Every port has its pin on its TopMetal2 bond pads
+       (a supply pin on each of its pads), and every layer up to TopMetal1 is
+       blocked across the die. OpenROAD reads it with the kit's LEFs.
+   * - ``collagen_chip_slow_1p08V_125C.lib`` and the typical and fast models
+     - Liberty models in func mode, written one corner at a time. The timer
+       reads each with the netlist.
+   * - ``collagen_chip.v``, ``collagen_chip_pg.v``
+     - the final netlist without and with supply pins. OpenROAD links both
+       against the cell LEFs.
+   * - ``collagen_chip_slow.spef`` and the typical and fast files
+     - the extraction that sign-off's timing reads. Every driver is annotated
+       but the 63 nets from the pad cells to their bond pads.
+   * - ``collagen_chip_func.sdc``, ``collagen_chip_shift.sdc``
+     - the constraints of both modes as they apply to the final netlist. The
+       timer reads each without a warning.
+   * - ``pad_order.csv``
+     - the pad order above
+
+The Liberty models need care:
+
+* Lane inputs carry setup and hold against their lane clocks. The models hold
+  no derate, so they read about 160 ps better than the flat chip with its 5%
+  derates. Bits 2 and 3 of ``rx0_data`` feed a scan lockup latch, which the
+  model turns into a setup check that fails by 240 ps at slow, although the
+  path carries no data in func.
+* ``clk_out`` and the log outputs come from ``clk_core`` divided by two, which
+  the model cannot hold. Each carries a rising-edge arc from ``clk_core`` with
+  the late delay into 10 pF, measured on the routed chip, and changes only at
+  every second ``clk_core`` edge. The window that these arcs give equals the
+  flat chip's within 10 ps at slow (``make views-compare``).
+
+``make reports`` writes the skew and latency figures of the final layout at
+slow and fast into build/collagen/reports/: every lane bit and edge against its
+clock, every log output against ``clk_out``, ``log_hold``'s setup and hold, the
+clock trees and the pin-level site-flag latency.
+
+Known limits
+------------
+
+* A slip of a lane inside its monitor's first window after a join is not
+  flagged. The calibration that follows every join covers it.
+* The metal fill is not in the parasitics that timing reads. It is kept
+  2.52 um from the clock-tree and lane-capture wires.
+* The Liberty models are nominal (no derates), and hold only late delays on
+  the log outputs.
+* The site-flag latency is the bench's worst over 64 sampled clock phases plus
+  the routed delays, not a proven maximum.
