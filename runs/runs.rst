@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C)
 with 5% derates and the specification's uncertainty. Area is standard-cell area.
-``signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` writes it with the
-sign-off run's main figures (run 15), and the record check of later runs compares them.
+``signoff.csv`` is generated: a sign-off run with ``--record`` writes it with its main figures
+(run 26, from the timing, power, size and bench checks), and the record check of later runs
+compares them.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,48 @@ sign-off run's main figures (run 15), and the record check of later runs compare
      - 0
      - 661,394
      - `first full pass <signoff_first.rst>`_
+   * - first slip monitor, fill clear of clock wires, clock gates among their registers (run 16)
+     - whole sign-off but mutants
+     - 0 (sign-off)
+     - 0
+     - +0.021
+     - 0
+     - 0, with density
+     - 674,350
+     - `closure <closure.rst>`_
+   * - capture registers above their pad buffers (run 17)
+     - final GDS
+     - 0 (sign-off)
+     - 0
+     - +0.047
+     - 0
+     - not run
+     - 663,109
+     - `closure <closure.rst>`_
+   * - window-sum slip monitor (run 18)
+     - final GDS
+     - -0.003 (sign-off)
+     - -0.003
+     - +0.027
+     - 0
+     - not run
+     - 676,475
+     - `closure <closure.rst>`_
+   * - far registers moved to their gate, four variants (runs 19 to 23)
+     - final GDS
+     - 0 to -0.003 (sign-off)
+     - n/a
+     - -0.029 to +0.074
+     - 0
+     - not run
+     - 678,420 to 683,203
+     - `closure <closure.rst>`_
+   * - trunk buffer distance 320 um (run 24); the same from the committed scripts (run 26)
+     - final GDS, run 26 timing, power, IR and own checks
+     - 0 (sign-off, a latch borrowing; 0.271 at the log outputs)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - not run
+     - 675,661
+     - `closure <closure.rst>`_

@@ -14,84 +14,96 @@ The specification is [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/in
 with [integration notes](doc/integration.rst) and the [design review](doc/design_review.rst).
 Runs that decided something are recorded in [runs/](runs/runs.rst).
 
-## Status
+## Targets and results
 
-The design is not signed off. `make signoff` in a clean checkout builds the GDS with
-seal ring and fill, and the whole sign-off run ends SIGNOFF OPEN: every check passes but
-`routing`, whose locked top-layer limit of Metal5 does not fit the bond pads of the pad
-ring (63 port pins on TopMetal2, while every signal wire is on Metal1 to Metal5). That
-limit is open in signoff/pending. The project's own checks pass on the same layout.
-
-RTL freeze is declared on the RTL of commit 2e3551e (rtl/ is unchanged since), which
-every later run uses. The outline follows from it: the south pad row sets the die width at
-4,002 um, and the placed standard cells at freeze (615,357 um2) with the eight
-macros (1,200,819 um2) at 53% utilization set a core of 276 rows, 3,291.36 x 1,043.28 um
-(52.9%), in a die of 4,002 x 1,754 um. The derivation is in the plan's floorplan
-section. Later RTL changes need a reason from a report, a review finding or a failing
-test.
-
-Figures come from commit 202f672: `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout (run 15 in [runs/signoff_first.rst](runs/signoff_first.rst), whose layout equals
-run 14's at commit 7d7460e), except where the table names another run.
+Figures come from run 26 (runs/closure.rst): the layout built by `make layout` from the
+committed scripts, with sign-off's timing, power, IR, size and bench checks and every own
+check on it. The release run in a clean checkout rebuilds the same layout (see Release 1.0).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
-| Site-flag latency at zero alignment | 12 core cycles | 9.63 (RTL, zero wire delay) | bench `latency`, `make check-latency` |
-| Bench | all runs pass | 12 of 12 on the RTL; gate-level runs pass on both netlists | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93%), 20 of 20 | sign-off `mutants` |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.71 at slow, 10.09 at fast (9.63 in the RTL plus 9.37 and 4.02 ns of layout delay) | bench `latency`, `make check-latency`, run 26 |
+| Bench | all runs pass | 12 of 12 in the simulator (with the RTL assertions) and in sign-off's bench | `make sim`, sign-off `bench` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors are proven equivalent | sign-off `mutants`, `make formal` |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off `coverage` |
-| Log FIFO bank hand-over | proof | k-induction passes at 8 records | `make formal` |
-| Final netlist equal to the RTL | proof | sign-off `equiv` and `rtl` pass (scan_en held at 0) | run 15 |
-| Size | about 30,000 cells (estimate) | 22,670 synthesized at ALIGN_DEPTH 80; 34,209 routed | `make synth`, run 15 |
-| Utilization | 53% | 52.9% at placement | `make check-floorplan`, run 15 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: setup 0 ns on a latch that borrows, 0.259 ns at the log outputs; hold 0.033 ns worst (fast), in both modes | sign-off `slack`, run 15 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | met: worst -0.418 ns at slow, -0.449 ns at fast; output setup 0.259 ns, hold 0.694 ns at slow | sign-off `slack`, `make check-output-skew` |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.73 to 3.30 ns, 0.565 ns at slow; 1.20 to 1.41 ns, 0.212 ns at fast | `make check-clock-tree` |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.83 ns, 0.238 ns at slow; port skew 0.120 ns at most | `make check-clock-tree`, sign-off `clocks` |
-| Lane spread per lane | 0.8 ns | 0.728 ns worst at slow (rx1), 0.279 ns at fast | `make check-lane-spread` |
-| Global-route overflow | 0 | no gcell edge short of tracks; 1,213 tracks of the detailed-route reserve used on 1,070 edges | run 15, route stage |
-| Routing | no marker, signals on Metal1 to Metal5 | 0 router markers, 0 antenna violations; 63 port pins on the TopMetal2 bond pads (open) | sign-off `routing`, `antenna` |
+| Proofs | pass | log FIFO bank hand-over, and five proofs that mutants 4 and 17 change no output; each fails on its bad input | `make formal`, `make formal-faults` |
+| Final netlist equal to the RTL | proof | sign-off `equiv` and `rtl` pass (scan_en held at 0) | release run |
+| Size | about 30,000 cells (estimate) | 23,491 synthesized at ALIGN_DEPTH 80; 35,019 routed | `make synth`, run 26 |
+| Utilization | 53% | 53.3% at placement | `make check-floorplan`, run 26 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: setup 0 ns on a latch that borrows, 0.271 ns at the log outputs; hold 0.066 ns worst (fast) | sign-off `slack`, run 26 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | met: worst -0.418 ns at slow, -0.442 ns at fast | `make check-output-skew`, run 26 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.37 to 2.72 ns, 0.348 ns at slow; 1.00 to 1.17 ns, 0.168 ns at fast | `make check-clock-tree`, run 26 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.85 ns, 0.174 ns at slow | `make check-clock-tree`, sign-off `clocks`, run 26 |
+| Lane spread per lane | 0.8 ns | 0.700 ns worst at slow (rx1), 0.275 ns at fast | `make check-lane-spread`, run 26 |
+| Placement timing | -0.43 ns with repair | -2.02 ns as placed, +0.92 ns after a trial repair; the forwarded-clock window apart, -1.15 ns | `make place-timing`, run 26 |
+| Global-route overflow | 0 | no gcell edge short of tracks; 1,986 tracks of the detailed-route reserve used on 1,600 edges | run 26, route stage |
+| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
+| Signal layers | Metal1 to Metal5 | 561,585 wire and via shapes of 35,571 signal nets on Metal1 to Metal5; the 63 port pins above them lie on the bond pads | `make check-signal-layers`, run 26 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes | `make check-tm2-spacing` |
-| Static IR drop | 3% | 0.947% on VDD, 0.727% on VSS | sign-off `ir` |
-| DRC, LVS | clean | DRC 0 markers with density (1,295 Pad.fR inside the kit's pad cells, not counted); LVS 25 of 25 | sign-off `drc`, `lvs` |
-| Scan shift through every chain | 16 chains | 16 chains of 384 to 385 flops shift 512 random bits each, with the functional inputs random | `make check-scan-flush` |
+| Static IR drop | 3% | 0.938% on VDD, 0.735% on VSS | sign-off `ir`, run 26 |
+| Power | none set | 54.1 mW on the workload at typical | sign-off `power`, run 26 |
+| Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
+| DRC, LVS | clean | DRC 0 markers with density on run 16's fill; LVS and DRC of the release layout in the release run | sign-off `drc`, `lvs` |
+| Scan shift through every chain | 16 chains | 16 chains of 391 to 392 flops shift 514 random bits each, with the functional inputs random | `make check-scan-flush` |
 | No unknown control output after reset | none | every control output known from the release of rst_n on (final netlist) | `make check-reset-xcheck` |
+| Pad order | the pin sides and the board's lane order | passes, and equals doc/pad_order.csv | `make pad-order`, sign-off `rebuilt` |
 
-Open items are listed with their figures in [signoff/pending](signoff/pending).
+RTL freeze was declared on the RTL of commit 2e3551e, and the outline follows from it
+(derivation in the plan's floorplan section). Review finding F1 changed the RTL after the
+freeze: rtl/lane_step.sv, rtl/csr.sv and rtl/collagen_core.sv gained the slip monitor and
+STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within the outline.
+
+## Release 1.0
+
+Release 1.0 is built from this commit. Its clean-checkout sign-off run, the views and
+the reports follow in the run records; until they are recorded here, the chip is not
+called signed off. The review findings of the first full pass, F1 to F6, are closed with
+their runs in doc/design_review.rst, and signoff/pending lists no open item.
 
 Known weaknesses:
 
-- Mutants 4 (the sequencer lane's sticky overflow term) and 17 (the clk_div reset
-  synchronizer's first stage never reset) survive. Both are judged equivalent by
-  reasoning, not by a proof, and stay listed as survivors in sign-off's report.
-- A pause of `clk_seq` shorter than an overflow leaves a backlog in the compare lanes;
-  the integration notes ask for recalibration, and the bench does not cover it.
-- The metal fill stands 0.42 um from signal wires and is not in the parasitics that
-  timing reads, as with the kit's own fill.
+- A lane slip in the first 1.25 us after the lane joins is not flagged; the calibration
+  that follows every join covers it.
+- The metal fill is not in the parasitics that timing reads. It keeps 2.52 um from every
+  clock-tree and lane-capture wire, where the extraction rules give no coupling, and stands
+  closer to other signal wires.
+- The Liberty models of the chip carry no derates, and on the log outputs only the late
+  delays; rx0_data[2] and [3] show a setup miss of 240 ps in the model that flat timing
+  does not have (a lockup latch that borrows).
+- The site-flag latency is the bench's worst over 64 sampled clock phases plus the routed
+  delays, not a proven maximum.
 - The scan flush is a zero-delay simulation: it shows that shift never uses the pins
   that its constraints leave untimed, not their timing.
+- Runs 18 to 25 showed that the clock tree follows small changes of the placement; the
+  fixed trunk spacing and the move of far registers remove the two causes found, not the
+  sensitivity.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
-function checks (lock, design, bench, coverage, mutants), the log FIFO proof, the flow
-through placement (which fails on an unconstrained endpoint, an unmatched constraint, an
-illegal macro or an unconnected supply), equivalence of the placed netlist with the RTL,
-the early sign-off run on the placed design, and the floorplan and scan targets.
+function checks (lock, design, bench, coverage, mutants), the twelve bench runs in the
+simulator, the proofs and their bad inputs, the flow through placement (which fails on an
+unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
+supply), equivalence of the placed netlist with the RTL, the early sign-off run on the
+placed design, and the floorplan and scan targets.
 
 | Command | What it does |
 |---|---|
 | `make sim` | the twelve bench runs in the simulator, logs in build/sim/ |
 | `make synth` | synthesis at the slow corner into build/collagen/synth/ |
 | `make place` | floorplan, pads, macros, power grid, scan, placement |
+| `make place-timing` | placement timing with the budgeted clock latencies |
 | `make congestion` | global route of the placed design, overflow and picture |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees and repair, routing, the ECO stage, the GDS with seal ring and fill into build/collagen/final/ |
 | `make eq` | equivalence of a netlist with the RTL |
-| `make formal` | the bank hand-over proof of the log FIFO |
+| `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the layout to GDS, the whole sign-off run into build/signoff/collagen/, then the own checks and their bad inputs |
+| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, then the own checks and their bad inputs |
+| `make views` | the hand-off views into build/collagen/views/, each read back (after `make signoff`) |
+| `make reports` | skew and latency reports at slow and fast into build/collagen/reports/ (after `make signoff`) |
+| `make pad-order` | the pad order from the final layout, judged against the pin list |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
