@@ -31,8 +31,9 @@ pad-order-fault: $(PAD_ORDER_CASE)
 
 # REPORTS
 # Lane capture, output skew and clock trees at slow and fast, one timer session for each corner,
-# and the latency check's lines. Every report ends in its verdict line. A session that stops
-# early gets a FAIL line in each of its reports.
+# and the latency check's lines, after the bench's latency run where its log is missing. Every
+# report ends in its verdict line. A session that stops early gets a FAIL line in each of its
+# reports.
 REPORTS_DIR ?= $(DESIGN_DIR)/reports
 REPORT_SDF ?=
 LATENCY_REPORT ?= $(CHECKS_DIR)/latency.rpt
@@ -57,6 +58,9 @@ reports:
 	@mkdir -p $(REPORTS_DIR)
 	@$(call report_session,slow); $(call report_session,fast)
 	@rm -f $(REPORTS_DIR)/latency.rpt; \
+	if [ ! -f $(LATENCY_LOG) ]; then \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-latency > $(REPORTS_DIR)/sim_latency.log 2>&1; \
+	fi; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-latency > $(REPORTS_DIR)/latency.log 2>&1; \
 	{ echo "Lane capture to site flag at the north pins, from the latency check"; \
 	    for detail in $(LATENCY_DETAIL); do echo; cat $$detail 2>/dev/null || echo "no report in $$detail"; done; \
