@@ -148,7 +148,7 @@ run that covers it.
        vector from the first. The bit holds until the lane has been reset
        and has joined again, and the integration notes give the
        recalibration.
-     - bench run lanes: ``clk_seq`` pauses of 1, 4 and 10 lane cycles and a
+     - bench run lanes: ``clk_seq`` pauses of 1, 4, 10 and 12 lane cycles and a
        one-cycle pause of ``clk_rx`` flag exactly the slipped lanes, and
        every record after the recalibration matches the model; lanes within
        100 ps of ``clk_seq`` raise no flag. Sign-off ``bench`` on run 26, and
@@ -205,11 +205,14 @@ run that covers it.
      - medium
      - Fill keeps 2.52 um from every clock-tree and lane-capture wire on
        Metal1 to Metal5, where the extraction rules give no coupling. The
-       skew was cut at its cause: clock gates stood away from their
-       registers, with small inverters under them, and are now placed among
-       them before the tree.
-     - sign-off ``drc`` with density and ``make check-clock-tree`` on
-       run 16 (DRC 0 markers) and run 26: clk_core skew 0.348 ns at slow
+       skew was cut at its causes: clock gates stood away from their
+       registers with small inverters under them, so each gate is placed
+       among its registers before the tree, and a register far from its
+       gate's others is moved to them. The trunk's buffer distance is fixed
+       at 320 um, since the tree builder otherwise followed the widest gap
+       between cells (runs/closure.rst).
+     - sign-off ``drc`` with density on runs 16 and 27 (0 markers) and
+       ``make check-clock-tree`` on runs 26 and 27: clk_core skew 0.348 ns at slow
        (0.565 before), insertion 2.37 to 2.72 ns; lane spread 0.700 ns
        (0.728 before)
    * - Limits

@@ -517,10 +517,11 @@ Each view is read back by its consumer before the target passes.
 The Liberty models need care:
 
 * Lane inputs carry setup and hold against their lane clocks. The models hold
-  no derate, so they read about 160 ps better than the flat chip with its 5%
-  derates. Bits 2 and 3 of ``rx0_data`` feed a scan lockup latch, which the
-  model turns into a setup check that fails by 240 ps at slow, although the
-  path carries no data in func.
+  no derate, so they read about 150 ps better than the flat chip with its 5%
+  derates. The data pins whose scan tap feeds a lockup latch (``rx0_data[1]``
+  to ``rx0_data[3]`` in release 1.0) show a setup miss of up to 207 ps at slow
+  in the model, where flat timing lets the latch borrow. That path carries no
+  data in func.
 * ``clk_out`` and the log outputs come from ``clk_core`` divided by two, which
   the model cannot hold. Each carries a rising-edge arc from ``clk_core`` with
   the late delay into 10 pF, measured on the routed chip, and changes only at

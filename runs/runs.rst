@@ -145,3 +145,12 @@ compares them.
      - not run
      - 675,661
      - `closure <closure.rst>`_
+   * - release 1.0, ``make signoff`` and ``--release`` in a clean checkout (run 27)
+     - whole sign-off, SIGNOFF PASS
+     - 0 (sign-off, a latch borrowing; 0.271 at the log outputs)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0, with density and the extra rules
+     - 675,661
+     - `release 1.0 <release_1_0.rst>`_

@@ -16,9 +16,10 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from run 26 (runs/closure.rst): the layout built by `make layout` from the
-committed scripts, with sign-off's timing, power, IR, size and bench checks and every own
-check on it. The release run in a clean checkout rebuilds the same layout (see Release 1.0).
+Figures come from the layout of release 1.0, commit d4ce6d6: run 26 (runs/closure.rst)
+built it from the committed scripts and ran sign-off's timing, power, IR, size and bench
+checks and every own check on it, and run 27, the release run in a clean checkout, rebuilt
+the same layout and passed the whole sign-off and every own check on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +30,7 @@ check on it. The release run in a clean checkout rebuilds the same layout (see R
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors are proven equivalent | sign-off `mutants`, `make formal` |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off `coverage` |
 | Proofs | pass | log FIFO bank hand-over, and five proofs that mutants 4 and 17 change no output; each fails on its bad input | `make formal`, `make formal-faults` |
-| Final netlist equal to the RTL | proof | sign-off `equiv` and `rtl` pass (scan_en held at 0) | release run |
+| Final netlist equal to the RTL | proof | sign-off `equiv` and `rtl` pass (scan_en held at 0) | run 27 |
 | Size | about 30,000 cells (estimate) | 23,491 synthesized at ALIGN_DEPTH 80; 35,019 routed | `make synth`, run 26 |
 | Utilization | 53% | 53.3% at placement | `make check-floorplan`, run 26 |
 | Setup and hold, func and shift, slow/typical/fast | 0 | met: setup 0 ns on a latch that borrows, 0.271 ns at the log outputs; hold 0.066 ns worst (fast) | sign-off `slack`, run 26 |
@@ -45,7 +46,7 @@ check on it. The release run in a clean checkout rebuilds the same layout (see R
 | Static IR drop | 3% | 0.938% on VDD, 0.735% on VSS | sign-off `ir`, run 26 |
 | Power | none set | 54.1 mW on the workload at typical | sign-off `power`, run 26 |
 | Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
-| DRC, LVS | clean | DRC 0 markers with density on run 16's fill; LVS and DRC of the release layout in the release run | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | DRC 0 markers with density and the kit's extra rules (1,295 Pad.fR inside the kit's pad cells, not counted); LVS 25 of 25 | sign-off `drc`, `lvs`, run 27 |
 | Scan shift through every chain | 16 chains | 16 chains of 391 to 392 flops shift 514 random bits each, with the functional inputs random | `make check-scan-flush` |
 | No unknown control output after reset | none | every control output known from the release of rst_n on (final netlist) | `make check-reset-xcheck` |
 | Pad order | the pin sides and the board's lane order | passes, and equals doc/pad_order.csv | `make pad-order`, sign-off `rebuilt` |
@@ -57,10 +58,18 @@ STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within th
 
 ## Release 1.0
 
-Release 1.0 is built from this commit. Its clean-checkout sign-off run, the views and
-the reports follow in the run records; until they are recorded here, the chip is not
-called signed off. The review findings of the first full pass, F1 to F6, are closed with
-their runs in doc/design_review.rst, and signoff/pending lists no open item.
+Release 1.0 is commit d4ce6d6 (tag `v1.0`), and the figures above come from its layout.
+In a clean checkout with an empty build folder (run 27,
+[runs/release_1_0.rst](runs/release_1_0.rst)), `make signoff` rebuilt the layout of run 26
+exactly, its sign-off run ended SIGNOFF PASS (31 checks passed; frozen, levels and faults
+not applicable), every own check passed and every deliberate bad input failed as it
+should. `signoff run signoff/collagen.toml --release` on that build also ended SIGNOFF PASS.
+`make views` built and read back all twelve views, and `make reports` wrote the skew and
+latency reports. The chip is signed off.
+
+Closed: the review findings F1 to F6 of the first full pass (doc/design_review.rst), the
+routing limit, which the project's own signal-layer check now holds, and the placement
+timing goal. signoff/pending lists no open item.
 
 Known weaknesses:
 
@@ -70,8 +79,8 @@ Known weaknesses:
   clock-tree and lane-capture wire, where the extraction rules give no coupling, and stands
   closer to other signal wires.
 - The Liberty models of the chip carry no derates, and on the log outputs only the late
-  delays; rx0_data[2] and [3] show a setup miss of 240 ps in the model that flat timing
-  does not have (a lockup latch that borrows).
+  delays; rx0_data[1] to [3] show a setup miss of up to 207 ps in the model that flat
+  timing does not have (a scan lockup latch that borrows).
 - The site-flag latency is the bench's worst over 64 sampled clock phases plus the routed
   delays, not a proven maximum.
 - The scan flush is a zero-delay simulation: it shows that shift never uses the pins
