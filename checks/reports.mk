@@ -39,7 +39,7 @@ REPORT_SDF ?=
 LATENCY_REPORT ?= $(CHECKS_DIR)/latency.rpt
 LATENCY_DETAIL ?= $(CHECKS_DIR)/latency_pins_slow.rpt $(CHECKS_DIR)/latency_pins_fast.rpt
 REPORT_KINDS = lane_skew output_skew clock_tree
-REPORT_NAMES = $(foreach corner,slow fast,$(addsuffix _$(corner),$(REPORT_KINDS))) latency
+REPORT_NAMES = $(foreach corner,slow fast,$(addsuffix _$(corner),$(REPORT_KINDS))) latency $(GROUP_REPORTS)
 
 # $(1) corner
 report_session = rm -f $(foreach kind,$(REPORT_KINDS),$(REPORTS_DIR)/$(kind)_$(1).rpt); \
@@ -54,9 +54,80 @@ report_session = rm -f $(foreach kind,$(REPORT_KINDS),$(REPORTS_DIR)/$(kind)_$(1
         done; \
     fi
 
+# CLOCK GROUPS
+# Worst setup and hold of each path group at every corner, in func and in shift, one timer
+# session for each corner and mode, three sessions at a time. A clock under GROUPS_MODE must
+# give both figures.
+GROUP_CORNERS ?= slow typical fast
+GROUP_MODES ?= func shift
+SPEF_typical ?= $(PARASITICS_DIR)/typ_1p20V_25C.spef
+GROUPS_func = clk_core clk_rx0 clk_rx1 clk_rx2 clk_seq clk_div clk_out
+GROUPS_shift = clk_core
+GROUP_SDC_func = $(FUNC_SDC)
+GROUP_SDC_shift = $(SHIFT_SDC)
+GROUP_REPORTS = $(foreach mode,$(GROUP_MODES),$(addprefix groups_$(mode)_,$(GROUP_CORNERS)))
+
+# $(1) mode, $(2) corner
+group_session = rm -f $(REPORTS_DIR)/groups_$(1)_$(2).rpt; \
+    REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_GROUPS="$(GROUPS_$(1))" REPORT_NETLIST=$(FINAL_NETLIST) \
+    REPORT_SPEF=$(SPEF_$(2)) REPORT_SDC="$(GROUP_SDC_$(1))" REPORT_SDF=$(REPORT_SDF) REPORT_DIR=$(REPORTS_DIR) \
+    $(CHECK_STA) -threads 1 -no_init -no_splash -exit checks/report_groups.tcl > $(REPORTS_DIR)/groups_$(1)_$(2).log 2>&1; \
+    status=$$?; \
+    if [ $$status -ne 0 ] || ! tail -n 1 $(REPORTS_DIR)/groups_$(1)_$(2).rpt 2>/dev/null | grep -q "^groups $(1) $(2) \(PASS\|FAIL\)"; then \
+        echo "groups $(1) $(2) FAIL: the timer exited with $$status before its verdict, see $(REPORTS_DIR)/groups_$(1)_$(2).log" >> $(REPORTS_DIR)/groups_$(1)_$(2).rpt; \
+    fi
+
+group_sessions = $(foreach mode,$(GROUP_MODES),$(foreach corner,$(GROUP_CORNERS),($(call group_session,$(mode),$(corner))) & ) wait;)
+
+report-groups:
+	@mkdir -p $(REPORTS_DIR)
+	@$(group_sessions)
+	@failed=0; \
+	for report in $(GROUP_REPORTS); do \
+	    line=$$(tail -n 1 $(REPORTS_DIR)/$$report.rpt 2>/dev/null); \
+	    echo "$$report: $${line:-no report}"; \
+	    echo "$$line" | grep -q "^groups [a-z]* [a-z]* PASS:" || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "report-groups FAIL: $$failed of $(words $(GROUP_REPORTS)) reports missed or stopped early"; exit 1; fi; \
+	echo "report-groups PASS: $(words $(GROUP_REPORTS)) reports in $(REPORTS_DIR)"
+
+# The typical corner's parasitics are missing, and the lane pins of rx0 arrive 6 ns after their clock.
+report-groups-fault:
+	@$(call expect_miss,report-groups,GROUP_MODES=func SPEF_typical=$(CHECKS_DIR)/faults/missing.spef \
+	    FUNC_SDC="$(FUNC_SDC) tests/cases/groups_late_lane.sdc" REPORTS_DIR=$(CHECKS_DIR)/faults/groups,groups func typical FAIL: the timer exited)
+	@grep -h "FAIL" $(CHECKS_DIR)/faults/groups/groups_func_slow.rpt | grep -q "clk_rx0 setup slack -" \
+	    || { echo "report-groups failed on its bad input, but without the negative clk_rx0 setup slack"; exit 1; }; \
+	tail -n 1 $(CHECKS_DIR)/faults/groups/groups_func_slow.rpt
+
+# LOCKUP LATCHES
+# Every scan lockup latch drives only scan data pins of scan flip-flops whose SCE is 0 under
+# the func constraints, which is the proof behind their exceptions in func.
+check-lockups:
+	@$(call check_session,lockup_fanout,lockup_fanout,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SDC="$(FUNC_SDC)" \
+	    $(CHECK_STA) -threads 1 -no_init -no_splash -exit checks/lockup_fanout.tcl)
+	@$(call check_verdict,lockup_fanout,lockup_fanout)
+
+# The first flip-flop fed by a lockup latch takes the latch on its data pin and its old data net on SCD.
+LOCKUP_CASE = $(CHECKS_DIR)/faults/lockup_data_pin.v
+
+$(LOCKUP_CASE): $(FINAL_NETLIST)
+	@mkdir -p $(dir $@)
+	@awk '!swapped && held == "" && /\.SCD\(scan_lockup_[0-9_]*_out\)/ { held = $$0; next } \
+	    held != "" { if ($$0 !~ /\.D\(/) exit 1; \
+	        latch = held; sub(/.*\.SCD\(/, "", latch); sub(/\).*/, "", latch); \
+	        data = $$0; sub(/.*\.D\(/, "", data); sub(/\).*/, "", data); \
+	        sub(/\.SCD\([^)]*\)/, ".SCD(" data ")", held); sub(/\.D\([^)]*\)/, ".D(" latch ")"); \
+	        print held; held = ""; swapped = 1 } \
+	    { print } \
+	    END { exit !swapped }' $< > $@ || { rm -f $@; echo "no flip-flop with a lockup latch on SCD and D next in $<"; exit 1; }
+
+check-lockups-fault: $(LOCKUP_CASE)
+	@$(call expect_miss,check-lockups,FINAL_NETLIST=$(LOCKUP_CASE),which is not the scan data pin of a scan flip-flop)
+
 reports:
 	@mkdir -p $(REPORTS_DIR)
 	@$(call report_session,slow); $(call report_session,fast)
+	@$(group_sessions)
 	@rm -f $(REPORTS_DIR)/latency.rpt; \
 	if [ ! -f $(LATENCY_LOG) ]; then \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-latency > $(REPORTS_DIR)/sim_latency.log 2>&1; \
@@ -70,7 +141,7 @@ reports:
 	for report in $(REPORT_NAMES); do \
 	    line=$$(tail -n 1 $(REPORTS_DIR)/$$report.rpt 2>/dev/null); \
 	    echo "$$report: $${line:-no report}"; \
-	    echo "$$line" | grep -q "^[a-z_]*\( slow\| fast\)\{0,1\} PASS:" || failed=$$((failed + 1)); \
+	    echo "$$line" | grep -q "^[a-z_]*\( func\| shift\)\{0,1\}\( slow\| typical\| fast\)\{0,1\} PASS:" || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "reports FAIL: $$failed of $(words $(REPORT_NAMES)) reports missed a limit or stopped early"; exit 1; fi; \
 	echo "reports PASS: $(words $(REPORT_NAMES)) reports in $(REPORTS_DIR)"
@@ -79,4 +150,4 @@ reports:
 reports-fault:
 	@$(call expect_miss,reports,REPORT_SDF=tests/cases/lane_spread_slow_bit.sdf REPORTS_DIR=$(CHECKS_DIR)/faults/reports,lane_skew slow FAIL: .*rx1: spread)
 
-.PHONY: pad-order pad-order-fault reports reports-fault
+.PHONY: pad-order pad-order-fault reports reports-fault report-groups report-groups-fault check-lockups check-lockups-fault

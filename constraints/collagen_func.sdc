@@ -125,6 +125,8 @@ if {[llength $lane_lockups] > 0} {
     # Hold is not checked from the lane lockup latches, whose paths carry data only in shift.
     set_false_path -hold -from $lane_lockups -to $scan_data_pins
 
-    # Hold is not checked from the lane data pins into a chain's first lockup latch, which drives only a scan data pin.
-    set_false_path -hold -from [get_ports {rx0_data* rx1_data* rx2_data* seq_data*}] -to [get_pins scan_lockup_*/D]
+    # Neither setup nor hold is checked from the lane data pins into a chain's first lockup latch. The
+    # pins carry scan_in only in shift, and in func the latch feeds just a scan data pin that no register
+    # reads. Timed, the latch borrows and its 0 ns hides each lane clock's worst path.
+    set_false_path -from [get_ports {rx0_data* rx1_data* rx2_data* seq_data*}] -to [get_pins scan_lockup_*/D]
 }
