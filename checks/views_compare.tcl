@@ -5,7 +5,8 @@ foreach library $::env(VIEWS_LIBERTY) {
 }
 set side $::env(VIEWS_SIDE)
 set top $::env(VIEWS_TOP)
-set lane_pins {rx0_data[0] rx0_data[1] rx0_data[2] rx0_data[3] rx0_data[4] rx0_data[5] rx0_data[6] rx0_data[7]}
+set corner $::env(VIEWS_CORNER)
+set lanes {clk_rx0 rx0_data clk_rx1 rx1_data clk_rx2 rx2_data clk_seq seq_data}
 set log_pins {log_valid site_fail[0] site_fail[1] site_fail[2] site_fail[3]}
 for {set bit 0} {$bit < 16} {incr bit} {
     lappend log_pins "log_data\[$bit\]"
@@ -13,51 +14,54 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 # DESIGN
 # The flat side is the routed netlist with its parasitics and the whole func SDC, as sign-off
-# times it. The model side holds the chip as one cell and gets the same constraints at the
-# ports, with the same drivers and loads.
+# times it. The model side holds the chip as one cell, its late and early libraries read as
+# the maximum and minimum, and gets the same constraints at the ports, with the same drivers
+# and loads. The model carries the derates, so none is set there.
 if {$side eq "flat"} {
     read_verilog $::env(VIEWS_NETLIST)
     link_design $top
     read_sdc $::env(VIEWS_SDC)
     read_spef $::env(VIEWS_SPEF)
-    set prefix ""
 } else {
-    read_liberty $::env(VIEWS_MODEL)
+    sta::redirect_string_begin
+    read_liberty -max $::env(VIEWS_MODEL)
+    read_liberty -min $::env(VIEWS_EARLY_MODEL)
+    set warnings [string trim [sta::redirect_string_end]]
+    if {$warnings ne ""} {
+        error "reading the models warned: [lindex [split $warnings \n] 0]"
+    }
     write_wrapper $::env(VIEWS_NETLIST) $top $::env(VIEWS_WRAPPER)
     read_verilog $::env(VIEWS_WRAPPER)
     link_design views_top
     create_clock -name clk_core -period 8.696 [get_ports clk_core]
-    create_clock -name clk_rx0 -period 10.0 [get_ports clk_rx0]
     set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
-    set_clock_uncertainty -setup 0.30 [get_clocks clk_rx0]
+    foreach {clock data} $lanes {
+        create_clock -name $clock -period 10.0 [get_ports $clock]
+        set_clock_uncertainty -setup 0.30 [get_clocks $clock]
+        set_input_delay -clock $clock -max 1.2 [get_ports $data*]
+        set_input_delay -clock $clock -min -1.2 [get_ports $data*]
+    }
     set_clock_uncertainty -hold 0.05 [all_clocks]
     set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
     set_load 10.0 [all_outputs]
-    set_input_delay -clock clk_rx0 -max 1.2 [get_ports rx0_data*]
-    set_input_delay -clock clk_rx0 -min -1.2 [get_ports rx0_data*]
-
-    # The model's arcs carry no derate, so the model gets the sign-off derates as any
-    # consumer of it would.
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late 1.05 -cell_delay
 }
 set_propagated_clock [all_clocks]
 
-# Worst path of one kind at a port, as {slack offset} in ns, where the offset is the data
-# arrival against the capturing clock's arrival, before uncertainty and pessimism removal;
-# "" where the side has no such path.
-proc worst {direction port min_max} {
-    set ends [find_timing_paths -$direction [get_ports $port] -path_delay $min_max -group_path_count 1]
-    set end [lindex $ends 0]
+set lane_pins {}
+foreach {clock data} $lanes {
+    lappend lane_pins {*}[lsort -dictionary [lmap port [get_ports $data*] { get_full_name $port }]]
+}
+if {[llength $lane_pins] == 0} {
+    error "no lane data pins"
+}
+
+# Worst slack of one kind at a port in ns, "" where the side has no such path.
+proc worst {port min_max} {
+    set end [lindex [find_timing_paths -from [get_ports $port] -path_delay $min_max -group_path_count 1] 0]
     if {$end eq "" || [$end is_unconstrained]} {
         return ""
     }
-    set slack [sta::time_sta_ui [$end slack]]
-    set edge [$end target_clk_edge]
-    if {$edge eq "NULL"} {
-        return [list $slack ""]
-    }
-    list $slack [sta::time_sta_ui [expr {[$end data_arrival_time] - [$edge time] - [$end target_clk_delay]}]]
+    sta::time_sta_ui [$end slack]
 }
 
 # Worst arrival at a port of one transition, as the delay from the edge of clk_core that
@@ -83,8 +87,8 @@ proc arrival {port transition min_max} {
 
 set results [dict create]
 foreach port $lane_pins {
-    dict set results $port setup [worst from $port max]
-    dict set results $port hold [worst from $port min]
+    dict set results $port setup [worst $port max]
+    dict set results $port hold [worst $port min]
 }
 
 # Output window of each log pin against the rising edge of clk_out, as {early late} in ns.
@@ -113,20 +117,37 @@ close $out
 
 if {$side eq "flat"} {
     set report [open $::env(CHECK_REPORT) w]
-    puts $report "views compare flat PASS: [dict size $results] pins timed"
+    puts $report "views compare flat $corner PASS: [dict size $results] pins timed"
     close $report
     exit 0
 }
 
 # TABLES
-# Printed by the model side, against the flat side's results.
+# Printed by the model side, against the flat side's results. A difference over its limit
+# passes only where the list of known differences names the pin, check and corner with a cause.
 set file [open $::env(VIEWS_FLAT_RESULTS)]
 set flat [read $file]
 close $file
+set known [dict create]
+if {$::env(VIEWS_KNOWN) ne ""} {
+    set file [open $::env(VIEWS_KNOWN)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(.+)$} $line -> known_corner known_pin known_check known_limit cause]} {
+            error "$::env(VIEWS_KNOWN): line not understood: $line"
+        }
+        if {$known_corner eq $corner} {
+            dict set known "$known_pin $known_check" [list [expr {$known_limit / 1000.0}] $cause]
+        }
+    }
+    close $file
+}
 set report [open $::env(CHECK_REPORT) w]
 set missing {}
-set largest 0
-set largest_pin ""
+set over {}
+set explained {}
 
 proc ps {value} {
     if {$value eq ""} {
@@ -135,13 +156,33 @@ proc ps {value} {
     format %.0f [expr {$value * 1000}]
 }
 
-puts $report "LANE rx0 AT THE PINS (slow corner, func constraints, slack in ps)"
+# Holds one difference to its limit, or to the larger one given with its cause.
+proc judge {pin check diff limit} {
+    global known over explained
+    if {abs($diff) <= $limit} {
+        return
+    }
+    if {[dict exists $known "$pin $check"]} {
+        lassign [dict get $known "$pin $check"] allowed cause
+        if {abs($diff) <= $allowed} {
+            lappend explained "$pin $check [ps $diff] ps: $cause"
+            return
+        }
+    }
+    lappend over [list $pin $check $diff $limit]
+}
+
+set lane_limit $::env(VIEWS_LANE_LIMIT)
+set window_limit $::env(VIEWS_WINDOW_LIMIT)
+array set group_worst {}
+puts $report "LANE PINS (corner $corner, func constraints, slack in ps)"
 puts $report [format "%-14s %8s %8s %8s %8s %8s %8s" pin setup_flat model diff hold_flat model diff]
 foreach port $lane_pins {
     set row {}
+    regexp {^[a-z0-9_]+} $port group
     foreach check {setup hold} {
-        set flat_slack [lindex [dict get $flat $port $check] 0]
-        set model_slack [lindex [dict get $results $port $check] 0]
+        set flat_slack [dict get $flat $port $check]
+        set model_slack [dict get $results $port $check]
         if {$flat_slack eq ""} {
             lappend missing "$port $check on the flat side"
         }
@@ -151,9 +192,9 @@ foreach port $lane_pins {
         set diff ""
         if {$flat_slack ne "" && $model_slack ne ""} {
             set diff [expr {$model_slack - $flat_slack}]
-            if {abs($diff) > $largest} {
-                set largest [expr {abs($diff)}]
-                set largest_pin "$port $check"
+            judge $port $check $diff $lane_limit
+            if {![info exists group_worst($group)] || abs($diff) > abs([lindex $group_worst($group) 0])} {
+                set group_worst($group) [list $diff "$port $check"]
             }
         }
         lappend row [ps $flat_slack] [ps $model_slack] [ps $diff]
@@ -162,27 +203,26 @@ foreach port $lane_pins {
 }
 
 puts $report ""
-puts $report "LOG PORT WINDOW AGAINST CLK_OUT RISING (slow corner, 10 pF, output arrival minus clk_out arrival in ps)"
+puts $report "LOG PORT WINDOW AGAINST CLK_OUT RISING (corner $corner, 10 pF, output arrival minus clk_out arrival in ps)"
 puts $report [format "%-14s %8s %8s %8s %8s %8s %8s" pin early_flat model diff late_flat model diff]
-set largest_window 0
-set largest_window_pin ""
 foreach port $log_pins {
     set row {}
-    foreach index {0 1} side {early late} {
+    regexp {^[a-z_]+} $port group
+    foreach index {0 1} edge {early late} {
         set flat_value [lindex [dict get $flat $port window] $index]
         set model_value [lindex [dict get $results $port window] $index]
         if {$flat_value eq ""} {
-            lappend missing "$port $side window on the flat side"
+            lappend missing "$port $edge window on the flat side"
         }
         if {$model_value eq ""} {
-            lappend missing "$port $side window in the model"
+            lappend missing "$port $edge window in the model"
         }
         set diff ""
         if {$flat_value ne "" && $model_value ne ""} {
             set diff [expr {$model_value - $flat_value}]
-            if {abs($diff) >= $largest_window} {
-                set largest_window [expr {abs($diff)}]
-                set largest_window_pin "$port $side"
+            judge $port $edge $diff $window_limit
+            if {![info exists group_worst($group)] || abs($diff) > abs([lindex $group_worst($group) 0])} {
+                set group_worst($group) [list $diff "$port $edge"]
             }
         }
         lappend row [ps $flat_value] [ps $model_value] [ps $diff]
@@ -190,12 +230,27 @@ foreach port $log_pins {
     puts $report [format "%-14s %8s %8s %8s %8s %8s %8s" $port {*}$row]
 }
 
-set limit $::env(VIEWS_WINDOW_LIMIT)
+puts $report ""
+puts $report "WORST DIFFERENCE PER GROUP (corner $corner, ps)"
+foreach group {rx0_data rx1_data rx2_data seq_data log_valid site_fail log_data} {
+    if {[info exists group_worst($group)]} {
+        puts $report [format "%-10s %6s  %s" $group [ps [lindex $group_worst($group) 0]] [lindex $group_worst($group) 1]]
+    }
+}
+foreach line $explained {
+    puts $report "KNOWN $line"
+}
+
 if {[llength $missing] > 0} {
-    puts $report "views compare FAIL: [llength $missing] results missing, first: [lindex $missing 0]"
-} elseif {$largest_window > $limit} {
-    puts $report "views compare FAIL: window of $largest_window_pin differs by [ps $largest_window] ps, over [ps $limit] ps"
+    puts $report "views compare $corner FAIL: [llength $missing] results missing, first: [lindex $missing 0]"
+} elseif {[llength $over] > 0} {
+    foreach item $over {
+        lassign $item pin check diff limit
+        puts $report "OVER $pin $check differs by [ps [expr {abs($diff)}]] ps, over [ps $limit] ps"
+    }
+    lassign [lindex $over 0] pin check diff limit
+    puts $report "views compare $corner FAIL: [llength $over] differences over their limits, first: $pin $check differs by [ps [expr {abs($diff)}]] ps, over [ps $limit] ps"
 } else {
-    puts $report "views compare PASS: rx0 lane compared on [llength $lane_pins] pins, largest slack difference [ps $largest] ps ($largest_pin), log port window compared on [llength $log_pins] pins, largest difference [ps $largest_window] ps ($largest_window_pin) within [ps $limit] ps"
+    puts $report "views compare $corner PASS: [llength $lane_pins] lane pins within [ps $lane_limit] ps, [llength $log_pins] log outputs within [ps $window_limit] ps, [llength $explained] known differences"
 }
 close $report

@@ -6,18 +6,20 @@ set corner $::env(VIEWS_CORNER)
 set top $::env(VIEWS_TOP)
 
 # MODEL
+# The late library is the maximum and its early twin the minimum, with the same arcs.
 sta::redirect_string_begin
-read_liberty $::env(VIEWS_MODEL)
+read_liberty -max $::env(VIEWS_MODEL)
+read_liberty -min $::env(VIEWS_EARLY_MODEL)
 set warnings [sta::redirect_string_end]
 if {[string trim $warnings] ne ""} {
-    lappend misses "reading the model warned: [lindex [split [string trim $warnings] \n] 0]"
+    lappend misses "reading the models warned: [lindex [split [string trim $warnings] \n] 0]"
 }
 write_wrapper $::env(VIEWS_NETLIST) $top $::env(VIEWS_WRAPPER)
 read_verilog $::env(VIEWS_WRAPPER)
 link_design views_top
 set chip [get_cells u_chip]
 set pins [llength [get_pins u_chip/*]]
-puts $report "model [get_full_name [get_lib_cells */$top]], $pins pins linked in place of the netlist's top"
+puts $report "models [join [lmap cell [get_lib_cells */$top] { get_full_name $cell }] { and }], $pins pins linked in place of the netlist's top"
 
 # ARCS
 set edges [concat {*}[get_timing_edges -of_objects $chip]]
@@ -58,7 +60,7 @@ if {[llength $misses] > 0} {
     }
     puts $report "views liberty $corner FAIL: [llength $misses] misses, first: [lindex $misses 0]"
 } else {
-    puts $report "views liberty $corner PASS: $top read and linked with $pins pins, [llength $edges] arcs, setup and hold on every lane data pin, an arc on every output"
+    puts $report "views liberty $corner PASS: $top read late and early and linked with $pins pins, [llength $edges] arcs, setup and hold on every lane data pin, an arc on every output"
 }
 close $report
 exit [expr {[llength $misses] > 0}]

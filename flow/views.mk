@@ -37,7 +37,7 @@ VIEWS_GDS = $(VIEWS_DIR)/$(TOP).gds
 VIEWS_LEF = $(VIEWS_DIR)/$(TOP).lef
 VIEWS_NETLIST = $(VIEWS_DIR)/$(TOP).v
 VIEWS_NETLIST_PG = $(VIEWS_DIR)/$(TOP)_pg.v
-VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner)_early.lib)
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_NETLIST_PG) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
@@ -68,18 +68,26 @@ $(VIEWS_LEF) $(VIEWS_NETLIST_PG) &: $(FINAL_DEF) flow/views_abstract.tcl flow/vi
 # TIMING MODELS
 # One corner a session, since with several corners loaded the fast model takes the slow
 # corner's delays. The driving cells are left out, or the clock port's driver would be
-# counted into every arc.
+# counted into every arc. Each corner has a late library and an early one, which differ only
+# in the output delays, and both carry the SDC's derates.
 $(VIEWS_WORK)/model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/model.sdc $(FINAL_NETLIST) $(PARASITICS_DIR)/%.spef flow/views_model.tcl flow/views_model.py
-	@mkdir -p $(@D)
-	VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) \
-	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_SPEF=$(PARASITICS_DIR)/$*.spef VIEWS_CORNER=$* VIEWS_OUT=$@ \
-	    VIEWS_ARCS=$(VIEWS_WORK)/arcs_$*.txt $(VIEWS_STA) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
-	    || { rm -f $@; tail -n 20 $(VIEWS_WORK)/model_$*.log; exit 1; }
-	$(VIEWS_PYTHON) flow/views_model.py $@ $(VIEWS_WORK)/arcs_$*.txt || { rm -f $@; exit 1; }
+define views_model_rule
+$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1)_early.lib &: $(VIEWS_WORK)/model.sdc $(FINAL_NETLIST) \
+    $(PARASITICS_DIR)/$(1).spef flow/views_model.tcl flow/views_model.py
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_LIBERTY="$(call views_liberty,$(1))" VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) \
+	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_SPEF=$(PARASITICS_DIR)/$(1).spef VIEWS_CORNER=$(1) \
+	    VIEWS_OUT=$(VIEWS_WORK)/model_$(1).lib VIEWS_ARCS=$(VIEWS_WORK)/arcs_$(1).txt \
+	    $(VIEWS_STA) flow/views_model.tcl > $(VIEWS_WORK)/model_$(1).log 2>&1 \
+	    || { tail -n 20 $(VIEWS_WORK)/model_$(1).log; exit 1; }
+	$(VIEWS_PYTHON) flow/views_model.py $(VIEWS_WORK)/model_$(1).lib $(VIEWS_WORK)/arcs_$(1).txt $(VIEWS_WORK)/model.sdc \
+	    $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1)_early.lib \
+	    || { rm -f $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1)_early.lib; exit 1; }
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(corner))))
 
 # CONSTRAINTS
 # Each mode's SDC as the timer applies it to the final netlist, with its worst slacks for
@@ -102,6 +110,7 @@ VIEWS_READBACK = gds lef netlist netlist_pg $(addprefix liberty_,$(VIEWS_CORNERS
     $(addprefix sdc_,$(VIEWS_MODES)) $(addprefix spef_,$(VIEWS_CORNERS))
 VIEWS_NETLIST_REPORT ?= $(CHECKS_DIR)/netlist.rpt
 VIEWS_CHECKED ?=
+VIEWS_CHECKED_EARLY ?=
 
 views-check-gds:
 	@$(call check_session,gds,views gds,$(VIEWS_PYTHON) checks/views_gds.py $(or $(VIEWS_CHECKED),$(VIEWS_GDS)) $(FINAL_DEF) $(TOP))
@@ -125,7 +134,7 @@ views-check-netlist_pg:
 
 views-check-liberty_%:
 	@$(call check_session,liberty_$*,views liberty $*,VIEWS_MODEL=$(or $(VIEWS_CHECKED),$(VIEWS_DIR)/$(TOP)_$*.lib) \
-	    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper_$*.v \
+	    VIEWS_EARLY_MODEL=$(or $(VIEWS_CHECKED_EARLY),$(VIEWS_DIR)/$(TOP)_$*_early.lib) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_TOP=$(TOP) VIEWS_CORNER=$* VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper_$*.v \
 	    $(VIEWS_STA) checks/views_liberty.tcl)
 	@$(call check_verdict,views liberty $*,liberty_$*)
 
@@ -160,26 +169,39 @@ views: views-build
 	@ls -l $(VIEWS)
 
 # MODEL AGAINST FLAT TIMING
-# The slow model against the routed chip with its parasitics, on the rx0 lane and the log port.
-# The model's log port arcs hold late delays only, so its early window is off by the spread
-# between early and late delays of the clk_out and data paths, about 5 ps at the slow corner.
+# Each corner's late and early models against the routed chip with its parasitics, on every
+# lane pin and the log port. A difference over its limit passes only where VIEWS_KNOWN names
+# it, a file of lines "CORNER PIN CHECK LIMIT_PS CAUSE" with CORNER slow or fast.
+VIEWS_COMPARE_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+VIEWS_LANE_LIMIT ?= 0.050
 VIEWS_WINDOW_LIMIT ?= 0.010
+VIEWS_KNOWN ?=
+views_corner_name = $(firstword $(subst _, ,$(1)))
+views_compare_late = $(or $(VIEWS_COMPARE_LATE_$(1)),$(VIEWS_DIR)/$(TOP)_$(1).lib)
+views_compare_early = $(or $(VIEWS_COMPARE_EARLY_$(1)),$(VIEWS_DIR)/$(TOP)_$(1)_early.lib)
 views-compare: CHECKS_DIR = $(VIEWS_WORK)/compare
-VIEWS_COMPARE_MODEL ?= $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
-views-compare: $(VIEWS_COMPARE_MODEL)
-	@rm -f $(addprefix $(CHECKS_DIR)/,flat.rpt flat.txt compare.rpt model.txt)
-	@$(call check_session,flat,views compare flat,VIEWS_SIDE=flat VIEWS_LIBERTY="$(call views_liberty,slow_1p08V_125C)" \
-	    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) VIEWS_SDC=$(FUNC_SDC) VIEWS_SPEF=$(SPEF_slow) \
-	    VIEWS_RESULTS=$(CHECKS_DIR)/flat.txt $(VIEWS_STA) checks/views_compare.tcl)
-	@$(call check_session,compare,views compare,VIEWS_SIDE=model \
-	    VIEWS_LIBERTY=$(PLATFORM_HOME)/lib/sg13g2_stdcell_slow_1p08V_125C.lib VIEWS_MODEL=$< \
-	    VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper.v \
-	    VIEWS_RESULTS=$(CHECKS_DIR)/model.txt VIEWS_FLAT_RESULTS=$(CHECKS_DIR)/flat.txt VIEWS_WINDOW_LIMIT=$(VIEWS_WINDOW_LIMIT) \
-	    $(VIEWS_STA) checks/views_compare.tcl)
-	@tail -n 1 $(CHECKS_DIR)/compare.rpt | grep -q "^views compare PASS:"
+views-compare: $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(call views_compare_late,$(corner)) \
+    $(call views_compare_early,$(corner)) $(PARASITICS_DIR)/$(corner).spef) $(FINAL_NETLIST) $(FUNC_SDC) $(VIEWS_KNOWN)
+	@rm -f $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(addprefix $(CHECKS_DIR)/,flat_$(corner).rpt \
+	    flat_$(corner).txt compare_$(corner).rpt model_$(corner).txt))
+	@$(foreach corner,$(VIEWS_COMPARE_CORNERS),\
+	    $(call check_session,flat_$(corner),views compare flat $(call views_corner_name,$(corner)),VIEWS_SIDE=flat VIEWS_CORNER=$(call views_corner_name,$(corner)) \
+	        VIEWS_LIBERTY="$(call views_liberty,$(corner))" VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) \
+	        VIEWS_SDC=$(FUNC_SDC) VIEWS_SPEF=$(PARASITICS_DIR)/$(corner).spef \
+	        VIEWS_RESULTS=$(CHECKS_DIR)/flat_$(corner).txt $(VIEWS_STA) checks/views_compare.tcl); \
+	    $(call check_session,compare_$(corner),views compare $(call views_corner_name,$(corner)),VIEWS_SIDE=model VIEWS_CORNER=$(call views_corner_name,$(corner)) \
+	        VIEWS_LIBERTY=$(PLATFORM_HOME)/lib/sg13g2_stdcell_$(corner).lib \
+	        VIEWS_MODEL=$(call views_compare_late,$(corner)) VIEWS_EARLY_MODEL=$(call views_compare_early,$(corner)) \
+	        VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper.v \
+	        VIEWS_RESULTS=$(CHECKS_DIR)/model_$(corner).txt VIEWS_FLAT_RESULTS=$(CHECKS_DIR)/flat_$(corner).txt \
+	        VIEWS_LANE_LIMIT=$(VIEWS_LANE_LIMIT) VIEWS_WINDOW_LIMIT=$(VIEWS_WINDOW_LIMIT) VIEWS_KNOWN=$(VIEWS_KNOWN) \
+	        $(VIEWS_STA) checks/views_compare.tcl);)
+	@$(call check_verdict,views compare,$(addprefix compare_,$(VIEWS_COMPARE_CORNERS)))
 
 # DELIBERATE BAD INPUTS
-# Each case is made from the built views and must fail its read-back with its own miss.
+# Each case is made from the built views and must fail its read-back with its own miss. The
+# rule needs every view that the cases and the good netlist's check read, so that it runs
+# from a build with only the final layout and the parasitics.
 VIEWS_FAULTS = $(VIEWS_WORK)/faults
 views-fault: CHECKS_DIR = $(VIEWS_WORK)
 
@@ -200,8 +222,15 @@ $(VIEWS_FAULTS)/open_supply.v: $(VIEWS_NETLIST_PG)
 	@mkdir -p $(@D)
 	awk '!dropped && /^ *\.VSS\(VSS\),$$/ { dropped = 1; next } { print } END { exit !dropped }' $< > $@ || { rm -f $@; exit 1; }
 
-# The model loses both arcs of log_data[9], or has them 50 ps late for the comparison.
-VIEWS_FAULT_MODEL = $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
+# The late model loses both arcs of log_data[9], or has them 50 ps late for the comparison, and
+# the early model has them 30 ps early.
+VIEWS_FAULT_CORNER = slow_1p08V_125C
+VIEWS_FAULT_MODEL = $(VIEWS_DIR)/$(TOP)_$(VIEWS_FAULT_CORNER).lib
+VIEWS_FAULT_EARLY_MODEL = $(VIEWS_DIR)/$(TOP)_$(VIEWS_FAULT_CORNER)_early.lib
+views_shift_arc = awk -v shift=$(2) '/^    pin\("log_data\[9\]"\)/ { inside = 1 } inside && /^    \}$$/ { inside = 0 } \
+    inside && /^          values\("[0-9.]+"\);$$/ && previous ~ /cell_(rise|fall)/ { \
+        split($$0, parts, "\""); sub(/"[0-9.]+"/, sprintf("\"%.5f\"", parts[2] + shift)); moved++ } \
+    { previous = $$0; print } END { exit moved != 2 }' $(1) > $@ || { rm -f $@; exit 1; }
 
 $(VIEWS_FAULTS)/no_arc.lib: $(VIEWS_FAULT_MODEL)
 	@mkdir -p $(@D)
@@ -211,10 +240,11 @@ $(VIEWS_FAULTS)/no_arc.lib: $(VIEWS_FAULT_MODEL)
 
 $(VIEWS_FAULTS)/late_arc.lib: $(VIEWS_FAULT_MODEL)
 	@mkdir -p $(@D)
-	awk '/^    pin\("log_data\[9\]"\)/ { inside = 1 } inside && /^    \}$$/ { inside = 0 } \
-	    inside && /^          values\("[0-9.]+"\);$$/ && previous ~ /cell_(rise|fall)/ { \
-	        split($$0, parts, "\""); sub(/"[0-9.]+"/, sprintf("\"%.5f\"", parts[2] + 0.050)); moved++ } \
-	    { previous = $$0; print } END { exit moved != 2 }' $< > $@ || { rm -f $@; exit 1; }
+	$(call views_shift_arc,$<,0.050)
+
+$(VIEWS_FAULTS)/early_arc.lib: $(VIEWS_FAULT_EARLY_MODEL)
+	@mkdir -p $(@D)
+	$(call views_shift_arc,$<,-0.030)
 
 $(VIEWS_FAULTS)/missing_pin.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
 	@mkdir -p $(@D)
@@ -227,10 +257,10 @@ $(VIEWS_FAULTS)/missing_net.spef: $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef
 	    END { exit !dropped }' $< > $@ || { rm -f $@; exit 1; }
 
 VIEWS_FAULT_CASES = $(addprefix $(VIEWS_FAULTS)/,die_box.def no_cutouts.lef no_vss.lef open_supply.v no_arc.lib \
-    late_arc.lib missing_pin.sdc missing_net.spef)
+    late_arc.lib early_arc.lib missing_pin.sdc missing_net.spef)
 
-views-fault: $(VIEWS_FAULT_CASES)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-netlist CHECKS_DIR=$(VIEWS_FAULTS)
+views-fault: $(VIEWS_FAULT_CASES) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_FAULT_EARLY_MODEL) $(VIEWS_DIR)/$(TOP)_func.sdc
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-netlist CHECKS_DIR=$(CHECKS_DIR)/faults
 	@$(call expect_miss,views-check-gds,FINAL_DEF=$(VIEWS_FAULTS)/die_box.def,bounding box differs from the die area by 5.000 um)
 	@$(call expect_miss,views-check-lef,VIEWS_CHECKED=$(VIEWS_FAULTS)/no_cutouts.lef,a TopMetal2 obstruction covers bond pad)
 	@$(call expect_miss,views-check-lef,VIEWS_CHECKED=$(VIEWS_FAULTS)/no_vss.lef,MISS port VSS has no pin)
@@ -238,5 +268,8 @@ views-fault: $(VIEWS_FAULT_CASES)
 	@$(call expect_miss,views-check-liberty_slow_1p08V_125C,VIEWS_CHECKED=$(VIEWS_FAULTS)/no_arc.lib,MISS no arc to log_data.9.)
 	@$(call expect_miss,views-check-sdc_func,VIEWS_CHECKED=$(VIEWS_FAULTS)/missing_pin.sdc,warnings reading the SDC, first: .*missing_register)
 	@$(call expect_miss,views-check-spef_slow_1p08V_125C,VIEWS_CHECKED=$(VIEWS_FAULTS)/missing_net.spef,drivers without parasitics beyond the bond pad nets)
-	@$(call expect_miss,views-compare,VIEWS_COMPARE_MODEL=$(VIEWS_FAULTS)/late_arc.lib,window of log_data.9. late differs by 5[0-9] ps)
+	@$(call expect_miss,views-compare,VIEWS_COMPARE_CORNERS=$(VIEWS_FAULT_CORNER) \
+	    VIEWS_COMPARE_LATE_$(VIEWS_FAULT_CORNER)=$(VIEWS_FAULTS)/late_arc.lib,OVER log_data.9. late differs by 5[0-9] ps)
+	@$(call expect_miss,views-compare,VIEWS_COMPARE_CORNERS=$(VIEWS_FAULT_CORNER) \
+	    VIEWS_COMPARE_EARLY_$(VIEWS_FAULT_CORNER)=$(VIEWS_FAULTS)/early_arc.lib,OVER log_data.9. early differs by 3[0-9] ps)
 	@echo "views-fault PASS: $(words $(VIEWS_FAULT_CASES)) bad inputs, each failed with its own miss"

@@ -67,6 +67,15 @@ should. `signoff run signoff/collagen.toml --release` on that build also ended S
 `make views` built and read back all twelve views, and `make reports` wrote the skew and
 latency reports. The chip is signed off.
 
+Erratum: at the release commit, `make signoff` alone from an empty build folder ends with
+exit 1 after SIGNOFF PASS and every own check, because the views' bad inputs
+(`views-fault`, run among the own checks' bad inputs) read build/collagen/views/, which
+only `make views` builds; the views in turn need the parasitics of the sign-off run. To
+rebuild release 1.0 from its tag, run `make views` after `make signoff` and then
+`make checks-faults`. In run 27 `make views` ran beside `make signoff`, which hid the miss.
+Release 1.1 gives every bad-input rule the files it reads (finding G0 in
+doc/design_review.rst).
+
 Closed: the review findings F1 to F6 of the first full pass (doc/design_review.rst), the
 routing limit, which the project's own signal-layer check now holds, and the placement
 timing goal. signoff/pending lists no open item.
