@@ -138,7 +138,7 @@ checks: check-floorplan check-lane-spread check-output-skew check-clock-tree che
 # of them did. Old reports are removed first, so that a check that stops early cannot show a
 # verdict from an earlier run.
 SIGNOFF_CHECKS = floorplan lane-spread output-skew clock-tree signal-layers tm2-spacing latency reset-xcheck scan-flush \
-    lockups
+    lockups fill-timing
 
 signoff_reports_floorplan = floorplan
 signoff_reports_lane-spread = lane_spread_slow lane_spread_fast
@@ -150,6 +150,7 @@ signoff_reports_latency = latency_pins_slow latency_pins_fast latency
 signoff_reports_reset-xcheck = reset_xcheck
 signoff_reports_scan-flush = scan_chains scan_flush
 signoff_reports_lockups = lockup_fanout
+signoff_reports_fill-timing = fill_compare
 
 # $(1) check; prints one line with the verdict of every session of the check
 signoff_summary = result=PASS; verdicts=""; \
@@ -264,7 +265,7 @@ checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fa
 
 checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-latency-routed-fault \
-    pad-order-fault reports-fault report-groups-fault check-lockups-fault views-fault
+    pad-order-fault reports-fault report-groups-fault check-lockups-fault fill-timing-fault views-fault
 
 .PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers \
     check-tm2-spacing check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \

@@ -154,3 +154,12 @@ compares them.
      - 0, with density and the extra rules
      - 675,661
      - `release 1.0 <release_1_0.rst>`_
+   * - metal fill extracted as grounded metal at slow, release 1.0 layout (run 28)
+     - final GDS with fill, extraction and timing
+     - +0.271 at the log outputs (+0.273 with fill)
+     - 0
+     - +0.121 (+0.167 with fill; clk_div 0.318 and 0.217)
+     - n/a
+     - n/a
+     - 675,661
+     - `metal fill in the parasitics <fill_timing.rst>`_
