@@ -95,6 +95,14 @@ check-signal-layers:
 	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/signal_layers.tcl)
 	@$(call check_verdict,signal_layers,signal_layers)
 
+# Spare islands against the table that the flow placed them from.
+SPARES_DEF ?= $(ROUTED_DEF)
+
+check-spares:
+	@$(call check_session,spares,spares,ROUTED_DEF=$(SPARES_DEF) \
+	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/spares.tcl)
+	@$(call check_verdict,spares,spares)
+
 check-tm2-spacing:
 	@$(call check_session,tm2_spacing,tm2_spacing,$(CHECK_PYTHON) checks/tm2_spacing.py $(TM2_LAYOUT))
 	@$(call check_verdict,tm2_spacing,tm2_spacing)
@@ -127,10 +135,12 @@ check-scan-flush:
 
 # GROUPS
 # The routed checks run after sign-off, whose timing run leaves the parasitics.
+# In CI the spare islands are judged on the placed design, and so are their bad inputs.
 checks-ci: check-floorplan
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares SPARES_DEF=$(FLOORPLAN_DEF)
 
 checks: check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers check-tm2-spacing \
-    check-latency check-reset-xcheck check-scan-flush check-lockups
+    check-latency check-reset-xcheck check-scan-flush check-lockups check-spares
 
 # AFTER SIGN-OFF
 # Runs once a whole sign-off run has left its parasitics in PARASITICS_DIR. The latency run of
@@ -138,13 +148,14 @@ checks: check-floorplan check-lane-spread check-output-skew check-clock-tree che
 # of them did. Old reports are removed first, so that a check that stops early cannot show a
 # verdict from an earlier run.
 SIGNOFF_CHECKS = floorplan lane-spread output-skew clock-tree signal-layers tm2-spacing latency reset-xcheck scan-flush \
-    lockups fill-timing
+    lockups spares fill-timing
 
 signoff_reports_floorplan = floorplan
 signoff_reports_lane-spread = lane_spread_slow lane_spread_fast
 signoff_reports_output-skew = output_skew_slow output_skew_fast
 signoff_reports_clock-tree = clock_tree_func_slow clock_tree_func_fast $(addprefix clock_tree_shift_,$(CLOCK_TREE_SHIFT))
 signoff_reports_signal-layers = signal_layers
+signoff_reports_spares = spares
 signoff_reports_tm2-spacing = tm2_spacing
 signoff_reports_latency = latency_pins_slow latency_pins_fast latency
 signoff_reports_reset-xcheck = reset_xcheck
@@ -234,6 +245,41 @@ $(SIGNAL_LAYERS_CASE): tests/cases/signal_layers_net.txt $(ROUTED_DEF)
 check-signal-layers-fault: $(SIGNAL_LAYERS_CASE)
 	@$(call expect_miss,check-signal-layers,ROUTED_DEF=$(SIGNAL_LAYERS_CASE),MISS net $$(cat tests/cases/signal_layers_net.txt): TopMetal1 at)
 
+# The routed layout without one island, and with one spare input moved from its tie net onto
+# the first logic net of the DEF.
+SPARES_GONE_ISLAND = north_3
+SPARES_GONE_CASE = $(CHECKS_DIR)/faults/spares_island_gone.def
+SPARES_MOVED_CELL = spare_channel_3_nand2_0
+SPARES_MOVED_PIN = A
+SPARES_MOVED_CASE = $(CHECKS_DIR)/faults/spares_input_moved.def
+
+$(SPARES_GONE_CASE): $(SPARES_DEF)
+	@mkdir -p $(dir $@)
+	@awk -v prefix=spare_$(SPARES_GONE_ISLAND)_ 'BEGIN { pattern = "\\( " prefix "[a-z0-9_]+ [A-Z0-9_]+ \\)" } \
+	    NR == FNR { if (/^COMPONENTS/) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
+	        else if (inside && /^ *- / && index($$2, prefix) == 1) gone++; next } \
+	    /^COMPONENTS/ { print "COMPONENTS " $$2 - gone " ;"; inside = 1; next } \
+	    /^END COMPONENTS/ { inside = 0 } \
+	    inside && /^ *- / { skip = (index($$2, prefix) == 1) } \
+	    skip { if (/;/) skip = 0; next } \
+	    { gsub(pattern, "") } \
+	    { print } \
+	    END { exit !gone }' $(SPARES_DEF) $(SPARES_DEF) > $@ || { rm -f $@; echo "no island $(SPARES_GONE_ISLAND) in $(SPARES_DEF)"; exit 1; }
+
+$(SPARES_MOVED_CASE): $(SPARES_DEF)
+	@mkdir -p $(dir $@)
+	@awk -v pin="( $(SPARES_MOVED_CELL) $(SPARES_MOVED_PIN) )" '/^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+	    nets && index($$0, pin) { line = $$0; at = index(line, pin); \
+	        $$0 = substr(line, 1, at - 1) substr(line, at + length(pin)); removed = 1 } \
+	    nets && !moved && /^ *- / && $$2 !~ /^spare_/ { at = index($$0, $$2) + length($$2); \
+	        $$0 = substr($$0, 1, at - 1) " " pin substr($$0, at); moved = 1 } \
+	    { print } \
+	    END { exit !(moved && removed) }' $(SPARES_DEF) > $@ || { rm -f $@; echo "no pin $(SPARES_MOVED_CELL)/$(SPARES_MOVED_PIN) in $(SPARES_DEF)"; exit 1; }
+
+check-spares-fault: $(SPARES_GONE_CASE) $(SPARES_MOVED_CASE)
+	@$(call expect_miss,check-spares,SPARES_DEF=$(SPARES_GONE_CASE),MISS island $(SPARES_GONE_ISLAND): 18 of 18 cells missing)
+	@$(call expect_miss,check-spares,SPARES_DEF=$(SPARES_MOVED_CASE),MISS $(SPARES_MOVED_CELL)/$(SPARES_MOVED_PIN) is on net [^ ]* not on spare_)
+
 check-tm2-spacing-fault:
 	@$(call expect_miss,check-tm2-spacing,TM2_LAYOUT=tests/cases/tm2_close.def,MISS 4.000 um between TopMetal2 lines)
 
@@ -262,13 +308,15 @@ check-scan-flush-fault:
 # The cases of the routed checks need the routed design and its parasitics.
 checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault \
     check-scan-flush-fault
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-fault SPARES_DEF=$(FLOORPLAN_DEF) \
+	    CHECKS_DIR=$(CHECKS_DIR)/placed
 
 checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-latency-routed-fault \
-    pad-order-fault reports-fault report-groups-fault check-lockups-fault fill-timing-fault views-fault
+    pad-order-fault reports-fault report-groups-fault check-lockups-fault fill-timing-fault check-spares-fault views-fault
 
 .PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers \
     check-tm2-spacing check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \
     check-floorplan-fault check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-tm2-spacing-fault check-latency-fault \
-    check-latency-routed-fault check-reset-xcheck-fault check-scan-flush-fault
+    check-latency-routed-fault check-reset-xcheck-fault check-scan-flush-fault check-spares check-spares-fault

@@ -7,6 +7,7 @@ namespace eval scan_chains {
     variable scan_flop_pattern {^sg13g2_sdf}
     variable latch_pattern {^sg13g2_dl[hl]}
     variable tie_pattern {^sg13g2_tie}
+    variable spare_pattern {^spare_}     ;# spare cells, kept off the chains
     variable chain_count 16
 
     # scan_in k: lane l data bit b for k = 4l + b, the sequencer lane for k = 12 + b
@@ -24,9 +25,10 @@ proc scan_chains::reference {instance} {
 
 proc scan_chains::scan_flops {} {
     variable flop_pattern
+    variable spare_pattern
     set flops {}
     foreach instance [get_cells -hierarchical *] {
-        if {[regexp $flop_pattern [reference $instance]]} {
+        if {[regexp $flop_pattern [reference $instance]] && ![regexp $spare_pattern [get_full_name $instance]]} {
             lappend flops $instance
         }
     }

@@ -39,7 +39,8 @@ proc inversions {net root} {
 }
 
 # Buffers and inverters left without loads after the moves below are taken out, from the
-# leaves up.
+# leaves up. Cells kept from repair stay, because the spare buffers and inverters have no
+# loads either.
 proc remove_dead_tree_cells {} {
     set block [ord::get_db_block]
     set removed 0
@@ -47,7 +48,7 @@ proc remove_dead_tree_cells {} {
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
-            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set net [output_net $inst]

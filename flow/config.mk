@@ -33,7 +33,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Repair must not take pads for buffers.
 export DONT_USE_CELLS += sg13g2_IOPad*
 
-# Decap cells break M1.b next to some cells, so the rows are filled with fill cells only.
+# Decap cells go into the rows before detailed routing (route_decap.tcl), so that the router
+# sees them. The fill step after routing fills the gaps left with fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export SKIP_REPORT_METRICS = 1
@@ -102,6 +103,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_gate.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_decap.tcl
 
 # Detailed routing starts only within this much of setup and hold at global route.
 export ROUTE_GATE_SLACK = -0.10

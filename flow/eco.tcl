@@ -28,6 +28,8 @@ foreach net [lsort -unique $::eco_nets] {
 global_route -end_incremental
 
 # ROUTE AND FILL
+# The fillers taken out above include the decap cells, which go back before the router runs.
+source $::env(FLOW_DIR)/route_decap.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

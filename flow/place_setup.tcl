@@ -230,3 +230,6 @@ set bottom [expr {$lo_top + $outline::macro_halo + $depth}]
 set top [expr {$hi_bottom - $outline::macro_halo - $depth}]
 create_blockage -region [list $core_left $bottom $corridor_left $top] -max_density $outline::channel_density
 create_blockage -region [list $corridor_right $bottom $core_right $top] -max_density $outline::channel_density
+
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
