@@ -52,6 +52,15 @@ set_input_delay -clock clk_core -min 0.0 -add_delay [get_ports {rx0_data* rx1_da
 # only in func, on the lane clock. A delay cell there would widen the lane's spread.
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins *.capture*/D]
 
+# Setup is not repaired from the lane data pins into a chain's first lockup latch, which takes
+# scan_in only in shift, at a 40 ns shift period. Timed at the core period the latch borrows,
+# and repair stopped on it with the real paths still short. The latches exist once the chains
+# are stitched.
+set first_lockups [get_pins -quiet scan_lockup_*/D]
+if {[llength $first_lockups] > 0} {
+    set_false_path -setup -from [get_ports {rx0_data* rx1_data* rx2_data* seq_data*}] -to $first_lockups
+}
+
 # LOG PORT
 set log_outputs [get_ports {log_data* log_valid site_fail*}]
 set_output_delay -clock clk_out -max -1.0 $log_outputs

@@ -163,3 +163,21 @@ compares them.
      - n/a
      - 675,661
      - `metal fill in the parasitics <fill_timing.rst>`_
+   * - decap cells in the fill step of release 1.0's routed database (run 29)
+     - final GDS, the kit's Metal1 rules and sign-off drc (main rules)
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 0 (M1.b included)
+     - 675,661
+     - `decap cells and the smallest clock cells <decap_clock_cells.rst>`_
+   * - decap cells before detailed routing; clock trees without buf_1 and inv_1 on two placements (run 30)
+     - final GDS, sign-off timing, routing, lvs and own checks
+     - 0 (sign-off, a latch borrowing)
+     - 0
+     - +0.015 to +0.066 (fast)
+     - 0
+     - main rules 0, density not finished
+     - 675,661
+     - `decap cells and the smallest clock cells <decap_clock_cells.rst>`_
