@@ -28,12 +28,14 @@ proc bond_pad_net {net} {
 
 # ANNOTATION
 # The nets between bond pads and pad cells carry no parasitics, because their wire is the
-# bond pad's own metal. Every other driver must be annotated in full.
+# bond pad's own metal. Outputs on no net at all (those of the spare cells) have no wire
+# either. Every other driver must be annotated in full.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set lines [split [sta::redirect_string_end] "\n"]
 set section ""
 set bond_pad_nets 0
+set open_outputs 0
 set others {}
 set partial {}
 foreach line $lines {
@@ -57,19 +59,23 @@ foreach line $lines {
     }
     set port [get_ports -quiet $line]
     set net NULL
+    set pin {}
     if {$port ne ""} {
         set net [[[sta::get_port_pin $port] term] net]
     } elseif {[llength [get_pins -quiet $line]] == 1} {
-        set net [[get_pins $line] net]
+        set pin [get_pins $line]
+        set net [$pin net]
     }
     if {$net ne "NULL" && [bond_pad_net $net]} {
         incr bond_pad_nets
+    } elseif {$net eq "NULL" && [llength $pin] == 1} {
+        incr open_outputs
     } else {
         lappend others $line
     }
 }
 set nets [llength [get_nets *]]
-puts $report "$nets nets, $bond_pad_nets bond pad port nets without parasitics"
+puts $report "$nets nets, $bond_pad_nets bond pad port nets without parasitics, $open_outputs outputs on no net"
 if {$section ne "partial"} {
     lappend misses "the annotation report was not understood"
 }
