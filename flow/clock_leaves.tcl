@@ -66,6 +66,79 @@ proc remove_dead_tree_cells {} {
     return $removed
 }
 
+# LEAVES ACROSS A MACRO
+# The builder hung a few leaves of the read registers in a strip below a macro from a branch
+# beyond that macro, about 240 um away, and those registers were the latest sinks of clk_core
+# at both corners (0.18 to 0.21 ns of wire into a sg13g2_buf_2). Such a leaf is moved to the
+# nearest cell of the same level and polarity that has room for one more load and no macro
+# in between.
+proc crosses_macro {x0 y0 x1 y1 macros} {
+    foreach box $macros {
+        lassign $box left bottom right top
+        if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set core_root [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+set tree {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_([0-9]+)_} [$inst getName]] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        lappend tree $inst
+    }
+}
+set rehung 0
+foreach leaf [$block getInsts] {
+    if {![string match "clkbuf_leaf_*" [$leaf getName]]} {
+        continue
+    }
+    set input [[$leaf findITerm A] getNet]
+    set driver [[$input getFirstOutput] getInst]
+    if {![regexp {^clkbuf_([0-9]+)_} [$driver getName]] || [catch {inversions $input $core_root} polarity]} {
+        continue
+    }
+    regexp {^clkbuf_([0-9]+)_} [$driver getName] -> level
+    lassign [$leaf getLocation] leaf_x leaf_y
+    lassign [$driver getLocation] driver_x driver_y
+    if {![crosses_macro $leaf_x $leaf_y $driver_x $driver_y $macros]} {
+        continue
+    }
+    set best ""
+    foreach cell $tree {
+        if {$cell eq $driver || ![string match "clkbuf_${level}_*" [$cell getName]]} {
+            continue
+        }
+        set output [output_net $cell]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 8} {
+            continue
+        }
+        lassign [$cell getLocation] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {($best ne "" && $distance >= [lindex $best 0]) || [crosses_macro $leaf_x $leaf_y $x $y $macros]} {
+            continue
+        }
+        if {[catch {inversions $output $core_root} other] || $other != $polarity} {
+            continue
+        }
+        set best [list $distance $output]
+    }
+    if {$best ne ""} {
+        utl::info FLW 865 "[$leaf getName]: from [$driver getName] across a macro to [[[[lindex $best 1] getFirstOutput] getInst] getName] [format %.0f [expr {[lindex $best 0] / $dbu}]] um away."
+        move_pin [$leaf findITerm A] [lindex $best 1]
+        incr rehung
+    }
+}
+utl::info FLW 866 "Moved $rehung leaves that stood across a macro from their driver."
+
 # LANE CAPTURE LEAVES
 # The falling-edge capture registers of each lane share one leaf beside the lane's clock pad.
 # The input pad falls about 0.6 ns slower than it rises, so this leaf runs ahead of the rest of

@@ -1,6 +1,34 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SPARE FLOPS
+# With the spare flops in their islands the tree builder drove three or four registers from
+# each sg13g2_buf_2 leaf, where it drives five from sg13g2_buf_4 without them, and the tree
+# took two more levels and 0.3 ns more insertion. A blockage on their boxes did the same. The
+# flops are therefore taken out while the tree is built, and clock_repair.tcl puts them back
+# in their boxes before the last detailed placement.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match "spare_*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch $kept
+    }
+    lappend ::spare_flops [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    odb::dbInst_destroy $inst
+}
+utl::info FLW 863 "Took [llength $::spare_flops] spare flops out for the clock tree."
+
 # CLOCK GATES
 # A clock gate placed away from its registers gets a tree of small inverters of its own below
 # it, which made those registers the latest sinks of clk_core. So did a register placed far

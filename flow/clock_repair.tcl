@@ -1,3 +1,22 @@
+# SPARE FLOPS BACK
+set block [ord::get_db_block]
+foreach flop $::spare_flops {
+    lassign $flop name master location orient pins
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$inst findITerm $pin] connect $net
+        $net setDoNotTouch $kept
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+}
+global_connect
+utl::info FLW 864 "Put [llength $::spare_flops] spare flops back in their islands."
+
 # CONSTRAINTS AGAIN
 # Port budgets count from the built tree, so the constraints are read once more now.
 set ::clock_tree_built 1
