@@ -45,7 +45,7 @@ LAYOUT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -z
 LAYOUT_DRAW = QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v $(LAYOUT_VIEWER)) \
     RUN_LOG_NAME_STEM=picture RUN_SCRIPT=$(abspath flow/picture.tcl)
 
-.PHONY: layout-tool floorplan place place-timing congestion cts route final eco layout-clean
+.PHONY: layout-tool floorplan place place-timing congestion cts route final eco eco-trial layout-clean
 
 layout-tool:
 	@test -x "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE names no program: include tools/tools.mk"; exit 1; }
@@ -196,6 +196,29 @@ $(ECO_DIR)/$(TOP).odb: $(LAYOUT_STAMPS)/eco.sha256 | $(ROUTE_DB) layout-tool
 
 eco: $(ECO_DIR)/$(TOP).odb
 	@cat $(ECO_DIR)/eco.rpt
+
+# SPARE ECO TRIAL
+# A copy of a finished layout takes two spare inverters of one island into a net as an
+# inverter pair in its ECO stage. The copy is then signed off against the original, whose
+# logic, base layers, pins and outline it must keep. The release layout never carries it.
+ECO_TRIAL_FROM ?= $(LAYOUT_BUILD)
+ECO_TRIAL_BUILD ?= $(BUILD_DIR)/eco_trial/$(DESIGN)
+ECO_TRIAL_ISLAND ?= south_b_3
+ECO_TRIAL_CONFIG = $(ECO_TRIAL_BUILD)/$(DESIGN)_eco_trial.toml
+ECO_TRIAL_CHECKS = frozen,equiv,routing,antenna,drc
+
+eco-trial: | layout-tool
+	@test -f $(ECO_TRIAL_FROM)/final/$(TOP).def || { echo "eco-trial: no finished layout in $(ECO_TRIAL_FROM)"; exit 1; }
+	rm -rf $(ECO_TRIAL_BUILD)
+	mkdir -p $(ECO_TRIAL_BUILD)
+	cp -a $(addprefix $(ECO_TRIAL_FROM)/,stamps floorplan place cts route eco final flow) $(ECO_TRIAL_BUILD)/
+	ECO_SPARE_ISLAND=$(ECO_TRIAL_ISLAND) $(MAKE) --no-print-directory final LAYOUT_BUILD=$(ECO_TRIAL_BUILD) \
+	    LAYOUT_ECO_FIXES=flow/eco_spare_trial.tcl
+	sed -e 's|^def = .*|def = "$(abspath $(ECO_TRIAL_BUILD))/final/$(TOP).def"|' \
+	    -e 's|^gds = .*|gds = "$(abspath $(ECO_TRIAL_BUILD))/final/$(TOP).gds"|' $(SIGNOFF_CONFIG) > $(ECO_TRIAL_CONFIG)
+	printf '%s\n' '' '[frozen]' 'start = "$(abspath $(ECO_TRIAL_FROM))/final/$(TOP).def"' \
+	    'keep = ["logic", "base_layers", "pins", "pin_order", "outline"]' >> $(ECO_TRIAL_CONFIG)
+	signoff run $(ECO_TRIAL_CONFIG) --only $(ECO_TRIAL_CHECKS) -j $(SIGNOFF_JOBS) --out $(ECO_TRIAL_BUILD)/signoff
 
 layout-clean:
 	rm -rf $(LAYOUT_WORK) $(LAYOUT_STAMPS) $(LAYOUT_BUILD)/floorplan $(LAYOUT_BUILD)/place \
