@@ -5,8 +5,10 @@ The plan was reviewed before any design work, against the requirements alone.
 The cases R1 to R7 were worked through from the kit's LEF and Liberty figures,
 without a flow run, and the plan was fixed for every finding. Cases found after the plan was fixed follow as L1 to
 L4, with what was decided. The first full pass (run 15) was then read against its run records,
-constraints, checks and layout, and its findings follow as F1 to F6. Each row names the test or
-run that covers it.
+constraints, checks and layout, and its findings follow as F1 to F6. Release 1.0 was then read
+as integration would take it (README, run records, layout picture and the reports of a
+``make signoff`` in a clean checkout), and its findings follow as G0 to G6. Each row names the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +225,98 @@ run that covers it.
        own check holds every signal and clock wire to Metal1 to Metal5.
      - ``make check-signal-layers`` on run 26: 561,585 shapes of 35,571 signal
        nets on Metal1 to Metal5, the 63 port pins above them on the pads
+   * - G0
+     - ``make signoff`` alone from an empty build folder ended with exit 1:
+       after SIGNOFF PASS and every own check, the views' bad inputs read
+       build/collagen/views/collagen_chip.v, which only ``make views`` builds.
+     - high
+     - Every bad-input rule now depends on the files it reads, so
+       ``views-fault`` builds the views from the final layout and the
+       parasitics first. The README's release 1.0 section gives the erratum.
+     - ``make views-fault`` from empty view folders (9 bad inputs, each failing
+       with its own miss); ``make signoff`` from an empty build folder in the
+       release 1.1 run 34
+   * - G1
+     - No spare cells: a logic fix found after the masks are made would need
+       every layer again.
+     - high
+     - 38 islands of 14 spare cells (two NAND2, two NOR2, two INV2, AND2,
+       A21OI, O21AI, MUX2, XOR2, BUF4 and two flip-flops with asynchronous
+       reset) with their own tie cells stand on a grid that leaves no row site
+       more than 247 um from an island, plus one beside each lane's capture
+       registers, the lane step, the CSR and SPI, the log writer and the drain.
+       They are placed and fixed before the logic, kept from repair, the scan
+       chains and the clock tree, and need no sign-off exception.
+     - ``make check-spares`` on every layout (fails on a missing island and on
+       a spare input moved onto a logic net); the ECO trial, which takes two
+       spare inverters into a data net with metal and vias only and passes
+       sign-off's frozen, equiv, routing, antenna and drc checks
+       (run 35, runs/eco_trial.rst)
+   * - G2
+     - The rows held fill cells only, after a settings comment that decap
+       cells break M1.b next to some cells, which no run recorded. About 1,860
+       clock buffers and 6,265 registers switch at each ``clk_core`` edge with no
+       on-die decoupling beyond the cells' own.
+     - medium
+     - The DRC run behind the comment was made: with decap cells in the fill
+       step of release 1.0, the kit's Metal1 rules and sign-off's drc found no
+       marker, so the comment was wrong. Decap cells now fill the row gaps
+       before detailed routing, so that the router sees them, and fill cells
+       take the gaps left. 108,950 decap cells give 3.72 nF between VDD and
+       VSS (simulated at typical), 18.7 times the 199 pF that the clocks and
+       registers switch per core cycle at typical.
+     - runs 29 and 30 (runs/decap_clock_cells.rst); sign-off ``drc`` with density
+       and ``lvs`` in the release 1.1 run 34
+   * - G3
+     - The headline setup slack was 0 on the first lockup latch of a chain,
+       which borrows on the path from the lane data pins (scan inputs in
+       shift). It hid each lane clock's worst path and made a false setup miss
+       of 207 ps in the hand-off Liberty.
+     - medium
+     - The path from the lane data pins into the first lockup latches is false
+       in func. Every lockup latch drives only scan data pins of scan
+       flip-flops whose scan enable is 0 in func, which ``make check-lockups``
+       proves on the final netlist, and the equivalence proof holds
+       ``scan_en`` at 0. In shift the latches are real timing and still borrow
+       (0 ns, with over 13 ns left past them), so the headline figure stays 0
+       and each mode and clock group is reported apart.
+     - ``make check-lockups`` (fails on a latch moved onto a data pin) and
+       ``make report-groups`` (fails on late lane inputs and on missing
+       parasitics), both among the own checks and reports of run 34
+   * - G4
+     - The Liberty models carried only late delays on the log outputs and no
+       derates. A board timed from them saw an early window 4 ps short and lane
+       margins about 150 ps better than the chip has.
+     - medium
+     - Each corner has a late and an early model. Setup and hold grow by the
+       slack that sign-off's 5% derates take from each pin's worst path, and
+       the output arcs are measured with the derates on. What Liberty cannot
+       hold (the common clock path of ``clk_out`` and the log outputs, a check
+       on ``log_hold``) is given as a margin in the integration notes.
+     - ``make views-compare`` at slow and fast on every lane pin (limit 50 ps)
+       and log output (limit 10 ps); ``make views-fault`` includes a shifted
+       early model (run 34)
+   * - G5
+     - The ``clk_core`` tree had 48 ``buf_1`` and 25 ``inv_1`` stages and
+       fanout-1 chains, and runs 18 to 25 showed it following small placement
+       changes.
+     - medium
+     - Tried and not kept. Every one of those cells comes from the tree
+       builder's balancing. Barred from the trees on two placements, the same
+       loads were reached through longer chains of ``buf_2``: insertion rose by
+       0.13 to 0.23 ns, and slow skew by 56 ps on release 1.0's placement.
+       The sensitivity stays a listed weakness.
+     - run 30 (runs/decap_clock_cells.rst); ``make check-clock-tree`` on every
+       layout
+   * - G6
+     - The metal fill is drawn in the GDS alone, outside the parasitics, and
+       stands 0.42 um from signal wires other than the clock and capture nets.
+     - low
+     - Measured, no change needed. The fill read back from the GDS and
+       extracted as grounded metal at slow (the upper bound) adds 8.3% to the
+       net capacitance and 10.8% to the clock nets, since fill on the layers
+       above and below crosses clock wires. It costs at most 0.11 ns of setup
+       and 0.10 ns of hold (clk_div), 0.014 ns of lane spread and 0.022 ns of
+       output window, and every limit holds.
+     - ``make fill-timing`` (run 28, runs/fill_timing.rst; fails on a GDS without
+       fill), and among the own checks of run 34

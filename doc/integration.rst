@@ -479,6 +479,28 @@ Inside the chains, falling-edge capture registers come first, a lockup latch
 sits where a chain passes from one clock tree to another, and no chain ends on a
 synchronizer's first stage.
 
+Spare cells and decoupling
+--------------------------
+
+The base layers carry 38 islands of spare cells for a logic fix that needs new
+metal and vias only. Each island holds two NAND2, two NOR2, two INV2, one each
+of AND2, A21OI, O21AI, MUX2, XOR2 and BUF4, and two flip-flops with asynchronous
+reset, with one high and three low tie cells of its own. Every spare input is
+on its island's tie nets (flip-flop clock and data low, reset high) and every
+output is open. The instances are named ``spare_<island>_<cell>``, and the
+island boxes are listed in flow/spare_islands.tcl. No row site lies farther
+than 247 um from an island.
+
+A metal-only change is made in the layout's ECO stage. ``make eco-trial`` shows
+the method on a copy of the layout: it takes two spare inverters into a net as
+an inverter pair, routes only the touched nets again, and signs the copy off
+against the original with its logic, base layers, pins and outline frozen. A
+used spare no longer passes ``make check-spares``, whose table must then be
+updated with the change.
+
+Decap cells fill the row gaps (108,267 cells, 3.70 nF between VDD and VSS in
+release 1.1). They do not replace the decoupling of the package and the board.
+
 Hand-off views
 --------------
 
@@ -499,9 +521,12 @@ Each view is read back by its consumer before the target passes.
      - abstract of the chip. Every port has its pin on its TopMetal2 bond pads
        (a supply pin on each of its pads), and every layer up to TopMetal1 is
        blocked across the die. OpenROAD reads it with the kit's LEFs.
-   * - ``collagen_chip_slow_1p08V_125C.lib`` and the typical and fast models
-     - Liberty models in func mode, written one corner at a time. The timer
-       reads each with the netlist.
+   * - ``collagen_chip_slow_1p08V_125C.lib`` and ``..._early.lib``, and the
+       typical and fast pairs
+     - Liberty models in func mode, written one corner at a time. Each corner
+       has a late and an early library with the same cell, arcs and checks,
+       which differ only in the output delays. The timer reads the pair with
+       the netlist.
    * - ``collagen_chip.v``, ``collagen_chip_pg.v``
      - the final netlist without and with supply pins. OpenROAD links both
        against the cell LEFs.
@@ -514,19 +539,41 @@ Each view is read back by its consumer before the target passes.
    * - ``pad_order.csv``
      - the pad order above
 
-The Liberty models need care:
+The Liberty models are read as a pair for each corner, the late library as the
+maximum and the early one as the minimum (``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA). Read alone, the late library gives late
+delays for hold too, which is optimistic on the board.
 
-* Lane inputs carry setup and hold against their lane clocks. The models hold
-  no derate, so they read about 150 ps better than the flat chip with its 5%
-  derates. The data pins whose scan tap feeds a lockup latch (``rx0_data[1]``
-  to ``rx0_data[3]`` in release 1.0) show a setup miss of up to 207 ps at slow
-  in the model, where flat timing lets the latch borrow. That path carries no
-  data in func.
+* Every delay and check in the models already carries the sign-off derates of
+  5% early and late on cells and nets, so the chip instance must not be
+  derated again.
+* Lane inputs carry setup and hold against their lane clocks. At slow and at
+  fast they equal the flat chip's slack within 50 ps (``make views-compare``;
+  the figures of each release are in its run record).
 * ``clk_out`` and the log outputs come from ``clk_core`` divided by two, which
-  the model cannot hold. Each carries a rising-edge arc from ``clk_core`` with
-  the late delay into 10 pF, measured on the routed chip, and changes only at
-  every second ``clk_core`` edge. The window that these arcs give equals the
-  flat chip's within 10 ps at slow (``make views-compare``).
+  the model cannot hold. Each carries a rising-edge arc from ``clk_core`` into
+  10 pF, late in one library and early in the other, measured on the routed
+  chip, and changes only at every second ``clk_core`` edge. The window that
+  these arcs give, late against late and early against early, equals the flat
+  chip's within 10 ps.
+* ``spi_miso`` carries the measured arc from ``clk_core`` in place of the
+  timer's own.
+
+Some of the chip's timing cannot be carried by the models, and the board's
+timing must allow for it:
+
+* ``clk_out`` and the log outputs share the path from the ``clk_core`` pin to
+  the divider's clock mux, but the models give each output its own arc. A
+  board timer that takes a late log output against an early ``clk_out`` counts
+  the derates and the spread on that shared path, which flat timing removes.
+  Time the log port from the window, output against ``clk_out`` with delays of
+  one kind, or credit the spread between the late and early ``clk_out`` arcs
+  (about 0.7 ns at slow and 0.4 ns at fast) as common path.
+* ``log_hold`` carries no check in the models, since it is timed against the
+  generated ``clk_out``. Its slack on the routed chip is given in the run
+  record of each release.
+* The output arcs are scalars at 10 pF. Another board load needs the pad's own
+  delay added from its Liberty.
 
 ``make reports`` writes the skew and latency figures of the final layout at
 slow and fast into build/collagen/reports/: every lane bit and edge against its
@@ -540,7 +587,8 @@ Known limits
   flagged. The calibration that follows every join covers it.
 * The metal fill is not in the parasitics that timing reads. It is kept
   2.52 um from the clock-tree and lane-capture wires.
-* The Liberty models are nominal (no derates), and hold only late delays on
-  the log outputs.
+* The Liberty models carry the derates and early and late output delays, but
+  not the common clock path between ``clk_out`` and the log outputs, nor a
+  check on ``log_hold`` (see the hand-off views above).
 * The site-flag latency is the bench's worst over 64 sampled clock phases plus
   the routed delays, not a proven maximum.
