@@ -72,6 +72,10 @@ foreach line $annotation {
     if {$section eq "unannotated" && [bond_pad_net $net]} {
         continue
     }
+    # An output on no net (a spare cell's) has no wire to extract.
+    if {$section eq "unannotated" && $net eq "NULL" && [llength $pin] == 1} {
+        continue
+    }
     lappend unannotated "$section $line"
 }
 if {$section ne "partially unannotated"} {
