@@ -235,7 +235,7 @@ test or run that covers it.
        parasitics first. The README's release 1.0 section gives the erratum.
      - ``make views-fault`` from empty view folders (9 bad inputs, each failing
        with its own miss); ``make signoff`` from an empty build folder in the
-       release 1.1 run 34
+       release 1.1 run 36
    * - G1
      - No spare cells: a logic fix found after the masks are made would need
        every layer again.
@@ -266,7 +266,7 @@ test or run that covers it.
        VSS (simulated at typical), 18.7 times the 199 pF that the clocks and
        registers switch per core cycle at typical.
      - runs 29 and 30 (runs/decap_clock_cells.rst); sign-off ``drc`` with density
-       and ``lvs`` in the release 1.1 run 34
+       and ``lvs`` in the release 1.1 run 36
    * - G3
      - The headline setup slack was 0 on the first lockup latch of a chain,
        which borrows on the path from the lane data pins (scan inputs in
@@ -282,7 +282,7 @@ test or run that covers it.
        and each mode and clock group is reported apart.
      - ``make check-lockups`` (fails on a latch moved onto a data pin) and
        ``make report-groups`` (fails on late lane inputs and on missing
-       parasitics), both among the own checks and reports of run 34
+       parasitics), both among the own checks and reports of run 36
    * - G4
      - The Liberty models carried only late delays on the log outputs and no
        derates. A board timed from them saw an early window 4 ps short and lane
@@ -295,7 +295,7 @@ test or run that covers it.
        on ``log_hold``) is given as a margin in the integration notes.
      - ``make views-compare`` at slow and fast on every lane pin (limit 50 ps)
        and log output (limit 10 ps); ``make views-fault`` includes a shifted
-       early model (run 34)
+       early model (run 36)
    * - G5
      - The ``clk_core`` tree had 48 ``buf_1`` and 25 ``inv_1`` stages and
        fanout-1 chains, and runs 18 to 25 showed it following small placement
@@ -314,9 +314,10 @@ test or run that covers it.
      - low
      - Measured, no change needed. The fill read back from the GDS and
        extracted as grounded metal at slow (the upper bound) adds 8.3% to the
-       net capacitance and 10.8% to the clock nets, since fill on the layers
-       above and below crosses clock wires. It costs at most 0.11 ns of setup
-       and 0.10 ns of hold (clk_div), 0.014 ns of lane spread and 0.022 ns of
-       output window, and every limit holds.
+       net capacitance and about 11% to the clock nets, since fill on the
+       layers above and below crosses clock wires. On release 1.1 it costs at
+       most 0.32 ns of setup (clk_rx2, 2.25 ns left) and 0.12 ns of hold
+       (clk_div), 0.022 ns of lane spread (0.751 ns) and 0.025 ns of output
+       window, and every limit holds.
      - ``make fill-timing`` (run 28, runs/fill_timing.rst; fails on a GDS without
-       fill), and among the own checks of run 34
+       fill), and among the own checks of run 36

@@ -181,3 +181,48 @@ compares them.
      - main rules 0, density not finished
      - 675,661
      - `decap cells and the smallest clock cells <decap_clock_cells.rst>`_
+   * - spare islands, decap cells, clock trees without buf_1 and inv_1 (run 31)
+     - final GDS, sign-off logic, layout and timing, drc
+     - -0.305 (CSR read; setup repair stopped on the lockup latches)
+     - -0.56
+     - not read
+     - 0
+     - 0, with density and the extra rules
+     - about 683,000
+     - `first layout with spares and decap cells <spares_first.rst>`_
+   * - the flow's lockup cut, release 1.0's clock trees (run 32)
+     - final GDS, sign-off timing and logic, own checks
+     - +0.265 (clk_out), +0.536 (clk_core)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - not run
+     - about 683,000
+     - `first layout with spares and decap cells <spares_first.rst>`_
+   * - spare flops out of the tree build, leaves across a macro moved (run 33, release 1.1 layout)
+     - final GDS, sign-off timing, power, IR, size, bench (recorded), own checks
+     - +0.265 (clk_out), +0.536 (clk_core); shift 0 (a latch borrowing)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - not run
+     - 682,906
+     - `clock tree with the spare islands <clock_spares.rst>`_
+   * - spare ECO trial on the release 1.1 layout (run 35)
+     - ECO stage and GDS of a copy; sign-off frozen, equiv, routing, antenna, drc
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 0, with density and the extra rules
+     - 682,906
+     - `spare ECO trial <eco_trial.rst>`_
+   * - first clean checkout of release 1.1, commit 54c6243 (run 34)
+     - whole sign-off and --release: SIGNOFF PASS; reports and their bad input failed on the spare outputs
+     - 0 (shift, a latch borrowing); func 0.262 (clk_out)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0, with density and the extra rules
+     - 682,906
+     - `release 1.1 <release_1_1.rst>`_
