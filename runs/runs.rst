@@ -226,3 +226,12 @@ compares them.
      - 0, with density and the extra rules
      - 682,906
      - `release 1.1 <release_1_1.rst>`_
+   * - release 1.1, ``make signoff`` and ``--release`` in a clean checkout of 5de6951 (run 36)
+     - whole sign-off, SIGNOFF PASS; own checks, bad inputs, views and reports pass
+     - 0 (shift, a latch borrowing); func 0.262 (clk_out), 0.432 (clk_core)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0, with density and the extra rules
+     - 682,906
+     - `release 1.1 <release_1_1.rst>`_
