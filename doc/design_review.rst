@@ -7,8 +7,11 @@ without a flow run, and the plan was fixed for every finding. Cases found after 
 L4, with what was decided. The first full pass (run 15) was then read against its run records,
 constraints, checks and layout, and its findings follow as F1 to F6. Release 1.0 was then read
 as integration would take it (README, run records, layout picture and the reports of a
-``make signoff`` in a clean checkout), and its findings follow as G0 to G6. Each row names the
-test or run that covers it.
+``make signoff`` in a clean checkout), and its findings follow as G0 to G6. Release 1.1 was
+read the same way, and its findings follow as H1 to H5. The metal ECO of release 1.2 was
+reviewed twice before it was built: the change as first proposed, as J1 to J3, and the plan's
+section on it, against the interface document alone, as K1 to K4. Each row names the test or
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +324,120 @@ test or run that covers it.
        window, and every limit holds.
      - ``make fill-timing`` (run 28, runs/fill_timing.rst; fails on a GDS without
        fill), and among the own checks of run 36
+   * - H1
+     - ``make check-spares`` wants every spare input on a tie net and the scan
+       check every register on a chain, so any layout that uses a spare fails
+       both, or passes a used spare flop by its name.
+     - medium
+     - Each check reads the ECO's own table and holds everything else as
+       before: the spares check the connection table (every row must hold,
+       every other spare pin stays tied or open), the scan check the table
+       of registers left off the chains with their reasons. A used spare
+       missing from the table, an unused spare input on a logic net and a
+       register off the chains that the table does not name each fail.
+     - ``make check-spares check-scan-flush`` with ``SPARES_CONNECTIONS`` and
+       ``SCAN_EXCLUSIONS`` on the ECO layout (run 37), their fault targets
+   * - H2
+     - The typical Liberty models are read back but never compared with flat
+       timing.
+     - low
+     - ``make views-compare`` also runs at typical (lane pins within 2 ps,
+       window within 0 ps on release 1.1), and checks that each model's
+       voltage and temperature are the corner's, since a slow model read as
+       typical stays within the bounds at 11 of 49 pins.
+     - ``make views-compare``, ``make views-fault`` (11 bad views)
+   * - H3
+     - clk_div's sink spread rose from 0.46 to 0.62 ns at slow from release
+       1.0 to 1.1, cause not traced.
+     - low
+     - Traced to its branch and sinks (runs/clk_div_spread.rst). A change to
+       the base layers waits for the next base revision.
+     - runs/clk_div_spread.rst
+   * - H4
+     - The ECO trial ran frozen, equiv, routing, antenna and drc only; no
+       timing, LVS, IR or own check had run on a changed layout.
+     - medium
+     - Release 1.2 runs the whole sign-off and every own check on the ECO
+       layout.
+     - ``make signoff`` (the ECO configuration and the own checks on the ECO
+       layout)
+   * - H5
+     - The synthesized cell count reads 23,491 in the README and 23,447 in
+       the release 1.1 record, and the growth to 35,648 placed cells is not
+       broken down.
+     - low
+     - 23,491 is every instance of the synthesized netlist and 23,447 is
+       sign-off's own count of it; the figure to set against the placed
+       cells is 23,384 standard cells. ``make cell-classes`` breaks a netlist
+       or DEF into classes that add up to the total and fails on a cell that
+       no class takes.
+     - ``make cell-classes``, ``make cell-classes-fault``
+   * - J1
+     - Site bits in CONTROL would be cleared by the slip recalibration's lane
+       reset writes (0x27 then 0x07), so the flooding site is logged again
+       and fills the log in about 22 us.
+     - medium
+     - The bits have a word of their own, LOG_SITE_OFF at 0x06, which no
+       CONTROL write touches.
+     - bench run ``site_off_limits`` (the recalibration writes with a site
+       off)
+   * - J2
+     - The read-back and ID terms lie on the CSR read path, which missed by
+       0.305 ns in run 31 before repair, and a metal change can neither
+       upsize nor rebuffer it.
+     - medium
+     - Timed on the release 1.1 database before the islands were chosen:
+       ``read_data[3:0]`` had 1.81, 1.66, 1.88 and 2.31 ns at slow. The new
+       terms join at the D pins, one gate and about 100 um of wire each,
+       except bit 3 with two gates. After routing the worst is
+       ``read_data[1]`` at 0.990 ns.
+     - run 37 (sign-off timing of the ECO layout)
+   * - J3
+     - Plain flops feeding the log decision are unknown to scan capture, so
+       the writer's next-record logic becomes untestable.
+     - low
+     - The new registers reset on ``core_rst_n`` and not ``test_mode``, in
+       the patched RTL and by a spare inverter and AND2 in the layout, so
+       scan capture sees every site on.
+     - ``make check-scan-flush`` with the exclusion table; equivalence of the
+       ECO netlist with the patched RTL; the scan record in
+       runs/release_1_2.rst
+   * - K1
+     - The plan argues hold only for the changed data paths. The two clock
+       leaves gain two flops each, which delays the clock to their five
+       registers, and the new registers' D pins are one gate from SPI data
+       registers on other leaves.
+     - medium
+     - Measured after routing on every D and SCD pin of both leaves and
+       every new endpoint: worst hold 0.141 ns at fast (bit 3's own loop),
+       0.168 ns on the leaves' existing registers, 0.301 ns on
+       ``read_data[3:0]``; every setup slack there is over 0.99 ns at slow.
+     - run 37; the sign-off timing of the ECO configuration
+   * - K2
+     - The section names no sign-off of the ECO netlist. A long wire taken
+       from Q instead of Q_N would gate every site 0 step out of the log,
+       and scan capture, with the register held at 0, would not see it.
+     - medium
+     - The ECO has its own configuration (``signoff/collagen_eco.toml``):
+       equiv against the resynthesized patched RTL, rtl against the patched
+       RTL, the bench on the netlist, and the frozen check. The section now
+       names the pin of each long wire.
+     - sign-off equiv, rtl and gatesim of the ECO configuration
+   * - K3
+     - The section's long-wire figures disagree with its own reason for
+       placing bits 2 and 3 in ``south_b_4``, and bit 3's wire hangs on an
+       inverter.
+     - low
+     - The routed lengths are 811, 1,215, 718 and 958 um for bits 0 to 3,
+       behind a buf_4 for bits 0 to 2 and an inv_2 for bit 3. The section
+       gives them. No antenna violation and no slew miss at slow.
+     - run 37 (routing, antenna and electrical checks)
+   * - K4
+     - The whole touched nets are routed again, so every path through
+       ``command[6:0]``, ``write_strobe``, ``data[3:0]`` and the flags
+       changes, not only the four read paths.
+     - low
+     - Sign-off times every endpoint at every corner in both modes, and the
+       release record gives slack per clock group before and after, with
+       recovery and removal of the new reset pins.
+     - run 37; runs/release_1_2.rst

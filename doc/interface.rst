@@ -371,7 +371,10 @@ Once valid, a first-fail value does not change until the results are cleared
 Log
 ---
 
-Every failing step writes one 128-bit record into the log, in step order. The
+Every logged step writes one 128-bit record into the log, in step order. A
+logged step is a failing step with a site flag k set whose ``log_site_off[k]``
+is 0. With LOG_SITE_OFF at 0, as after reset and always in ID version 1, every
+failing step is logged. The
 log holds 2,048 records in four banks of two 512x64 macros each. Record n goes
 to bank n mod 4, at word n/4 (modulo 512).
 
@@ -391,7 +394,8 @@ Record format (the lo half is bits 63:0):
      - failing pins: aligned fail bits of all 24 channels in the step, not
        masked (bit 64+c is channel c)
    * - 91:88
-     - site flags of the step (bit 88+k is site k)
+     - site flags of the step (bit 88+k is site k), all four, whether the
+       site is left out of the log decision or not
    * - 103:92
      - record number modulo 4,096 (records written since ``rst_n``)
    * - 119:104
@@ -413,22 +417,52 @@ Capacity and overflow:
   record's place in the drain is freed when its last beat is launched onto the
   pins, where that beat stays until it is taken.
 * The log is full with 2,048 records stored, judged at the start of the core
-  cycle in which the failing step is at P3.
-* A failing step that finds the log full while the overflow flag is clear is
+  cycle in which the logged step is at P3.
+* A logged step that finds the log full while the overflow flag is clear is
   lost, sets the overflow flag and adds one to the lost count.
-* A failing step while the overflow flag is set is lost and adds one to the
+* A logged step while the overflow flag is set is lost and adds one to the
   lost count, even if the log is no longer full. Logging resumes only after
   the flag is cleared through SPI.
+* A failing step that is not logged writes no record, is never lost or
+  counted, and leaves the overflow flag as it is.
 * The lost count has 24 bits and saturates at 2^24-1.
 * The pin and site results keep updating while records are lost.
 
-With ``log_hold`` high from an empty log, 2,050 failing steps are kept (one on
+With ``log_hold`` high from an empty log, 2,050 logged steps are kept (one on
 the port, one in the drain, 2,048 in the banks) and the 2,051st is the first
 lost.
 
 The drain reads records in order. A read whose bank is written in the same
 core cycle waits one cycle. Consecutive records lie in different banks, so a
 read waits at most one cycle, and this is not visible at the port.
+
+Log site enables
+~~~~~~~~~~~~~~~~
+
+LOG_SITE_OFF is new in ID version 2. A site that fails on every vector fills
+the log in about 2,048 vector cycles (20 us), after which every fail of the
+other sites is lost. Setting the site's bit in LOG_SITE_OFF keeps it out of
+the log while its site flag, its ``site_fail`` pin and its site results go on
+as before, so the sequencer's stop-on-fail and the locate read-out still see
+it. Clearing the site's SITE_MASK instead would silence all of these.
+
+* The log decision of a step uses the value of ``log_site_off`` in the core
+  cycle in which the step is at P3. A write takes effect from the core cycle
+  after the write completes, as for every register, so a step at P3 in the
+  write's own cycle is judged with the old value.
+* A step whose set flags all belong to sites that are off is not logged. It
+  writes no record, adds nothing to LOG_LEVEL or the record number, is never
+  lost or counted in LOST_COUNT, and neither sets the overflow flag nor
+  clears record bit 123's condition. The next logged step after an overflow
+  clear carries bit 123.
+* A step with a set flag of a site that is on is logged as before, and its
+  record carries all four site flags, those of sites that are off included.
+* The site flags, the ``site_fail`` pins, the pin and site results, the
+  drain and every other register behave as in ID version 1.
+* ``rst_n`` returns the register to 0. A lane hold, including the
+  recalibration writes of CONTROL, leaves it unchanged.
+* ``test_mode`` at 1 holds the register at 0, so the log decision in scan
+  capture is that of ID version 1.
 
 Drain port
 ----------
@@ -530,8 +564,9 @@ and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
    * - 0x00
      - ID
      - ro
-     - 0x46434D01
-     - "FCM" in ASCII and version 1
+     - 0x46434D02
+     - "FCM" in ASCII and the ID version, 2 from release 1.2 (0x46434D01,
+       version 1, in releases 1.0 and 1.1)
    * - 0x01
      - CONTROL
      - rw
@@ -557,6 +592,13 @@ and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
      - wo, self-clearing
      - 0
      - [0] clear locate results, [1] clear lost count. Reads 0.
+   * - 0x06
+     - LOG_SITE_OFF
+     - rw
+     - 0
+     - [3:0] ``log_site_off``, bit k at 1 leaves site k out of the log
+       decision (below). New in ID version 2. In version 1 the address reads
+       0 and ignores writes.
    * - 0x08 to 0x0B
      - SITE_MASK0 to 3
      - rw
@@ -826,10 +868,10 @@ Test mode
 
 ``test_mode`` at 1 selects ``clk_core`` at the root of every lane clock and of
 ``clk_div``, opens every clock gate and bypasses every reset synchronizer, so
-``rst_n`` acts on the registers directly. The chip has 16 scan chains. Chain k
-starts at ``scan_in[k]`` and ends on the beat register of ``log_data[k]``,
-whose output drives the pad in both modes, so there are no separate scan
-outputs.
+``rst_n`` acts on the registers directly. It also holds LOG_SITE_OFF at 0. The
+chip has 16 scan chains. Chain k starts at ``scan_in[k]`` and ends on the
+beat register of ``log_data[k]``, whose output drives the pad in both modes,
+so there are no separate scan outputs.
 
 .. list-table::
    :header-rows: 1
@@ -880,14 +922,18 @@ between failing steps or accepts either outcome for the steps in flight.
        the step in P3 in that cycle are lost, and later steps count.
    * - the writer and the drain on one bank in one cycle
      - never happens. The read waits one cycle.
+   * - a LOG_SITE_OFF write and a step at P3 in one cycle
+     - the step is judged with the old value. The new value applies to steps
+       at P3 from the next core cycle.
    * - a failing step with the log full while the drain reads
      - full is judged at the start of the cycle, so the step is lost and sets
        the overflow flag. The place that the read frees is used once the flag
        is cleared.
-   * - overflow-flag clear and a failing step in one cycle
+   * - overflow-flag clear and a logged step in one cycle
      - the step is lost and counted, and the flag ends clear, also when the
-       step found the log full. The next failing step is logged if the log is
-       not full, with record bit 123 set.
+       step found the log full. The next logged step is written if the log is
+       not full, with record bit 123 set. A step that is not logged in that
+       cycle is neither lost nor counted.
    * - lost-count clear and a lost record in one cycle
      - the count ends at 0
    * - both COMMAND bits in one write
