@@ -40,6 +40,7 @@ include checks/checks.mk
 include checks/fill.mk
 include checks/reports.mk
 include flow/views.mk
+include flow/eco_layout.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-early signoff
 

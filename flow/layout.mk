@@ -163,10 +163,11 @@ route: $(ROUTE_DB)
 # FINAL
 # Database, DEF and netlist of the routed design after the ECO stage, the merged GDS, then the seal ring and
 # metal and active fill in the GDS alone.
-$(FINAL_DB): $(LAYOUT_STAMPS)/final.sha256 | $(ECO_DIR)/$(TOP).odb layout-tool
+# The metal ECO of a later release writes its own final layout with the same steps.
+define layout_final
 	mkdir -p $(FINAL_DIR)
-	rm -f $@ $(LAYOUT_RESULTS)/6_*
-	LAYOUT_FINAL_IN=$(abspath $(ECO_DIR))/$(TOP).odb $(call LAYOUT_RUN,flow/final_write.tcl)
+	rm -f $(FINAL_DB) $(LAYOUT_RESULTS)/6_*
+	LAYOUT_FINAL_IN=$(abspath $(1)) $(call LAYOUT_RUN,flow/final_write.tcl)
 	$(LAYOUT_FLOW) do-gds
 	FINAL_IN=$(LAYOUT_RESULTS)/6_final.gds FINAL_OUT=$(LAYOUT_RESULTS)/6_sealed.gds \
 	    FINAL_DEF=$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_KLAYOUT) -r flow/gds_finish.py
@@ -179,7 +180,11 @@ $(FINAL_DB): $(LAYOUT_STAMPS)/final.sha256 | $(ECO_DIR)/$(TOP).odb layout-tool
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
 	LAYOUT_DEF=$(abspath $(FINAL_DIR))/$(TOP).def LAYOUT_IMAGE=$(abspath $(FINAL_DIR))/layout.png $(LAYOUT_DRAW)
-	cp $(LAYOUT_RESULTS)/6_final.odb $@
+	cp $(LAYOUT_RESULTS)/6_final.odb $(FINAL_DB)
+endef
+
+$(FINAL_DB): $(LAYOUT_STAMPS)/final.sha256 | $(ECO_DIR)/$(TOP).odb layout-tool
+	$(call layout_final,$(ECO_DIR)/$(TOP).odb)
 
 final: $(FINAL_DB)
 
