@@ -95,11 +95,14 @@ check-signal-layers:
 	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/signal_layers.tcl)
 	@$(call check_verdict,signal_layers,signal_layers)
 
-# Spare islands against the table that the flow placed them from.
+# Spare islands against the table that the flow placed them from. A layout with a metal ECO
+# is judged with its connection table in SPARES_CONNECTIONS, which is empty for a layout
+# without one.
 SPARES_DEF ?= $(ROUTED_DEF)
+SPARES_CONNECTIONS ?=
 
 check-spares:
-	@$(call check_session,spares,spares,ROUTED_DEF=$(SPARES_DEF) \
+	@$(call check_session,spares,spares,ROUTED_DEF=$(SPARES_DEF) ECO_CONNECTIONS=$(SPARES_CONNECTIONS) \
 	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/spares.tcl)
 	@$(call check_verdict,spares,spares)
 
@@ -124,9 +127,13 @@ check-reset-xcheck:
 	@$(call check_verdict,reset_xcheck,reset_xcheck)
 
 # The chains are traced in the netlist first, and their lengths handed to the shift harness.
+# Registers that a metal ECO leaves off the chains are named in SCAN_EXCLUSIONS, which is
+# empty for a netlist without one.
+SCAN_EXCLUSIONS ?=
+
 check-scan-flush:
 	@$(call check_session,scan_chains,scan_chains,SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(CHECKS_DIR)/scan_lengths.txt \
-	    $(CHECK_STA) -no_init -no_splash -exit checks/scan_chains.tcl)
+	    SCAN_EXCLUSIONS=$(SCAN_EXCLUSIONS) $(CHECK_STA) -no_init -no_splash -exit checks/scan_chains.tcl)
 	@$(call check_verdict,scan_chains,scan_chains)
 	@$(call check_session,scan_flush,scan_flush,$(call CHECK_SIMULATE,scan_flush_tb,\
 	    $(SCAN_NETLIST) tests/scan_flush_tb.sv,+report=$(CHECKS_DIR)/scan_flush.rpt \
@@ -135,9 +142,10 @@ check-scan-flush:
 
 # GROUPS
 # The routed checks run after sign-off, whose timing run leaves the parasitics.
-# In CI the spare islands are judged on the placed design, and so are their bad inputs.
+# In CI the spare islands are judged on the placed design, and so are their bad inputs. A metal
+# ECO leaves the placement as it is, so its connection table is not applied there.
 checks-ci: check-floorplan
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares SPARES_DEF=$(FLOORPLAN_DEF)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares SPARES_DEF=$(FLOORPLAN_DEF) SPARES_CONNECTIONS=
 
 checks: check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers check-tm2-spacing \
     check-latency check-reset-xcheck check-scan-flush check-lockups check-spares
@@ -276,9 +284,28 @@ $(SPARES_MOVED_CASE): $(SPARES_DEF)
 	    { print } \
 	    END { exit !(moved && removed) }' $(SPARES_DEF) > $@ || { rm -f $@; echo "no pin $(SPARES_MOVED_CELL)/$(SPARES_MOVED_PIN) in $(SPARES_DEF)"; exit 1; }
 
-check-spares-fault: $(SPARES_GONE_CASE) $(SPARES_MOVED_CASE)
+# The connection table with a row that the layout does not hold, and, where the layout has a
+# table, the table without the row of one spare pin in use. Both are made afresh at every run,
+# since the table may change between runs that share a folder.
+SPARES_EXTRA_CASE = $(CHECKS_DIR)/faults/spares_extra_row.csv
+SPARES_EXTRA_PIN = $(shell tail -n 1 tests/cases/spares_extra_row.csv | cut -d , -f 1,2 | tr , /)
+SPARES_DROPPED_PIN = $(shell cat tests/cases/spares_dropped_pin.txt)
+SPARES_DROPPED_CASE = $(CHECKS_DIR)/faults/spares_dropped_row.csv
+
+$(SPARES_EXTRA_CASE): tests/cases/spares_extra_row.csv $(SPARES_CONNECTIONS) FORCE
+	@mkdir -p $(dir $@)
+	@{ if [ -n "$(SPARES_CONNECTIONS)" ]; then cat $(SPARES_CONNECTIONS); else head -n 1 $<; fi; tail -n +2 $<; } > $@
+
+$(SPARES_DROPPED_CASE): tests/cases/spares_dropped_pin.txt $(SPARES_CONNECTIONS) FORCE
+	@mkdir -p $(dir $@)
+	@grep -v -F "$$(tr / , < $<)," $(SPARES_CONNECTIONS) > $@; \
+	test $$(($$(wc -l < $(SPARES_CONNECTIONS)) - $$(wc -l < $@))) = 1 || { rm -f $@; echo "no single row of $(SPARES_DROPPED_PIN) in $(SPARES_CONNECTIONS)"; exit 1; }
+
+check-spares-fault: $(SPARES_GONE_CASE) $(SPARES_MOVED_CASE) $(SPARES_EXTRA_CASE) $(if $(SPARES_CONNECTIONS),$(SPARES_DROPPED_CASE))
 	@$(call expect_miss,check-spares,SPARES_DEF=$(SPARES_GONE_CASE),MISS island $(SPARES_GONE_ISLAND): 18 of 18 cells missing)
 	@$(call expect_miss,check-spares,SPARES_DEF=$(SPARES_MOVED_CASE),MISS $(SPARES_MOVED_CELL)/$(SPARES_MOVED_PIN) is on net [^ ]* not on spare_)
+	@$(call expect_miss,check-spares,SPARES_CONNECTIONS=$(SPARES_EXTRA_CASE),MISS $(SPARES_EXTRA_PIN) is on net [^ ]* not on [^ ]* as the connection table lists)
+	@$(if $(SPARES_CONNECTIONS),$(call expect_miss,check-spares,SPARES_CONNECTIONS=$(SPARES_DROPPED_CASE),MISS $(SPARES_DROPPED_PIN) .* the connection table does not list it))
 
 check-tm2-spacing-fault:
 	@$(call expect_miss,check-tm2-spacing,TM2_LAYOUT=tests/cases/tm2_close.def,MISS 4.000 um between TopMetal2 lines)
@@ -299,17 +326,35 @@ check-reset-xcheck-fault:
 
 # The small stitched netlist shifts whole; with a link cut, one chain given a flop too many, or
 # a scan enable that log_hold can take away, the check must fail.
-check-scan-flush-fault:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-flush SCAN_NETLIST=tests/cases/scan_chains.v CHECKS_DIR=$(CHECKS_DIR)/faults
-	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains_cut.v,chain 8 is cut)
-	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains.v SCAN_FLUSH_ARGS=+length5=4,MISS chain 5)
-	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains_hold.v,MISS chain 6)
+# The same netlist with registers off the chains passes with its exclusion table, and fails where
+# the table leaves out the spare flop in use or the plain register, or names a register on a
+# chain or none at all. Where the netlist has a table, it must fail without its first row.
+SCAN_SPARES = SCAN_NETLIST=tests/cases/scan_spares.v
+SCAN_DROPPED_CASE = $(CHECKS_DIR)/faults/scan_exclusions_short.csv
+SCAN_DROPPED_REGISTER = $(shell sed -n -e '2s/,.*//p' $(SCAN_EXCLUSIONS))
+
+$(SCAN_DROPPED_CASE): $(SCAN_EXCLUSIONS) FORCE
+	@mkdir -p $(dir $@)
+	@sed -e 2d $(SCAN_EXCLUSIONS) > $@
+
+check-scan-flush-fault: $(if $(SCAN_EXCLUSIONS),$(SCAN_DROPPED_CASE))
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-flush SCAN_NETLIST=tests/cases/scan_chains.v SCAN_EXCLUSIONS= CHECKS_DIR=$(CHECKS_DIR)/faults
+	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains_cut.v SCAN_EXCLUSIONS=,chain 8 is cut)
+	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains.v SCAN_EXCLUSIONS= SCAN_FLUSH_ARGS=+length5=4,MISS chain 5)
+	@$(call expect_miss,check-scan-flush,SCAN_NETLIST=tests/cases/scan_chains_hold.v SCAN_EXCLUSIONS=,MISS chain 6)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-flush $(SCAN_SPARES) \
+	    SCAN_EXCLUSIONS=tests/cases/scan_spares.csv CHECKS_DIR=$(CHECKS_DIR)/faults
+	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_unnamed_spare.csv,MISS spare_island_flop_1 is a used spare flop on no chain)
+	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_unnamed_register.csv,MISS 1 of [0-9]* flops are on no chain and not in the exclusion table)
+	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_wrong.csv,MISS u_chain1_flop0 of the exclusion table is on chain 1)
+	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_wrong.csv,MISS u_lost_flop of the exclusion table is no flop of the netlist)
+	@$(if $(SCAN_EXCLUSIONS),$(call expect_miss,check-scan-flush,SCAN_EXCLUSIONS=$(SCAN_DROPPED_CASE),MISS $(SCAN_DROPPED_REGISTER) is a used spare flop on no chain))
 
 # The cases of the routed checks need the routed design and its parasitics.
 checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault \
     check-scan-flush-fault
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-fault SPARES_DEF=$(FLOORPLAN_DEF) \
-	    CHECKS_DIR=$(CHECKS_DIR)/placed
+	    SPARES_CONNECTIONS= CHECKS_DIR=$(CHECKS_DIR)/placed
 
 checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-latency-routed-fault \

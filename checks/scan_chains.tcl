@@ -7,7 +7,7 @@ namespace eval scan_chains {
     variable scan_flop_pattern {^sg13g2_sdf}
     variable latch_pattern {^sg13g2_dl[hl]}
     variable tie_pattern {^sg13g2_tie}
-    variable spare_pattern {^spare_}     ;# spare cells, kept off the chains
+    variable spare_pattern {^spare_}     ;# spare cells, off the chains while unused
     variable chain_count 16
 
     # scan_in k: lane l data bit b for k = 4l + b, the sequencer lane for k = 12 + b
@@ -25,14 +25,63 @@ proc scan_chains::reference {instance} {
 
 proc scan_chains::scan_flops {} {
     variable flop_pattern
-    variable spare_pattern
     set flops {}
     foreach instance [get_cells -hierarchical *] {
-        if {[regexp $flop_pattern [reference $instance]] && ![regexp $spare_pattern [get_full_name $instance]]} {
+        if {[regexp $flop_pattern [reference $instance]]} {
             lappend flops $instance
         }
     }
     return $flops
+}
+
+# A spare flop is unused while every input hangs on a tie cell and no output reaches a pin.
+proc scan_chains::unused_spare {flop} {
+    variable spare_pattern
+    variable tie_pattern
+    if {![regexp $spare_pattern [get_full_name $flop]]} {
+        return 0
+    }
+    foreach pin [get_pins -of_objects $flop -filter "direction == input"] {
+        set source [driver $pin]
+        if {[lindex $source 0] ne "pin" || ![regexp $tie_pattern [reference [[lindex $source 1] instance]]]} {
+            return 0
+        }
+    }
+    foreach pin [get_pins -of_objects $flop -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Reads the registers that a table names as kept off the chains, in a dict of name and reason.
+proc scan_chains::exclusions {file_name} {
+    package require csv
+    set table [open $file_name]
+    gets $table header
+    if {$header ne "register,reason"} {
+        close $table
+        error "$file_name does not start with register,reason"
+    }
+    set registers [dict create]
+    while {[gets $table line] >= 0} {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        lassign [csv::split $line] register reason
+        if {[dict exists $registers $register] || [string trim $reason] eq ""} {
+            close $table
+            error "$file_name names $register twice or without a reason"
+        }
+        dict set registers $register $reason
+    }
+    close $table
+    if {[dict size $registers] == 0} {
+        error "$file_name names no register"
+    }
+    return $registers
 }
 
 # What drives the net on PIN (a pin, or a port given by name): {port NAME}, {pin PIN}, or {open}.
@@ -197,6 +246,13 @@ if {[info exists ::env(SCAN_LENGTHS)]} {
     link_design collagen_chip
 
     set report [open $::env(CHECK_REPORT) w]
+    set table_name [expr {[info exists ::env(SCAN_EXCLUSIONS)] ? $::env(SCAN_EXCLUSIONS) : ""}]
+    set excluded [dict create]
+    if {$table_name ne "" && [catch {scan_chains::exclusions $table_name} excluded]} {
+        puts $report "scan_chains FAIL: $excluded"
+        close $report
+        exit 1
+    }
     set chains [scan_chains::trace visited]
     set broken 0
     set arguments {}
@@ -212,12 +268,52 @@ if {[info exists ::env(SCAN_LENGTHS)]} {
         lappend arguments "+length$chain=$length"
         incr chain
     }
-    set flops [llength [scan_chains::scan_flops]]
-    set outside [expr {$flops - [array size visited]}]
-    if {$outside > 0} {
-        puts $report "MISS $outside of $flops flops are on no chain"
+
+    # REGISTERS OFF THE CHAINS
+    # Only an unused spare flop or a register of the exclusion table may stay off them.
+    set flops [scan_chains::scan_flops]
+    set chain_of [dict create]
+    set idle 0
+    set outside {}
+    foreach flop $flops {
+        set name [string map {\\ ""} [get_full_name $flop]]
+        if {[info exists visited([get_full_name $flop])]} {
+            dict set chain_of $name $visited([get_full_name $flop])
+            continue
+        }
+        dict set chain_of $name ""
+        if {[dict exists $excluded $name]} {
+            continue
+        }
+        if {[scan_chains::unused_spare $flop]} {
+            incr idle
+        } elseif {[regexp $scan_chains::spare_pattern $name]} {
+            puts $report "MISS $name is a used spare flop on no chain, and the exclusion table does not name it"
+            incr broken
+        } else {
+            lappend outside $name
+        }
+    }
+    if {$idle > 0} {
+        puts $report "$idle unused spare flops off the chains"
+    }
+    if {[llength $outside] > 0} {
+        puts $report "MISS [llength $outside] of [expr {[llength $flops] - $idle}] flops are on no chain\
+            and not in the exclusion table, first [join [lrange $outside 0 3] {, }]"
         incr broken
     }
+    dict for {register reason} $excluded {
+        if {![dict exists $chain_of $register]} {
+            puts $report "MISS $register of the exclusion table is no flop of the netlist"
+            incr broken
+        } elseif {[dict get $chain_of $register] ne ""} {
+            puts $report "MISS $register of the exclusion table is on chain [dict get $chain_of $register]"
+            incr broken
+        } else {
+            puts $report "$register off the chains: $reason"
+        }
+    }
+    set chained [array size visited]
     if {$broken > 0} {
         puts $report "scan_chains FAIL: $broken misses, the chains are not whole"
         close $report
@@ -226,6 +322,10 @@ if {[info exists ::env(SCAN_LENGTHS)]} {
     set lengths [open $::env(SCAN_LENGTHS) w]
     puts $lengths [join $arguments "\n"]
     close $lengths
-    puts $report "scan_chains PASS: $scan_chains::chain_count whole chains, all $flops flops on them"
+    set verdict "scan_chains PASS: $scan_chains::chain_count whole chains, all $chained flops on them"
+    if {[dict size $excluded] > 0} {
+        append verdict ", [dict size $excluded] registers off them as [file tail $table_name] names"
+    }
+    puts $report $verdict
     close $report
 }

@@ -25,6 +25,22 @@ proc um {value} {
     format %.2f [expr {double($value) / $::dbu}]
 }
 
+# Names in the connection table are written as in the netlist, and the DEF escapes the
+# brackets of some of them.
+proc find_object {kind name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set object [$::block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    return NULL
+}
+
+proc plain_name {object} {
+    string map {\\ ""} [$object getName]
+}
+
 proc signal_pins {inst direction} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -39,10 +55,61 @@ proc signal_pins {inst direction} {
     return $pins
 }
 
+# CONNECTION TABLE
+# A metal ECO lists every pin that it moves, spares and existing cells alike, and each row must
+# hold in the layout. The spare pins that it lists are then judged by their rows alone.
+set table_name [expr {[info exists ::env(ECO_CONNECTIONS)] ? $::env(ECO_CONNECTIONS) : ""}]
+set table_rows 0
+array unset listed_pins
+if {$table_name ne ""} {
+    package require csv
+    if {![file readable $table_name]} {
+        puts $report "spares FAIL: no connection table $table_name"
+        exit 1
+    }
+    set table [open $table_name]
+    gets $table header
+    if {$header ne "instance,pin,net,use"} {
+        puts $report "spares FAIL: $table_name does not start with instance,pin,net,use"
+        exit 1
+    }
+    while {[gets $table line] >= 0} {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        lassign [csv::split $line] inst_name pin net_name
+        incr table_rows
+        if {[info exists listed_pins($inst_name/$pin)]} {
+            miss "$inst_name/$pin stands twice in the connection table"
+            continue
+        }
+        set listed_pins($inst_name/$pin) $net_name
+        set inst [find_object Inst $inst_name]
+        if {$inst eq "NULL"} {
+            miss "$inst_name of the connection table is not in the layout"
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            miss "$inst_name has no pin $pin, which the connection table lists"
+        } elseif {[$iterm getNet] eq "NULL"} {
+            miss "$inst_name/$pin is open, not on $net_name as the connection table lists"
+        } elseif {[plain_name [$iterm getNet]] ne $net_name} {
+            miss "$inst_name/$pin is on net [plain_name [$iterm getNet]], not on $net_name as the connection table lists"
+        }
+    }
+    close $table
+    if {$table_rows == 0} {
+        puts $report "spares FAIL: $table_name has no rows"
+        exit 1
+    }
+}
+set unlisted [expr {$table_name eq "" ? "" : ", and the connection table does not list it"}]
+
 # ISLANDS
 # Every cell of the mix stands in its island's box under its own name and master, every input
 # is on the island's tie net of the table, every tie net holds only the island's own pins, and
-# no output of a gate or flop reaches another pin.
+# no output of a gate or flop reaches another pin. Pins of the connection table are exempt.
 set expected_cells 0
 set found_cells 0
 set centres {}
@@ -85,10 +152,12 @@ foreach {island x_um y_um} $spare_islands::islands {
             lappend tied $pin
             if {$iterm eq "NULL"} {
                 miss "$inst_name has no pin $pin"
+            } elseif {[info exists listed_pins($inst_name/$pin)]} {
+                continue
             } elseif {[$iterm getNet] eq "NULL"} {
-                miss "$inst_name/$pin is open, not on $net_name"
+                miss "$inst_name/$pin is open, not on $net_name$unlisted"
             } elseif {[[$iterm getNet] getName] ne $net_name} {
-                miss "$inst_name/$pin is on net [[$iterm getNet] getName], not on $net_name"
+                miss "$inst_name/$pin is on net [[$iterm getNet] getName], not on $net_name$unlisted"
             }
         }
         foreach iterm [signal_pins $inst INPUT] {
@@ -97,12 +166,13 @@ foreach {island x_um y_um} $spare_islands::islands {
             }
         }
         foreach iterm [signal_pins $inst OUTPUT] {
-            if {[[$iterm getMTerm] getName] in $tied} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin in $tied || [info exists listed_pins($inst_name/$pin)]} {
                 continue
             }
             set net [$iterm getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-                miss "$inst_name/[[$iterm getMTerm] getName] drives net [$net getName]"
+                miss "$inst_name/$pin drives net [$net getName]$unlisted"
             }
         }
     }
@@ -190,6 +260,13 @@ if {$placed == 0 || $found_cells == 0} {
 } else {
     set verdict [format "spares PASS: %d islands, %d cells (%.2f%% of %d placed standard cells), every site within %.1f um of an island" \
         $islands $found_cells [expr {100.0 * $found_cells / $placed}] $placed $farthest]
+    if {$table_name ne ""} {
+        set used {}
+        foreach pin [array names listed_pins spare_*] {
+            lappend used [lindex [split $pin /] 0]
+        }
+        append verdict ", [llength [lsort -unique $used]] spares used and all $table_rows rows of [file tail $table_name] in place"
+    }
 }
 puts $report $verdict
 close $report
