@@ -151,3 +151,36 @@ reports-fault:
 	@$(call expect_miss,reports,REPORT_SDF=tests/cases/lane_spread_slow_bit.sdf REPORTS_DIR=$(CHECKS_DIR)/faults/reports,lane_skew slow FAIL: .*rx1: spread)
 
 .PHONY: pad-order pad-order-fault reports reports-fault report-groups report-groups-fault check-lockups check-lockups-fault
+
+# CELL CLASSES
+# Every cell of the final layout and of the synthesized netlist in exactly one class, by its
+# master and its name. A cell that no class takes, or that two take, is a miss.
+CELL_CLASSES_DEF ?= $(ROUTED_DEF)
+CELL_CLASSES_NETLIST ?= $(SYNTH_NETLIST)
+
+cell-classes:
+	@$(call check_session,cell_classes,cell_classes,$(CHECK_PYTHON) checks/cell_classes.py $(CELL_CLASSES_DEF))
+	@$(call check_session,cell_classes_synth,cell_classes synth,$(CHECK_PYTHON) checks/cell_classes.py \
+	    --name "cell_classes synth" $(CELL_CLASSES_NETLIST))
+	@$(call check_verdict,cell_classes,cell_classes cell_classes_synth)
+
+# The synthesized netlist gets a bus keeper, a cell of no known kind, and the final layout a
+# buffer under a name that no step of the flow gives.
+CELL_CLASSES_KIND_CASE = $(CHECKS_DIR)/faults/cell_classes_kind.v
+CELL_CLASSES_NAME_CASE = $(CHECKS_DIR)/faults/cell_classes_name.def
+
+$(CELL_CLASSES_KIND_CASE): $(CELL_CLASSES_NETLIST)
+	@mkdir -p $(dir $@)
+	@awk '!changed && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_sighold"); changed = 1 } { print } \
+	    END { exit !changed }' $< > $@ || { rm -f $@; echo "no sg13g2_nand2_1 in $<"; exit 1; }
+
+$(CELL_CLASSES_NAME_CASE): $(CELL_CLASSES_DEF)
+	@mkdir -p $(dir $@)
+	@awk '!changed && /^ *- rebuffer[0-9]+ / { sub(/- rebuffer/, "- net_buffer"); changed = 1 } { print } \
+	    END { exit !changed }' $< > $@ || { rm -f $@; echo "no rebuffer cell in $<"; exit 1; }
+
+cell-classes-fault: $(CELL_CLASSES_KIND_CASE) $(CELL_CLASSES_NAME_CASE)
+	@$(call expect_miss,cell-classes,CELL_CLASSES_NETLIST=$(CELL_CLASSES_KIND_CASE),(sg13g2_sighold): a master of no known kind)
+	@$(call expect_miss,cell-classes,CELL_CLASSES_DEF=$(CELL_CLASSES_NAME_CASE),MISS net_buffer[0-9]* (sg13g2_[a-z0-9_]*): 0 classes)
+
+.PHONY: cell-classes cell-classes-fault

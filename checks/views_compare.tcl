@@ -23,6 +23,31 @@ if {$side eq "flat"} {
     read_sdc $::env(VIEWS_SDC)
     read_spef $::env(VIEWS_SPEF)
 } else {
+    # CORNER OF THE MODELS
+    # Both models must be of the corner's nominal voltage and temperature, as its cell library
+    # gives them. The slow model read as typical keeps 11 of the 49 pins within their bounds.
+    proc nominal {library} {
+        set file [open $library]
+        set text [read $file 20000]
+        close $file
+        if {![regexp {\n\s*nom_voltage\s*:\s*([-0-9.]+)} $text -> voltage]
+            || ![regexp {\n\s*nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature]} {
+            error "$library: no nominal voltage and temperature"
+        }
+        list [expr {double($voltage)}] [expr {double($temperature)}]
+    }
+    lassign [nominal [lindex $::env(VIEWS_LIBERTY) 0]] voltage temperature
+    foreach kind {late early} model [list $::env(VIEWS_MODEL) $::env(VIEWS_EARLY_MODEL)] {
+        lassign [nominal $model] model_voltage model_temperature
+        if {abs($model_voltage - $voltage) > 0.001 || abs($model_temperature - $temperature) > 0.01} {
+            set report [open $::env(CHECK_REPORT) w]
+            puts $report "views compare $corner FAIL: the $kind model is for [format %g $model_voltage] V and\
+                [format %g $model_temperature] C, the corner's cells for [format %g $voltage] V and [format %g $temperature] C"
+            close $report
+            exit 0
+        }
+    }
+
     sta::redirect_string_begin
     read_liberty -max $::env(VIEWS_MODEL)
     read_liberty -min $::env(VIEWS_EARLY_MODEL)

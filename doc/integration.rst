@@ -547,9 +547,9 @@ delays for hold too, which is optimistic on the board.
 * Every delay and check in the models already carries the sign-off derates of
   5% early and late on cells and nets, so the chip instance must not be
   derated again.
-* Lane inputs carry setup and hold against their lane clocks. At slow and at
-  fast they equal the flat chip's slack within 50 ps (``make views-compare``;
-  the figures of each release are in its run record).
+* Lane inputs carry setup and hold against their lane clocks. At slow,
+  typical and fast they equal the flat chip's slack within 50 ps (``make
+  views-compare``; the figures of each release are in its run record).
 * ``clk_out`` and the log outputs come from ``clk_core`` divided by two, which
   the model cannot hold. Each carries a rising-edge arc from ``clk_core`` into
   10 pF, late in one library and early in the other, measured on the routed

@@ -171,12 +171,21 @@ views: views-build
 # MODEL AGAINST FLAT TIMING
 # Each corner's late and early models against the routed chip with its parasitics, on every
 # lane pin and the log port. A difference over its limit passes only where VIEWS_KNOWN names
-# it, a file of lines "CORNER PIN CHECK LIMIT_PS CAUSE" with CORNER slow or fast.
-VIEWS_COMPARE_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+# it, a file of lines "CORNER PIN CHECK LIMIT_PS CAUSE" with CORNER slow, typical or fast.
+VIEWS_COMPARE_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LANE_LIMIT ?= 0.050
 VIEWS_WINDOW_LIMIT ?= 0.010
 VIEWS_KNOWN ?=
-views_corner_name = $(firstword $(subst _, ,$(1)))
+
+# Typical keeps the bounds of slow and fast. The lane bound is the hold uncertainty that the
+# constraints hold at every corner, and the window bound twice the early-window error that
+# late-only arcs gave at slow. Typical delays lie between those of fast and slow, and so does
+# the models' residual (release 1.1: 3 ps at slow, 2 ps at typical, 1 ps at fast).
+VIEWS_LANE_LIMIT_typ_1p20V_25C ?= 0.050
+VIEWS_WINDOW_LIMIT_typ_1p20V_25C ?= 0.010
+views_lane_limit = $(or $(VIEWS_LANE_LIMIT_$(1)),$(VIEWS_LANE_LIMIT))
+views_window_limit = $(or $(VIEWS_WINDOW_LIMIT_$(1)),$(VIEWS_WINDOW_LIMIT))
+views_corner_name = $(patsubst typ,typical,$(firstword $(subst _, ,$(1))))
 views_compare_late = $(or $(VIEWS_COMPARE_LATE_$(1)),$(VIEWS_DIR)/$(TOP)_$(1).lib)
 views_compare_early = $(or $(VIEWS_COMPARE_EARLY_$(1)),$(VIEWS_DIR)/$(TOP)_$(1)_early.lib)
 views-compare: CHECKS_DIR = $(VIEWS_WORK)/compare
@@ -194,7 +203,8 @@ views-compare: $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(call views_compare_la
 	        VIEWS_MODEL=$(call views_compare_late,$(corner)) VIEWS_EARLY_MODEL=$(call views_compare_early,$(corner)) \
 	        VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) VIEWS_WRAPPER=$(CHECKS_DIR)/wrapper.v \
 	        VIEWS_RESULTS=$(CHECKS_DIR)/model_$(corner).txt VIEWS_FLAT_RESULTS=$(CHECKS_DIR)/flat_$(corner).txt \
-	        VIEWS_LANE_LIMIT=$(VIEWS_LANE_LIMIT) VIEWS_WINDOW_LIMIT=$(VIEWS_WINDOW_LIMIT) VIEWS_KNOWN=$(VIEWS_KNOWN) \
+	        VIEWS_LANE_LIMIT=$(call views_lane_limit,$(corner)) VIEWS_WINDOW_LIMIT=$(call views_window_limit,$(corner)) \
+	        VIEWS_KNOWN=$(VIEWS_KNOWN) \
 	        $(VIEWS_STA) checks/views_compare.tcl);)
 	@$(call check_verdict,views compare,$(addprefix compare_,$(VIEWS_COMPARE_CORNERS)))
 
@@ -246,6 +256,18 @@ $(VIEWS_FAULTS)/early_arc.lib: $(VIEWS_FAULT_EARLY_MODEL)
 	@mkdir -p $(@D)
 	$(call views_shift_arc,$<,-0.030)
 
+# The typical comparison is given the slow late model, and a typical late model with the arcs
+# of log_data[9] 20 ps late.
+VIEWS_FAULT_TYPICAL = typ_1p20V_25C
+
+$(VIEWS_FAULTS)/slow_as_typical.lib: $(VIEWS_FAULT_MODEL)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_FAULTS)/typical_late_arc.lib: $(VIEWS_DIR)/$(TOP)_$(VIEWS_FAULT_TYPICAL).lib
+	@mkdir -p $(@D)
+	$(call views_shift_arc,$<,0.020)
+
 $(VIEWS_FAULTS)/missing_pin.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
 	@mkdir -p $(@D)
 	cp $< $@
@@ -257,7 +279,7 @@ $(VIEWS_FAULTS)/missing_net.spef: $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef
 	    END { exit !dropped }' $< > $@ || { rm -f $@; exit 1; }
 
 VIEWS_FAULT_CASES = $(addprefix $(VIEWS_FAULTS)/,die_box.def no_cutouts.lef no_vss.lef open_supply.v no_arc.lib \
-    late_arc.lib early_arc.lib missing_pin.sdc missing_net.spef)
+    late_arc.lib early_arc.lib slow_as_typical.lib typical_late_arc.lib missing_pin.sdc missing_net.spef)
 
 views-fault: $(VIEWS_FAULT_CASES) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_FAULT_EARLY_MODEL) $(VIEWS_DIR)/$(TOP)_func.sdc
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-netlist CHECKS_DIR=$(CHECKS_DIR)/faults
@@ -272,4 +294,8 @@ views-fault: $(VIEWS_FAULT_CASES) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_FAULT_EA
 	    VIEWS_COMPARE_LATE_$(VIEWS_FAULT_CORNER)=$(VIEWS_FAULTS)/late_arc.lib,OVER log_data.9. late differs by 5[0-9] ps)
 	@$(call expect_miss,views-compare,VIEWS_COMPARE_CORNERS=$(VIEWS_FAULT_CORNER) \
 	    VIEWS_COMPARE_EARLY_$(VIEWS_FAULT_CORNER)=$(VIEWS_FAULTS)/early_arc.lib,OVER log_data.9. early differs by 3[0-9] ps)
+	@$(call expect_miss,views-compare,VIEWS_COMPARE_CORNERS=$(VIEWS_FAULT_TYPICAL) \
+	    VIEWS_COMPARE_LATE_$(VIEWS_FAULT_TYPICAL)=$(VIEWS_FAULTS)/slow_as_typical.lib,late model is for 1.08 V and 125 C)
+	@$(call expect_miss,views-compare,VIEWS_COMPARE_CORNERS=$(VIEWS_FAULT_TYPICAL) \
+	    VIEWS_COMPARE_LATE_$(VIEWS_FAULT_TYPICAL)=$(VIEWS_FAULTS)/typical_late_arc.lib,OVER log_data.9. late differs by 2[0-9] ps)
 	@echo "views-fault PASS: $(words $(VIEWS_FAULT_CASES)) bad inputs, each failed with its own miss"
