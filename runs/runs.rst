@@ -235,3 +235,12 @@ compares them.
      - 0, with density and the extra rules
      - 682,906
      - `release 1.1 <release_1_1.rst>`_
+   * - release 1.0 rebuilt from its tag, clk_div tree traced against release 1.1 (run 38)
+     - layout and sign-off parasitics only
+     - not timed by sign-off
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - as release 1.0
+     - `clk_div sink spread <clk_div_spread.rst>`_
