@@ -350,7 +350,13 @@ foreach supply {VDD VSS} {
 }
 
 # SCAN
-set flops [scan_chains::scan_flops]
+# Unused spare flops stay off the chains, as the scan check allows.
+set flops {}
+foreach flop [scan_chains::scan_flops] {
+    if {![scan_chains::unused_spare $flop]} {
+        lappend flops $flop
+    }
+}
 set plain {}
 set enable_misses {}
 foreach flop $flops {

@@ -72,8 +72,10 @@ foreach line $annotation {
     if {$section eq "unannotated" && [bond_pad_net $net]} {
         continue
     }
-    # An output on no net (a spare cell's) has no wire to extract.
-    if {$section eq "unannotated" && $net eq "NULL" && [llength $pin] == 1} {
+    # An output on no net (a spare cell's), or a tie cell's on a net that a metal ECO left
+    # without a load, has no wire to extract.
+    if {$section eq "unannotated" && [llength $pin] == 1
+        && ($net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 1)} {
         continue
     }
     lappend unannotated "$section $line"

@@ -65,7 +65,8 @@ proc bond_pad_net {net} {
 # The extraction leaves the nets between bond pads and pad cells unannotated. Their wire is the
 # bond pad's own TopMetal2 above the pad cell, and the pad cell's Liberty models the pad pin, so
 # they are timed without parasitics. Outputs on no net at all (those of the spare cells) have no
-# wire either. Every other driver must be annotated in full.
+# wire either, and nor has a tie cell whose net a metal ECO left without a load. Every other
+# driver must be annotated in full.
 proc check_annotation {} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -102,7 +103,7 @@ proc check_annotation {} {
         }
         if {$net ne "NULL" && [bond_pad_net $net]} {
             incr bond_pad_nets
-        } elseif {$net eq "NULL" && [llength $pin] == 1} {
+        } elseif {[llength $pin] == 1 && ($net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 1)} {
             incr open_outputs
         } else {
             lappend others $line
@@ -112,7 +113,7 @@ proc check_annotation {} {
         miss "the parasitic annotation report was not understood"
     }
     note "$bond_pad_nets port nets between a bond pad and its pad cell are timed without parasitics, since their wire is the bond pad's own metal and the pad cell's Liberty models the pad pin"
-    note "$open_outputs outputs on no net have no wire to extract"
+    note "$open_outputs outputs on no net or on a net without a load have no wire to extract"
     if {[llength $others] > 0} {
         miss "drivers without parasitics beyond the bond pad nets: [llength $others], first [lindex $others 0]"
     }

@@ -68,14 +68,14 @@ foreach line $lines {
     }
     if {$net ne "NULL" && [bond_pad_net $net]} {
         incr bond_pad_nets
-    } elseif {$net eq "NULL" && [llength $pin] == 1} {
+    } elseif {[llength $pin] == 1 && ($net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 1)} {
         incr open_outputs
     } else {
         lappend others $line
     }
 }
 set nets [llength [get_nets *]]
-puts $report "$nets nets, $bond_pad_nets bond pad port nets without parasitics, $open_outputs outputs on no net"
+puts $report "$nets nets, $bond_pad_nets bond pad port nets without parasitics, $open_outputs outputs on no net or without a load"
 if {$section ne "partial"} {
     lappend misses "the annotation report was not understood"
 }
