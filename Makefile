@@ -41,6 +41,7 @@ include checks/fill.mk
 include checks/reports.mk
 include flow/views.mk
 include flow/eco_layout.mk
+include checks/masks.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-early signoff
 
