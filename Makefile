@@ -37,6 +37,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/layout.mk
 include checks/checks.mk
+include checks/scan_reach.mk
 include checks/fill.mk
 include checks/reports.mk
 include flow/views.mk

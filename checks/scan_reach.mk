@@ -1,0 +1,33 @@
+# SCAN REACH
+# Stuck-at faults of the log writer's fan-in and of the ECO's spares, counted for one capture
+# with the LOG_SITE_OFF registers held in reset by test_mode and again with them free. The
+# solver (z3) decides every fault that the random patterns leave.
+SCAN_REACH_NETLIST ?= $(ECO_BUILD)/final/$(TOP).v
+SCAN_REACH_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_REACH_CONNECTIONS ?= eco/site_off.csv
+SCAN_REACH_EXCLUSIONS ?= eco/scan_exclusions.csv
+SCAN_REACH_SEED ?= 12
+
+scan-reach:
+	@$(call check_session,scan_reach,scan_reach,PYTHONDONTWRITEBYTECODE=1 $(CHECK_PYTHON) checks/scan_reach.py $(SCAN_REACH_NETLIST) \
+	    --liberty $(SCAN_REACH_LIBERTY) --connections $(SCAN_REACH_CONNECTIONS) --exclusions $(SCAN_REACH_EXCLUSIONS) \
+	    --faults $(CHECKS_DIR)/scan_reach_faults.csv --seed $(SCAN_REACH_SEED) --threads $(THREADS))
+	@$(call check_verdict,scan_reach,scan_reach)
+
+# The same netlist with the LOG_SITE_OFF registers moved back onto the core reset, which
+# test_mode does not hold, must fail on every one of them.
+SCAN_REACH_HELD_RESET = site_off_reset_n
+SCAN_REACH_CORE_RESET = net14439
+SCAN_REACH_CASE = $(CHECKS_DIR)/faults/scan_reach_no_hold.v
+
+$(SCAN_REACH_CASE): $(SCAN_REACH_NETLIST)
+	@mkdir -p $(@D)
+	@sed 's/\.RESET_B($(SCAN_REACH_HELD_RESET))/.RESET_B($(SCAN_REACH_CORE_RESET))/' $< > $@
+	@test $$(grep -c '\.RESET_B($(SCAN_REACH_CORE_RESET))' $@) -eq \
+	    $$(($$(grep -c '\.RESET_B($(SCAN_REACH_CORE_RESET))' $<) + 4)) || \
+	    { rm -f $@; echo "$< holds no four registers on $(SCAN_REACH_HELD_RESET)"; exit 1; }
+
+scan-reach-fault: $(SCAN_REACH_CASE)
+	@$(call expect_miss,scan-reach,SCAN_REACH_NETLIST=$(SCAN_REACH_CASE),MISS spare_csr_spi_flop_0 is not held in reset while test_mode is 1)
+
+.PHONY: scan-reach scan-reach-fault
