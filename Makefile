@@ -43,8 +43,9 @@ include checks/reports.mk
 include flow/views.mk
 include flow/eco_layout.mk
 include checks/masks.mk
+include eco/function.mk
 
-.PHONY: synth eq layout formal ci ci-function ci-early signoff
+.PHONY: synth eq layout formal ci ci-function ci-functions ci-early signoff signoff-base signoff-eco eco-handoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -57,12 +58,38 @@ layout: $(LAYOUT)
 # the parasitics that the run leaves, and their deliberate bad inputs. The pad order is rebuilt
 # first, since the run compares the committed copy with it. The checks run even where
 # the sign-off run fails. SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
+#
+# Release 1.2 is a metal ECO on that layout. It is built from the base's final database and
+# signed off on its own, side by side with the base: its configuration, the own checks on its
+# layout with the ECO's tables, their bad inputs, the mask list against the base and the scan
+# reach of the log writer.
 signoff: layout pad-order
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
+
+signoff-base:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-faults || status=1; \
 	exit $$status
+
+ECO_SCAN_EXCLUSIONS := eco/scan_exclusions.csv
+ECO_CHECK_ARGS = DESIGN_DIR=$(ECO_BUILD) PARASITICS_DIR=$(SIGNOFF_DIR)/$(DESIGN)_eco/parasitics \
+    FLOORPLAN_DEF=$(DESIGN_DIR)/place/$(TOP).def SPARES_CONNECTIONS=$(ECO_CONNECTIONS) \
+    SCAN_EXCLUSIONS=$(ECO_SCAN_EXCLUSIONS) LATENCY_SIM=eco-sim-latency LATENCY_LOG=$(ECO_BUILD)/sim/latency.log
+
+signoff-eco: eco-source eco-synth eco-layout
+	status=0; \
+	$(MAKE) --no-print-directory pad-order DESIGN_DIR=$(ECO_BUILD) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks-faults $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k mask-list scan-reach mask-list-fault scan-reach-fault CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
+	exit $$status
+
+# Hand-off views and reports of the ECO layout, as make views views-compare reports give the base's.
+eco-handoff:
+	$(MAKE) --no-print-directory views views-compare reports $(ECO_CHECK_ARGS)
 
 # FORMAL
 # The bank hand-over of the log FIFO (k-induction at a reduced depth), and the proofs that
@@ -147,7 +174,11 @@ ci-eq: place
 	@$(MAKE) --no-print-directory eq || { grep -q '^eq ' signoff/pending \
 	    && echo "ci-eq: failed, and listed in signoff/pending: $$(grep '^eq ' signoff/pending)"; }
 
-ci: ci-function sim formal formal-faults place ci-eq ci-early
+# The function checks of the base and of the ECO configuration run side by side.
+ci-functions:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-eco-function SIGNOFF_JOBS=6
+
+ci: ci-functions sim formal formal-faults place ci-eq ci-early
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
 	@echo "ci: every step passed or is listed in signoff/pending"

@@ -29,6 +29,7 @@ TM2_LAYOUT ?= $(FINAL_GDS)
 
 # simulations and the bench
 LATENCY_LOG ?= $(BUILD_DIR)/sim/latency.log
+LATENCY_SIM ?= sim-latency
 LATENCY_CORNERS ?= slow fast
 XCHECK_SOURCES ?= $(FINAL_NETLIST)
 XCHECK_RESET_NS ?= 200
@@ -187,12 +188,12 @@ signoff-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/*.rpt $(CHECKS_DIR)/scan_lengths.txt $(CHECKS_DIR)/latency.csv $(LATENCY_LOG)
 	@if [ ! -f $(SPEF_slow) ] || [ ! -f $(SPEF_fast) ]; then echo "signoff-checks: no parasitics in $(PARASITICS_DIR)"; fi; \
-	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-latency; then latency_run=PASS; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_SIM); then latency_run=PASS; \
 	else latency_run=FAIL; rm -f $(LATENCY_LOG); fi; \
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix check-,$(SIGNOFF_CHECKS)); \
 	failed=0; \
 	echo "OWN CHECKS AFTER SIGN-OFF"; \
-	echo "sim-latency $$latency_run: log in $(LATENCY_LOG)"; \
+	echo "$(LATENCY_SIM) $$latency_run: log in $(LATENCY_LOG)"; \
 	if [ $$latency_run != PASS ]; then failed=1; fi; \
 	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_summary,$(check));) \
 	if [ $$failed -gt 0 ]; then echo "signoff-checks FAIL: $$failed of $(words sim-latency $(SIGNOFF_CHECKS)) missed"; exit 1; fi; \

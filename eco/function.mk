@@ -1,0 +1,102 @@
+# PATCHED SOURCES
+# The RTL, model and bench of the metal ECO are the frozen ones with every eco/*.patch applied
+# in name order. They live in a copy under ECO_BUILD, so that the frozen sources still rebuild
+# the base layout. The copy's design.json names the copy's files and adds the ECO's bench runs.
+ECO_SOURCE_DIR = $(ECO_BUILD)/src
+ECO_DESIGN = $(ECO_SOURCE_DIR)/design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BENCH_RUNS = +test=site_off +test=site_off_limits
+ECO_SIM_DIR = $(ECO_BUILD)/sim
+ECO_SIGNOFF_CONFIG = signoff/collagen_eco.toml
+ECO_SIGNOFF_VARS = -D base_build=$(DESIGN_DIR) -D eco_build=$(ECO_BUILD)
+
+.PHONY: eco-source eco-synth eco-sim ci-eco-function
+
+define eco_design_edit
+import json, sys
+
+path, prefix = sys.argv[1:3]
+with open(path) as source:
+    design = json.load(source)
+
+def moved(name):
+    return f"{prefix}/{name}" if name.split("/")[0] in ("rtl", "model", "tb") else name
+
+design["files"] = [moved(name) for name in design["files"]]
+design["inc"] = [moved(name) for name in design["inc"]]
+design["model"] = moved(design["model"])
+bench = design["bench"]
+for key in ("files", "inc", "data"):
+    bench[key] = [moved(name) for name in bench[key]]
+bench["plusargs"] += [run for run in sys.argv[3:] if run not in bench["plusargs"]]
+
+with open(path, "w") as target:
+    json.dump(design, target, indent=2)
+    target.write("\n")
+endef
+
+$(ECO_BUILD)/stamps/source.sha256: FORCE
+	$(call content_stamp,find rtl model tb -type f | LC_ALL=C sort | xargs sha256sum && \
+	    sha256sum design.json eco/function.mk $(ECO_PATCHES))
+
+# The copy is made beside its place and moved there only once every patch has applied, so a
+# failed patch leaves no copy that looks up to date.
+$(ECO_DESIGN): export ECO_DESIGN_EDIT = $(eco_design_edit)
+$(ECO_DESIGN): $(ECO_BUILD)/stamps/source.sha256
+	rm -rf $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR).new
+	mkdir -p $(ECO_SOURCE_DIR).new
+	cp -r rtl model tb design.json $(ECO_SOURCE_DIR).new/
+	@$(foreach patch,$(ECO_PATCHES),echo "applying $(patch)"; \
+	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR).new -i $(abspath $(patch)) \
+	        || { echo "$(patch) does not apply"; exit 1; };)
+	python3 -c "$$ECO_DESIGN_EDIT" $(ECO_SOURCE_DIR).new/design.json $(ECO_SOURCE_DIR) $(ECO_BENCH_RUNS)
+	mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
+
+eco-source: $(ECO_DESIGN)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The project's own synthesis rule, run in a make of its own on the copy's file list, with
+# its stamp, ring library and netlist in ECO_BUILD, apart from the base build's. The netlist
+# gets no rule here, because the inner make would take that rule for its own and call itself.
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_BUILD)/synth RING_LIBERTY=$(ECO_BUILD)/lib/sg13g2_io_ring.lib \
+	    RTL_LIST=$(ECO_SOURCE_DIR)/rtl/files.f \
+	    RTL_FILES="$$(sed -e 's://.*$$::' -e 's:#.*$$::' $(ECO_SOURCE_DIR)/rtl/files.f | awk -v ORS=' ' 'NF { print "$(ECO_SOURCE_DIR)/" $$1 }')"
+
+# BENCH RUNS OF THE PATCHED SOURCES
+# One bench run for each plusargs entry of the copy's design.json, named after the values of its
+# plusargs (traffic-1, site_off). The bench rules run in a make started in the copy, so that
+# its file lists name the patched sources, and -I lets that make find the project's includes.
+define eco_sim_runs
+import json, shlex, sys
+
+with open(sys.argv[1]) as source:
+    plusargs = json.load(source)["bench"]["plusargs"]
+runs = {"-".join(word.split("=", 1)[-1] for word in entry.split()): entry for entry in plusargs}
+chosen = sys.argv[2:] or list(runs)
+unknown = [name for name in chosen if name not in runs]
+if unknown:
+    sys.exit(f"no bench run named {' '.join(unknown)}, only {' '.join(runs)}")
+print(shlex.quote("SIM_RUNS=" + " ".join(chosen)))
+for name in chosen:
+    print(shlex.quote(f"sim_plusargs_{name}={runs[name]}"))
+endef
+
+eco_sim = runs=$$(python3 -c "$$ECO_SIM_RUNS" $(ECO_DESIGN) $(1)) || exit 1; \
+    eval $(MAKE) --no-print-directory -C $(ECO_SOURCE_DIR) -I $(CURDIR) -f $(CURDIR)/Makefile sim \
+        SIM_DIR=$(abspath $(ECO_SIM_DIR)) $$runs
+
+eco-sim: export ECO_SIM_RUNS = $(eco_sim_runs)
+eco-sim-%: export ECO_SIM_RUNS = $(eco_sim_runs)
+
+eco-sim: $(ECO_DESIGN)
+	@$(call eco_sim)
+
+eco-sim-%: $(ECO_DESIGN)
+	@$(call eco_sim,$*)
+
+# CONTINUOUS INTEGRATION
+# The function checks of the ECO configuration, on the patched sources.
+ci-eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_eco_function
