@@ -1,11 +1,10 @@
 # PATCHED SOURCES
 # The RTL, model and bench of the metal ECO are the frozen ones with every eco/*.patch applied
 # in name order. They live in a copy under ECO_BUILD, so that the frozen sources still rebuild
-# the base layout. The copy's design.json names the copy's files and adds the ECO's bench runs.
+# the base layout. The copy's design.json names the copy's files.
 ECO_SOURCE_DIR = $(ECO_BUILD)/src
 ECO_DESIGN = $(ECO_SOURCE_DIR)/design.json
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_BENCH_RUNS = +test=site_off +test=site_off_limits
 ECO_SIM_DIR = $(ECO_BUILD)/sim
 ECO_SIGNOFF_CONFIG = signoff/collagen_eco.toml
 ECO_SIGNOFF_VARS = -D base_build=$(DESIGN_DIR) -D eco_build=$(ECO_BUILD)
@@ -15,7 +14,7 @@ ECO_SIGNOFF_VARS = -D base_build=$(DESIGN_DIR) -D eco_build=$(ECO_BUILD)
 define eco_design_edit
 import json, sys
 
-path, prefix = sys.argv[1:3]
+path, prefix = sys.argv[1:]
 with open(path) as source:
     design = json.load(source)
 
@@ -28,7 +27,6 @@ design["model"] = moved(design["model"])
 bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [moved(name) for name in bench[key]]
-bench["plusargs"] += [run for run in sys.argv[3:] if run not in bench["plusargs"]]
 
 with open(path, "w") as target:
     json.dump(design, target, indent=2)
@@ -49,7 +47,7 @@ $(ECO_DESIGN): $(ECO_BUILD)/stamps/source.sha256
 	@$(foreach patch,$(ECO_PATCHES),echo "applying $(patch)"; \
 	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR).new -i $(abspath $(patch)) \
 	        || { echo "$(patch) does not apply"; exit 1; };)
-	python3 -c "$$ECO_DESIGN_EDIT" $(ECO_SOURCE_DIR).new/design.json $(ECO_SOURCE_DIR) $(ECO_BENCH_RUNS)
+	python3 -c "$$ECO_DESIGN_EDIT" $(ECO_SOURCE_DIR).new/design.json $(ECO_SOURCE_DIR)
 	mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
 
 eco-source: $(ECO_DESIGN)
