@@ -412,6 +412,17 @@ A pause of ``clk_seq`` slips every joined compare lane at once, so all three
 are recalibrated. A slip in the first 1.25 us after a join is not flagged,
 which the calibration after every join covers.
 
+Keeping a site out of the log
+-----------------------------
+
+From release 1.2 (ID version 2, 0x46434D02), LOG_SITE_OFF at 0x06 keeps a site
+that fails on every vector from filling the log, while its flag, its
+``site_fail`` pin and its results go on. Write the site's bit before the run or
+during it; it applies to steps at P3 from the core cycle after the write. The
+recalibration above writes CONTROL only and leaves LOG_SITE_OFF as it is.
+``rst_n`` clears it. Software that must also run on release 1.0 or 1.1 reads
+the ID first: there, 0x06 reads 0 and ignores writes.
+
 Resets
 ------
 
@@ -469,7 +480,9 @@ drives ``clk_core`` at up to 25 MHz. The lane clock pads are not used.
   both modes. There are no other scan outputs.
 * Chains are balanced to within one register: 391 to 392 registers each in
   the final netlist, as ``make check-scan-flush`` traces them, with every one
-  of the 6,265 registers on a chain.
+  of the 6,265 registers on a chain. Release 1.2's four LOG_SITE_OFF registers
+  are spare flops off the chains; ``test_mode`` holds them at 0, so capture
+  sees the log decision of release 1.1.
 * ``scan_en`` at 1 shifts and at 0 captures. The port timing in test is in the
   interface document.
 * During test, ``rst_n`` is held high, ``log_hold`` low and ``spi_cs_n`` high.
@@ -491,12 +504,15 @@ output is open. The instances are named ``spare_<island>_<cell>``, and the
 island boxes are listed in flow/spare_islands.tcl. No row site lies farther
 than 247 um from an island.
 
-A metal-only change is made in the layout's ECO stage. ``make eco-trial`` shows
-the method on a copy of the layout: it takes two spare inverters into a net as
-an inverter pair, routes only the touched nets again, and signs the copy off
-against the original with its logic, base layers, pins and outline frozen. A
-used spare no longer passes ``make check-spares``, whose table must then be
-updated with the change.
+A metal-only change is a table of pin connections on the final database of
+the base release, applied and routed by ``make eco-layout``, and signed off in
+its own configuration against the base with its base layers, pins and outline
+frozen. ``make check-spares`` and the scan check then read the change's
+tables. Release 1.2 is such a change: it uses 39 spare cells of the islands
+``csr_spi`` (all 14), ``south_a_4`` (11), ``south_b_4`` (10), ``log_writer``
+and ``channel_4`` (2 each), and changes the masks of Metal2 to Metal5 and Via1
+to Via4. The other 33 islands are untouched. ``make eco-trial`` shows the method
+on a copy of release 1.1's layout with two inverters.
 
 Decap cells fill the row gaps (108,267 cells, 3.70 nF between VDD and VSS in
 release 1.1). They do not replace the decoupling of the package and the board.
@@ -506,7 +522,10 @@ Hand-off views
 
 ``make views`` builds these into build/collagen/views/ from the final layout
 and the parasitics of the sign-off run, so it runs after ``make signoff``.
-Each view is read back by its consumer before the target passes.
+Each view is read back by its consumer before the target passes. Release 1.2's
+views come from its ECO layout, with ``make eco-handoff`` (views, model
+comparison and reports) into build/collagen_eco/views/ and
+build/collagen_eco/reports/.
 
 .. list-table::
    :header-rows: 1

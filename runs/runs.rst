@@ -244,3 +244,12 @@ compares them.
      - not run
      - as release 1.0
      - `clk_div sink spread <clk_div_spread.rst>`_
+   * - release 1.2's metal ECO on release 1.1's final database, main build (run 37)
+     - ECO layout; sign-off of the ECO configuration in groups, own checks and bad inputs pass
+     - 0 (shift, a latch borrowing); func 0.262 (clk_out), 0.381 (clk_core)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0 router markers; DRC with the release run
+     - 682,906
+     - `metal ECO for LOG_SITE_OFF <eco_site_off.rst>`_

@@ -16,3 +16,20 @@ collagen,setup_slack_ns,0
 collagen,synth_cells,23447
 collagen,timed_endpoints,33092
 collagen,wire_length_um,3.4822e+06
+collagen_eco,bench_drain_cycles_per_record,16
+collagen_eco,bench_site_flag_latency_cycles,9.63
+collagen_eco,bench_vector_cycles_per_record,1
+collagen_eco,cell_area_um2,682906
+collagen_eco,core_area_um2,3.43381e+06
+collagen_eco,die_area_um2,7.01951e+06
+collagen_eco,excepted_endpoints,314
+collagen_eco,exceptions,26
+collagen_eco,hold_slack_ns,0.059734
+collagen_eco,max_delays_ns,8.696
+collagen_eco,multicycles,-1
+collagen_eco,period_ns,8.696
+collagen_eco,power_mw,53.5504
+collagen_eco,setup_slack_ns,0
+collagen_eco,synth_cells,23470
+collagen_eco,timed_endpoints,33104
+collagen_eco,wire_length_um,3.49182e+06

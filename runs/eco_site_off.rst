@@ -1,0 +1,152 @@
+Metal ECO for LOG_SITE_OFF
+==========================
+
+Run 37 built release 1.2's layout on release 1.1's final database in the main build
+(``make eco-layout``) and signed it off group by group while the bench was finished. The
+change is the hand-written table ``eco/site_off.csv``: 133 connections on 39 spare cells of
+five islands and 8 moved pins of existing cells (the D pins of ``read_data[3:0]`` and the
+four inputs of the log writer's OR4 of the site flags). The plan's section on the metal ECO
+gives the gates and the reasons.
+
+ECO stage
+---------
+
+``flow/eco_metal.tcl`` made 41 nets, took the wires off the 81 nets whose pins changed and
+routed them again incrementally. The router's first pass left 6 violations and its second
+none; global routing found 3 antenna violations on the new long wires and mended them with
+jumpers on other layers. Nothing was placed or moved::
+
+    SUMMARY eco
+    connections: 133, new nets: 41, nets touched: 81
+    router markers 0, antenna violations 0
+
+Comparing the two DEFs, 84 nets have other wiring: the 41 new ones, the 40 existing ones of
+the table, and 3 neighbours that the router moved (``net10781``, ``net15207``,
+``u_core.u_site_reduce.partial[2][2]``). Signal wire grew by 9,616 um (0.28%), to
+3,491,816 um.
+
+The four long wires, routed, with their drivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Length (um)
+     - Driver
+     - Load
+   * - ``site_off_far_0_n``
+     - 811
+     - ``spare_csr_spi_buf`` (buf_4) on ``Q_N`` of bit 0
+     - ``spare_log_writer_and2``
+   * - ``site_off_far_1_n``
+     - 1,215
+     - ``spare_south_a_4_buf`` (buf_4) on ``Q_N`` of bit 1
+     - ``spare_channel_4_and2``
+   * - ``site_off_far_2``
+     - 718
+     - ``spare_south_b_4_buf`` (buf_4) on ``Q`` of bit 2
+     - ``spare_log_writer_mux2``
+   * - ``site_off_far_3``
+     - 958
+     - ``spare_south_b_4_inv_0`` (inv_2) on ``Q_N`` of bit 3
+     - ``spare_channel_4_mux2``
+
+The select net of the decode (323 um, five loads) is the only other new wire over 300 um.
+
+Timing
+------
+
+With sign-off's parasitics of the ECO layout, 5% derates and the specification's
+uncertainty, at the pins that the change touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup, 1.1 slow
+     - Setup, 1.2 slow
+     - Hold, 1.2 fast
+   * - ``read_data[0]``
+     - 1.812
+     - 1.065
+     - 0.521
+   * - ``read_data[1]``
+     - 1.656
+     - 0.990
+     - 0.326
+   * - ``read_data[2]``
+     - 1.879
+     - 1.215
+     - 0.313
+   * - ``read_data[3]``
+     - 2.314
+     - 1.675
+     - 0.301
+   * - new registers, D
+     - n/a
+     - 4.981 to 5.041
+     - 0.141 to 0.227
+   * - new registers, RESET_B (recovery, removal)
+     - n/a
+     - 2.656 to 2.710
+     - 1.814 to 1.846
+   * - log writer decision (``log_overflow``, ``lost_counted``)
+     - 3.880, 3.929
+     - 3.880, 3.929
+     - 0.377, 0.411
+   * - other registers on the two clock leaves, D and SCD
+     - n/a
+     - 3.751 and more
+     - 0.168 and more
+
+The least hold at fast, 0.141 ns, is bit 3's own loop through its OAI21. The whole chip's
+worst figures did not move beyond a few picoseconds, except clk_core setup at slow: the
+address bit ``command[1]`` now carries a decode gate and a longer route, and its path into
+``read_data[17]`` went from 0.432 to 0.381 ns. Func setup stays 0.262 ns at slow on the log
+outputs against clk_out, and hold 0.060 ns at fast.
+
+Sign-off groups on the ECO layout
+---------------------------------
+
+Run in pieces on the main build, before the bench was final::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  equiv        6 of 6 items passed     (against the resynthesized patched RTL)
+    PASS  rtl          6 of 6 items passed     (against the patched RTL)
+    PASS  lvs          25 of 25 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing, antenna, parasitics, electrical, corners, clocks, sdc, constrained,
+          exceptions, structure, crossings, placement, macros, grid, power, ir, size,
+          rebuilt, lock
+
+The frozen table first listed Metal1 to Metal5 and Via1 to Via4 as the layers of the change,
+and failed on every one of them: sign-off's ``layers`` are the layers that must stay as they
+are. The table now holds the contacts and the top metals and vias (``Cont``, ``TopVia1``,
+``TopMetal1``, ``TopVia2``, ``TopMetal2``) besides the base layers, pins, pin order and
+outline, and passes with 0 cells added, removed, resized or moved and 84 nets rerouted.
+
+Own checks
+----------
+
+The first run of the own checks on the ECO layout stopped four timing checks with "drivers
+without parasitics beyond the bond pad nets: 6, first spare_csr_spi_tie_high/L_HI". The
+change takes every input off six tie nets, which keep their tie cell and nothing else, and
+the extraction gives such a net no parasitics. The timing checks now take a tie cell on a
+net without a load as an open output, as they take the spare cells' open outputs. The
+floorplan check had started to count the unused spare flops as plain flops, since the scan
+check stopped passing spares by name; it now uses the scan check's rule for an unused spare.
+
+Masks
+-----
+
+``make mask-list`` compares release 1.1's GDS with release 1.2's: 12 of 57 layers differ,
+the drawing and the fill of Metal2 to Metal5 and Via1 to Via4. Metal1, TopMetal1, TopMetal2
+and every base layer are identical, so the revision needs eight masks::
+
+    mask_list PASS: 12 of 57 layers differ, all in the allowed list
+
+Not run here
+------------
+
+The bench, coverage, mutants and gate simulation of the ECO configuration, and DRC, ran
+later with the final bench; the release record gives them.
