@@ -114,6 +114,8 @@ Run in pieces on the main build, before the bench was final::
     PASS  equiv        6 of 6 items passed     (against the resynthesized patched RTL)
     PASS  rtl          6 of 6 items passed     (against the patched RTL)
     PASS  lvs          25 of 25 items passed
+    PASS  drc          3 of 3 items passed      (density and the kit's extra rules, 4,275 s;
+                                               1,295 Pad.fR markers inside the kit's pad cells not counted)
     PASS  slack        36 of 36 items passed
     PASS  routing, antenna, parasitics, electrical, corners, clocks, sdc, constrained,
           exceptions, structure, crossings, placement, macros, grid, power, ir, size,
@@ -148,5 +150,7 @@ and every base layer are identical, so the revision needs eight masks::
 Not run here
 ------------
 
-The bench, coverage, mutants and gate simulation of the ECO configuration, and DRC, ran
-later with the final bench; the release record gives them.
+The gate simulation of the ECO configuration did not run on the main build. Its bench,
+coverage and mutants ran with the final bench in the ECO configuration's function checks
+(12 runs, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20), and the whole
+configuration ran in the release run (runs/release_1_2.rst).
