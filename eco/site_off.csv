@@ -26,22 +26,22 @@ spare_csr_spi_nor2_0,A,u_core.u_spi_target.command[6],address decode
 spare_csr_spi_nor2_0,B,u_core.u_spi_target.command[5],address decode
 spare_csr_spi_nor2_0,Y,site_off_address_65_clear,address decode
 spare_csr_spi_nor2_1,A,u_core.u_spi_target.command[4],address decode
-spare_csr_spi_nor2_1,B,u_core.u_spi_target.command[3],address decode
+spare_csr_spi_nor2_1,B,net11233,address decode
 spare_csr_spi_nor2_1,Y,site_off_address_43_clear,address decode
 spare_csr_spi_nand2_1,A,site_off_address_65_clear,address decode
 spare_csr_spi_nand2_1,B,site_off_address_43_clear,address decode
 spare_csr_spi_nand2_1,Y,site_off_address_high_set,address decode
 spare_south_a_4_nor2_0,A,site_off_address_high_set,address decode
-spare_south_a_4_nor2_0,B,u_core.u_spi_target.command[0],address decode
+spare_south_a_4_nor2_0,B,net16068,address decode
 spare_south_a_4_nor2_0,Y,site_off_address_page,address decode
-spare_csr_spi_and2,A,u_core.u_spi_target.command[2],address decode
-spare_csr_spi_and2,B,u_core.u_spi_target.command[1],address decode
+spare_csr_spi_and2,A,net11356,address decode
+spare_csr_spi_and2,B,net11229,address decode
 spare_csr_spi_and2,X,site_off_address_21_set,address decode
 spare_south_a_4_and2,A,site_off_address_page,address decode
 spare_south_a_4_and2,B,site_off_address_21_set,address decode
 spare_south_a_4_and2,X,site_off_select,address decode
-spare_south_a_4_nor2_1,A,u_core.u_spi_target.command[2],address decode
-spare_south_a_4_nor2_1,B,u_core.u_spi_target.command[1],address decode
+spare_south_a_4_nor2_1,A,net11356,address decode
+spare_south_a_4_nor2_1,B,net11229,address decode
 spare_south_a_4_nor2_1,Y,site_off_address_21_clear,address decode
 spare_csr_spi_a21oi,A1,site_off_address_21_clear,address decode
 spare_csr_spi_a21oi,A2,site_off_address_page,address decode
