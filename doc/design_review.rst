@@ -336,7 +336,7 @@ run that covers it.
        missing from the table, an unused spare input on a logic net and a
        register off the chains that the table does not name each fail.
      - ``make check-spares check-scan-flush`` with ``SPARES_CONNECTIONS`` and
-       ``SCAN_EXCLUSIONS`` on the ECO layout (run 37), their fault targets
+       ``SCAN_EXCLUSIONS`` on the ECO layout (runs 37 and 39), their fault targets
    * - H2
      - The typical Liberty models are read back but never compared with flat
        timing.
@@ -390,8 +390,10 @@ run that covers it.
        ``read_data[3:0]`` had 1.81, 1.66, 1.88 and 2.31 ns at slow. The new
        terms join at the D pins, one gate and about 100 um of wire each,
        except bit 3 with two gates. After routing the worst is
-       ``read_data[1]`` at 0.990 ns.
-     - run 37 (sign-off timing of the ECO layout)
+       ``read_data[1]`` at 1.273 ns. A first table tapped the address bits at
+       their flops and cost another read path 0.274 ns; the taps moved to
+       buffered copies (run 39).
+     - runs 37 and 39 (sign-off timing of the ECO layout)
    * - J3
      - Plain flops feeding the log decision are unknown to scan capture, so
        the writer's next-record logic becomes untestable.
@@ -409,10 +411,10 @@ run that covers it.
        registers on other leaves.
      - medium
      - Measured after routing on every D and SCD pin of both leaves and
-       every new endpoint: worst hold 0.141 ns at fast (bit 3's own loop),
-       0.168 ns on the leaves' existing registers, 0.301 ns on
-       ``read_data[3:0]``; every setup slack there is over 0.99 ns at slow.
-     - run 37; the sign-off timing of the ECO configuration
+       every new endpoint: worst hold 0.143 ns at fast (bit 3's own loop),
+       0.168 ns on the leaves' existing registers, 0.297 ns on
+       ``read_data[3:0]``; every setup slack there is over 1.27 ns at slow.
+     - run 39; the sign-off timing of the ECO configuration
    * - K2
      - The section names no sign-off of the ECO netlist. A long wire taken
        from Q instead of Q_N would gate every site 0 step out of the log,
@@ -428,10 +430,10 @@ run that covers it.
        placing bits 2 and 3 in ``south_b_4``, and bit 3's wire hangs on an
        inverter.
      - low
-     - The routed lengths are 811, 1,215, 718 and 958 um for bits 0 to 3,
+     - The routed lengths are 805, 1,212, 716 and 947 um for bits 0 to 3,
        behind a buf_4 for bits 0 to 2 and an inv_2 for bit 3. The section
        gives them. No antenna violation and no slew miss at slow.
-     - run 37 (routing, antenna and electrical checks)
+     - runs 37 and 39 (routing, antenna and electrical checks)
    * - K4
      - The whole touched nets are routed again, so every path through
        ``command[6:0]``, ``write_strobe``, ``data[3:0]`` and the flags
@@ -439,5 +441,6 @@ run that covers it.
      - low
      - Sign-off times every endpoint at every corner in both modes, and the
        release record gives slack per clock group before and after, with
-       recovery and removal of the new reset pins.
-     - run 37; runs/release_1_2.rst
+       recovery and removal of the new reset pins. This found the first
+       table's load on the address flops (run 37), fixed in run 39.
+     - runs 37 and 39; runs/release_1_2.rst

@@ -6,7 +6,9 @@ Run 37 built release 1.2's layout on release 1.1's final database in the main bu
 change is the hand-written table ``eco/site_off.csv``: 133 connections on 39 spare cells of
 five islands and 8 moved pins of existing cells (the D pins of ``read_data[3:0]`` and the
 four inputs of the log writer's OR4 of the site flags). The plan's section on the metal ECO
-gives the gates and the reasons.
+gives the gates and the reasons. Run 37's table took the address bits at their flops'
+outputs, which cost a CSR read path 0.274 ns; run 39 moved those four taps to buffered
+copies and is the release's layout. Figures below are run 39's unless marked.
 
 ECO stage
 ---------
@@ -21,9 +23,9 @@ jumpers on other layers. Nothing was placed or moved::
     router markers 0, antenna violations 0
 
 Comparing the two DEFs, 84 nets have other wiring: the 41 new ones, the 40 existing ones of
-the table, and 3 neighbours that the router moved (``net10781``, ``net15207``,
-``u_core.u_site_reduce.partial[2][2]``). Signal wire grew by 9,616 um (0.28%), to
-3,491,816 um.
+the table, and 3 neighbours that the router moved (``net12838``, ``net15207``,
+``u_core.u_site_reduce.partial[2][2]``; run 37 moved ``net10781`` in place of the first).
+Signal wire grew by about 9,600 um (0.28%).
 
 The four long wires, routed, with their drivers:
 
@@ -35,29 +37,47 @@ The four long wires, routed, with their drivers:
      - Driver
      - Load
    * - ``site_off_far_0_n``
-     - 811
+     - 805
      - ``spare_csr_spi_buf`` (buf_4) on ``Q_N`` of bit 0
      - ``spare_log_writer_and2``
    * - ``site_off_far_1_n``
-     - 1,215
+     - 1,212
      - ``spare_south_a_4_buf`` (buf_4) on ``Q_N`` of bit 1
      - ``spare_channel_4_and2``
    * - ``site_off_far_2``
-     - 718
+     - 716
      - ``spare_south_b_4_buf`` (buf_4) on ``Q`` of bit 2
      - ``spare_log_writer_mux2``
    * - ``site_off_far_3``
-     - 958
+     - 947
      - ``spare_south_b_4_inv_0`` (inv_2) on ``Q_N`` of bit 3
      - ``spare_channel_4_mux2``
 
-The select net of the decode (323 um, five loads) is the only other new wire over 300 um.
+The select net of the decode (324 um, five loads) is the only other new wire over 300 um.
+
+Address taps
+------------
+
+Run 37's table took ``command[0]`` to ``[3]`` at the outputs of their own flops
+(``sg13g2_sdfrbpq_1`` for bits 0, 1 and 3). In release 1.1 bits 0 and 1 drove only a repair
+inverter beside the flop, 0.2 and 0.4 fF; with the decode's wires they drove 28 and 33 fF.
+The path from ``command[1]`` into ``read_data[17]``, which runs through those inverters,
+went from 0.655 to 0.381 ns at slow and became clk_core's worst::
+
+    release 1.1   0.336  3.765 v u_core.u_spi_target.command[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)   slew 0.049
+    run 37        0.519  3.951 v u_core.u_spi_target.command[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)   slew 0.242
+
+With the fill extracted as grounded metal the path kept 0.129 ns. Run 39 takes the four bits
+from copies that repair had already buffered and that carry 2 to 6.7 ns of slack
+(``net16068``, ``net11229``, ``net11356``, ``net11233``), so the flops drive what they drove
+in release 1.1. clk_core's worst setup at slow returned to 0.432 ns (a bank read path, as in
+release 1.1).
 
 Timing
 ------
 
 With sign-off's parasitics of the ECO layout, 5% derates and the specification's
-uncertainty, at the pins that the change touches:
+uncertainty, at the pins that the change touches (run 37 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -68,47 +88,46 @@ uncertainty, at the pins that the change touches:
      - Hold, 1.2 fast
    * - ``read_data[0]``
      - 1.812
-     - 1.065
-     - 0.521
+     - 1.416 (1.065)
+     - 0.490
    * - ``read_data[1]``
      - 1.656
-     - 0.990
-     - 0.326
+     - 1.273 (0.990)
+     - 0.332
    * - ``read_data[2]``
      - 1.879
-     - 1.215
-     - 0.313
+     - 1.488 (1.215)
+     - 0.324
    * - ``read_data[3]``
      - 2.314
-     - 1.675
-     - 0.301
+     - 1.942 (1.675)
+     - 0.297
    * - new registers, D
      - n/a
-     - 4.981 to 5.041
-     - 0.141 to 0.227
+     - 4.808 to 4.860
+     - 0.143 to 0.226
    * - new registers, RESET_B (recovery, removal)
      - n/a
-     - 2.656 to 2.710
-     - 1.814 to 1.846
+     - 2.710 to 2.763
+     - 1.801 to 1.831
    * - log writer decision (``log_overflow``, ``lost_counted``)
      - 3.880, 3.929
      - 3.880, 3.929
      - 0.377, 0.411
    * - other registers on the two clock leaves, D and SCD
      - n/a
-     - 3.751 and more
+     - 3.775 and more
      - 0.168 and more
 
-The least hold at fast, 0.141 ns, is bit 3's own loop through its OAI21. The whole chip's
-worst figures did not move beyond a few picoseconds, except clk_core setup at slow: the
-address bit ``command[1]`` now carries a decode gate and a longer route, and its path into
-``read_data[17]`` went from 0.432 to 0.381 ns. Func setup stays 0.262 ns at slow on the log
-outputs against clk_out, and hold 0.060 ns at fast.
+The least hold at fast, 0.143 ns, is bit 3's own loop through its OAI21. The whole chip's
+worst figures did not move beyond a few picoseconds: func setup 0.262 ns at slow on the log
+outputs against clk_out and 0.432 ns on clk_core, hold 0.060 ns at fast.
 
 Sign-off groups on the ECO layout
 ---------------------------------
 
-Run in pieces on the main build, before the bench was final::
+Run in pieces on the main build, before the bench was final (run 37; run 39 repeated
+parasitics, slack, electrical, equiv, rtl and frozen with the same verdicts)::
 
     PASS  frozen       9 of 9 items passed
     PASS  equiv        6 of 6 items passed     (against the resynthesized patched RTL)
@@ -137,6 +156,12 @@ the extraction gives such a net no parasitics. The timing checks now take a tie 
 net without a load as an open output, as they take the spare cells' open outputs. The
 floorplan check had started to count the unused spare flops as plain flops, since the scan
 check stopped passing spares by name; it now uses the scan check's rule for an unused spare.
+
+On run 39's layout the own checks pass with the ECO's tables (``signoff-checks PASS:
+sim-latency and 12 checks``): lane spread 0.739 ns, output window -0.410 and -0.439 ns,
+latency 10.70 core cycles, 16 chains with the 4 registers of the exclusion table off them,
+39 spares in use and all 133 rows in place, and the fill-timing check with the fill
+extracted (worst setup 0.265 ns on clk_out, clk_core 0.378 ns, spread 0.751 ns).
 
 Masks
 -----

@@ -253,3 +253,12 @@ compares them.
      - 0 router markers; DRC with the release run
      - 682,906
      - `metal ECO for LOG_SITE_OFF <eco_site_off.rst>`_
+   * - release 1.2's ECO with the address taps on buffered copies, main build (run 39)
+     - ECO layout; parasitics, slack, electrical, equiv, rtl, frozen; own checks, views, reports
+     - 0 (shift, a latch borrowing); func 0.262 (clk_out), 0.432 (clk_core)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0 router markers; DRC with the release run
+     - 682,906
+     - `metal ECO for LOG_SITE_OFF <eco_site_off.rst>`_
