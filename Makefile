@@ -37,12 +37,12 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/layout.mk
 include checks/checks.mk
-include checks/scan_reach.mk
 include checks/fill.mk
 include checks/reports.mk
 include flow/views.mk
 include flow/eco_layout.mk
 include checks/masks.mk
+include checks/scan_reach.mk
 include eco/function.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-functions ci-early signoff signoff-base signoff-eco eco-handoff

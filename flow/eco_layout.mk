@@ -13,11 +13,14 @@ ECO_STAMP = $(ECO_BUILD)/stamps/eco_metal.sha256
 $(ECO_STAMP): $(LAYOUT_STAMPS)/final.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum flow/eco_metal.tcl flow/route_layers.tcl $(FINAL_SCRIPTS) $(ECO_CONNECTIONS))
 
+# A make that reads the ECO's own layout as its design (the ECO's checks) has no base to build on.
+ifneq ($(abspath $(ECO_FINAL_DB)),$(abspath $(FINAL_DB)))
 $(ECO_FINAL_DB): $(ECO_STAMP) | $(FINAL_DB) layout-tool
 	rm -rf $(ECO_BUILD)/eco $(ECO_BUILD)/final $(ECO_BUILD)/flow
 	mkdir -p $(ECO_BUILD)/flow/results/ihp-sg13g2/collagen/base
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_BUILD)/flow/results/ihp-sg13g2/collagen/base/
 	$(MAKE) --no-print-directory eco-metal-stage LAYOUT_BUILD=$(ECO_BUILD) ECO_BASE_DB=$(abspath $(FINAL_DB))
+endif
 
 eco-metal-stage: | layout-tool
 	mkdir -p $(ECO_DIR)
