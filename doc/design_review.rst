@@ -360,7 +360,7 @@ run that covers it.
      - Release 1.2 runs the whole sign-off and every own check on the ECO
        layout.
      - ``make signoff`` (the ECO configuration and the own checks on the ECO
-       layout)
+       layout), run 40
    * - H5
      - The synthesized cell count reads 23,491 in the README and 23,447 in
        the release 1.1 record, and the growth to 35,648 placed cells is not

@@ -262,3 +262,12 @@ compares them.
      - 0 router markers; DRC with the release run
      - 682,906
      - `metal ECO for LOG_SITE_OFF <eco_site_off.rst>`_
+   * - release 1.2, ``make signoff`` in a clean checkout of 0c3d8b6, then ``--release`` and ``make eco-handoff`` (run 40)
+     - both sign-off runs SIGNOFF PASS, --release SIGNOFF PASS; own checks and 84 bad inputs pass; the scan-reach bad input did not run (make include order)
+     - 0 (shift, a latch borrowing); func 0.262 (clk_out), 0.432 (clk_core)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0, with density and the extra rules
+     - 682,906
+     - `release 1.2 <release_1_2.rst>`_

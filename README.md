@@ -16,50 +16,118 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the layout of release 1.1, commit 5de6951: run 33 (runs/clock_spares.rst)
-built it from the committed scripts, and its sign-off timing, power, IR, size and bench checks
-wrote runs/signoff.csv; run 36, the release run in a clean checkout, rebuilt the same layout
-and passed the whole sign-off and every own check on it (runs/release_1_1.rst). Release 1.0's
-figures are in runs/release_1_0.rst.
+Figures come from the layout of release 1.2, a metal ECO on release 1.1's layout, at commit
+0c3d8b6: run 39 (runs/eco_site_off.rst) built it on the main build, after run 37 had built a
+first version and recorded the sign-off figures under `collagen_eco` in runs/signoff.csv, and
+run 40, the release run in a clean checkout, rebuilt both layouts and signed both off
+(runs/release_1_2.rst). Release 1.1's
+figures are in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.70 at slow, 10.09 at fast (9.63 in the RTL plus 9.30 and 3.98 ns of layout delay) | bench `latency`, `make check-latency`, run 36 |
-| Bench | all runs pass | 12 of 12 in the simulator (with the RTL assertions) and in sign-off's bench | `make sim`, sign-off `bench` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the two survivors are proven equivalent | sign-off `mutants`, `make formal` |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.70 at slow, 10.09 at fast (9.63 in the RTL plus 9.31 and 3.98 ns of layout delay) | bench `latency`, `make check-latency`, runs 39, 40 |
+| Bench | all runs pass | 12 of 12 on release 1.2's RTL and netlist, with the LOG_SITE_OFF phases; release 1.1's 12 of 12 on its own | sign-off `bench`, `gatesim`, `make eco-sim`, `make sim` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 on release 1.2's RTL; the two survivors are release 1.1's, proven equivalent | sign-off `mutants`, `make formal` |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off `coverage` |
 | Proofs | pass | log FIFO bank hand-over, and five proofs that mutants 4 and 17 change no output; each fails on its bad input | `make formal`, `make formal-faults` |
-| Final netlist equal to the RTL | proof | sign-off `equiv` and `rtl` pass (scan_en held at 0) | run 36 |
-| Size | about 30,000 cells (estimate) | 23,491 synthesized at ALIGN_DEPTH 80; 35,648 routed, of which 684 are spare and tie cells, besides 108,267 decap cells | `make synth`, run 33 |
-| Utilization | 53% | 53.6% at placement | `make check-floorplan`, run 36 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup 0.262 ns (log outputs against clk_out) and 0.432 ns (clk_core) at slow; shift setup 0 ns on lockup latches that borrow; hold 0.060 ns worst (fast). Each clock group at each corner in runs/release_1_1.rst | sign-off `slack`, `make report-groups`, run 36 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | met: worst -0.410 ns at slow, -0.439 ns at fast | `make check-output-skew`, run 36 |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.38 to 2.80 ns, 0.424 ns at slow; 1.04 to 1.19 ns, 0.148 ns at fast | `make check-clock-tree`, run 36 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.63 ns, 0.16 ns at slow | `make check-clock-tree`, sign-off `clocks`, run 36 |
-| Lane spread per lane | 0.8 ns | 0.739 ns worst at slow (rx2), 0.271 ns at fast | `make check-lane-spread`, run 36 |
-| Placement timing | -0.43 ns with repair | -1.98 ns as placed, +0.86 ns after a trial repair; the forwarded-clock window apart, -1.15 ns (-1.04 after repair) | `make place-timing`, run 33 |
-| Global-route overflow | 0 | no gcell edge short of tracks; 1,743 tracks of the detailed-route reserve used on 1,374 edges | run 33, route stage |
-| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna` |
-| Signal layers | Metal1 to Metal5 | 563,314 wire and via shapes of 35,667 signal nets on Metal1 to Metal5; the 63 port pins above them lie on the bond pads | `make check-signal-layers`, run 36 |
+| Final netlist equal to the RTL | proof | sign-off `equiv` (against the resynthesized patched RTL) and `rtl` (against the patched RTL) pass, scan_en held at 0 | runs 39, 40 |
+| Size | about 30,000 cells (estimate) | 23,470 synthesized from release 1.2's RTL at ALIGN_DEPTH 80 (sign-off's count; 23,407 standard cells); 35,648 placed standard cells, the same as release 1.1: 15,926 logic, 6,310 registers and lockups, 2,044 clock tree, 8,990 repair buffers, 2,378 spare and tie cells; besides them 108,267 decap and 18,388 fill cells | sign-off `size`, `make cell-classes`, run 39 |
+| Metal-only change | no cell added, removed, moved or resized; base layers, TopMetal1 and TopMetal2 unchanged | 0 cells added, removed, moved or resized; 84 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed (8 masks), every other layer identical | sign-off `frozen`, `goals`, `make mask-list`, runs 39, 40 |
+| Utilization | 53% | 53.6% at placement | `make check-floorplan`, runs 39, 40 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup 0.262 ns (log outputs against clk_out) and 0.432 ns (clk_core) at slow; shift setup 0 ns on lockup latches that borrow; hold 0.060 ns worst (fast). Each clock group at each corner in runs/release_1_2.rst | sign-off `slack`, `make report-groups`, runs 39, 40 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | met: worst -0.410 ns at slow, -0.439 ns at fast | `make check-output-skew`, runs 39, 40 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.38 to 2.80 ns, 0.424 ns at slow; 1.04 to 1.19 ns, 0.148 ns at fast | `make check-clock-tree`, runs 39, 40 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.63 ns, 0.16 ns at slow | `make check-clock-tree`, sign-off `clocks`, runs 39, 40 |
+| Lane spread per lane | 0.8 ns | 0.739 ns worst at slow (rx2), 0.271 ns at fast | `make check-lane-spread`, runs 39, 40 |
+| Placement timing | -0.43 ns with repair | -1.98 ns as placed, +0.86 ns after a trial repair; the forwarded-clock window apart, -1.15 ns (-1.04 after repair); release 1.1's placement, unchanged by the ECO | `make place-timing`, run 33 |
+| Global-route overflow | 0 | no gcell edge short of tracks; 1,743 tracks of the detailed-route reserve used on 1,374 edges (release 1.1's route) | run 33, route stage |
+| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, runs 39, 40 |
+| Signal layers | Metal1 to Metal5 | 563,979 wire and via shapes of 35,702 signal nets on Metal1 to Metal5; the 63 port pins above them lie on the bond pads | `make check-signal-layers`, runs 39, 40 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes | `make check-tm2-spacing` |
-| Static IR drop | 3% | 1.020% on VDD, 0.697% on VSS | sign-off `ir`, run 33 |
-| Power | none set | 53.8 mW on the workload at typical | sign-off `power`, run 33 |
+| Static IR drop | 3% | 1.020% on VDD, 0.698% on VSS | sign-off `ir`, runs 37, 40 |
+| Power | none set | 53.6 mW on release 1.2's workload at typical (53.8 mW on release 1.1's) | sign-off `power`, runs 37, 40 |
 | Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
-| DRC, LVS | clean | DRC 0 markers with density and the kit's extra rules (1,295 Pad.fR inside the kit's pad cells, not counted); LVS 25 of 25 | sign-off `drc`, `lvs`, run 36 |
-| Scan shift through every chain | 16 chains | 16 chains of 391 to 392 flops, all 6,265 registers on them, shift 512 random bits and more each, with the functional inputs random | `make check-scan-flush`, run 36 |
+| DRC, LVS | clean | DRC 0 markers with density and the kit's extra rules (1,295 Pad.fR inside the kit's pad cells, not counted); LVS 25 of 25 | sign-off `drc`, `lvs`, runs 39, 40 |
+| Scan shift through every chain | 16 chains | 16 chains of 391 to 392 flops, all 6,265 scan registers on them, shift 512 random bits and more each, with the functional inputs random; the 4 LOG_SITE_OFF registers stay off the chains, held at 0 in test mode | `make check-scan-flush`, runs 39, 40 |
+| Scan reach of the log writer | none set | 2,254 of 2,406 stuck-at faults of the log writer's fan-in and the ECO cells in one capture, 2,077 without the test-mode hold | `make scan-reach`, runs 39, 40 |
 | No unknown control output after reset | none | every control output known from the release of rst_n on (final netlist) | `make check-reset-xcheck` |
 | Pad order | the pin sides and the board's lane order | passes, and equals doc/pad_order.csv | `make pad-order`, sign-off `rebuilt` |
-| Spare cells | about 1.5% of the placed cells, every row site within 250 um of an island | 38 islands of 532 spare and 152 tie cells (1.5% of 35,648), every row site within 246.9 um; a metal-only trial change passes sign-off's frozen, equiv, routing, antenna and drc | `make check-spares`, `make eco-trial`, runs 35 and 36 |
+| Spare cells | about 1.5% of the placed cells, every row site within 250 um of an island | 38 islands of 532 spare and 152 tie cells (1.5% of 35,648), every row site within 246.9 um; release 1.2 uses 39 spare cells of five islands, and every used pin is as its table gives | `make check-spares`, runs 39, 40 |
 | Decoupling | about 2 nF for one core cycle's charge at a 10% dip | 108,267 decap cells, 3.70 nF between VDD and VSS, 18.8 times the 197 pF that the clocks and registers switch per core cycle at typical | run 33 (`power`), runs/release_1_1.rst |
-| Hand-off timing models | lane pins within 50 ps, log window within 10 ps of flat timing | lane pins within 3 ps at slow and 1 ps at fast, log window within 1 ps; the models carry the derates and early and late arcs | `make views-compare`, run 36 |
-| Metal fill in the timing | every limit holds | every limit holds with the fill extracted as grounded metal at slow: +8.3% net capacitance, setup at most 0.32 ns less (clk_rx2, 2.25 ns left), hold 0.12 ns less (clk_div), lane spread 0.751 ns, window -0.435 ns | `make fill-timing`, run 36 |
+| Hand-off timing models | lane pins within 50 ps, log window within 10 ps of flat timing | lane pins within 3 ps at slow, 2 ps at typical and 1 ps at fast, log window within 0 ps; the models carry the derates and early and late arcs | `make views-compare`, runs 39, 40 |
+| Metal fill in the timing | every limit holds | every limit holds with the fill extracted as grounded metal at slow: +8.3% net capacitance, setup 0.265 ns worst (clk_out), clk_core 0.054 ns less, hold 0.14 ns less (clk_div), lane spread 0.751 ns, window -0.435 ns | `make fill-timing`, runs 39, 40 |
 
 RTL freeze was declared on the RTL of commit 2e3551e, and the outline follows from it
 (derivation in the plan's floorplan section). Review finding F1 changed the RTL after the
 freeze: rtl/lane_step.sv, rtl/csr.sv and rtl/collagen_core.sv gained the slip monitor and
 STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within the outline.
+
+## Release 1.2
+
+Release 1.2 adds LOG_SITE_OFF at 0x06, whose bit k keeps site k out of the log decision
+while its flag, its `site_fail` pin and its results go on, and raises the ID to version 2
+(0x46434D02). It is a metal-only change on release 1.1's routed database, made with its
+spare cells: release 1.1's RTL and scripts stay as they are and `make` still builds its
+layout exactly, while the RTL, model and bench changes are patches in eco/ that the build
+applies to a copy. The gate-level change is the table eco/site_off.csv (39 spare cells of
+five islands, 133 pin connections, 8 moved pins of existing cells), which
+flow/eco_metal.tcl applies and routes on release 1.1's final database (`make eco-layout`).
+Release 1.2 has its own sign-off configuration, signoff/collagen_eco.toml, with the locked
+limits, a frozen table against release 1.1 and its own goals: no cell added, removed, moved
+or resized. `make mask-list` shows that Metal2 to Metal5 and Via1 to Via4 change and every
+other layer is identical, so a revision needs those eight masks.
+
+Release 1.2 is commit e97074e (tag `v1.2`). In a clean checkout of 0c3d8b6 with an empty
+build folder (run 40, [runs/release_1_2.rst](runs/release_1_2.rst)), `make signoff` built
+release 1.1's layout exactly (DEF and netlist as in run 36) and beside it release 1.2's, and
+both sign-off runs ended SIGNOFF PASS: `collagen` with 31 checks passed (frozen, levels and
+faults not applicable), `collagen_eco` with 32 (levels and faults not applicable), frozen and
+goals included. The own checks passed on both layouts, with the ECO's tables on release
+1.2's, and 84 deliberate bad inputs failed as they should. The bad input of the scan reach
+did not run, because of a make include order, so `make signoff` exited 2; e97074e fixes that
+order alone, and on run 40's build that bad input then failed as it should.
+`signoff run signoff/collagen_eco.toml --release` on run 40's build ended SIGNOFF PASS (32
+checks passed; levels and faults not applicable), and `make eco-handoff` built the hand-off
+views from the ECO layout, read them back, compared the models with flat timing at slow,
+typical and fast, and wrote the reports.
+
+What changed, with each finding (doc/design_review.rst):
+
+- The change was reviewed before it was built: J1 (the bits would have lived in CONTROL,
+  which the slip recalibration rewrites), J2 (the CSR read path, timed on release 1.1 before
+  the islands were chosen: `read_data[1]` ends at 1.273 ns), J3 (the new registers are held
+  in reset by `test_mode`, so scan reaches 177 more faults of the log writer), and the plan
+  section's review K1 to K4 (hold on the two clock leaves, the ECO's own sign-off, the long
+  wires' drivers and lengths, every path through the rerouted nets).
+- H1: `make check-spares` and the scan check read the ECO's tables and still hold everything
+  else; H2: `make views-compare` also at typical; H3: clk_div's sink spread traced
+  (runs/clk_div_spread.rst, run 38); H4: the whole sign-off and every own check ran on the
+  ECO layout; H5: `make cell-classes` breaks the cell count into classes (the Size row above).
+- The first table (run 37) tapped the address bits at their flops' own outputs, which then
+  drove 28 to 33 fF where they had driven under 1 fF, and a CSR read path lost 0.274 ns
+  (0.129 ns left with the fill extracted). Run 39 takes them from copies that repair had
+  already buffered, and clk_core's worst setup is release 1.1's 0.432 ns again.
+- The own timing checks take a tie cell whose net the change left without a load as an open
+  output, and the floorplan check skips unused spare flops as the scan check does.
+
+signoff/pending lists no open item.
+
+Known weaknesses and open points:
+
+- The bench cannot see at which core cycle a LOG_SITE_OFF write lands against a step at P3:
+  it finds the first step judged with the new value and checks that it lies within the
+  write's window, so an RTL one cycle off would pass. The equivalence proofs against the
+  patched RTL cover the gate-level change exactly.
+- Sign-off's frozen table lists the layers that must stay as they are (contacts, TopVia1,
+  TopMetal1, TopVia2, TopMetal2, besides the base layers); the masks that the change uses
+  come from `make mask-list`.
+- The scan reach is a one-capture model on the release 1.2 netlist; the four new registers
+  and their reset hold stay untested by scan.
+- clk_div's sink spread (0.62 ns) follows where the tree builder puts two cells above the
+  log leaves; the fix changes base layers and waits for a base revision.
+- The weaknesses of release 1.1 below still hold.
 
 ## Release 1.1
 
@@ -107,7 +175,8 @@ Known weaknesses:
 - clk_core skew at slow is 0.424 ns, against 0.348 ns in release 1.0 (limit 0.6 ns), lane
   rx2's spread 0.739 ns (limit 0.8 ns), and the spread of clk_div's sinks 0.62 ns (0.46 ns in
   release 1.0, no limit set; the output window holds with 0.59 ns to spare). The trees still
-  follow small placement changes, and the clk_div rise was not traced.
+  follow small placement changes. The clk_div rise was traced in release 1.2
+  (runs/clk_div_spread.rst).
 - The metal fill is not in sign-off's parasitics. Extracted as grounded metal (the upper
   bound), it adds about 8% to the net capacitance and crosses clock wires from the layers
   above and below, and every limit still holds (lane spread 0.751 ns against 0.8 ns,
@@ -165,7 +234,8 @@ Known weaknesses:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
-function checks (lock, design, bench, coverage, mutants), the twelve bench runs in the
+function checks (lock, design, bench, coverage, mutants) of release 1.1's configuration and,
+beside them, of release 1.2's on the patched copy, the twelve bench runs in the
 simulator, the proofs and their bad inputs, the flow through placement (which fails on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), equivalence of the placed netlist with the RTL, the early sign-off run on the
@@ -182,8 +252,14 @@ placed design, and the floorplan and scan targets.
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, then the own checks and their bad inputs |
-| `make views` | the hand-off views into build/collagen/views/, each read back (after `make signoff`); `make views-compare` times the models against flat timing |
+| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; beside them, release 1.2's ECO layout, its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach |
+| `make eco-source`, `make eco-synth`, `make eco-sim` | release 1.2's patched copy of the RTL, model and bench in build/collagen_eco/src/, its synthesis, its bench runs |
+| `make eco-layout` | the metal ECO of eco/site_off.csv on release 1.1's final database, to GDS in build/collagen_eco/final/ |
+| `make eco-handoff` | the hand-off views, model comparison and reports of the ECO layout (after `make signoff`) |
+| `make mask-list` | the layers that differ between release 1.1's and release 1.2's GDS |
+| `make scan-reach` | the log writer's stuck-at faults that one scan capture reaches, with and without the test-mode hold |
+| `make cell-classes` | the cells of the final layout and of the synthesized netlist by class |
+| `make views` | the hand-off views into build/collagen/views/, each read back (after `make signoff`); `make views-compare` times the models against flat timing at slow, typical and fast |
 | `make reports` | skew and latency reports at slow and fast into build/collagen/reports/ (after `make signoff`) |
 | `make pad-order` | the pad order from the final layout, judged against the pin list |
 | `make check-spares`, `make check-lockups` | the spare islands against their table; the lockup latches' fan-out behind their func exception |
