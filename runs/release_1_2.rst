@@ -58,6 +58,16 @@ DRC 0 markers outside the kit's pad cells. The own checks on each layout::
     MISS spare_csr_spi_flop_0 is not held in reset while test_mode is 1 (RESET_B is unknown in capture, solver)
     scan-reach fails on its deliberate bad input, as it should
 
+Run 41, ``make signoff`` in a clean checkout of e97074e with an empty build folder::
+
+    SIGNOFF PASS collagen: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS collagen_eco: 32 passed; not applicable: levels, faults
+    signoff-checks PASS: sim-latency and 12 checks   (on each layout)
+
+At the time of this record the ECO's bad inputs, mask list and scan reach of run 41 were
+still running (85 bad inputs had failed as they should and none had passed), so run 41's
+exit status is not recorded here.
+
 ``signoff run signoff/collagen_eco.toml --release`` on run 40's build, with the release
 bars::
 

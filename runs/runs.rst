@@ -271,3 +271,12 @@ compares them.
      - 0, with density and the extra rules
      - 682,906
      - `release 1.2 <release_1_2.rst>`_
+   * - release 1.2, ``make signoff`` in a clean checkout of e97074e (run 41)
+     - both sign-off runs SIGNOFF PASS, own checks pass on both layouts; the ECO's bad inputs were still running when recorded
+     - 0 (shift, a latch borrowing); func 0.262 (clk_out), 0.432 (clk_core)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0, with density and the extra rules
+     - 682,906
+     - `release 1.2 <release_1_2.rst>`_
