@@ -8,6 +8,12 @@ target for settings and results. This document states what is seen at the
 ports and registers, and is what the testbench and the reference model are
 written from.
 
+Two parts share this interface. The standard part (ID versions 1 and 2) has a
+log of 2,048 records. The deep-log part (ID version 3, release 2.0) has a log
+of 4,096 records and differs from ID version 2 only where this document names
+ID version 3. Software tells the parts apart by the ID register and takes the
+log's capacity and the width of LOG_LEVEL from it.
+
 Signal levels are 3.3 V CMOS on IOVDD. The core runs at 1.2 V on VDD. Time in
 this document is at the chip's pins unless stated otherwise. A core cycle is
 one period of ``clk_core``.
@@ -374,9 +380,11 @@ Log
 Every logged step writes one 128-bit record into the log, in step order. A
 logged step is a failing step with a site flag k set whose ``log_site_off[k]``
 is 0. With LOG_SITE_OFF at 0, as after reset and always in ID version 1, every
-failing step is logged. The
-log holds 2,048 records in four banks of two 512x64 macros each. Record n goes
-to bank n mod 4, at word n/4 (modulo 512).
+failing step is logged.
+
+The log holds C records in four banks, with C = 2,048 in ID versions 1 and 2
+(each bank two 512x64 macros) and C = 4,096 in ID version 3 (each bank two
+1024x64 macros). Record n goes to bank n mod 4, at word n/4 modulo C/4.
 
 Record format (the lo half is bits 63:0):
 
@@ -410,13 +418,13 @@ Record format (the lo half is bits 63:0):
 Capacity and overflow:
 
 * A record counts as stored from its write until the drain reads it from its
-  bank. LOG_LEVEL shows the count, 0 to 2,048.
+  bank. LOG_LEVEL shows the count, 0 to C.
 * The drain holds at most two records outside the banks: the one whose beats
   it is sending and the next one, read ahead so that records leave back to
   back. It reads whenever it holds fewer than two and a record is stored. A
   record's place in the drain is freed when its last beat is launched onto the
   pins, where that beat stays until it is taken.
-* The log is full with 2,048 records stored, judged at the start of the core
+* The log is full with C records stored, judged at the start of the core
   cycle in which the logged step is at P3.
 * A logged step that finds the log full while the overflow flag is clear is
   lost, sets the overflow flag and adds one to the lost count.
@@ -428,13 +436,17 @@ Capacity and overflow:
 * The lost count has 24 bits and saturates at 2^24-1.
 * The pin and site results keep updating while records are lost.
 
-With ``log_hold`` high from an empty log, 2,050 logged steps are kept (one on
-the port, one in the drain, 2,048 in the banks) and the 2,051st is the first
-lost.
+With ``log_hold`` high from an empty log, C + 2 logged steps are kept (one on
+the port, one in the drain, C in the banks) and step C + 3 is the first lost:
+2,050 kept in ID versions 1 and 2, 4,098 in ID version 3. With C = 4,096 the
+record number (bits 103:92) is unique among the records in the log.
 
 The drain reads records in order. A read whose bank is written in the same
 core cycle waits one cycle. Consecutive records lie in different banks, so a
-read waits at most one cycle, and this is not visible at the port.
+read waits at most one cycle, and this is not visible at the port. In ID
+version 3 a bank read takes two core cycles, and a read waits while a write
+of its bank is due at the read's edge or the next one. It waits at most two
+cycles, and this is not visible at the port either.
 
 Log site enables
 ~~~~~~~~~~~~~~~~
@@ -463,6 +475,11 @@ it. Clearing the site's SITE_MASK instead would silence all of these.
   recalibration writes of CONTROL, leaves it unchanged.
 * ``test_mode`` at 1 holds the register at 0, so the log decision in scan
   capture is that of ID version 1.
+* In ID version 3 the register is reset by ``rst_n`` alone, like every other
+  register, and keeps its value while ``test_mode`` is 1. The log decision
+  ignores it while ``test_mode`` is 1, so scan capture again sees the decision
+  of ID version 1, and the value written before returns to use when
+  ``test_mode`` falls, unless scan shifting has changed it.
 
 Drain port
 ----------
@@ -566,7 +583,8 @@ and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
      - ro
      - 0x46434D02
      - "FCM" in ASCII and the ID version, 2 from release 1.2 (0x46434D01,
-       version 1, in releases 1.0 and 1.1)
+       version 1, in releases 1.0 and 1.1). The deep-log part reads
+       0x46434D03, version 3, from release 2.0.
    * - 0x01
      - CONTROL
      - rw
@@ -581,7 +599,8 @@ and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
      - LOG_LEVEL
      - ro
      - 0
-     - [11:0] records stored, 0 to 2,048
+     - [11:0] records stored, 0 to 2,048. In ID version 3, [12:0], 0 to
+       4,096.
    * - 0x04
      - LOST_COUNT
      - ro
