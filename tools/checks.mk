@@ -8,7 +8,7 @@ CHECK_CELL_MODELS = \
     $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(PDK_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
     $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(PDK_LIBS)/sg13g2_sram/verilog/$(LOG_SRAM).v \
     tests/bondpad_70x70.sv
 
 # $(1) harness top, $(2) design and harness sources, $(3) plusargs

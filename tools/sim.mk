@@ -16,7 +16,7 @@ SIM_MODELS = \
     $(SIM_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(SIM_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
     $(SIM_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(SIM_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    $(SIM_LIBS)/sg13g2_sram/verilog/$(LOG_SRAM).v
 
 SIM_RUNS := workload traffic-1 traffic-2 align overflow hold lanes resets burst sequencer latency spi
 

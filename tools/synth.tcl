@@ -5,12 +5,12 @@ read_liberty $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 # The corner and filler cells of the pad ring, taken from the kit's placeholder library.
 read_liberty $env(SYNTH_RING_LIBERTY)
-read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $pdk/sg13g2_sram/lib/$env(SYNTH_SRAM)_slow_1p08V_125C.lib
 
 read_lef -tech $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_io/lef/sg13g2_io.lef
-read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $pdk/sg13g2_sram/lef/$env(SYNTH_SRAM).lef
 flow_source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # CELLS

@@ -19,7 +19,7 @@ SLOW_LIBERTY = \
     $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $(RING_LIBERTY) \
-    $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+    $(PDK_LIBS)/sg13g2_sram/lib/$(LOG_SRAM)_slow_1p08V_125C.lib
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change,
@@ -37,12 +37,12 @@ FORCE:
 SYNTH_SOURCES = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,sha256sum $(SYNTH_SOURCES) && echo "top $(TOP) parameters $(SYNTH_PARAMETERS)" && $(GATESYN) --version)
+	$(call content_stamp,sha256sum $(SYNTH_SOURCES) && echo "top $(TOP) parameters $(SYNTH_PARAMETERS) sram $(LOG_SRAM)" && $(GATESYN) --version)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(RING_LIBERTY)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_NETLIST)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_SDC=$(SYNTH_SDC) SYNTH_RING_LIBERTY=$(RING_LIBERTY) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SRAM=$(LOG_SRAM) SYNTH_RING_LIBERTY=$(RING_LIBERTY) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	    $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
