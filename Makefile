@@ -3,6 +3,9 @@ TOP := collagen_chip
 ALIGN_DEPTH ?= 80
 THREADS ?= 4
 
+# The log's SRAM macro. The deep-log part names its own.
+export LOG_SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+
 BUILD_DIR := build
 DESIGN_DIR := $(BUILD_DIR)/$(DESIGN)
 
