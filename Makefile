@@ -47,6 +47,7 @@ include flow/eco_layout.mk
 include checks/masks.mk
 include checks/scan_reach.mk
 include eco/function.mk
+include deep/function.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-functions ci-early signoff signoff-base signoff-eco eco-handoff
 
