@@ -48,6 +48,7 @@ include checks/masks.mk
 include checks/scan_reach.mk
 include eco/function.mk
 include deep/function.mk
+include deep/formal.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-functions ci-early signoff signoff-base signoff-eco eco-handoff
 
@@ -161,6 +162,9 @@ formal-faults: formal-mutants
 	@$(call formal_expect_fail,formal,reset_quiet,flags)
 
 .PHONY: formal-mutants formal-faults
+
+# The deep-log part's proofs read its patched sources.
+deep-formal deep-formal-faults: deep-source
 
 # CONTINUOUS INTEGRATION
 # The function checks, the bench runs in the simulator (which alone evaluates the RTL's
