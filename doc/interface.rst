@@ -473,10 +473,10 @@ it. Clearing the site's SITE_MASK instead would silence all of these.
   drain and every other register behave as in ID version 1.
 * ``rst_n`` returns the register to 0. A lane hold, including the
   recalibration writes of CONTROL, leaves it unchanged.
-* ``test_mode`` at 1 holds the register at 0, so the log decision in scan
-  capture is that of ID version 1.
+* In ID version 2, ``test_mode`` at 1 holds the register at 0, so the log
+  decision in scan capture is that of ID version 1.
 * In ID version 3 the register is reset by ``rst_n`` alone, like every other
-  register, and keeps its value while ``test_mode`` is 1. The log decision
+  register, takes SPI writes and keeps its value while ``test_mode`` is 1. The log decision
   ignores it while ``test_mode`` is 1, so scan capture again sees the decision
   of ID version 1, and the value written before returns to use when
   ``test_mode`` falls, unless scan shifting has changed it.
@@ -581,7 +581,7 @@ and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
    * - 0x00
      - ID
      - ro
-     - 0x46434D02
+     - 0x46434D02 (0x46434D03 in ID version 3)
      - "FCM" in ASCII and the ID version, 2 from release 1.2 (0x46434D01,
        version 1, in releases 1.0 and 1.1). The deep-log part reads
        0x46434D03, version 3, from release 2.0.
@@ -887,7 +887,8 @@ Test mode
 
 ``test_mode`` at 1 selects ``clk_core`` at the root of every lane clock and of
 ``clk_div``, opens every clock gate and bypasses every reset synchronizer, so
-``rst_n`` acts on the registers directly. It also holds LOG_SITE_OFF at 0. The
+``rst_n`` acts on the registers directly. It also holds LOG_SITE_OFF at 0 in
+ID version 2 and makes the log decision ignore it in ID version 3. The
 chip has 16 scan chains. Chain k starts at ``scan_in[k]`` and ends on the
 beat register of ``log_data[k]``, whose output drives the pad in both modes,
 so there are no separate scan outputs.
@@ -940,7 +941,9 @@ between failing steps or accepts either outcome for the steps in flight.
      - the clear wins. The pin update of the step in P2 and the site update of
        the step in P3 in that cycle are lost, and later steps count.
    * - the writer and the drain on one bank in one cycle
-     - never happens. The read waits one cycle.
+     - never happens. The read waits one cycle. In ID version 3 it also waits
+       while a write of its bank is due at the edge after its own, so up to
+       two cycles.
    * - a LOG_SITE_OFF write and a step at P3 in one cycle
      - the step is judged with the old value. The new value applies to steps
        at P3 from the next core cycle.
