@@ -49,6 +49,7 @@ include checks/scan_reach.mk
 include eco/function.mk
 include deep/function.mk
 include deep/formal.mk
+include deep/verify.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-functions ci-early signoff signoff-base signoff-eco eco-handoff
 
@@ -165,6 +166,9 @@ formal-faults: formal-mutants
 
 # The deep-log part's proofs read its patched sources.
 deep-formal deep-formal-faults: deep-source
+
+# The LOG_SITE_OFF cycle proof reads release 1.2's and the deep-log part's patched sources.
+site-off-formal site-off-formal-faults: eco-source deep-source
 
 # CONTINUOUS INTEGRATION
 # The function checks, the bench runs in the simulator (which alone evaluates the RTL's
