@@ -10,8 +10,11 @@ as integration would take it (README, run records, layout picture and the report
 ``make signoff`` in a clean checkout), and its findings follow as G0 to G6. Release 1.1 was
 read the same way, and its findings follow as H1 to H5. The metal ECO of release 1.2 was
 reviewed twice before it was built: the change as first proposed, as J1 to J3, and the plan's
-section on it, against the interface document alone, as K1 to K4. Each row names the test or
-run that covers it.
+section on it, against the interface document alone, as K1 to K4. Release 1.2 was then read
+as integration would take it, and its findings follow as M1 to M5. The deep-log part of
+release 2.0 carries the hazards D1 to D3, found in its architecture before the plan was
+written, and the plan's section on it was then reviewed against the requirements and the
+interface document alone, as P1 to P5. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +447,87 @@ run that covers it.
        recovery and removal of the new reset pins. This found the first
        table's load on the address flops (run 37), fixed in run 39.
      - runs 37 and 39; runs/release_1_2.rst
+   * - D1
+     - Clocking the macros about 0.6 ns ahead of their edge registers would pay
+       for the 1024x64 access (7.16 to 7.58 ns at slow), but the clk_core skew
+       limit of 0.6 ns counts the macro clock pins. Macros at 2.00 ns and edge
+       registers at 2.60 ns with other sinks at 2.80 ns give 0.80 ns.
+     - high
+     - The bank read takes two cycles. The edge registers load only at the
+       second edge after the read, with ``set_multicycle_path`` -setup 2 and
+       -hold 1 from the macro clock pins. The drain reads bank b only when no
+       write of b can reach the read's edge or the next, which a second
+       write-port stage makes known at issue.
+     - ``make deep-formal`` (``log_read``, ``log_fifo_deep``) and
+       ``make deep-formal-faults`` (two bad inputs, each a counterexample);
+       the burst run's bank phases; sign-off's skew and slack on the
+       deep-log layout
+   * - D2
+     - Carried as release 1.2 built it, LOG_SITE_OFF resets while
+       ``test_mode`` is 1. As scan flops on the chains the four registers would
+       hold 0 through shift and cut up to four chains.
+     - medium
+     - The registers reset on the core reset alone and sit on the chains.
+       ``test_mode`` masks them at the log decision.
+     - ``make site-off-formal`` (deep task); ``make check-scan-flush`` and
+       ``make scan-reach`` on the deep-log layout
+   * - D3
+     - LOG_LEVEL reaches 4,096 (0x1000), which a driver that masks bits 11:0
+       reads as an empty log.
+     - low
+     - The interface ties the log's capacity and LOG_LEVEL's width to the ID.
+       The bench takes the capacity from the ID it reads.
+     - burst run: LOG_LEVEL reads 4,096 with 4,098 steps kept; a bench run on
+       a copy that reads LOG_LEVEL as [11:0] fails the burst and overflow runs
+   * - M1
+     - Run 41, the clean checkout of release 1.2, records both verdicts but not
+       the exit status of ``make signoff``.
+     - low
+     - The release run of release 2.0 records the exit status of
+       ``make signoff``.
+     - runs/release_2_0.rst
+   * - M2
+     - The bench cannot pin the core cycle at which a LOG_SITE_OFF write takes
+       effect against a step at P3. An RTL one cycle late passes it.
+     - medium
+     - A formal property on csr and log_writer proves the log decision of the
+       step at P3 against a reference register loaded by the write strobe, on
+       release 1.2's sources and on the deep-log part's.
+     - ``make site-off-formal`` (PDR, both parts) and
+       ``make site-off-formal-faults``: each part's copy made one cycle late
+       ends in a counterexample at step 3
+   * - M3
+     - clk_div's sink spread of 0.62 ns waits for a base revision.
+     - low
+     - The deep-log part is one, and carries the fix traced in
+       runs/clk_div_spread.rst (matched leaves for every clk_div register).
+     - ``make reports`` on the deep-log layout; runs/release_2_0.rst
+   * - M4
+     - Fill timing is measured at slow only.
+     - low
+     - ``make fill-timing`` runs at slow and fast on the deep-log layout.
+     - runs/release_2_0.rst
+   * - M5
+     - The integration notes give no clock headroom, so a faster speed grade
+       could be planned on the bank read alone.
+     - low
+     - doc/integration.rst gives each part's headroom. The ``log_hold`` round
+       trip (0.281 ns at slow on clk_out's 17.392 ns in release 1.1) bounds
+       clk_core near 117 MHz in both parts. The bank read no longer binds in
+       the deep-log part.
+     - doc/integration.rst; sign-off slack of both parts
+   * - P4
+     - The 1024x64 macro adds ``A_BIST_ADDR[9]`` as well as ``A_ADDR[9]``. A
+       wrapper patched from a pin list with only ``A_ADDR[9]`` leaves a
+       floating input on all eight macros that no bench, LVS or equivalence
+       run would see.
+     - low
+     - The wrapper ties ``A_BIST_ADDR[9:0]`` to 0 with the other test inputs.
+     - rtl/lib/sram_1024x64.sv as ``deep/rtl.patch`` adds it; sign-off's LVS
+       of the deep-log layout
+   * - P5
+     - The interface's meeting-point row says a read waits one cycle, where
+       in ID version 3 it waits up to two.
+     - low
+     - The row gives the ID version 3 rule.
+     - doc/interface.rst, "Meeting points"; the burst run's bank phases
