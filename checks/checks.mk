@@ -12,6 +12,7 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # placed design and flow settings
 FLOORPLAN_DEF ?= $(DESIGN_DIR)/place/$(TOP).def
 FLOORPLAN_CONFIG ?= flow/config.mk
+FLOORPLAN_DOC ?= doc/integration.rst
 SCAN_STITCHED ?= 1
 
 # routed design, with the parasitics that sign-off extracts
@@ -64,7 +65,7 @@ timing_session = CHECK_CORNER=$(2) CHECK_MODE=$(4) CHECK_NETLIST=$(FINAL_NETLIST
 # SCAN_STITCHED=0 accepts a placement whose chains are not stitched yet.
 check-floorplan:
 	@$(call check_session,floorplan,floorplan,FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=$(FLOORPLAN_CONFIG) \
-	    FLOORPLAN_DOC=doc/integration.rst SCAN_STITCHED=$(SCAN_STITCHED) \
+	    FLOORPLAN_DOC=$(FLOORPLAN_DOC) SCAN_STITCHED=$(SCAN_STITCHED) \
 	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/floorplan.tcl)
 	@$(call check_verdict,floorplan,floorplan)
 
@@ -102,8 +103,10 @@ check-signal-layers:
 SPARES_DEF ?= $(ROUTED_DEF)
 SPARES_CONNECTIONS ?=
 
+# The island grid follows the outline, which the part's macro and cell area set.
 check-spares:
 	@$(call check_session,spares,spares,ROUTED_DEF=$(SPARES_DEF) ECO_CONNECTIONS=$(SPARES_CONNECTIONS) \
+	    LAYOUT_SRAM_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(LOG_SRAM).lef \
 	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/spares.tcl)
 	@$(call check_verdict,spares,spares)
 
@@ -170,7 +173,7 @@ signoff_reports_latency = latency_pins_slow latency_pins_fast latency
 signoff_reports_reset-xcheck = reset_xcheck
 signoff_reports_scan-flush = scan_chains scan_flush
 signoff_reports_lockups = lockup_fanout
-signoff_reports_fill-timing = fill_compare
+signoff_reports_fill-timing = $(FILL_REPORTS)
 
 # $(1) check; prints one line with the verdict of every session of the check
 signoff_summary = result=PASS; verdicts=""; \
@@ -321,9 +324,12 @@ check-latency-routed-fault:
 	@$(call expect_miss,check-latency,CHECK_SDF=tests/cases/latency_site_pad.sdf,latency slow FAIL: .* core cycles at the pins, over 12)
 	@$(call expect_miss,check-latency,SPEF_fast=$(CHECKS_DIR)/faults/missing.spef,latency fast FAIL: the routed timing did not complete)
 
-# The RTL serves here, so that the case runs before there is a netlist.
+# The RTL serves here, so that the case runs before there is a netlist. A part built from a
+# patched copy names the copy's files in XCHECK_RTL.
+XCHECK_RTL ?= -f $(RTL_LIST)
+
 check-reset-xcheck-fault:
-	@$(call expect_miss,check-reset-xcheck,XCHECK_SOURCES="-f $(RTL_LIST)" XCHECK_RESET_NS=0,control outputs unknown after reset)
+	@$(call expect_miss,check-reset-xcheck,XCHECK_SOURCES="$(XCHECK_RTL)" XCHECK_RESET_NS=0,control outputs unknown after reset)
 
 # The small stitched netlist shifts whole; with a link cut, one chain given a flop too many, or
 # a scan enable that log_hold can take away, the check must fail.

@@ -12,36 +12,57 @@ FILL_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pattern
 
 # views that sign-off reads
 FILL_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-FILL_LEF ?= $(addprefix $(FILL_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+FILL_LEF ?= $(addprefix $(FILL_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(LOG_SRAM).lef \
     sg13g2_io.lef bondpad_70x70.lef)
 FILL_LIBERTY ?= $(FILL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $(FILL_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(FILL_PLATFORM)/lib/$(LOG_SRAM)_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib tests/bondpad_70x70.lib
 
-fill_spef_signoff = $(FILL_REFERENCE_SPEF)
-fill_spef_fill = $(FILL_SPEF)
+# FAST CORNER
+# FILL_CORNERS="slow fast" times the fill at fast as well, from the same shapes. The fast
+# sessions write their reports under the prefix fill_fast.
+FILL_CORNERS ?= slow
+FILL_REFERENCE_SPEF_fast ?= $(SPEF_fast)
+FILL_SPEF_fast ?= $(FILL_DIR)/fast_1p32V_m40C.spef
+FILL_LIBERTY_fast ?= $(FILL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(FILL_PLATFORM)/lib/$(LOG_SRAM)_fast_1p32V_m55C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib tests/bondpad_70x70.lib
 
-# $(1) timing script, $(2) signoff or fill
-fill_session = CHECK_CORNER=slow CHECK_MODE=func CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(fill_spef_$(2)) \
-    CHECK_SDC="$(FILL_SDC)" CHECK_SDF= CHECK_LIBERTY="$(FILL_LIBERTY)" $(CHECK_STA) -no_init -no_splash -exit checks/$(1).tcl
+fill_prefix = $(if $(filter slow,$(1)),fill,fill_$(1))
+fill_reference = $(if $(filter slow,$(1)),$(FILL_REFERENCE_SPEF),$(FILL_REFERENCE_SPEF_$(1)))
+fill_spef = $(if $(filter slow,$(1)),$(FILL_SPEF),$(FILL_SPEF_$(1)))
+fill_liberty = $(if $(filter slow,$(1)),$(FILL_LIBERTY),$(FILL_LIBERTY_$(1)))
+fill_spef_signoff = $(call fill_reference,$(1))
+fill_spef_fill = $(call fill_spef,$(1))
+FILL_REPORTS = $(foreach corner,$(FILL_CORNERS),$(call fill_prefix,$(corner))_compare)
+
+# $(1) timing script, $(2) signoff or fill, $(3) corner
+fill_session = CHECK_CORNER=$(3) CHECK_MODE=func CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(call fill_spef_$(2),$(3)) \
+    CHECK_SDC="$(FILL_SDC)" CHECK_SDF= CHECK_LIBERTY="$(call fill_liberty,$(3))" $(CHECK_STA) -no_init -no_splash -exit checks/$(1).tcl
+
+# $(1) corner
+fill_corner = $(call check_session,$(call fill_prefix,$(1))_extract,fill_extract,FILL_LEF="$(FILL_LEF)" FILL_DEF=$(FILL_DEF) \
+        FILL_SHAPES=$(FILL_DIR)/fill_shapes.txt FILL_RULES=$(FILL_RULES) FILL_SPEF=$(call fill_spef,$(1)) \
+        FILL_REFERENCE_SPEF=$(call fill_reference,$(1)) \
+        $(CHECK_OPENROAD) -no_init -no_splash -threads 1 -exit checks/fill_parasitics.tcl); \
+    $(foreach side,signoff fill,$(call check_session,$(call fill_prefix,$(1))_paths_$(side),fill_paths $(1),\
+        $(call fill_session,fill_paths,$(side),$(1))); \
+        $(foreach check,clock_tree lane_spread output_skew,\
+            $(call check_session,$(call fill_prefix,$(1))_$(check)_$(side),$(check) $(1),$(call fill_session,$(check),$(side),$(1)));)) \
+    $(call check_session,$(call fill_prefix,$(1))_compare,fill_timing$(if $(filter slow,$(1)),, $(1)),$(CHECK_PYTHON) checks/fill_compare.py \
+        $(call fill_reference,$(1)) $(call fill_spef,$(1)) $(CHECKS_DIR) --corner $(1) --prefix $(call fill_prefix,$(1)))
 
 # Old shapes and parasitics are removed first, so that a step that stops early leaves nothing
 # for the next one to time.
 fill-timing:
 	@mkdir -p $(FILL_DIR)
-	@rm -f $(CHECKS_DIR)/fill_*.rpt $(CHECKS_DIR)/fill_paths_*.txt $(FILL_DIR)/fill_shapes.txt $(FILL_SPEF)
+	@rm -f $(CHECKS_DIR)/fill_*.rpt $(CHECKS_DIR)/fill_*paths_*.txt $(FILL_DIR)/fill_shapes.txt \
+	    $(foreach corner,$(FILL_CORNERS),$(call fill_spef,$(corner)))
 	@$(call check_session,fill_shapes,fill_shapes,$(CHECK_PYTHON) checks/fill_shapes.py $(FILL_GDS) $(FILL_DIR)/fill_shapes.txt)
-	@$(call check_session,fill_extract,fill_extract,FILL_LEF="$(FILL_LEF)" FILL_DEF=$(FILL_DEF) \
-	    FILL_SHAPES=$(FILL_DIR)/fill_shapes.txt FILL_RULES=$(FILL_RULES) FILL_SPEF=$(FILL_SPEF) \
-	    FILL_REFERENCE_SPEF=$(FILL_REFERENCE_SPEF) \
-	    $(CHECK_OPENROAD) -no_init -no_splash -threads 1 -exit checks/fill_parasitics.tcl)
-	@$(foreach side,signoff fill,$(call check_session,fill_paths_$(side),fill_paths slow,$(call fill_session,fill_paths,$(side))); \
-	    $(foreach check,clock_tree lane_spread output_skew,\
-	        $(call check_session,fill_$(check)_$(side),$(check) slow,$(call fill_session,$(check),$(side)));))
-	@$(call check_session,fill_compare,fill_timing,$(CHECK_PYTHON) checks/fill_compare.py \
-	    $(FILL_REFERENCE_SPEF) $(FILL_SPEF) $(CHECKS_DIR))
-	@$(call check_verdict,fill_timing,fill_compare)
+	@$(foreach corner,$(FILL_CORNERS),$(call fill_corner,$(corner));)
+	@$(call check_verdict,fill_timing,$(FILL_REPORTS))
 
 # The release GDS with its metal fill taken out must fail, since the fill then adds nothing.
 FILL_CASE = $(CHECKS_DIR)/faults/fill_none.gds

@@ -1,8 +1,19 @@
+import argparse
 import os
 import re
 import sys
 
-reference_spef, fill_spef, reports = sys.argv[1:4]
+parser = argparse.ArgumentParser()
+parser.add_argument("reference_spef")
+parser.add_argument("fill_spef")
+parser.add_argument("reports")
+parser.add_argument("--corner", default="slow")
+parser.add_argument("--prefix", default="fill")
+arguments = parser.parse_args()
+reference_spef, fill_spef, reports = arguments.reference_spef, arguments.fill_spef, arguments.reports
+corner, prefix = arguments.corner, arguments.prefix
+# The slow corner's verdict keeps its first name, which the standard part's records use.
+check_name = "fill_timing" if corner == "slow" else f"fill_timing {corner}"
 clock_groups = ["clk_core", "clk_rx0", "clk_rx1", "clk_rx2", "clk_seq", "clk_div", "clk_out"]
 sides = ["signoff", "fill"]
 report = open(os.environ["CHECK_REPORT"], "w")
@@ -20,9 +31,9 @@ def miss(text):
 
 def verdict(summary):
     if misses:
-        note(f"fill_timing FAIL: {len(misses)} misses, first: {misses[0]}")
+        note(f"{check_name} FAIL: {len(misses)} misses, first: {misses[0]}")
     else:
-        note(f"fill_timing PASS: {summary}")
+        note(f"{check_name} PASS: {summary}")
     report.close()
     sys.exit(1 if misses else 0)
 
@@ -62,7 +73,7 @@ if set(capacitance["signoff"]) != set(capacitance["fill"]):
 def session(name, check):
     path = os.path.join(reports, f"{name}.rpt")
     lines = open(path).read().splitlines() if os.path.exists(path) else []
-    if not lines or not re.match(rf"^{check}( slow)? (PASS|FAIL)", lines[-1]):
+    if not lines or not re.match(rf"^{check}( {corner})? (PASS|FAIL)", lines[-1]):
         miss(f"{name} did not complete")
         return []
     if " FAIL" in lines[-1]:
@@ -80,7 +91,7 @@ def figure(lines, pattern, what):
 
 
 shapes = session("fill_shapes", "fill_shapes")
-extract = session("fill_extract", "fill_extract")
+extract = session(f"{prefix}_extract", "fill_extract")
 slack = {}
 clock_nets = {}
 worst_paths = {}
@@ -88,28 +99,28 @@ skew = {}
 spread = {}
 window = {}
 for side in sides:
-    lines = session(f"fill_paths_{side}", "fill_paths")
+    lines = session(f"{prefix}_paths_{side}", "fill_paths")
     slack[side] = {(check, group): float(value) for check, group, value, _ in
                    (line.split() for line in lines if line.startswith(("setup ", "hold ")))}
-    details = os.path.join(reports, f"fill_paths_{side}.txt")
+    details = os.path.join(reports, f"{prefix}_paths_{side}.txt")
     lines = open(details).read().splitlines() if lines and os.path.exists(details) else []
     clock_nets[side] = {line.split()[1].replace("\\", "") for line in lines if line.startswith("clock_net ")}
     worst_paths[side] = {line.split()[2]: float(line.split()[1]) for line in lines if line.startswith("path ")}
     if not clock_nets[side] or not worst_paths[side]:
         miss(f"no clock nets or worst paths in {details}")
 
-    lines = session(f"fill_clock_tree_{side}", "clock_tree")
+    lines = session(f"{prefix}_clock_tree_{side}", "clock_tree")
     found = figure(lines, r"^clk_core rising edge: \d+ sinks, insertion ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns",
                    f"clk_core skew ({side})")
     skew[side] = (float(found[3]), float(found[2])) if found else (None, None)
 
-    lines = session(f"fill_lane_spread_{side}", "lane_spread")
+    lines = session(f"{prefix}_lane_spread_{side}", "lane_spread")
     spread[side] = {}
     for lane in ["rx0", "rx1", "rx2", "seq"]:
         found = figure(lines, rf"^{lane}: spread ([\d.]+) ns", f"{lane} spread ({side})")
         spread[side][lane] = float(found[1]) if found else None
 
-    lines = session(f"fill_output_skew_{side}", "output_skew")
+    lines = session(f"{prefix}_output_skew_{side}", "output_skew")
     found = figure(lines, r"worst skew ([-+\d.]+) ns \(([^)]*)\)", f"output window ({side})")
     window[side] = (float(found[1]), found[2]) if found else (None, "")
 
@@ -125,7 +136,7 @@ clock_total = sum(capacitance["signoff"][net] for net in clock_nets["signoff"] i
 gain = {net: capacitance["fill"][net] - capacitance["signoff"][net] for net in capacitance["signoff"]}
 largest = max(gain, key=gain.get)
 note(f"fill shapes: {shapes[-1].split(': ', 1)[1]}")
-note(f"net capacitance at slow: {total['signoff']:.2f} pF with sign-off's extraction, {total['fill']:.2f} pF "
+note(f"net capacitance at {corner}: {total['signoff']:.2f} pF with sign-off's extraction, {total['fill']:.2f} pF "
      f"with the fill, {added:+.2f} pF ({100 * added / total['signoff']:+.1f}%)")
 note(f"clock nets: {len(clock_nets['signoff'])} nets, {clock_total:.2f} pF, {clock_added:+.2f} pF "
      f"({100 * clock_added / clock_total:+.1f}%)")
@@ -136,7 +147,7 @@ if added <= 1e-3 * total["signoff"]:
 
 # TIMING
 note()
-note(f"{'figure at slow (ns)':<28} {'sign-off':>9} {'with fill':>9} {'change':>8}")
+note(f"{'figure at ' + corner + ' (ns)':<28} {'sign-off':>9} {'with fill':>9} {'change':>8}")
 
 
 def row(what, before, after):
@@ -167,7 +178,7 @@ else:
     note(f"100 worst setup endpoints: {len(common)} in both, slack lost {sum(losses) / len(losses):.3f} ns "
          f"on average, at most {losses[-1]:.3f} ns")
 
-verdict(f"{added:+.1f} pF of fill capacitance at slow ({100 * added / total['signoff']:+.1f}%), "
+verdict(f"{added:+.1f} pF of fill capacitance at {corner} ({100 * added / total['signoff']:+.1f}%), "
         f"worst setup {min(value for (check, _), value in slack['fill'].items() if check == 'setup'):.3f} ns, "
         f"worst hold {min(value for (check, _), value in slack['fill'].items() if check == 'hold'):.3f} ns, "
         f"clk_core skew {skew['fill'][0]:.3f} ns, spread {max(spread['fill'].values()):.3f} ns, "

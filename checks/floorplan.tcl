@@ -11,13 +11,13 @@ set chain_balance 0.10                 ;# the longest chain at most this much ab
 
 # DESIGN
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach lef [list sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 $::env(LOG_SRAM)] {
     read_lef $platform/lef/$lef.lef
 }
 set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $libraries/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $libraries/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-read_liberty $libraries/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $libraries/sg13g2_sram/lib/$::env(LOG_SRAM)_typ_1p20V_25C.lib
 read_def $::env(FLOORPLAN_DEF)
 
 set block [ord::get_db_block]

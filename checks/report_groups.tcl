@@ -3,9 +3,9 @@
 set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
 set corner_views [dict create \
-    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C} \
-    typical {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C} \
-    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}]
+    slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C $::env(LOG_SRAM)_slow_1p08V_125C] \
+    typical [list sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C $::env(LOG_SRAM)_typ_1p20V_25C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C $::env(LOG_SRAM)_fast_1p32V_m55C]]
 lassign [dict get $corner_views $corner] cells pads macro
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$pads.lib

@@ -130,7 +130,7 @@ reports:
 	@$(group_sessions)
 	@rm -f $(REPORTS_DIR)/latency.rpt; \
 	if [ ! -f $(LATENCY_LOG) ]; then \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-latency > $(REPORTS_DIR)/sim_latency.log 2>&1; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LATENCY_SIM) > $(REPORTS_DIR)/sim_latency.log 2>&1; \
 	fi; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-latency > $(REPORTS_DIR)/latency.log 2>&1; \
 	{ echo "Lane capture to site flag at the north pins, from the latency check"; \

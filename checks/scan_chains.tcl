@@ -241,7 +241,7 @@ if {[info exists ::env(SCAN_LENGTHS)]} {
     set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
     read_liberty $libraries/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     read_liberty $libraries/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-    read_liberty $libraries/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty $libraries/sg13g2_sram/lib/$::env(LOG_SRAM)_typ_1p20V_25C.lib
     read_verilog $::env(SCAN_NETLIST)
     link_design collagen_chip
 

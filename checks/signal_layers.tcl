@@ -5,7 +5,7 @@ set listed 10                          ;# shapes listed in the report
 
 # DESIGN
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach lef [list sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 $::env(LOG_SRAM)] {
     read_lef $platform/lef/$lef.lef
 }
 read_def $::env(ROUTED_DEF)

@@ -2,8 +2,8 @@
 set libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CHECK_CORNER)
 set corner_views [dict create \
-    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C} \
-    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}]
+    slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C $::env(LOG_SRAM)_slow_1p08V_125C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C $::env(LOG_SRAM)_fast_1p32V_m55C]]
 foreach folder {sg13g2_stdcell sg13g2_io sg13g2_sram} view [dict get $corner_views $corner] {
     read_liberty $libraries/$folder/lib/$view.lib
 }

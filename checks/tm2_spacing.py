@@ -22,7 +22,10 @@ def load(path):
         lefdef.read_lef_with_def = False
         lefdef.lef_files = [os.path.join(platform, "lef", name + ".lef") for name in
                             ("sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70",
-                             "RM_IHPSG13_1P_512x64_c2_bm_bist")]
+                             os.environ["LOG_SRAM"])]
+        missing = [name for name in lefdef.lef_files if not os.path.isfile(name)]
+        if missing:
+            raise RuntimeError(f"no LEF {missing[0]}")
         options.lefdef_config = lefdef
     layout.read(path, options)
     return layout

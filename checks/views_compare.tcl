@@ -20,7 +20,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
 if {$side eq "flat"} {
     read_verilog $::env(VIEWS_NETLIST)
     link_design $top
-    read_sdc $::env(VIEWS_SDC)
+    foreach sdc $::env(VIEWS_SDC) {
+        read_sdc $sdc
+    }
     read_spef $::env(VIEWS_SPEF)
 } else {
     # CORNER OF THE MODELS

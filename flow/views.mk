@@ -9,7 +9,7 @@ VIEWS_PYTHON = $(CHECK_PYTHON)
 
 FINAL_DEF ?= $(FINAL_DIR)/$(TOP).def
 PLATFORM_HOME = $(FLOW_HOME)/platforms/ihp-sg13g2
-VIEWS_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEWS_SRAM = $(LOG_SRAM)
 VIEWS_LEFS = $(addprefix $(PLATFORM_HOME)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $(VIEWS_SRAM).lef)
 
 # CORNERS
@@ -72,7 +72,7 @@ $(VIEWS_LEF) $(VIEWS_NETLIST_PG) &: $(FINAL_DEF) flow/views_abstract.tcl flow/vi
 # in the output delays, and both carry the SDC's derates.
 $(VIEWS_WORK)/model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -h -v '^ *set_driving_cell' $(FUNC_SDC) > $@
 
 define views_model_rule
 $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1)_early.lib &: $(VIEWS_WORK)/model.sdc $(FINAL_NETLIST) \
@@ -196,7 +196,7 @@ views-compare: $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(call views_compare_la
 	@$(foreach corner,$(VIEWS_COMPARE_CORNERS),\
 	    $(call check_session,flat_$(corner),views compare flat $(call views_corner_name,$(corner)),VIEWS_SIDE=flat VIEWS_CORNER=$(call views_corner_name,$(corner)) \
 	        VIEWS_LIBERTY="$(call views_liberty,$(corner))" VIEWS_NETLIST=$(FINAL_NETLIST) VIEWS_TOP=$(TOP) \
-	        VIEWS_SDC=$(FUNC_SDC) VIEWS_SPEF=$(PARASITICS_DIR)/$(corner).spef \
+	        VIEWS_SDC="$(FUNC_SDC)" VIEWS_SPEF=$(PARASITICS_DIR)/$(corner).spef \
 	        VIEWS_RESULTS=$(CHECKS_DIR)/flat_$(corner).txt $(VIEWS_STA) checks/views_compare.tcl); \
 	    $(call check_session,compare_$(corner),views compare $(call views_corner_name,$(corner)),VIEWS_SIDE=model VIEWS_CORNER=$(call views_corner_name,$(corner)) \
 	        VIEWS_LIBERTY=$(PLATFORM_HOME)/lib/sg13g2_stdcell_$(corner).lib \
