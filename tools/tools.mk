@@ -53,7 +53,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(RING_LIBERTY)
 EQ_SOURCES = $(RTL_LIST) $(RTL_FILES) tools/tools.mk
 
 $(EQ_DIR)/reference.sha256: FORCE
-	$(call content_stamp,sha256sum $(EQ_SOURCES) && echo "top $(TOP) parameters $(SYNTH_PARAMETERS)" && $(GATESYN) --version)
+	$(call content_stamp,sha256sum $(EQ_SOURCES) && echo "top $(TOP) parameters $(SYNTH_PARAMETERS) sram $(LOG_SRAM)" && $(GATESYN) --version)
 
 $(EQ_DIR)/in/reference.v: $(EQ_DIR)/reference.sha256 $(RING_LIBERTY)
 	@mkdir -p $(EQ_DIR)/in
@@ -70,7 +70,7 @@ $(EQ_DIR)/passed: $(EQ_DIR)/in/reference.v $(EQ_DIR)/netlist.sha256
 	python3 tools/eqcheck/prepare_netlist.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(RING_LIBERTY) $(EQ_DIR)/in/sg13g2_io_ring.lib
-	sed -e 's|@PDK_LIBS@|$(PDK_LIBS)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck/collagen.yaml > $(EQ_DIR)/job.yaml
+	sed -e 's|@PDK_LIBS@|$(PDK_LIBS)|g' -e 's|@SRAM@|$(LOG_SRAM)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck/collagen.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > check.log 2>&1; \
 	    status=$$?; tail -n 5 check.log; echo "exit code $$status"; test $$status -eq 0
 	cp $(EQ_DIR)/check.log $@
