@@ -33,7 +33,7 @@ EQ_DIR := $(DESIGN_DIR)/eq
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/collagen.toml
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 
 include tools/tools.mk
@@ -48,10 +48,12 @@ include checks/masks.mk
 include checks/scan_reach.mk
 include eco/function.mk
 include deep/function.mk
+include deep/layout.mk
+include deep/checks.mk
 include deep/formal.mk
 include deep/verify.mk
 
-.PHONY: synth eq layout formal ci ci-function ci-functions ci-early signoff signoff-base signoff-eco eco-handoff
+.PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep signoff signoff-base signoff-eco signoff-deep eco-handoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,8 +71,11 @@ layout: $(LAYOUT)
 # signed off on its own, side by side with the base: its configuration, the own checks on its
 # layout with the ECO's tables, their bad inputs, the mask list against the base and the scan
 # reach of the log writer.
+#
+# The deep-log part of release 2.0 is built from its own sources to GDS and signed off beside
+# them under its own configuration, with every own check, its bad inputs and its proofs.
 signoff: layout pad-order
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco
+	$(MAKE) --no-print-directory -j 3 signoff-base signoff-eco signoff-deep
 
 signoff-base:
 	status=0; \
@@ -91,6 +96,15 @@ signoff-eco: eco-source eco-synth eco-layout
 	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks-faults $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k mask-list scan-reach mask-list-fault scan-reach-fault CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
+	exit $$status
+
+signoff-deep: deep-layout
+	status=0; \
+	$(MAKE) --no-print-directory pad-order $(DEEP_CHECK_ARGS) || status=1; \
+	signoff run $(DEEP_SIGNOFF_CONFIG) $(DEEP_SIGNOFF_VARS) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)_deep || status=1; \
+	$(MAKE) --no-print-directory deep-checks || status=1; \
+	$(MAKE) --no-print-directory -k deep-checks-faults || status=1; \
+	$(MAKE) --no-print-directory -k deep-formal deep-formal-faults site-off-formal site-off-formal-faults || status=1; \
 	exit $$status
 
 # Hand-off views and reports of the ECO layout, as make views views-compare reports give the base's.
@@ -186,11 +200,19 @@ ci-eq: place
 	@$(MAKE) --no-print-directory eq || { grep -q '^eq ' signoff/pending \
 	    && echo "ci-eq: failed, and listed in signoff/pending: $$(grep '^eq ' signoff/pending)"; }
 
-# The function checks of the base and of the ECO configuration run side by side.
+# The function checks of the base, the ECO and the deep-log configuration run side by side.
 ci-functions:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-eco-function SIGNOFF_JOBS=6
+	$(MAKE) --no-print-directory -j 3 ci-function ci-eco-function ci-deep-function SIGNOFF_JOBS=5
 
-ci: ci-functions sim formal formal-faults place ci-eq ci-early
+# The deep-log part's bench in the simulator, its proofs, its flow through placement with
+# equivalence of the placed netlist, the early sign-off run and the floorplan checks.
+ci-deep: deep-sim deep-formal deep-formal-faults site-off-formal site-off-formal-faults deep-place
+	$(MAKE) --no-print-directory eq $(DEEP_LAYOUT_ARGS)
+	signoff run $(DEEP_SIGNOFF_CONFIG) $(DEEP_SIGNOFF_VARS) --early $(DEEP_BUILD)/place/$(TOP).def \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_deep_early
+	$(MAKE) --no-print-directory deep-checks-ci
+
+ci: ci-functions sim formal formal-faults place ci-eq ci-early ci-deep
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
 	@echo "ci: every step passed or is listed in signoff/pending"

@@ -253,6 +253,44 @@ while {[llength $queue] > 0} {
 
 set divider_root [output_net [$block findInst u_core.u_out_stage.u_div_mux.u_cell]]
 set edge [inversions [$delay_input getNet] $divider_root]
+
+# The clk_div reset synchronizer otherwise stays on a leaf of the builder, which the log port
+# leaves run 0.4 to 0.5 ns behind, and nothing balances the two. With CLOCK_DIV_MATCHED its
+# registers join the log port leaves like every other clk_div register. They are placed beside
+# the nearest log port register first, since a leaf stands at the middle of its registers and
+# the synchronizer lies about 1,000 um south of the north pads.
+if {$::env(CLOCK_DIV_MATCHED)} {
+    set port_registers [lmap sink $sinks {$sink getInst}]
+    set queue [list $divider_root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                lappend queue [output_net $inst]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"
+                && [lsearch -exact $sinks $iterm] < 0} {
+                lassign [$inst getLocation] x y
+                set nearest ""
+                foreach other $port_registers {
+                    lassign [$other getLocation] other_x other_y
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $other_x $other_y]
+                    }
+                }
+                $inst setLocation [lindex $nearest 1] [expr {[lindex $nearest 2] - 2 * [[$inst getMaster] getHeight]}]
+                $inst setPlacementStatus PLACED
+                lappend sinks $iterm
+                utl::info FLW 867 "[$inst getName] joins the log port leaves of clk_div, moved [format %.0f [expr {[lindex $nearest 0] / $dbu}]] um."
+            }
+        }
+    }
+}
 foreach sink $sinks {
     if {[inversions [$sink getNet] $divider_root] != $edge} {
         utl::error FLW 858 "[[$sink getInst] getName] is clocked on the other edge of clk_div."
@@ -326,5 +364,19 @@ foreach point $points {
     incr y [lindex $point 1]
 }
 $driver setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points] - 6 * $dbu}]
+
+# The builder leaves the cell above the common driver where its own tree wanted it, up to
+# 830 um away, and that wire set how late the log port leaves ran. With CLOCK_DIV_MATCHED it
+# stands beside the common driver, so the long wire is driven by the cell above it instead.
+if {$::env(CLOCK_DIV_MATCHED)} {
+    set upper [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$upper ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$upper getInst] getMaster] getName]]} {
+        set upper [$upper getInst]
+        lassign [$driver getLocation] x y
+        $upper setLocation [expr {$x - [[$upper getMaster] getWidth]}] $y
+        $upper setPlacementStatus PLACED
+        utl::info FLW 868 "Moved [$upper getName] beside the common driver [$driver getName]."
+    }
+}
 utl::info FLW 854 "clk_div: $groups log port leaves on [llength $branches] branches under [$common getName], fanout [expr {[llength [$common getITerms]] - 1}]."
 detailed_placement

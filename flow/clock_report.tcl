@@ -4,7 +4,9 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE_DB)
-read_sdc $::env(LAYOUT_TIMING_SDC)
+foreach sdc $::env(LAYOUT_TIMING_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 # A routed design is extracted. The bond pads join their pads by overlap alone, which the

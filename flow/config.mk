@@ -16,7 +16,12 @@ export OR_SEED = 7
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+# The log's SRAM is the one macro that the netlist instantiates, else the one that the part's
+# make names.
+SRAM := $(or $(shell sed -n 's/^ *\(RM_IHPSG13_[A-Za-z0-9_]*\) .*/\1/p' $(SYNTH_NETLIST_FILES) 2>/dev/null | sort -u),$(LOG_SRAM))
+ifneq ($(words $(SRAM)),1)
+  $(error the netlist holds no single SRAM macro but "$(SRAM)")
+endif
 IO_LIB = $(PLATFORM_DIR)/lib/sg13g2_io
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
@@ -40,9 +45,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
-# Die and core follow from the pad row and the utilization in outline.tcl.
-export DIE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl die)
-export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core)
+# Die and core follow from the pad row, the macro's size and the utilization in outline.tcl.
+# The placed cell area at RTL freeze is set for each part; this is the standard part's.
+export LAYOUT_CELL_AREA ?= 615357.0
+export LAYOUT_SRAM_LEF := $(FLOW_HOME)/platforms/$(PLATFORM)/lef/$(SRAM).lef
+export DIE_AREA := $(shell LAYOUT_SRAM_LEF=$(LAYOUT_SRAM_LEF) LAYOUT_CELL_AREA=$(LAYOUT_CELL_AREA) tclsh $(FLOW_DIR)/outline.tcl die)
+export CORE_AREA := $(shell LAYOUT_SRAM_LEF=$(LAYOUT_SRAM_LEF) LAYOUT_CELL_AREA=$(LAYOUT_CELL_AREA) tclsh $(FLOW_DIR)/outline.tcl core)
 
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_touch.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
@@ -92,6 +100,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 # after the constraints have been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC := $(SDC_FILE)
+
+# With CLOCK_DIV_MATCHED = 1, every clk_div register hangs on the matched log port leaves, and
+# the tree cell above their common driver stands beside it (clock_leaves.tcl). The standard
+# part keeps the builder's leaf for the clk_div reset synchronizer, so its layout is unchanged.
+export CLOCK_DIV_MATCHED ?= 0
 
 # Hold into the SRAM inputs needs a margin, because their hold time is about 1 ns at slow.
 export HOLD_SLACK_MARGIN = 0.1

@@ -1,6 +1,7 @@
 LAYOUT_BUILD ?= $(DESIGN_DIR)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FLOW_SDC)
+LAYOUT_SDC_INPUTS ?= $(LAYOUT_SDC)
 LAYOUT_TIMING_SDC ?= constraints/collagen_func.sdc
 LAYOUT_CONFIG := flow/config.mk
 LAYOUT_VIEWER ?= openroad
@@ -57,8 +58,9 @@ layout-tool:
 layout_settings = awk '/^\# $(1)$$/ { keep = 1; next } /^\# [A-Z][A-Z ]*$$/ { keep = 0 } keep' $(LAYOUT_CONFIG)
 
 $(LAYOUT_STAMPS)/floorplan.sha256: $(LAYOUT_NETLIST) FORCE
-	$(call content_stamp,sha256sum $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS) && \
-	    $(call layout_settings,DESIGN) | sha256sum && $(call layout_settings,FLOORPLAN) | sha256sum)
+	$(call content_stamp,sha256sum $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS) $(FLOORPLAN_SCRIPTS) && \
+	    $(call layout_settings,DESIGN) | sha256sum && $(call layout_settings,FLOORPLAN) | sha256sum && \
+	    echo "cell area at freeze $(LAYOUT_CELL_AREA)")
 
 $(LAYOUT_STAMPS)/place.sha256: $(LAYOUT_STAMPS)/floorplan.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum $(PLACE_SCRIPTS) && $(call layout_settings,PLACE) | sha256sum)
@@ -107,7 +109,7 @@ $(PLACE_DB): $(LAYOUT_STAMPS)/place.sha256 | $(FLOORPLAN_DB) layout-tool
 place: $(PLACE_DB)
 
 $(PLACE_TIMING): $(LAYOUT_STAMPS)/place_timing.sha256 | $(PLACE_DB) layout-tool
-	LAYOUT_TIMING_SDC=$(abspath $(LAYOUT_TIMING_SDC)) LAYOUT_REPORT=$(abspath $@) $(call LAYOUT_RUN,flow/place_timing.tcl)
+	LAYOUT_TIMING_SDC="$(abspath $(LAYOUT_TIMING_SDC))" LAYOUT_REPORT=$(abspath $@) $(call LAYOUT_RUN,flow/place_timing.tcl)
 	@test -s $@
 
 place-timing: $(PLACE_TIMING)
@@ -133,7 +135,7 @@ $(CTS_DB): $(LAYOUT_STAMPS)/cts.sha256 | $(PLACE_DB) layout-tool
 	rm -f $@ $(LAYOUT_RESULTS)/4_*
 	$(LAYOUT_FLOW) do-cts
 	for corner in slow fast; do \
-	    LAYOUT_TIMING_SDC=$(abspath $(LAYOUT_TIMING_SDC)) LAYOUT_STAGE_DB=4_cts.odb LAYOUT_CORNER=$$corner LAYOUT_REPORT=$(abspath $(@D))/clocks_$$corner.rpt \
+	    LAYOUT_TIMING_SDC="$(abspath $(LAYOUT_TIMING_SDC))" LAYOUT_STAGE_DB=4_cts.odb LAYOUT_CORNER=$$corner LAYOUT_REPORT=$(abspath $(@D))/clocks_$$corner.rpt \
 	        $(call LAYOUT_RUN,flow/clock_report.tcl) || exit 1; \
 	done
 	cp $(LAYOUT_RESULTS)/4_cts.odb $@
@@ -151,7 +153,7 @@ $(ROUTE_DB): $(LAYOUT_STAMPS)/route.sha256 | $(CTS_DB) layout-tool
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	LAYOUT_REPORT=$(abspath $(@D))/route.rpt $(call LAYOUT_RUN,flow/route_check.tcl)
 	for corner in slow fast; do \
-	    LAYOUT_TIMING_SDC=$(abspath $(LAYOUT_TIMING_SDC)) LAYOUT_STAGE_DB=5_route.odb LAYOUT_EXTRACT=1 LAYOUT_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" LAYOUT_CORNER=$$corner \
+	    LAYOUT_TIMING_SDC="$(abspath $(LAYOUT_TIMING_SDC))" LAYOUT_STAGE_DB=5_route.odb LAYOUT_EXTRACT=1 LAYOUT_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" LAYOUT_CORNER=$$corner \
 	        LAYOUT_REPORT=$(abspath $(@D))/timing_$$corner.rpt $(call LAYOUT_RUN,flow/clock_report.tcl) || exit 1; \
 	done
 	cp $(LAYOUT_RESULTS)/5_route.odb $@

@@ -16,10 +16,12 @@ namespace eval outline {
     variable ring_space 35.0
 
     # CORE AREA
+    # The log's SRAM and the placed cell area at RTL freeze are set for each part by its
+    # make (LAYOUT_SRAM_LEF, LAYOUT_CELL_AREA); the defaults are the standard part's.
     variable macro_count 8
-    variable macro_width 784.48
-    variable macro_height 191.34
-    variable cell_area 615357.0           ;# um2 of placed standard cells at RTL freeze
+    variable macro_lef [expr {[info exists ::env(LAYOUT_SRAM_LEF)] ? $::env(LAYOUT_SRAM_LEF) :
+        "$::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"}]
+    variable cell_area [expr {[info exists ::env(LAYOUT_CELL_AREA)] ? $::env(LAYOUT_CELL_AREA) : 615357.0}]
     variable utilization 0.53
 
     # MACRO ROWS
@@ -34,6 +36,14 @@ namespace eval outline {
     variable site_width 0.48
     variable row_height 3.78
     variable track_pitch_y 0.42
+
+    # MACRO SIZE
+    set lef [open $macro_lef]
+    set found [regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} [read $lef] -> macro_width macro_height]
+    close $lef
+    if {!$found} {
+        error "$macro_lef has no SIZE line"
+    }
 
     # DERIVED SIZES
     proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
@@ -54,6 +64,11 @@ namespace eval outline {
     variable die_height [snap_up [expr {2 * $core_y + $core_height}] 1.0]
 
     variable corridor [expr {$core_width - 4 * $macro_width - 2 * $macro_pair_gap}]
+
+    # Lower edges of the two macro rows, the upper one a north band below the core's top and
+    # the lower one a datapath channel below that, both on the row grid.
+    variable hi_row [expr {$core_y + [snap_down [expr {$core_height - $north_band - $macro_height}] $row_height]}]
+    variable lo_row [expr {$core_y + [snap_down [expr {$hi_row - $datapath_channel - $macro_height - $core_y}] $row_height]}]
 }
 
 if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
@@ -66,8 +81,8 @@ if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
                 [expr {$outline::core_x + $outline::core_width}] [expr {$outline::core_y + $outline::core_height}]]
         }
         default {
-            foreach name {die_width die_height core_width core_height corridor} {
-                puts [format "%-12s %9.3f um" $name [set outline::$name]]
+            foreach name {macro_width macro_height cell_area die_width die_height core_width core_height corridor lo_row hi_row} {
+                puts [format "%-12s %12.3f" $name [set outline::$name]]
             }
         }
     }

@@ -33,8 +33,15 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # The SRAMs take their supplies on upright Metal4 pins (VDD! in the 39 um along the pin
 # edge, VDDARRAY! over the array, VSS! full height). Metal5 stripes cross them every 20 um
 # and reach up to the TopMetal1 straps. VDD stripes lie at 8 um and then every 40 um from
-# the lower edge, so one lands on VDD! in either orientation (8 um in R0, 168 um in MX).
-define_pdn_grid -name sram_grid -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -voltage_domains CORE \
+# the lower edge, so one lands on VDD! in either orientation and at either macro height (in
+# MX at 168 um for 191.34 um, at 328 um for 336.46 um).
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend sram_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name sram_grid -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
     -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 40.0 -spacing 18.0 -offset 8.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

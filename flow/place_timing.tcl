@@ -3,7 +3,9 @@ foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(LAYOUT_TIMING_SDC)
+foreach sdc $::env(LAYOUT_TIMING_SDC) {
+    read_sdc $sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] outline.tcl]
+
 namespace eval spare_islands {
     # BOX
     # Each island fills two rows of a box 84 sites wide, from its lower left corner.
@@ -27,53 +29,72 @@ namespace eval spare_islands {
         {buf     sg13g2_buf_4    1 {A low_2}}
         {flop_1  sg13g2_dfrbp_1  1 {CLK low_2 D low_2 RESET_B high}}
     }
+    variable reach 250.0                  ;# um from any row site to the nearest island centre
+
+    # ROW ANCHORS
+    # Island rows count from the core's lower edge, or from the first row clear of a macro
+    # row's halo (above the lower macros' pins for the channel, above the upper macros for
+    # the north band), so that they follow the macro height and the outline.
+    proc core_row {count} {
+        expr {$outline::core_y + $count * $outline::row_height}
+    }
+
+    proc clear_row {macro_top count} {
+        set first [outline::snap_up [expr {$macro_top + $outline::macro_halo - $outline::core_y}] $outline::row_height]
+        expr {$outline::core_y + $first + $count * $outline::row_height}
+    }
+
+    set lo_top [expr {$outline::lo_row + $outline::macro_height}]
+    set hi_top [expr {$outline::hi_row + $outline::macro_height}]
 
     # ISLANDS
-    # name and lower left corner in um. The grid covers the south band in two rows of eight,
-    # the datapath channel and the north band in rows of seven, so that every row site lies
-    # within 250 um of an island's centre. The last eight stand beside the capture registers
-    # of each lane, the lane step, the CSR and SPI target, the log writer and the drain.
-    variable islands {
-        south_a_0       540.96   461.16
-        south_a_1       952.32   461.16
-        south_a_2      1363.68   461.16
-        south_a_3      1775.04   461.16
-        south_a_4      2186.40   461.16
-        south_a_5      2597.76   461.16
-        south_a_6      3009.12   461.16
-        south_a_7      3420.48   461.16
-        south_b_0       540.96   676.62
-        south_b_1       952.32   676.62
-        south_b_2      1363.68   676.62
-        south_b_3      1775.04   676.62
-        south_b_4      2186.40   676.62
-        south_b_5      2597.76   676.62
-        south_b_6      3009.12   676.62
-        south_b_7      3420.48   676.62
-        channel_0       570.24  1062.18
-        channel_1      1040.16  1062.18
-        channel_2      1510.56  1062.18
-        channel_3      1980.48  1062.18
-        channel_4      2450.88  1062.18
-        channel_5      2921.28  1062.18
-        channel_6      3391.20  1062.18
-        north_0         570.24  1372.14
-        north_1        1040.16  1372.14
-        north_2        1510.56  1372.14
-        north_3        1980.48  1372.14
-        north_4        2450.88  1372.14
-        north_5        2921.28  1372.14
-        north_6        3391.20  1372.14
-        lane_rx0        810.72   374.22
-        lane_rx1       1692.00   374.22
-        lane_rx2       2571.84   374.22
-        lane_seq       3293.28   374.22
-        step           3106.08   487.62
-        csr_spi        2100.00   498.96
-        log_writer     2242.08  1054.62
-        drain          2139.84  1349.46
+    # name and lower left corner in um. The grid covers the south band in rows of eight, 57
+    # rows apart and as many as the band holds, the datapath channel and the north band in
+    # rows of seven, so that every row site lies within 250 um of an island's centre. The last
+    # eight stand beside the capture registers of each lane, the lane step, the CSR and SPI
+    # target, the log writer and the drain.
+    variable islands {}
+    set south_columns {540.96 952.32 1363.68 1775.04 2186.40 2597.76 3009.12 3420.48}
+    set band_columns {570.24 1040.16 1510.56 1980.48 2450.88 2921.28 3391.20}
+    set south_rows {}
+    for {set count 28} {[core_row [expr {$count + $rows}]] <= $outline::lo_row - $outline::macro_halo} {incr count 57} {
+        lappend south_rows [core_row $count]
     }
-    variable reach 250.0                  ;# um from any row site to the nearest island centre
+    foreach y $south_rows letter {a b c d e f} {
+        if {$y eq ""} {
+            break
+        }
+        foreach x $south_columns index {0 1 2 3 4 5 6 7} {
+            lappend islands south_${letter}_$index $x $y
+        }
+    }
+    foreach x $band_columns index {0 1 2 3 4 5 6} {
+        lappend islands channel_$index $x [clear_row $lo_top 17]
+    }
+    foreach x $band_columns index {0 1 2 3 4 5 6} {
+        lappend islands north_$index $x [clear_row $hi_top 6]
+    }
+    lappend islands \
+        lane_rx0    810.72 [core_row 5] \
+        lane_rx1   1692.00 [core_row 5] \
+        lane_rx2   2571.84 [core_row 5] \
+        lane_seq   3293.28 [core_row 5] \
+        step       3106.08 [core_row 35] \
+        csr_spi    2100.00 [core_row 38] \
+        log_writer 2242.08 [clear_row $lo_top 15] \
+        drain      2139.84 [clear_row $hi_top 0]
+
+    # CORRIDOR
+    # Beside tall lower macros the corridor's middle lies beyond reach of both the south band's
+    # last island row and the channel's, so it gets an island of its own there.
+    set corridor_x [expr {$outline::core_x + $outline::core_width / 2.0}]
+    set corridor_low [expr {[lindex $south_rows end] + $rows * $outline::row_height / 2.0}]
+    set corridor_high [expr {[clear_row $lo_top 17] + $rows * $outline::row_height / 2.0}]
+    set corridor_gap [expr {$corridor_x - [lindex $band_columns 3] - $width / 2.0}]
+    if {hypot($corridor_gap, ($corridor_high - $corridor_low) / 2.0) > $reach} {
+        set middle [expr {round((($corridor_low + $corridor_high) / 2.0 - $outline::core_y) / $outline::row_height) - 1}]
+        lappend islands corridor [outline::snap_down [expr {$corridor_x - $width / 2.0}] $outline::site_width] [core_row $middle]
+    }
 
     proc cell_name {island cell} {
         return spare_${island}_$cell
