@@ -11,7 +11,7 @@ DEEP_LAYOUT_NEEDS ?= deep-synth
 
 # Placed standard-cell area at the derivative's RTL freeze, um2, as the place stage's checks
 # report it. The core height follows from it and the macros in flow/outline.tcl.
-DEEP_CELL_AREA ?= 634441.0
+DEEP_CELL_AREA ?= 664718.0
 
 DEEP_LAYOUT_ARGS = LAYOUT_BUILD=$(DEEP_BUILD) DESIGN_DIR=$(DEEP_BUILD) LAYOUT_NETLIST=$(DEEP_LAYOUT_NETLIST) \
     LAYOUT_SDC=constraints/collagen_deep_flow.sdc \

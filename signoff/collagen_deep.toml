@@ -15,11 +15,11 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # OUTLINE
 # Width 4,002 um from the south pad row. The core height is (8 x 784.48 x 336.46 um2 of macros
-# + 634,441 um2 of placed cells at RTL freeze) / 0.53 / 3,291.36 um = 1,574.2 um, 1,576.26 um
-# on 417 rows, and the die height 2 x 355.32 um + 1,576.26 um = 2,287 um on the pad grid.
+# + 664,718 um2 of placed cells at RTL freeze) / 0.53 / 3,291.36 um = 1,591.5 um, 1,595.16 um
+# on 422 rows, and the die height 2 x 355.32 um + 1,595.16 um = 2,306 um on the pad grid.
 [[goal]]
 figure = "die_area_um2"
-max = 9152574                      # 4,002 x 2,287 um
+max = 9228612                      # 4,002 x 2,306 um
 
 # CORNERS
 # The pads have their own Liberty at each corner.
