@@ -599,6 +599,40 @@ slow and fast into build/collagen/reports/: every lane bit and edge against its
 clock, every log output against ``clk_out``, ``log_hold``'s setup and hold, the
 clock trees and the pin-level site-flag latency.
 
+Clock headroom
+--------------
+
+The core clock's bound is the ``log_hold`` round trip, in both parts.
+``clk_out`` leaves through its pad, the controller answers within 8.0 ns, and
+the answer must reach the beat registers before the next ``clk_out`` edge. The
+output skew report times that whole loop from the ``clk_core`` pin through the
+divider and both pads, and left 0.281 ns at slow on ``clk_out``'s 17.392 ns in
+release 1.1 (sign-off's own slack on the same endpoint is 3.553 ns, and we take
+the smaller figure). With the specification's uncertainty this allows
+``clk_out`` down to about 17.1 ns, so ``clk_core`` up to about 117 MHz. The
+bank read is the next bound of the standard part (0.432 ns at slow). In the
+deep-log part the bank read takes two cycles and no longer binds. A faster
+speed grade needs a drain port with a skid, which changes the function.
+
+Deep-log part
+-------------
+
+The deep-log part (release 2.0, ID 0x46434D03) has the standard part's ports,
+pad order, supplies, clocks, resets and drain timing. It differs in these
+points:
+
+* The log holds 4,096 records and LOG_LEVEL has 13 bits. Software takes the
+  capacity and the width from the ID register.
+* The die is 4,002 by 2,306 um. The south and north pads keep their places,
+  and the west and east rows keep their order on a taller edge. The pad
+  order with its coordinates is doc/pad_order_deep.csv.
+* LOG_SITE_OFF is on the scan chains and keeps its value in test mode, where
+  the log decision ignores it. After a scan test, write it again before a
+  run.
+* ``make deep-handoff`` builds its views and reports into
+  build/collagen_deep/views/ and build/collagen_deep/reports/, after
+  ``make signoff``.
+
 Known limits
 ------------
 
