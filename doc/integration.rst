@@ -623,8 +623,8 @@ points:
 
 * The log holds 4,096 records and LOG_LEVEL has 13 bits. Software takes the
   capacity and the width from the ID register.
-* The die is 4,002 by 2,306 um. The south and north pads keep their places,
-  and the west and east rows keep their order on a taller edge. The pad
+* The die is 4,002 by 2,306 um. The south and north pads keep their x
+  positions, and the west and east rows keep their order on a taller edge. The pad
   order with its coordinates is doc/pad_order_deep.csv.
 * LOG_SITE_OFF is on the scan chains and keeps its value in test mode, where
   the log decision ignores it. After a scan test, write it again before a
