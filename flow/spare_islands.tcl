@@ -56,9 +56,16 @@ namespace eval spare_islands {
     variable islands {}
     set south_columns {540.96 952.32 1363.68 1775.04 2186.40 2597.76 3009.12 3420.48}
     set band_columns {570.24 1040.16 1510.56 1980.48 2450.88 2921.28 3391.20}
+    # The south rows spread evenly over the band, as many as keep the band's corners within
+    # reach of the outer columns.
+    set band_top [expr {$outline::lo_row - $outline::macro_halo - $outline::core_y}]
+    set band_rows [expr {int(floor($band_top / $outline::row_height + 1e-9))}]
+    set edge_x [expr {[lindex $south_columns 0] + $width / 2.0 - $outline::core_x}]
+    set half_gap [expr {sqrt($reach * $reach - $edge_x * $edge_x)}]
+    set south_count [expr {int(ceil($band_top / (2.0 * $half_gap)))}]
     set south_rows {}
-    for {set count 28} {[core_row [expr {$count + $rows}]] <= $outline::lo_row - $outline::macro_halo} {incr count 57} {
-        lappend south_rows [core_row $count]
+    for {set count 0} {$count < $south_count} {incr count} {
+        lappend south_rows [core_row [expr {round($band_rows * ($count + 0.5) / $south_count)}]]
     }
     foreach y $south_rows letter {a b c d e f} {
         if {$y eq ""} {
