@@ -13,11 +13,17 @@ DEEP_LAYOUT_NEEDS ?= deep-synth
 # report it. The core height follows from it and the macros in flow/outline.tcl.
 DEEP_CELL_AREA ?= 664718.0
 
+# Settings of the part's own: matched clk_div leaves (runs/deep_layout.rst), and a larger hold
+# margin, since the write data to the far banks lost about 0.08 ns of hold at sign-off (0.17 ns
+# in the layout's own extraction) from the tree's estimate to the routed layout (run 43).
+DEEP_PART_SETTINGS = CLOCK_DIV_MATCHED=1 HOLD_SLACK_MARGIN=0.2
+
 DEEP_LAYOUT_ARGS = LAYOUT_BUILD=$(DEEP_BUILD) DESIGN_DIR=$(DEEP_BUILD) LAYOUT_NETLIST=$(DEEP_LAYOUT_NETLIST) \
     LAYOUT_SDC=constraints/collagen_deep_flow.sdc \
     LAYOUT_SDC_INPUTS="constraints/collagen_deep_flow.sdc constraints/collagen_flow.sdc constraints/collagen_deep_func.sdc" \
     LAYOUT_TIMING_SDC="constraints/collagen_func.sdc constraints/collagen_deep_func.sdc" \
-    LOG_SRAM=$(DEEP_LAYOUT_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) CLOCK_DIV_MATCHED=1 \
+    LOG_SRAM=$(DEEP_LAYOUT_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) \
+    $(DEEP_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(DEEP_PART_SETTINGS)" \
     SYNTH_DIR=$(DEEP_BUILD)/synth RING_LIBERTY=$(DEEP_BUILD)/lib/sg13g2_io_ring.lib \
     RTL_LIST=$(DEEP_LAYOUT_SOURCE)/rtl/files.f \
     RTL_FILES="$$(sed -e 's://.*$$::' -e 's:\#.*$$::' $(DEEP_LAYOUT_SOURCE)/rtl/files.f 2>/dev/null | \

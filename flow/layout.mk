@@ -72,7 +72,8 @@ $(LAYOUT_STAMPS)/congestion.sha256: $(LAYOUT_STAMPS)/place.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum flow/congestion.tcl flow/route_layers.tcl flow/picture.tcl)
 
 $(LAYOUT_STAMPS)/cts.sha256: $(LAYOUT_STAMPS)/place.sha256 FORCE
-	$(call content_stamp,cat $< && sha256sum $(CTS_SCRIPTS) $(LAYOUT_TIMING_SDC) && $(call layout_settings,CTS) | sha256sum)
+	$(call content_stamp,cat $< && sha256sum $(CTS_SCRIPTS) $(LAYOUT_TIMING_SDC) && $(call layout_settings,CTS) | sha256sum && \
+	    echo "part settings $(LAYOUT_PART_SETTINGS)")
 
 $(LAYOUT_STAMPS)/route.sha256: $(LAYOUT_STAMPS)/cts.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum $(ROUTE_SCRIPTS) && $(call layout_settings,ROUTE) | sha256sum)
