@@ -13,10 +13,8 @@ DEEP_LAYOUT_NEEDS ?= deep-synth
 # report it. The core height follows from it and the macros in flow/outline.tcl.
 DEEP_CELL_AREA ?= 664718.0
 
-# Settings of the part's own: matched clk_div leaves (runs/deep_layout.rst), and a larger hold
-# margin, since the write data to the far banks lost about 0.08 ns of hold at sign-off (0.17 ns
-# in the layout's own extraction) from the tree's estimate to the routed layout (run 43).
-DEEP_PART_SETTINGS = CLOCK_DIV_MATCHED=1 HOLD_SLACK_MARGIN=0.2
+# Settings of the part's own: matched clk_div leaves (runs/deep_layout.rst).
+DEEP_PART_SETTINGS = CLOCK_DIV_MATCHED=1
 
 DEEP_LAYOUT_ARGS = LAYOUT_BUILD=$(DEEP_BUILD) DESIGN_DIR=$(DEEP_BUILD) LAYOUT_NETLIST=$(DEEP_LAYOUT_NETLIST) \
     LAYOUT_SDC=constraints/collagen_deep_flow.sdc \
