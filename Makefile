@@ -46,6 +46,7 @@ include flow/views.mk
 include flow/eco_layout.mk
 include checks/masks.mk
 include checks/scan_reach.mk
+include checks/ir_burst.mk
 include eco/function.mk
 include deep/function.mk
 include deep/layout.mk
@@ -104,6 +105,7 @@ signoff-deep: deep-layout
 	signoff run $(DEEP_SIGNOFF_CONFIG) $(DEEP_SIGNOFF_VARS) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)_deep || status=1; \
 	$(MAKE) --no-print-directory deep-checks || status=1; \
 	$(MAKE) --no-print-directory -k deep-checks-faults || status=1; \
+	$(MAKE) --no-print-directory -k check-ir-burst check-ir-burst-fault deep-scan-reach deep-scan-reach-fault $(DEEP_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k deep-formal deep-formal-faults site-off-formal site-off-formal-faults || status=1; \
 	exit $$status
 

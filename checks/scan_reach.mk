@@ -31,3 +31,30 @@ scan-reach-fault: $(SCAN_REACH_CASE)
 	@$(call expect_miss,scan-reach,SCAN_REACH_NETLIST=$(SCAN_REACH_CASE),MISS spare_csr_spi_flop_0 is not held in reset while test_mode is 1)
 
 .PHONY: scan-reach scan-reach-fault
+
+# DEEP-LOG PART
+# The LOG_SITE_OFF registers are scan flops on the chains, and test_mode masks them at the log
+# decision, so the netlist has no connection or exclusion table. Each register must reach no
+# counted register in capture.
+SCAN_REACH_DEEP_NETLIST ?= $(FINAL_NETLIST)
+SCAN_REACH_MASKED = u_core.u_csr.log_site_off
+
+deep-scan-reach:
+	@$(call check_session,scan_reach,scan_reach,PYTHONDONTWRITEBYTECODE=1 $(CHECK_PYTHON) checks/scan_reach.py \
+	    $(SCAN_REACH_DEEP_NETLIST) --liberty $(SCAN_REACH_LIBERTY) --masked $(SCAN_REACH_MASKED) \
+	    --faults $(CHECKS_DIR)/scan_reach_faults.csv --seed $(SCAN_REACH_SEED) --threads $(THREADS))
+	@$(call check_verdict,scan_reach,scan_reach)
+
+# The same netlist with the mask cut: the gates where test_mode meets the registers' fan-out
+# get its functional value, so capture sees the scanned LOG_SITE_OFF in the log decision.
+SCAN_REACH_UNMASKED = $(CHECKS_DIR)/faults/scan_reach_unmasked.v
+
+$(SCAN_REACH_UNMASKED): $(SCAN_REACH_DEEP_NETLIST)
+	@mkdir -p $(@D)
+	@PYTHONDONTWRITEBYTECODE=1 $(CHECK_PYTHON) checks/scan_reach.py $< --liberty $(SCAN_REACH_LIBERTY) \
+	    --masked $(SCAN_REACH_MASKED) --write-unmasked $@ || { rm -f $@; exit 1; }
+
+deep-scan-reach-fault: $(SCAN_REACH_UNMASKED)
+	@$(call expect_miss,deep-scan-reach,SCAN_REACH_DEEP_NETLIST=$(SCAN_REACH_UNMASKED),MISS $(SCAN_REACH_MASKED).0.[^ ]* reaches the log decision in capture while test_mode is 1)
+
+.PHONY: deep-scan-reach deep-scan-reach-fault

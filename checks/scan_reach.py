@@ -19,6 +19,7 @@ REGISTERS = re.compile(r"u_core\.u_log_writer\.(write_pointer|write_enable|write
 CAPTURE = {"test_mode": 1, "scan_en": 0}
 SCAN_INPUTS = [f"{lane}_data[{bit}]" for lane in ("rx0", "rx1", "rx2", "seq") for bit in range(4)]
 LATCH = re.compile(r"^sg13g2_dl[hl]")
+CONSTANTS = {"1'b0": 0, "1'b1": 1}
 SOLVER_SECONDS = 120
 CROSS_CHECK = 40
 
@@ -124,6 +125,8 @@ def capture_value(netlist, net):
 
 
 def pad_value(netlist, net):
+    if net in CONSTANTS:
+        return CONSTANTS[net]
     if net in netlist.driver:
         name, _ = netlist.driver[net]
         cell, connections = netlist.instances[name]
@@ -137,6 +140,118 @@ def clear_pin(netlist, cell):
     if not match:
         return None, None
     return match.group(2), 0 if (match.group(1) or match.group(3)) else 1
+
+
+# TEST MODE MASK
+# Registers on the chains that test_mode masks at the log decision. In capture their value must
+# not reach a counted register: the solver looks for a pattern of the other sources for which
+# the two values of the register give different D inputs.
+def masked_registers(netlist, prefix):
+    pattern = re.compile(re.escape(prefix) + r"\[\d+\]")
+    return sorted(name for name in netlist.instances if pattern.match(name))
+
+
+def register_outputs(netlist, register):
+    cell, connections = netlist.instances[register]
+    pins = netlist.liberty.get(cell, {}).get("pins", {})
+    return {net: int(pins.get(pin, {}).get("function") == "IQN") for pin, net in connections.items()
+            if netlist.direction(cell, pin) == "output"}
+
+
+def forward_cone(netlist, start_nets):
+    seen, stack = set(), list(start_nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, _ in netlist.loads.get(net, []):
+            if netlist.is_comb(netlist.instances[load][0]):
+                stack.append(netlist.output_net(load))
+    return seen
+
+
+def reaches_decision(netlist, register, decision_nets):
+    outputs = register_outputs(netlist, register)
+    forward = forward_cone(netlist, outputs)
+    points = sorted(forward & decision_nets)
+    if not points:
+        return "unsat", 0
+    cells, sources = netlist.fanin(points)
+    circuit = Circuit(netlist, cells)
+    formula = Formula()
+    literals = {}
+
+    def literal(net, copy):
+        key = (net, copy if net in forward else 0)
+        if key not in literals:
+            value = pad_value(netlist, net) if net in sources else None
+            if net in outputs:
+                literals[key] = formula.constant(copy ^ outputs[net])
+            elif value is not None:
+                literals[key] = formula.constant(value)
+            else:
+                literals[key] = formula.new()
+        return literals[key]
+
+    for copy in (0, 1):
+        for name in circuit.order:
+            if copy and circuit.net_of_cell[name] not in forward:
+                continue
+            cell, connections = netlist.instances[name]
+            output, inputs, _, table = netlist.function(cell)
+            formula.gate(table, [literal(connections[pin], copy) for pin in inputs], literal(connections[output], copy))
+    differences = []
+    for net in points:
+        difference = formula.new()
+        formula.clauses.extend([[-difference, literal(net, 0), literal(net, 1)],
+                                [-difference, -literal(net, 0), -literal(net, 1)]])
+        differences.append(difference)
+    formula.clauses.append(differences)
+    return solve(formula, SOLVER_SECONDS)[0], len(points)
+
+
+# The bad input of the mask: every gate where a buffered or inverted copy of test_mode meets
+# the masked registers' fan-out has that input tied to its functional value, so the decision
+# sees the registers in capture as it does in functional mode.
+def write_unmasked(netlist, prefix, netlist_path, output_path):
+    port_nets = {}
+    stack = [(connections["p2c"], 0) for cell, connections in netlist.instances.values()
+             if cell == "sg13g2_IOPadIn" and connections.get("pad") == "test_mode"]
+    while stack:
+        net, inverted = stack.pop()
+        if net in port_nets:
+            continue
+        port_nets[net] = inverted
+        for load, _ in netlist.loads.get(net, []):
+            cell = netlist.instances[load][0]
+            if netlist.is_comb(cell) and len(netlist.function(cell)[1]) == 1:
+                stack.append((netlist.output_net(load), inverted ^ (1 - netlist.function(cell)[3][(1,)])))
+    registers = masked_registers(netlist, prefix)
+    forward = forward_cone(netlist, [net for register in registers for net in register_outputs(netlist, register)])
+    ties = {}
+    for net, inverted in port_nets.items():
+        for load, pin in netlist.loads.get(net, []):
+            cell = netlist.instances[load][0]
+            if netlist.is_comb(cell) and len(netlist.function(cell)[1]) > 1 and netlist.output_net(load) in forward:
+                ties[load] = (pin, net, inverted)
+    if not registers or not ties:
+        raise ValueError(f"no gate where test_mode meets the fan-out of {prefix} in {netlist_path}")
+    text = open(netlist_path).read()
+    for name, (pin, net, inverted) in sorted(ties.items()):
+        escaped = name if re.fullmatch(r"\w+", name) else "\\" + name + " "
+        match = re.search(r"^\s*\w+\s+%s\s*\(" % re.escape(escaped), text, re.M)
+        if not match:
+            raise ValueError(f"no instance {name} in {netlist_path}")
+        start, end = match.start(), text.index(");", match.start())
+        escaped_net = "\\" + net + " " if not re.fullmatch(r"\w+", net) else net
+        body, count = re.subn(r"\.%s\(%s\s*\)" % (pin, re.escape(escaped_net)), f".{pin}(1'b{inverted})", text[start:end])
+        if count != 1:
+            raise ValueError(f"cannot tie {name}/{pin} in {netlist_path}")
+        text = text[:start] + body + text[end:]
+    with open(output_path, "w") as handle:
+        handle.write(text)
+    return sorted(f"{name}/{pin} tied to {inverted}" for name, (pin, net, inverted) in ties.items())
 
 
 # TABLES
@@ -369,19 +484,81 @@ def fault_name(fault):
     return f"{fault[0]}/{fault[1]} s-a-{fault[2]}"
 
 
+def check_mask(netlist, arguments, decision_nets, lines, misses):
+    registers = masked_registers(netlist, arguments.masked)
+    if len(registers) != arguments.masked_count:
+        misses.append(f"MISS {len(registers)} registers {arguments.masked}[*] in the netlist, not {arguments.masked_count}")
+    for register in registers:
+        if not netlist.is_scan_flop(register):
+            misses.append(f"MISS masked register {register} is not a scan flop")
+            continue
+        answer, points = reaches_decision(netlist, register, decision_nets)
+        if answer == "unsat":
+            lines.append(f"mask: {register} reaches no counted register in capture "
+                         f"({points} D inputs in its fan-out, solver)")
+        elif answer == "sat":
+            misses.append(f"MISS {register} reaches the log decision in capture while test_mode is 1 "
+                          f"({points} D inputs of counted registers in its fan-out, solver)")
+        else:
+            misses.append(f"MISS {register}: the solver did not decide whether it reaches the log decision")
+
+
+def masked_results(arguments, netlist, circuit, sources, observe, faults, structural, lines, misses):
+    case = Case("capture", "capture with test_mode = 1", netlist, circuit, sources, {}, observe, arguments.patterns,
+                arguments.seed)
+    case.run(faults, structural, arguments.batches, arguments.threads)
+    detected = case.count("detected")
+    lines.append("")
+    reasons = collections.Counter(status[1] for status in case.status.values() if status[0] != "detected")
+    found = collections.Counter(status[1] for status in case.status.values() if status[0] == "detected")
+    lines.append(f"case {case.title}: {detected} of {len(faults)} detected ("
+                 + ", ".join(f"{count} by {how}" for how, count in sorted(found.items())) + ")")
+    for reason, count in sorted(reasons.items(), key=lambda item: -item[1]):
+        lines.append(f"  {count:5d} {reason}")
+    if arguments.faults:
+        with open(arguments.faults, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["instance", "cell", "pin", "stuck_at", "net", "status", "reason"])
+            for fault in faults:
+                name, pin, stuck = fault
+                writer.writerow([name, netlist.instances[name][0], pin, stuck, netlist.instances[name][1][pin],
+                                 *case.status[fault]])
+    lines.append("")
+    for state in ("undecided", "missed"):
+        for fault in [fault for fault in faults if case.status[fault][0] == state][:10]:
+            misses.append(f"MISS {fault_name(fault)} {case.status[fault][1]}")
+    lines.append(f"cross-check: {case.cross_checked} faults detected by random patterns, "
+                 f"{case.cross_checked - len(case.disagree)} of them found by the solver too")
+    for fault in case.disagree:
+        misses.append(f"MISS {fault_name(fault)} is detected in simulation, but the solver finds no test")
+    lines.extend(misses)
+    summary = f"{detected} of {len(faults)} faults detected ({100 * detected / len(faults):.1f}%) with {arguments.masked} masked"
+    lines.append(f"scan_reach {'FAIL' if misses else 'PASS'}: {summary}" + (f", {len(misses)} misses" if misses else ""))
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--connections", required=True)
-    parser.add_argument("--exclusions", required=True)
+    parser.add_argument("--connections")
+    parser.add_argument("--exclusions")
+    parser.add_argument("--masked", help="registers on the chains that test_mode masks at the log decision")
+    parser.add_argument("--masked-count", type=int, default=4)
+    parser.add_argument("--write-unmasked", help="write the netlist with the test_mode mask cut, and stop")
     parser.add_argument("--faults", help="status of every fault, as CSV")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--batches", type=int, default=2)
     parser.add_argument("--seed", type=int, default=12)
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.write_unmasked:
+        netlist = Netlist(arguments.netlist, arguments.liberty)
+        for line in write_unmasked(netlist, arguments.masked, arguments.netlist, arguments.write_unmasked):
+            print(line)
+        return 0
+    if arguments.masked is None and not (arguments.connections and arguments.exclusions):
+        parser.error("a netlist without --masked needs its connection and exclusion tables")
     report_path = os.environ["CHECK_REPORT"]
     lines, misses = [], []
     try:
@@ -413,8 +590,13 @@ def check(arguments, lines, misses):
         misses.append(f"MISS scan enable net {net} is not 0 in capture")
 
     # tables
-    connection_rows = read_table(arguments.connections, ("instance", "pin", "net"))
-    exclusion_rows = read_table(arguments.exclusions, ("register", "reason"))
+    if arguments.masked is not None:
+        if arguments.connections or arguments.exclusions:
+            raise ValueError("a netlist with masked registers takes no connection or exclusion table")
+        connection_rows, exclusion_rows = [], []
+    else:
+        connection_rows = read_table(arguments.connections, ("instance", "pin", "net"))
+        exclusion_rows = read_table(arguments.exclusions, ("register", "reason"))
     for row in connection_rows:
         connections = instances.get(row["instance"], (None, {}))[1]
         if connections.get(row["pin"]) != row["net"]:
@@ -448,6 +630,8 @@ def check(arguments, lines, misses):
         if not netlist.is_scan_flop(name):
             misses.append(f"MISS counted register {name} is not a scan flop")
     cone_cells, _ = netlist.fanin(instances[name][1]["D"] for name in targets)
+    if arguments.masked is not None:
+        check_mask(netlist, arguments, {instances[name][1]["D"] for name in targets}, lines, misses)
     for spare in spares:
         if spare not in instances:
             misses.append(f"MISS spare {spare} of the connection table is not in the netlist")
@@ -503,6 +687,8 @@ def check(arguments, lines, misses):
         elif cell == "sg13g2_IOPadIn":
             port = connections.get("pad")
             sources[net] = ("constant", CAPTURE[port]) if port in CAPTURE else ("random", "port")
+        elif net in CONSTANTS:
+            sources[net] = ("constant", CONSTANTS[net])
         elif driver and driver[0] in excluded:
             function = netlist.liberty[cell]["pins"][driver[1]]["function"]
             if function not in ("IQ", "IQN"):
@@ -541,6 +727,10 @@ def check(arguments, lines, misses):
                                  else "no scan flop or output reached")
     region = {name: "cone" if name in cone_cells else "eco" for name in site_cells}
     lines.append(f"faults: {len(faults)} stuck-at faults on every pin of {len(site_cells)} cells, not collapsed")
+
+    if arguments.masked is not None:
+        masked_results(arguments, netlist, circuit, sources, observe, faults, structural, lines, misses)
+        return
 
     # cases
     cases = [Case("held", "(a) held in test mode", netlist, circuit, sources, held, observe, arguments.patterns,
