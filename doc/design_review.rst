@@ -516,6 +516,41 @@ interface document alone, as P1 to P5. Each row names the test or run that cover
        clk_core near 117 MHz in both parts. The bank read no longer binds in
        the deep-log part.
      - doc/integration.rst; sign-off slack of both parts
+   * - P1
+     - The plan left the all-fail burst outside the 3% static IR limit. From
+       an empty log one bank is written every core cycle for about 38 us, and
+       the macros draw about 25.5 mW at typical against 0.44 mW in the
+       workload, long enough for the grid to carry it as a static load.
+     - medium
+     - An own check computes the static drop of each rail with the burst's
+       activity on the routed layout, fed from the supply pads: the macros
+       written one cycle in four each with toggling data, and the logic at a
+       toggle rate of 0.2 per cycle from the inputs, which is about four times
+       the workload's logic power. It fails above 3%.
+     - ``make check-ir-burst`` and its two bad inputs (a limit far below the
+       drop, a supply pad taken out): 1.84% on VDD and 2.57% on VSS on the
+       deep-log layout, 1.62% and 1.95% on release 1.2's
+   * - P2
+     - The plan's spare coverage of 245.4 um cannot hold in the channel, whose
+       rows lie more than 70 um from the island row, and the band between the
+       lower macro columns is further than 250 um from any island.
+     - low
+     - The island rows follow the outline: south rows spread over the band as
+       many as keep its corners within reach, and an island in the corridor
+       beside the lower macro row. The first layout still had a band corner
+       252.2 um from an island, which the CI check found.
+     - ``make check-spares`` on the placed design in CI and after sign-off:
+       every row site within 245.4 um (run 44)
+   * - P3
+     - The plan describes ``VDD!`` as full height. Only 4 of its 68 Metal4
+       stripes are, and 64 reach 38.8 um from the pin edge, so a VDD stripe
+       must cross that band in both macro orientations.
+     - low
+     - The plan gives the pin geometry. The grid's Metal5 stripes start at
+       each macro row's edge, and one VDD stripe crosses each row's band (die y
+       1,362.6 and 1,581.6 um).
+     - sign-off ``grid`` and ``lvs`` on the deep-log layout; the stripe
+       positions read from the final DEF (run 44)
    * - P4
      - The 1024x64 macro adds ``A_BIST_ADDR[9]`` as well as ``A_ADDR[9]``. A
        wrapper patched from a pin list with only ``A_ADDR[9]`` leaves a
