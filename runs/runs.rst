@@ -280,3 +280,30 @@ compares them.
      - 0, with density and the extra rules
      - 682,906
      - `release 1.2 <release_1_2.rst>`_
+   * - deep-log part, provisional netlist, first outline (run 42)
+     - GDS; sign-off parasitics, slack, clocks, electrical and IR pass
+     - +0.276 (func, ``log_data[4]``)
+     - 0
+     - +0.006 (fast)
+     - 716 before detailed routing
+     - 0 router markers
+     - 683,368
+     - `deep-log layout <deep_layout.rst>`_
+   * - deep-log part at its RTL freeze (run 43)
+     - GDS; whole sign-off: slack fails on one hold path, the placed design's spare reach misses by 2.2 um
+     - +0.279
+     - 0
+     - -0.035 (slow, bank 3 ``A_DIN[53]``)
+     - 0
+     - 0 router markers
+     - 695,385
+     - `deep-log layout <deep_layout.rst>`_
+   * - deep-log part, island rows spread over the band (run 44)
+     - GDS; sign-off parasitics, slack, clocks, electrical pass; spare reach 245.4 um
+     - +0.276
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0 router markers
+     - 699,952
+     - `deep-log layout <deep_layout.rst>`_
