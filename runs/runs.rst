@@ -294,7 +294,7 @@ compares them.
      - +0.279
      - 0
      - -0.035 (slow, bank 3 ``A_DIN[53]``)
-     - 0
+     - 1,975 of the detailed-route reserve, no edge over its tracks
      - 0 router markers
      - 695,385
      - `deep-log layout <deep_layout.rst>`_
@@ -303,7 +303,7 @@ compares them.
      - +0.276
      - 0
      - +0.090 (fast)
-     - 0
+     - 1,713 of the detailed-route reserve, no edge over its tracks
      - 0 router markers
      - 699,952
      - `deep-log layout <deep_layout.rst>`_
