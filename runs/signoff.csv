@@ -16,6 +16,23 @@ collagen,setup_slack_ns,0
 collagen,synth_cells,23447
 collagen,timed_endpoints,33092
 collagen,wire_length_um,3.4822e+06
+collagen_deep,bench_drain_cycles_per_record,16
+collagen_deep,bench_site_flag_latency_cycles,9.67
+collagen_deep,bench_vector_cycles_per_record,1
+collagen_deep,cell_area_um2,699952
+collagen_deep,core_area_um2,5.25025e+06
+collagen_deep,die_area_um2,9.22861e+06
+collagen_deep,excepted_endpoints,1347
+collagen_deep,exceptions,28
+collagen_deep,hold_slack_ns,0.089599
+collagen_deep,max_delays_ns,8.696
+collagen_deep,multicycles,2
+collagen_deep,period_ns,8.696
+collagen_deep,power_mw,54.22
+collagen_deep,setup_slack_ns,0
+collagen_deep,synth_cells,24883
+collagen_deep,timed_endpoints,33921
+collagen_deep,wire_length_um,3.69943e+06
 collagen_eco,bench_drain_cycles_per_record,16
 collagen_eco,bench_site_flag_latency_cycles,9.63
 collagen_eco,bench_vector_cycles_per_record,1
