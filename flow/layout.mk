@@ -35,8 +35,10 @@ FINAL_SCRIPTS = flow/final_write.tcl flow/gds_finish.py flow/gds_fill.py
 ECO_SCRIPTS = flow/eco.tcl flow/route_decap.tcl
 
 # The flow runs in a make of its own, with the place-and-route tool that tools/tools.mk
-# exports as OPENROAD_EXE. Pictures come from the open viewer, which reads the DEF.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# exports as OPENROAD_EXE. Pictures come from the open viewer, which reads the DEF. The flow's
+# steps named in one call run one after another even under a parallel make, since they do not
+# name each other as prerequisites.
+LAYOUT_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(LAYOUT_WORK) \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC))
 LAYOUT_RUN = $(LAYOUT_FLOW) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(abspath $(1))
