@@ -4,9 +4,18 @@ Collagen-FCM is a fail-capture and first-fail locator chip in IHP SG13G2. It rec
 pass/fail bits for 24 tester channels on three forwarded-clock compare lanes and commands
 on a sequencer lane, aligns each channel by 0 to 79 vector cycles, reduces the channels to
 four site fail flags, finds the first fail per pin and per site, logs every failing cycle
-as a 128-bit record in four banks of two 512x64 SRAMs, and drains the log on a 16-bit
+as a 128-bit record in four banks of two SRAMs, and drains the log on a 16-bit
 forwarded-clock port. The core clock is 115 MHz. The chip is one flat design with its pad
-ring (4,002 x 1,754 um die).
+ring, in two parts:
+
+| Part | Releases | Log | Die | ID |
+|---|---|---|---|---|
+| standard | 1.0, 1.1, 1.2 (a metal ECO on 1.1) | 2,048 records in eight 512x64 SRAMs | 4,002 x 1,754 um | 0x46434D01, 0x46434D02 |
+| deep-log | 2.0 | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
+
+Both parts build from this repository: the deep-log part's RTL, model and bench are release
+1.2's with the patches in deep/, and its layout runs the same flow with its own macro and
+outline ([picture](doc/layout_deep.png)). The picture below is the standard part.
 
 ![Routed layout with pad ring and seal ring](doc/layout.png)
 
@@ -15,6 +24,39 @@ with [integration notes](doc/integration.rst) and the [design review](doc/design
 Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Targets and results
+
+### Deep-log part (release 2.0)
+
+Figures come from run 45, the release run in a clean checkout of commit 8d42966, whose
+deep-log layout equals run 44's (runs/deep_layout.rst, runs/release_2_0.rst), and from run
+44's sign-off figures in runs/signoff.csv.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
+| Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
+| Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | LOG_LEVEL reads 4,096, the 4,099th step is the first lost | bench `burst` |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.75 at slow, 10.14 at fast (9.67 in the RTL plus 9.35 and 4.07 ns of layout delay) | bench `latency`, `make check-latency`, run 45 |
+| Bench, mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 12 of 12 runs on the RTL and the netlists; mutants pass (the two survivors are release 1.1's, proven equivalent); coverage passes | sign-off `bench`, `gatesim`, `mutants`, `coverage`, `make deep-sim` |
+| Proofs | pass | two-cycle read and bank hand-over, LOG_SITE_OFF cycle on both parts; each fails on its bad inputs | `make deep-formal`, `make site-off-formal` and their `-faults` |
+| Size | about 30,000 cells (estimate) | 24,883 synthesized (sign-off's count), 36,389 placed standard cells | sign-off `size`, run 44 |
+| Utilization | 53% | 53.0% at placement | `make check-floorplan`, run 45 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup 0.276 ns at slow (log outputs against clk_out), shift setup 0 ns on lockup latches that borrow; hold 0.090 ns worst (fast) | sign-off `slack`, runs 44, 45 |
+| Bank read (two cycles) | meets at the second edge | multicycle pair with its proof; the read path is no longer among the worst | sign-off `slack`, `exceptions`, `make deep-formal` |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.417 ns at slow, -0.445 ns at fast | `make check-output-skew`, run 45 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.62 to 3.03 ns, 0.415 ns at slow; 1.12 to 1.29 ns, 0.176 ns at fast | `make check-clock-tree`, run 45 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.60 ns, 0.16 ns at slow | `make check-clock-tree`, run 45 |
+| Lane spread per lane | 0.8 ns | 0.707 ns at slow (rx1), 0.265 ns at fast | `make check-lane-spread`, run 45 |
+| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 45 |
+| Signal layers | Metal1 to Metal5 | 576,457 shapes of 36,283 signal nets | `make check-signal-layers`, run 45 |
+| Static IR drop | 3% | sign-off's workload: passes (run 43: sign-off `ir`); all-fail burst: see Release 2.0 | sign-off `ir`, `make check-ir-burst` |
+| Power | none set | 54.22 mW on the workload at typical (0.33 mW in the macros) | sign-off `power`, run 44 |
+| Die area | 9,228,612 um2 (goal from the freeze) | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals` |
+| Scan shift through every chain | 16 chains, every register | 16 chains of up to 402 flops, all 6,427 flops on them | `make check-scan-flush`, run 45 |
+| Spare cells | every row site within 250 um of an island | 47 islands of 658 spare and 188 tie cells, every row site within 245.4 um | `make check-spares`, run 45 |
+| Metal fill in the timing | every limit holds, at slow and fast | +9.2% net capacitance; setup 0.275 ns, hold 0.289 ns at slow; setup 0.332 ns, hold 0.090 ns at fast; spread 0.725 and 0.270 ns; window -0.424 and -0.450 ns | `make fill-timing` at both corners, run 45 |
+
+### Standard part (release 1.2)
 
 Figures come from the layout of release 1.2, a metal ECO on release 1.1's layout, at commit
 0c3d8b6: run 39 (runs/eco_site_off.rst) built it on the main build, after run 37 had built a
@@ -63,6 +105,43 @@ RTL freeze was declared on the RTL of commit 2e3551e, and the outline follows fr
 (derivation in the plan's floorplan section). Review finding F1 changed the RTL after the
 freeze: rtl/lane_step.sv, rtl/csr.sv and rtl/collagen_core.sv gained the slip monitor and
 STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within the outline.
+
+## Release 2.0
+
+Release 2.0 is the deep-log part, a second product beside release 1.2: release 1.2's function
+with the log doubled to 4,096 records in eight RM_IHPSG13_1P_1024x64 macros, LOG_LEVEL widened
+to 13 bits and the ID raised to version 3 (0x46434D03), on a taller die with every mask new.
+Software takes the log's capacity and LOG_LEVEL's width from the ID. Releases 1.1 and 1.2 stay
+as released, and `make` still builds them exactly.
+
+What changed:
+
+- Sources: deep/rtl.patch, deep/model.patch and deep/tb.patch apply after eco/'s to a copy in
+  build/collagen_deep/src/ (`make deep-source`), so the standard sources stay byte-identical.
+  The bench takes the log's capacity from the ID it reads, and runs unchanged on release 1.2.
+- Two-cycle bank read: the 1024x64 access (7.16 to 7.58 ns at slow) does not fit one core
+  cycle with the 5% derate, and clocking the macros early would break the clk_core skew limit,
+  which counts their clock pins (D1). The macro edge registers load only at the second edge
+  after the read, under a `set_multicycle_path` pair (constraints/collagen_deep_func.sdc). A
+  second write-port stage lets the drain keep each bank free of any access at the read's edge
+  and the next, exactly and without look-ahead. `make deep-formal` proves both at full width
+  and the bank hand-over at eight records, and fails on two bad inputs.
+- LOG_SITE_OFF: ordinary registers on the scan chains, reset by the core reset, masked by
+  `test_mode` at the log decision (D2). `make site-off-formal` proves the exact cycle at which
+  a write takes effect, on release 1.2's RTL and on this one, and fails on a copy one cycle
+  late on each (M2).
+- Outline: (macros + 664,718 um2 of placed cells at the RTL freeze) / 0.53 over the 3,291.36 um
+  core width gives a core of 1,595.16 um and a die of 4,002 x 2,306 um, held as the
+  configuration's die area goal (signoff/collagen_deep.toml). The flow scripts take the macro,
+  its size and the freeze's cell area from the design; the island rows follow the outline.
+- Layout: the standard flow (`make deep-layout`) with matched clk_div leaves, which fixes the
+  clk_div spread of release 1.1 at its cause (M3). runs/deep_layout.rst records runs 42 to 44.
+- Own checks: every own check and bad input runs on the deep-log layout (deep/checks.mk),
+  with fill timing at slow and fast (M4), the static IR drop of an all-fail burst
+  (`make check-ir-burst`, P1) and the log writer's scan reach with the test-mode mask
+  (`make deep-scan-reach`).
+- The plan's section on the part was reviewed against the requirements and the interface
+  alone (P1 to P5), and the integration notes give both parts' clock headroom (M5).
 
 ## Release 1.2
 
@@ -235,11 +314,13 @@ Known weaknesses:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants) of release 1.1's configuration and,
-beside them, of release 1.2's on the patched copy, the twelve bench runs in the
-simulator, the proofs and their bad inputs, the flow through placement (which fails on an
-unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
-supply), equivalence of the placed netlist with the RTL, the early sign-off run on the
-placed design, and the floorplan and scan targets.
+beside them, of release 1.2's and of the deep-log part's on their patched copies, the twelve
+bench runs in the simulator, the proofs and their bad inputs, the flow through placement
+(which fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
+unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on
+the placed design, and the floorplan and scan targets. The deep-log part gets the same:
+its bench runs in the simulator, its proofs, its flow through placement with equivalence, the
+early sign-off run and the floorplan and spare checks of its placed design (`make ci-deep`).
 
 | Command | What it does |
 |---|---|
@@ -252,7 +333,7 @@ placed design, and the floorplan and scan targets.
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; beside them, release 1.2's ECO layout, its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach |
+| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; beside them, release 1.2's ECO layout, its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach; and the deep-log part's layout, its sign-off run into build/signoff/collagen_deep/, its own checks, bad inputs and proofs |
 | `make eco-source`, `make eco-synth`, `make eco-sim` | release 1.2's patched copy of the RTL, model and bench in build/collagen_eco/src/, its synthesis, its bench runs |
 | `make eco-layout` | the metal ECO of eco/site_off.csv on release 1.1's final database, to GDS in build/collagen_eco/final/ |
 | `make eco-handoff` | the hand-off views, model comparison and reports of the ECO layout (after `make signoff`) |
@@ -265,6 +346,11 @@ placed design, and the floorplan and scan targets.
 | `make check-spares`, `make check-lockups` | the spare islands against their table; the lockup latches' fan-out behind their func exception |
 | `make report-groups` | worst setup and hold of every clock group at slow, typical and fast (also in `make reports`) |
 | `make fill-timing` | the metal fill read back from the GDS, extracted at slow and timed beside sign-off's parasitics |
+| `make deep-source`, `make deep-synth`, `make deep-sim` | the deep-log part's patched copy in build/collagen_deep/src/, its synthesis, its bench runs |
+| `make deep-place`, `make deep-layout` | the deep-log part's flow through placement, and to GDS in build/collagen_deep/final/ |
+| `make deep-formal`, `make site-off-formal` | the two-cycle read and bank hand-over proofs of the deep-log part, the LOG_SITE_OFF cycle proof of both parts; each with `-faults` for its bad inputs |
+| `make deep-checks`, `make deep-handoff` | the own checks on the deep-log layout (after `make signoff`), and its views, model comparison, reports, pad order and cell classes |
+| `make check-ir-burst`, `make deep-scan-reach` | the static IR drop in an all-fail burst; the log writer's scan reach with LOG_SITE_OFF masked in test mode |
 | `make eco-trial` | a metal-only change with two spare inverters on a copy of the layout, signed off against the original |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its
@@ -273,7 +359,7 @@ inputs changes.
 ## Tools
 
 The sign-off is the installed `signoff` command, configured in signoff/ (the locked limits
-are signoff/collagen.limits.toml). Only its SIGNOFF PASS counts as signed off.
+are signoff/collagen.limits.toml and, for the deep-log part, signoff/collagen_deep.limits.toml). Only its SIGNOFF PASS counts as signed off.
 Synthesis, place and route, simulation and equivalence run on the team's tools; their
 settings, versions and the step each one runs are in [tools/](tools/README.rst).
 OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys with SymbiYosys,
