@@ -485,7 +485,8 @@ interface document alone, as P1 to P5. Each row names the test or run that cover
      - low
      - The release run of release 2.0 records the exit status of
        ``make signoff``.
-     - runs/release_2_0.rst
+     - runs/release_2_0.rst: run 45 ended with status 2, from the deep-log
+       part's sign-off run, which the out-of-memory killer ended
    * - M2
      - The bench cannot pin the core cycle at which a LOG_SITE_OFF write takes
        effect against a step at P3. An RTL one cycle late passes it.
@@ -501,12 +502,14 @@ interface document alone, as P1 to P5. Each row names the test or run that cover
      - low
      - The deep-log part is one, and carries the fix traced in
        runs/clk_div_spread.rst (matched leaves for every clk_div register).
-     - ``make reports`` on the deep-log layout; runs/release_2_0.rst
+     - ``make reports`` on the deep-log layout: clk_div sink spread 0.09 ns
+       at slow and 0.05 ns at fast (run 45, runs/release_2_0.rst)
    * - M4
      - Fill timing is measured at slow only.
      - low
      - ``make fill-timing`` runs at slow and fast on the deep-log layout.
-     - runs/release_2_0.rst
+     - run 45: every limit holds with the fill at slow (setup 0.275 ns, hold
+       0.289 ns) and at fast (setup 0.332 ns, hold 0.090 ns)
    * - M5
      - The integration notes give no clock headroom, so a faster speed grade
        could be planned on the bank read alone.
@@ -528,8 +531,8 @@ interface document alone, as P1 to P5. Each row names the test or run that cover
        toggle rate of 0.2 per cycle from the inputs, which is about four times
        the workload's logic power. It fails above 3%.
      - ``make check-ir-burst`` and its two bad inputs (a limit far below the
-       drop, a supply pad taken out): 1.84% on VDD and 2.57% on VSS on the
-       deep-log layout, 1.62% and 1.95% on release 1.2's
+       drop, a supply pad taken out): 1.903% on VDD and 2.614% on VSS on the
+       release layout (run 45), 1.62% and 1.95% on release 1.2's
    * - P2
      - The plan's spare coverage of 245.4 um cannot hold in the channel, whose
        rows lie more than 70 um from the island row, and the band between the

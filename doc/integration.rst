@@ -611,8 +611,10 @@ release 1.1 (sign-off's own slack on the same endpoint is 3.553 ns, and we take
 the smaller figure). With the specification's uncertainty this allows
 ``clk_out`` down to about 17.1 ns, so ``clk_core`` up to about 117 MHz. The
 bank read is the next bound of the standard part (0.432 ns at slow). In the
-deep-log part the bank read takes two cycles and no longer binds. A faster
-speed grade needs a drain port with a skid, which changes the function.
+deep-log part the bank read takes two cycles and no longer binds, and the round
+trip leaves 0.230 ns at slow (release 2.0), so ``clk_core`` up to about
+116 MHz. A faster speed grade needs a drain port with a skid, which changes
+the function.
 
 Deep-log part
 -------------

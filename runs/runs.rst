@@ -307,3 +307,21 @@ compares them.
      - 0 router markers
      - 699,952
      - `deep-log layout <deep_layout.rst>`_
+   * - release 2.0, ``make signoff`` in a clean checkout of 8d42966 (run 45)
+     - releases 1.1 and 1.2 rebuilt exactly, SIGNOFF PASS both; deep-log sign-off killed by the out-of-memory killer after 30 checks passed; every own check and bad input passes on all three layouts; exit status 2
+     - 0 (shift, a latch borrowing); func 0.276 (clk_out), 1.134 (clk_core)
+     - 0
+     - +0.090 (fast)
+     - 1,713 of the detailed-route reserve, no edge over its tracks
+     - 1.1 and 1.2: 0 with density and the extra rules; deep-log: not reached
+     - 699,952
+     - `release 2.0 <release_2_0.rst>`_
+   * - deep-log sign-off on run 45's build (run 46)
+     - running at the time of writing: lock, design, size, structure, equiv, placement, LVS, grid, antenna passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - 699,952
+     - `release 2.0 <release_2_0.rst>`_

@@ -143,6 +143,42 @@ What changed:
 - The plan's section on the part was reviewed against the requirements and the interface
   alone (P1 to P5), and the integration notes give both parts' clock headroom (M5).
 
+Release 2.0 is commit 8d42966 (tag `v2.0`). Run 45 ([runs/release_2_0.rst](runs/release_2_0.rst))
+ran `make signoff` in a clean checkout of it with an empty build folder. It built release
+1.1's and release 1.2's layouts exactly as run 40 did (DEF and netlists equal) and the
+deep-log layout exactly as run 44 did, and both release 1.2's configurations ended SIGNOFF
+PASS again (`collagen` 31 checks, `collagen_eco` 32). The deep-log part's sign-off run was
+ended by the out-of-memory killer after 30 checks had passed (slack, clocks, electrical,
+routing, antenna, LVS, power, bench, equiv and crossings among them), because a
+`--release` run had been started beside the three; every own check, bad input and proof of
+the deep-log part then passed on that layout, and `make deep-handoff` passed (views, the
+models within 50 and 10 ps of flat timing at slow, typical and fast, reports, pad order,
+cell classes).
+
+The deep-log part is therefore not yet signed off: no whole sign-off run of its release
+layout has ended SIGNOFF PASS. Run 46, a whole run on run 45's build, had not finished its
+DRC when these records were written (it had passed lock, design, size, structure, equiv, placement, LVS, grid and antenna, and was running the kit's DRC decks). Run 43, on the freeze layout before the
+island rows were spread, passed every check but one hold path, DRC with the kit's extra
+rules and LVS included. `signoff run --release` has not run to its end.
+
+Known weaknesses and open points of release 2.0:
+
+- The whole sign-off run and the `--release` run of the deep-log part are open (above).
+- The burst IR figure rests on a logic activity of 0.2 transitions per cycle at the inputs,
+  about four times the workload's logic power; VSS reaches 2.614% of the 3% limit at the
+  north pad ring, which has one supply pair.
+- The write data into the far banks has the thinnest hold margin at slow (the freeze layout
+  missed by 0.035 ns; the release layout has 0.293 ns), and no script holds it apart.
+- The bench cannot see the next-edge term of the bank rule through the records, since the
+  kit's SRAM model keeps `A_DOUT` through a write; the RTL assertion in log_bank (in
+  `make deep-sim`) and the read proof cover it. An edge register that loads one edge early
+  passes the bench and fails only the proofs.
+- The log_fifo_deep proof runs at eight records and leaves out the word address bits above
+  bit 0 and every record field but the record number. The reset_quiet proof was not run on
+  the deep-log RTL.
+- The scan reach is a one-capture model.
+- The metal fill is outside the parasitics that sign-off reads (measured at slow and fast).
+
 ## Release 1.2
 
 Release 1.2 adds LOG_SITE_OFF at 0x06, whose bit k keeps site k out of the log decision
