@@ -54,7 +54,8 @@ include deep/checks.mk
 include deep/formal.mk
 include deep/verify.mk
 
-.PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep signoff signoff-base signoff-eco signoff-deep eco-handoff
+.PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep signoff signoff-base signoff-eco signoff-deep eco-handoff \
+    signoff-lane-deep signoff-lane-standard signoff-base-run signoff-base-checks eco-build
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,21 +70,58 @@ layout: $(LAYOUT)
 # the sign-off run fails. SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
 #
 # Release 1.2 is a metal ECO on that layout. It is built from the base's final database and
-# signed off on its own, side by side with the base: its configuration, the own checks on its
-# layout with the ECO's tables, their bad inputs, the mask list against the base and the scan
-# reach of the log writer.
+# signed off under its own configuration: the own checks on its layout with the ECO's tables,
+# their bad inputs, the mask list against the base and the scan reach of the log writer.
 #
-# The deep-log part of release 2.0 is built from its own sources to GDS and signed off beside
-# them under its own configuration, with every own check, its bad inputs and its proofs.
+# The deep-log part of release 2.0 is built from its own sources to GDS and signed off under
+# its own configuration, with every own check, its bad inputs and its proofs.
+#
+# MEMORY AND SCHEDULE
+# At most two sign-off runs go side by side. In run 47 the three runs at -j 5 each filled the
+# machine's 47 GB in their DRC decks and the kernel killed the deep-log run. Their peaks,
+# summed over each run's process tree, were 14.9 GB for the base, 17.5 GB for the ECO and
+# 21.1 GB for the deep-log part, each with DRC running (and LVS in the deep-log run). The
+# kit's largest DRC deck runs on one core for about 75 minutes, so a run takes about 95 minutes
+# whatever its -j. The deep-log lane therefore runs beside the standard lane, which signs off
+# the base and then the ECO while the base's own checks run. Any two runs stay under about
+# 40 GB. make signoff logs the memory every 5 s to $(SIGNOFF_MEMORY_LOG).
+SIGNOFF_MEMORY_LOG = $(SIGNOFF_DIR)/memory.log
+
 signoff: layout pad-order
-	$(MAKE) --no-print-directory -j 3 signoff-base signoff-eco signoff-deep
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(CHECK_PYTHON) flow/memory_log.py --log $(SIGNOFF_MEMORY_LOG) --interval 5 & logger=$$!; \
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-lane-deep signoff-lane-standard || status=1; \
+	kill $$logger; wait $$logger || status=1; \
+	grep '^# ' $(SIGNOFF_MEMORY_LOG) | tail -n +2; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, exit status $$status"; \
+	exit $$status
+
+signoff-lane-deep: signoff-deep
+
+# The ECO is built while the base's run goes, and signed off while the base's checks run.
+signoff-lane-standard:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base-run eco-build || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base-checks signoff-eco || status=1; \
+	exit $$status
 
 signoff-base:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory signoff-base-run || status=1; \
+	$(MAKE) --no-print-directory signoff-base-checks || status=1; \
+	exit $$status
+
+signoff-base-run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)
+
+signoff-base-checks:
+	status=0; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-faults || status=1; \
 	exit $$status
+
+eco-build: eco-source eco-synth eco-layout
 
 ECO_SCAN_EXCLUSIONS := eco/scan_exclusions.csv
 ECO_CHECK_ARGS = DESIGN_DIR=$(ECO_BUILD) PARASITICS_DIR=$(SIGNOFF_DIR)/$(DESIGN)_eco/parasitics \
