@@ -78,13 +78,14 @@ layout: $(LAYOUT)
 #
 # MEMORY AND SCHEDULE
 # At most two sign-off runs go side by side. In run 47 the three runs at -j 5 each filled the
-# machine's 47 GB in their DRC decks and the kernel killed the deep-log run. Their peaks,
-# summed over each run's process tree, were 14.9 GB for the base, 17.5 GB for the ECO and
-# 21.1 GB for the deep-log part, each with DRC running (and LVS in the deep-log run). The
+# machine's 47.2 GiB in their DRC decks and the kernel killed the deep-log run. Their peaks,
+# summed over each run's process tree, were 14.6 GiB for the base, 17.1 GiB for the ECO and
+# 20.6 GiB for the deep-log part, each with DRC running (and LVS in the deep-log run). The
 # kit's largest DRC deck runs on one core for about 75 minutes, so a run takes about 95 minutes
 # whatever its -j. The deep-log lane therefore runs beside the standard lane, which signs off
-# the base and then the ECO while the base's own checks run. Any two runs stay under about
-# 40 GB. make signoff logs the memory every 5 s to $(SIGNOFF_MEMORY_LOG).
+# the base and then the ECO while the base's own checks run. In run 48 the machine peaked at
+# 38.2 GiB, with the base's and the deep-log part's DRC side by side. make signoff logs the
+# memory every 5 s to $(SIGNOFF_MEMORY_LOG).
 SIGNOFF_MEMORY_LOG = $(SIGNOFF_DIR)/memory.log
 
 signoff: layout pad-order
