@@ -14,7 +14,8 @@ section on it, against the interface document alone, as K1 to K4. Release 1.2 wa
 as integration would take it, and its findings follow as M1 to M5. The deep-log part of
 release 2.0 carries the hazards D1 to D3, found in its architecture before the plan was
 written, and the plan's section on it was then reviewed against the requirements and the
-interface document alone, as P1 to P5. Each row names the test or run that covers it.
+interface document alone, as P1 to P5. Release 2.0 was then read as integration would take
+it, and its findings follow as N1 and N2. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +462,13 @@ interface document alone, as P1 to P5. Each row names the test or run that cover
      - ``make deep-formal`` (``log_read``, ``log_fifo_deep``) and
        ``make deep-formal-faults`` (two bad inputs, each a counterexample);
        the burst run's bank phases; sign-off's skew and slack on the
-       deep-log layout
+       deep-log layout. The bench cannot see an edge register that loads one
+       edge early, because the kit's SRAM model keeps ``A_DOUT`` through a
+       write, and the multicycle pair would time such a register as if it
+       were right. The ``log_read`` proof catches it: with the bad input
+       tests/faults/log_bank_early.patch it ends in a counterexample at step
+       6, and ``log_fifo_deep`` at step 7. Both run in CI (``ci-deep``) and
+       in ``make signoff``.
    * - D2
      - Carried as release 1.2 built it, LOG_SITE_OFF resets while
        ``test_mode`` is 1. As scan flops on the chains the four registers would
@@ -486,7 +493,9 @@ interface document alone, as P1 to P5. Each row names the test or run that cover
      - The release run of release 2.0 records the exit status of
        ``make signoff``.
      - runs/release_2_0.rst: run 45 ended with status 2, from the deep-log
-       part's sign-off run, which the out-of-memory killer ended
+       part's sign-off run, which the out-of-memory killer ended (finding
+       N1). Closed by run 48, ``make signoff`` of release 2.0.1 from an empty
+       build folder: exit status 0 after 234 minutes
    * - M2
      - The bench cannot pin the core cycle at which a LOG_SITE_OFF write takes
        effect against a step at P3. An RTL one cycle late passes it.
@@ -569,3 +578,34 @@ interface document alone, as P1 to P5. Each row names the test or run that cover
      - low
      - The row gives the ID version 3 rule.
      - doc/interface.rst, "Meeting points"; the burst run's bank phases
+   * - N1
+     - Release 2.0 was tagged while no whole sign-off run of the deep-log part
+       had ended. Its release run put a ``--release`` run beside the three
+       sign-off runs of ``make signoff``, the machine's memory ran out and the
+       kernel ended the deep-log runs. ``make signoff`` alone would have failed
+       the same way: three runs at ``-j 5`` filled the 47 GB in their DRC decks
+       (run 47).
+     - high
+     - ``make signoff`` runs at most two sign-off runs side by side (the
+       deep-log lane beside the base and then the ECO), logs the memory every
+       5 s with each run's peak, and gives the peak, the wall time and the
+       exit status at its end. A ``--release`` run never runs beside another
+       sign-off run. Release 2.0.1 is tagged only once its whole runs
+       and the deep-log part's ``--release`` run have ended SIGNOFF PASS.
+     - run 48 (runs/release_2_0.rst): ``make signoff`` from an empty build
+       folder, exit status 0 after 234 minutes, all three configurations
+       SIGNOFF PASS, the machine at 38.2 GiB at its peak. The ``--release``
+       run has not been run yet
+   * - N2
+     - The reset_quiet proof, which discharges the div_reset proof's
+       assumption that out_stage's inputs keep their reset values until edge
+       3, was not run on the deep-log RTL, whose two-cycle read changes
+       log_drain.
+     - low
+     - ``reset_quiet_deep`` runs the same claim on the deep-log sources:
+       ``record`` and ``record_toggle`` hold until edge 6, one later than in
+       the standard part, and the site flags until edge 9.
+     - ``make deep-formal`` (k-induction, depth 12) and
+       ``make deep-formal-faults``: the windows one edge longer end in
+       counterexamples at steps 7 and 10; both in CI (``ci-deep``) and in
+       ``make signoff``

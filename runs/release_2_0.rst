@@ -1,23 +1,188 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit 8d42966 (tag ``v2.0``), the deep-log part: release 1.2's function with
-the log doubled to 4,096 records in eight RM_IHPSG13_1P_1024x64 macros, LOG_LEVEL[12:0] and ID
-version 3 (0x46434D03), on a 4,002 x 2,306 um die. Run 45 built it in a clean checkout of
-8d42966 with an empty build folder: ``make signoff`` alone built release 1.1's layout, release
-1.2's metal ECO on it and the deep-log part's layout from its own sources, and ran the three
-configurations' sign-off side by side, each with every own check and its bad inputs, and for
-the deep-log part its proofs, the burst IR and the scan reach.
+Release 2.0 is the deep-log part: release 1.2's function with the log doubled to 4,096
+records in eight RM_IHPSG13_1P_1024x64 macros, LOG_LEVEL[12:0] and ID version 3
+(0x46434D03), on a 4,002 x 2,306 um die. It was tagged ``v2.0`` on 8d42966 while no whole
+sign-off run of the deep-log part had ended (run 45, below). Release 2.0.1 is commit 1e8a5c7, on
+which run 48 signed off all three configurations; its tag ``v2.0.1`` waits for the deep-log
+part's ``--release`` run (run 49). It changes no layout and no RTL: it adds the
+reset_quiet proof on the deep-log RTL and makes ``make signoff`` run at most two sign-off runs
+side by side, with a memory log. Its layouts equal release 2.0's.
+
+Release 2.0.1 (runs 47 and 48)
+------------------------------
+
+Memory, run 47
+~~~~~~~~~~~~~~
+
+Run 47 ran release 2.0's ``make signoff`` on run 45's complete build, so that only the three
+sign-off runs and the own checks ran, with the memory sampled every 5 s (resident memory
+summed over each run's process tree, MiB). The three runs at ``-j 5`` filled the machine's
+48,327 MiB 32 minutes in, while each ran the kit's DRC decks, and the kernel ended the
+deep-log run (``Out of memory: Killed process ... (python3)``). The run was then stopped::
+
+    00:32:54 used=48327 collagen=12699[drc:6249,run:5814,ir:635] collagen_deep=19309[drc:10623,run:7569,lvs:1116] collagen_eco=15671[drc:9292,run:6379]
+    # peak collagen: 14946 MB at 00:33:59, checks running (MB): drc:8125,run:5815,ir:1005
+    # peak collagen_deep: 21098 MB at 00:28:12, checks running (MB): drc:12479,run:7609,lvs:1009
+    # peak collagen_eco: 17493 MB at 00:34:55, checks running (MB): drc:11112,run:6380
+
+Each run's own process (``run``) holds 5.8 to 7.6 GiB through its DRC, and the DRC decks up
+to 12 GiB more at ``-j 5``. The largest deck (``extra0``, the kit's maximum rule set) runs on
+one core for 70 to 85 minutes, so a run lasts about 95 minutes whatever its ``-j``, and three
+runs need two rounds at the least. ``make signoff`` now runs the deep-log lane (its layout, its
+sign-off run, its own checks and proofs) beside a standard lane that signs off the base while
+the ECO is built, then the ECO while the base's own checks run.
+
+``make signoff``, run 48
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 48 is ``make signoff`` in a clean checkout of 1e8a5c7 with an empty build folder, alone on
+the machine. Release 1.1's synthesized netlist, final DEF and final netlist and release 1.2's
+final DEF and netlist are byte for byte equal to run 40's, and the deep-log part's final DEF
+and netlist equal run 44's (``cmp``). Verdicts::
+
+    SIGNOFF PASS collagen: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS collagen_deep: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS collagen_eco: 32 passed; not applicable: levels, faults
+
+``make signoff`` ended with exit status 0 after 234 minutes (14,035 s): the base's layout took
+the first 11 minutes, and the two lanes 223. In the standard lane the base's sign-off run took
+91 minutes, the ECO's 111 and the ECO's own checks 22. In the deep-log lane the layout took 15
+minutes and the sign-off run 99. Every own check of the three layouts passed with run 45's
+figures, and 136 bad inputs failed as they should (run 45's 134 and the two reset-window
+tasks of ``reset_quiet_deep``), none passing.
+
+The deep-log part's whole sign-off run, each check with the time that the run gives it (the
+seconds from the run's start to the check's end, since checks share the run's tools)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        19 of 19 items passed, 3138 s
+    PASS  coverage     3 of 3 items passed, 3179 s
+    PASS  mutants      2 of 2 items passed, 5928 s
+    PASS  gatesim      24 of 24 items passed, 5630 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  equiv        6 of 6 items passed, 3004 s
+    PASS  rtl          6 of 6 items passed, 4073 s
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  crossings    8 of 8 items passed, 3750 s
+    N/A   frozen
+    PASS  placement    3 of 3 items passed, 3181 s
+    PASS  macros       13 of 13 items passed, 5421 s
+    PASS  grid         11 of 11 items passed, 3121 s
+    PASS  routing      5 of 5 items passed, 1633 s
+    PASS  antenna      1 of 1 items passed, 993 s
+    PASS  power        7 of 7 items passed, 3176 s
+    PASS  ir           2 of 2 items passed, 4976 s
+    PASS  drc          3 of 3 items passed, 5844 s
+    PASS  lvs          25 of 25 items passed, 3590 s
+    PASS  corners      12 of 12 items passed, 4129 s
+    PASS  parasitics   3 of 3 items passed, 4127 s
+    PASS  slack        36 of 36 items passed, 4130 s
+    PASS  clocks       25 of 25 items passed, 5258 s
+    PASS  electrical   19 of 19 items passed, 4127 s
+    PASS  sdc          26 of 26 items passed, 5259 s
+    PASS  constrained  19 of 19 items passed, 5258 s
+    PASS  exceptions   3 of 3 items passed, 5259 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   levels
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS collagen_deep: 31 passed; not applicable: frozen, levels, faults
+
+The same times for the slowest checks of the three runs (s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - base
+     - ECO
+     - deep-log
+   * - drc
+     - 5,452
+     - 6,646
+     - 5,844
+   * - mutants
+     - 3,967
+     - 4,536
+     - 5,928
+   * - gatesim
+     - 3,652
+     - 4,248
+     - 5,630
+   * - ir
+     - 3,536
+     - 3,802
+     - 4,976
+   * - lvs
+     - 2,397
+     - 3,442
+     - 3,590
+   * - slack
+     - 1,885
+     - 1,057
+     - 4,130
+   * - whole run, from the memory log
+     - 5,454 (91 min)
+     - 6,650 (111 min)
+     - 5,931 (99 min)
+
+The deep-log part's DRC ran the kit's 863 rules with density and the extra rules (``extra0`` alone took 5,005
+s): 0 markers, with 1,295 ``Pad.fR`` markers inside the kit's pad cells not counted, as in
+releases 1.1 and 1.2. LVS compared 233,584 instances, 37,102 nets and 67 ports with 0 opens
+and 0 shorts. The workload's static IR drop is 0.790% on VDD (9.47 mV) and 0.633% on VSS
+(7.59 mV), fed from the supply pads. The record check matched every figure of run 44 within
+2% (19 of 19), so runs/signoff.csv stands::
+
+    PASS  drop/VDD | 0.78958 % (at most 3), 9.47 mV at _35730_ (1952.84, 1584.22)
+    PASS  drop/VSS | 0.63292 % (at most 3), 7.59 mV at _33708_ (2733.6, 506.813)
+    PASS  top/collagen_chip | compared 233584 instances, 37102 nets and 67 ports
+    PASS  hold_slack_ns | 0.089599, recorded as 0.089599 (within 0.174)
+    PASS  power_mw | 54.22, recorded as 54.22 (within 1.08)
+
+The memory log (build/signoff/memory.log, 2,667 samples) ends::
+
+    # peak collagen: 19046 MB at 01:26:20, checks running (MB): drc:11810,run:6012,lvs:1223
+    # peak collagen_deep: 23056 MB at 02:07:33, checks running (MB): drc:13854,run:7631,ir:1570
+    # peak collagen_eco: 20497 MB at 02:58:19, checks running (MB): drc:11238,run:6574,routing:2684
+    # peak machine: 39112 MB in use at 01:43:40, runs: collagen: drc:9960,run:6094,ir:1050; collagen_deep: drc:13639,run:7460,lvs:1124
+    signoff: 223 minutes, exit status 0
+
+The machine peaked at 38.2 GiB in use, with the base's and the deep-log part's DRC side by
+side. Each run's peak came in its DRC: 18.6 GiB for the base, 22.5 GiB for the deep-log part
+and 20.0 GiB for the ECO. The ECO's run started 76 minutes after the deep-log run, whose peak
+had passed 10 minutes before, so the two never met at their peaks. Together they would need
+about 42.5 GiB, which is over the 40 GiB aimed at and under the machine's 47.2 GiB.
+
+Release run, run 49
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/collagen_deep.toml -D deep_build=build/collagen_deep --release`` on run
+48's build, alone on the machine, has not been run. It was set to start when run 48 ended, but
+it needs about 90 minutes, which did not fit before the records had to land, and it may not
+run beside another run. Release 2.0.1 is tagged when it passes.
+
+Release 2.0, run 45
+-------------------
+
+Run 45 built release 2.0 in a clean checkout of 8d42966 with an empty build folder: ``make
+signoff`` alone built release 1.1's layout, release 1.2's metal ECO on it and the deep-log
+part's layout from its own sources, and ran the three configurations' sign-off side by side,
+each with every own check and its bad inputs, and for the deep-log part its proofs, the burst
+IR and the scan reach.
 
 Rebuilt layouts
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.1's synthesized netlist, final DEF and final netlist, and release 1.2's final DEF
 and netlist, are byte for byte equal to run 40's (``cmp``). The deep-log part's final DEF and
 netlist equal run 44's from the main build, so the layout is reproducible from the commit.
 
 Verdicts
---------
+~~~~~~~~
 
 Release 1.1 and release 1.2, run 45, with the kit's extra DRC rules::
 
@@ -73,7 +238,7 @@ deep-log part's killed sign-off run alone. Every own check of the three layouts 
 134 bad inputs failed as they should, none passing.
 
 Outline
--------
+~~~~~~~
 
 The derivative's RTL placed on a first-estimate outline with 664,718 um2 of standard cells,
 which is the freeze's figure (runs/deep_layout.rst, run 43). With the macros:
@@ -85,7 +250,7 @@ which is the freeze's figure (runs/deep_layout.rst, run 43). With the macros:
 * utilization at placement 53.0%
 
 Figures against release 1.2
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst slack by clock group in func mode (ns, ``make report-groups``, run 45 against run 40):
 
@@ -202,7 +367,7 @@ lockups 6,474, clock tree 1,984, repair 8,186 (1,058 of them hold), spares and t
 ring fill 83, SRAM macros 8, decap 177,968 and fill 18,942.
 
 Views
------
+~~~~~
 
 ``make deep-handoff`` on run 45's build built the hand-off views into
 build/collagen_deep/views/ from the final layout and the parasitics of run 45's sign-off run,
@@ -211,13 +376,12 @@ and every read-back passed (12). The models matched flat timing at slow, typical
 (13), the pad order (95 pads and 4 corners on their sides, lanes in the board's order) and the
 cell classes passed.
 
-Not run
--------
+Not run in run 45
+~~~~~~~~~~~~~~~~~
 
 * ``signoff run signoff/collagen_deep.toml --release`` was ended by the out-of-memory killer
-  (above) and was not run again.
-* No whole sign-off run of the deep-log release layout has ended: run 45's was killed and run
-  46 was still running its DRC when this record was written, so the deep-log part is not yet
-  signed off.
+  (above); run 49 is the release run of the deep-log part.
+* No whole sign-off run of the deep-log release layout ended in run 45 or run 46 (which the
+  end of the session stopped in its DRC). Run 48 is the first.
 * The metal fill is outside the parasitics that sign-off reads; ``make fill-timing`` measures
   it at slow and fast.

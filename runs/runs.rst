@@ -317,11 +317,29 @@ compares them.
      - 699,952
      - `release 2.0 <release_2_0.rst>`_
    * - deep-log sign-off on run 45's build (run 46)
-     - running at the time of writing: lock, design, size, structure, equiv, placement, LVS, grid, antenna passed
+     - ended by the end of the session in the kit's DRC decks, after lock, design, size, structure, equiv, placement, LVS, grid and antenna had passed; no verdict
      - n/a
      - n/a
      - n/a
      - n/a
      - not reached
+     - 699,952
+     - `release 2.0 <release_2_0.rst>`_
+   * - ``make signoff`` of 8d42966 on run 45's build, memory logged (run 47)
+     - the three sign-off runs side by side at -j 5 filled the 47 GB in their DRC decks and the kernel killed the deep-log run; run stopped; peaks 14.9, 17.5 and 21.1 GB per run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - 699,952
+     - `release 2.0 <release_2_0.rst>`_
+   * - release 2.0.1, ``make signoff`` in a clean checkout of 1e8a5c7 (run 48)
+     - releases 1.1 and 1.2 rebuilt exactly, deep-log layout equal to run 44's; SIGNOFF PASS on all three (31, 31, 32 checks); every own check passes, 136 bad inputs fail as they should; exit status 0 after 234 minutes, peak 38.2 GiB in use
+     - 0 (shift, a latch borrowing); func 0.276 (clk_out)
+     - 0
+     - +0.090 (fast)
+     - 1,713 of the detailed-route reserve, no edge over its tracks
+     - 0 with density and the extra rules on all three layouts
      - 699,952
      - `release 2.0 <release_2_0.rst>`_

@@ -11,7 +11,7 @@ ring, in two parts:
 | Part | Releases | Log | Die | ID |
 |---|---|---|---|---|
 | standard | 1.0, 1.1, 1.2 (a metal ECO on 1.1) | 2,048 records in eight 512x64 SRAMs | 4,002 x 1,754 um | 0x46434D01, 0x46434D02 |
-| deep-log | 2.0 | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
+| deep-log | 2.0, 2.0.1 (signed off) | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
 
 Both parts build from this repository: the deep-log part's RTL, model and bench are release
 1.2's with the patches in deep/, and its layout runs the same flow with its own macro and
@@ -25,11 +25,12 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-### Deep-log part (release 2.0)
+### Deep-log part (release 2.0.1)
 
-Figures come from run 45, the release run in a clean checkout of commit 8d42966, whose
-deep-log layout equals run 44's (runs/deep_layout.rst, runs/release_2_0.rst), and from run
-44's sign-off figures in runs/signoff.csv.
+Figures come from run 48, `make signoff` in a clean checkout of commit 1e8a5c7 (release
+2.0.1), whose deep-log layout equals run 44's and whose deep-log sign-off run ended SIGNOFF PASS
+(runs/deep_layout.rst, runs/release_2_0.rst), from runs 45 and 48 for the own checks on the same layout (both gave the same figures),
+and from run 44's sign-off figures in runs/signoff.csv, which run 48 matched within 2%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +39,7 @@ deep-log layout equals run 44's (runs/deep_layout.rst, runs/release_2_0.rst), an
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | LOG_LEVEL reads 4,096, the 4,099th step is the first lost | bench `burst` |
 | Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.75 at slow, 10.14 at fast (9.67 in the RTL plus 9.35 and 4.07 ns of layout delay) | bench `latency`, `make check-latency`, run 45 |
 | Bench, mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 12 of 12 runs on the RTL and the netlists; mutants pass (the two survivors are release 1.1's, proven equivalent); coverage passes | sign-off `bench`, `gatesim`, `mutants`, `coverage`, `make deep-sim` |
-| Proofs | pass | two-cycle read and bank hand-over, LOG_SITE_OFF cycle on both parts; each fails on its bad inputs | `make deep-formal`, `make site-off-formal` and their `-faults` |
+| Proofs | pass | two-cycle read and bank hand-over, the reset windows of out_stage's inputs, LOG_SITE_OFF cycle on both parts; each fails on its bad inputs | `make deep-formal`, `make site-off-formal` and their `-faults` |
 | Size | about 30,000 cells (estimate) | 24,883 synthesized (sign-off's count), 36,389 placed standard cells | sign-off `size`, run 44 |
 | Utilization | 53% | 53.0% at placement | `make check-floorplan`, run 45 |
 | Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup 0.276 ns at slow (log outputs against clk_out), shift setup 0 ns on lockup latches that borrow; hold 0.090 ns worst (fast) | sign-off `slack`, runs 44, 45 |
@@ -47,9 +48,11 @@ deep-log layout equals run 44's (runs/deep_layout.rst, runs/release_2_0.rst), an
 | clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.62 to 3.03 ns, 0.415 ns at slow; 1.12 to 1.29 ns, 0.176 ns at fast | `make check-clock-tree`, run 45 |
 | Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.60 ns, 0.16 ns at slow | `make check-clock-tree`, run 45 |
 | Lane spread per lane | 0.8 ns | 0.707 ns at slow (rx1), 0.265 ns at fast | `make check-lane-spread`, run 45 |
-| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 45 |
+| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, runs 45, 48 |
+| DRC | no marker | 0 markers with density and the kit's extra rules (1,295 Pad.fR markers inside the kit's pad cells not counted) | sign-off `drc`, run 48 |
+| LVS | match | 233,584 instances, 37,102 nets and 67 ports compared; 0 opens, 0 shorts | sign-off `lvs`, run 48 |
 | Signal layers | Metal1 to Metal5 | 576,457 shapes of 36,283 signal nets | `make check-signal-layers`, run 45 |
-| Static IR drop | 3% | sign-off's workload: passes (run 43: sign-off `ir`); all-fail burst: see Release 2.0 | sign-off `ir`, `make check-ir-burst` |
+| Static IR drop | 3% | workload: 0.790% on VDD, 0.633% on VSS (run 48); all-fail burst: 1.903% on VDD, 2.614% on VSS (run 45) | sign-off `ir`, `make check-ir-burst` |
 | Power | none set | 54.22 mW on the workload at typical (0.33 mW in the macros) | sign-off `power`, run 44 |
 | Die area | 9,228,612 um2 (goal from the freeze) | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals` |
 | Scan shift through every chain | 16 chains, every register | 16 chains of up to 402 flops, all 6,427 flops on them | `make check-scan-flush`, run 45 |
@@ -106,6 +109,42 @@ RTL freeze was declared on the RTL of commit 2e3551e, and the outline follows fr
 freeze: rtl/lane_step.sv, rtl/csr.sv and rtl/collagen_core.sv gained the slip monitor and
 STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within the outline.
 
+## Release 2.0.1
+
+Release 2.0.1 is commit 1e8a5c7. Run 48 signed off all three configurations on it, the
+deep-log part's included. Its tag `v2.0.1` is set once the deep-log part's `--release` run has
+passed on run 48's build, which has not been run yet (below). Later commits change records
+and the memory figures in a comment of the Makefile only. Release 2.0 (tag `v2.0`, commit
+8d42966) was tagged before any whole sign-off run of the deep-log part had ended: its release run put a `--release` run beside the three sign-off
+runs of `make signoff`, and the machine ran out of memory (review finding N1). Release 2.0.1
+changes no layout and no RTL, and its three layouts equal release 2.0's. It changes two things:
+
+- `make signoff` runs at most two sign-off runs side by side. Run 47 showed that three runs
+  at `-j 5` fill the machine's 47.2 GiB in their DRC decks. The deep-log lane now runs beside
+  a standard lane that signs off the base and then the ECO. A memory log
+  (build/signoff/memory.log) samples each run's process tree every 5 s and gives the peaks.
+- `make deep-formal` proves the reset windows of out_stage's inputs on the deep-log RTL
+  (record until edge 6, site flags until edge 9), and `make deep-formal-faults` shows both
+  windows exact (N2).
+
+Run 48 ([runs/release_2_0.rst](runs/release_2_0.rst)) ran `make signoff` in a clean checkout
+of 1e8a5c7 with an empty build folder, alone on the machine. It rebuilt releases 1.1 and 1.2
+exactly as run 40 did and the deep-log layout exactly as run 44 did. All three configurations
+ended SIGNOFF PASS (`collagen` 31 checks, `collagen_deep` 31, `collagen_eco` 32), every own
+check passed, 136 bad inputs failed as they should and none passed, and `make signoff`
+ended with exit status 0 after 234 minutes, with the machine at 38.2 GiB at its peak. The
+deep-log part's DRC with the kit's extra rules found 0 markers, LVS matched, and the
+workload's IR drop is 0.790% on VDD.
+
+The deep-log part's `signoff run signoff/collagen_deep.toml --release` on run 48's build has
+not been run: it needs about 90 minutes alone on the machine, and it may not run beside
+another sign-off run. Until it passes, release 2.0.1 carries no tag.
+
+Closed by these runs: the deep-log part's whole sign-off run, DRC with the kit's extra rules,
+LVS and the workload's IR drop on its release layout, the exit status of `make signoff`
+(finding M1) and the reset_quiet proof on the deep-log RTL. Open and weak points of release
+2.0 that stay open are listed at the end of the next section.
+
 ## Release 2.0
 
 Release 2.0 is the deep-log part, a second product beside release 1.2: release 1.2's function
@@ -155,15 +194,19 @@ the deep-log part then passed on that layout, and `make deep-handoff` passed (vi
 models within 50 and 10 ps of flat timing at slow, typical and fast, reports, pad order,
 cell classes).
 
-The deep-log part is therefore not yet signed off: no whole sign-off run of its release
-layout has ended SIGNOFF PASS. Run 46, a whole run on run 45's build, had not finished its
-DRC when these records were written (it had passed lock, design, size, structure, equiv, placement, LVS, grid and antenna, and was running the kit's DRC decks). Run 43, on the freeze layout before the
-island rows were spread, passed every check but one hold path, DRC with the kit's extra
-rules and LVS included. `signoff run --release` has not run to its end.
+The deep-log part was therefore not signed off at 8d42966: no whole sign-off run of its
+release layout had ended. Run 46, a whole run on run 45's build, was stopped in its DRC by the
+end of the session. Release 2.0.1 (above) closes this.
 
-Known weaknesses and open points of release 2.0:
+Known weaknesses and open points of releases 2.0 and 2.0.1:
 
-- The whole sign-off run and the `--release` run of the deep-log part are open (above).
+- The deep-log part's `--release` run has not been run on release 2.0.1's build, so release
+  2.0.1 is not yet tagged.
+- `make signoff` keeps two sign-off runs under 40 GiB only while the ECO's run starts after
+  the deep-log run's DRC has peaked. The lanes' offset sets this (in run 48 the ECO's run
+  started 76 minutes after the deep-log run, whose DRC had peaked 10 minutes before). The
+  deep-log and ECO runs at their peaks together would need about 42.5 GiB, under the machine's
+  47.2 GiB but over the 40 GiB aimed at.
 - The burst IR figure rests on a logic activity of 0.2 transitions per cycle at the inputs,
   about four times the workload's logic power; VSS reaches 2.614% of the 3% limit at the
   north pad ring, which has one supply pair.
@@ -172,10 +215,11 @@ Known weaknesses and open points of release 2.0:
 - The bench cannot see the next-edge term of the bank rule through the records, since the
   kit's SRAM model keeps `A_DOUT` through a write; the RTL assertion in log_bank (in
   `make deep-sim`) and the read proof cover it. An edge register that loads one edge early
-  passes the bench and fails only the proofs.
+  passes the bench and the multicycle timing; the `log_read` proof in `make deep-formal` (CI
+  and `make signoff`) catches it, a counterexample at step 6 with
+  tests/faults/log_bank_early.patch.
 - The log_fifo_deep proof runs at eight records and leaves out the word address bits above
-  bit 0 and every record field but the record number. The reset_quiet proof was not run on
-  the deep-log RTL.
+  bit 0 and every record field but the record number.
 - The scan reach is a one-capture model.
 - The metal fill is outside the parasitics that sign-off reads (measured at slow and fast).
 
@@ -369,7 +413,7 @@ early sign-off run and the floorplan and spare checks of its placed design (`mak
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; beside them, release 1.2's ECO layout, its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach; and the deep-log part's layout, its sign-off run into build/signoff/collagen_deep/, its own checks, bad inputs and proofs |
+| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; beside them, release 1.2's ECO layout, its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach; and the deep-log part's layout, its sign-off run into build/signoff/collagen_deep/, its own checks, bad inputs and proofs; at most two sign-off runs side by side, the memory logged to build/signoff/memory.log |
 | `make eco-source`, `make eco-synth`, `make eco-sim` | release 1.2's patched copy of the RTL, model and bench in build/collagen_eco/src/, its synthesis, its bench runs |
 | `make eco-layout` | the metal ECO of eco/site_off.csv on release 1.1's final database, to GDS in build/collagen_eco/final/ |
 | `make eco-handoff` | the hand-off views, model comparison and reports of the ECO layout (after `make signoff`) |
@@ -384,10 +428,18 @@ early sign-off run and the floorplan and spare checks of its placed design (`mak
 | `make fill-timing` | the metal fill read back from the GDS, extracted at slow and timed beside sign-off's parasitics |
 | `make deep-source`, `make deep-synth`, `make deep-sim` | the deep-log part's patched copy in build/collagen_deep/src/, its synthesis, its bench runs |
 | `make deep-place`, `make deep-layout` | the deep-log part's flow through placement, and to GDS in build/collagen_deep/final/ |
-| `make deep-formal`, `make site-off-formal` | the two-cycle read and bank hand-over proofs of the deep-log part, the LOG_SITE_OFF cycle proof of both parts; each with `-faults` for its bad inputs |
+| `make deep-formal`, `make site-off-formal` | the two-cycle read, bank hand-over and reset-window proofs of the deep-log part, the LOG_SITE_OFF cycle proof of both parts; each with `-faults` for its bad inputs |
 | `make deep-checks`, `make deep-handoff` | the own checks on the deep-log layout (after `make signoff`), and its views, model comparison, reports, pad order and cell classes |
 | `make check-ir-burst`, `make deep-scan-reach` | the static IR drop in an all-fail burst; the log writer's scan reach with LOG_SITE_OFF masked in test mode |
 | `make eco-trial` | a metal-only change with two spare inverters on a copy of the layout, signed off against the original |
+
+`make signoff` needs about 40 GiB of memory and four hours on 15 cores. It runs at most
+two sign-off runs side by side: the deep-log lane beside a standard lane that signs off the
+base and then the ECO. Three side by side filled the machine's 47.2 GiB in run 47. In run 48,
+from an empty build folder, the machine peaked at 38.2 GiB in use (39,112 MiB, with the base's
+and the deep-log part's DRC side by side), and each run's process tree at 18.6 GiB for the base,
+22.5 GiB for the deep-log part and 20.0 GiB for the ECO, each in its DRC. It took 234 minutes, 11 of them for the base's layout, and exited 0.
+build/signoff/memory.log has the samples and the peaks. A `--release` run must run alone.
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
