@@ -326,7 +326,7 @@ compares them.
      - 699,952
      - `release 2.0 <release_2_0.rst>`_
    * - ``make signoff`` of 8d42966 on run 45's build, memory logged (run 47)
-     - the three sign-off runs side by side at -j 5 filled the 47 GB in their DRC decks and the kernel killed the deep-log run; run stopped; peaks 14.9, 17.5 and 21.1 GB per run
+     - the three sign-off runs side by side at -j 5 filled the 47.2 GiB in their DRC decks and the kernel killed the deep-log run; run stopped; peaks 14.6, 17.1 and 20.6 GiB per run
      - n/a
      - n/a
      - n/a

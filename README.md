@@ -413,7 +413,7 @@ early sign-off run and the floorplan and spare checks of its placed design (`mak
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; beside them, release 1.2's ECO layout, its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach; and the deep-log part's layout, its sign-off run into build/signoff/collagen_deep/, its own checks, bad inputs and proofs; at most two sign-off runs side by side, the memory logged to build/signoff/memory.log |
+| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; then release 1.2's ECO layout (built meanwhile), its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach; beside both, the deep-log part's layout, its sign-off run into build/signoff/collagen_deep/, its own checks, bad inputs and proofs; the memory is logged to build/signoff/memory.log |
 | `make eco-source`, `make eco-synth`, `make eco-sim` | release 1.2's patched copy of the RTL, model and bench in build/collagen_eco/src/, its synthesis, its bench runs |
 | `make eco-layout` | the metal ECO of eco/site_off.csv on release 1.1's final database, to GDS in build/collagen_eco/final/ |
 | `make eco-handoff` | the hand-off views, model comparison and reports of the ECO layout (after `make signoff`) |
