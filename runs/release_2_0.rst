@@ -27,7 +27,7 @@ deep-log run (``Out of memory: Killed process ... (python3)``). The run was then
     # peak collagen_deep: 21098 MB at 00:28:12, checks running (MB): drc:12479,run:7609,lvs:1009
     # peak collagen_eco: 17493 MB at 00:34:55, checks running (MB): drc:11112,run:6380
 
-Each run's own process (``run``) holds 5.8 to 7.6 GiB through its DRC, and the DRC decks up
+Each run's own process (``run``) holds 5.7 to 7.4 GiB through its DRC, and the DRC decks up
 to 12 GiB more at ``-j 5``. The largest deck (``extra0``, the kit's maximum rule set) runs on
 one core for 70 to 85 minutes, so a run lasts about 95 minutes whatever its ``-j``, and three
 runs need two rounds at the least. ``make signoff`` now runs the deep-log lane (its layout, its
