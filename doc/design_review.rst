@@ -15,7 +15,9 @@ as integration would take it, and its findings follow as M1 to M5. The deep-log 
 release 2.0 carries the hazards D1 to D3, found in its architecture before the plan was
 written, and the plan's section on it was then reviewed against the requirements and the
 interface document alone, as P1 to P5. Release 2.0 was then read as integration would take
-it, and its findings follow as N1 and N2. Each row names the test or run that covers it.
+it, and its findings follow as N1 and N2. The plan of the 125 MHz grade (release 3.0) was
+reviewed against the requirements alone before its RTL was written, and its findings follow
+as S1 to S5, each fixed in the plan. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -609,3 +611,60 @@ it, and its findings follow as N1 and N2. Each row names the test or run that co
        ``make deep-formal-faults``: the windows one edge longer end in
        counterexamples at steps 7 and 10; both in CI (``ci-deep``) and in
        ``make signoff``
+   * - S1
+     - A LOG_SKID change that takes effect when ``log_valid`` next falls has
+       no bound and no visible moment. Written during a full log's drain,
+       ``log_valid`` stays high across records for about 570 us, and a
+       receiver that switches early loses beat 0 of the next record while one
+       that switches late loses the skid beat.
+     - high
+     - The port takes a new setting only at an edge n with h(n-1) and h(n-2)
+       high, where both rules keep it still. LOG_PORT bit 1 shows the setting
+       in use, and the interface gives the order: raise ``log_hold``, write,
+       poll, switch the receiver, drop ``log_hold``, then change the clock.
+     - the grade's bench run that changes the setting in mid-traffic by that
+       order, both ways; the skid proof with LOG_SKID free under the rule
+   * - S2
+     - The setting resets to 0, which the fast mode's case constant assumes
+       away, and the plan's rule on allowed settings contradicted itself.
+       With ``rst_n`` at 125 MHz in mid-traffic, a record reaching the port
+       under setting 0 drives the direct path at about -1.12 ns.
+     - medium
+     - One rule: setting 0 up to 115 MHz only, setting 1 at any rate up to
+       125 MHz. Above 115 MHz software applies setting 1 after every
+       ``rst_n`` before the sequencer starts. The case constant sits on the
+       setting in use (``port_skid``) and its reason cites that rule.
+     - the grade's 8.0 ns bench run with ``rst_n`` in mid-traffic and LOG_PORT
+       written in the first cycle after it, and the assertion in every 8.0 ns
+       run that ``log_valid`` never rises while the setting in use is 0; the
+       case constant's proof
+   * - S3
+     - Signing off 3.0 at the tip in place of 2.0.1 does not sign off 2.0.1.
+       The grade has another ID, register 0x07 and layout, and builds on the
+       deep-log patches, so a later edit there would change 2.0.1's build with
+       no run at the tip to see it.
+     - medium
+     - ``make signoff`` signs off all four configurations (1.1, 1.2, 2.0.1 and
+       3.0), at most two runs side by side and under about 40 GiB by the
+       schedule's construction.
+     - not yet run: the release's ``make signoff`` from a clean checkout with
+       four SIGNOFF PASS verdicts, its exit status, time and peak memory
+   * - S4
+     - A merged func and fast constraint set cannot time the direct
+       ``log_hold`` path. With the setting free it sits at about -1.12 ns
+       against 16.0 ns and repair spends itself on the north band, and with
+       it held func's direct path is never repaired.
+     - low
+     - The flow repairs each functional mode with its own constraints, and
+       func's direct path keeps its release 2.0 margin.
+     - sign-off's func and fast slack at slow and fast, and the ``log_hold``
+       round trip in the release record (not yet run)
+   * - S5
+     - The IR remedy (more supply pairs) contradicted the kept pad order. The
+       all-fail burst at 125 MHz comes to about 2.84% of the 3% limit.
+     - low
+     - Supply pairs may go into the east row or free sites of the west row,
+       which changes supply pads only within the same outline. The burst check
+       runs on the placed fast layout before routing.
+     - ``make check-ir-burst`` on the grade's layout at placement and at
+       sign-off (not yet run)

@@ -635,6 +635,30 @@ points:
   build/collagen_deep/views/ and build/collagen_deep/reports/, after
   ``make signoff``.
 
+125 MHz grade
+-------------
+
+The 125 MHz grade (release 3.0, ID 0x46434D04) is the deep-log part with one
+drain port setting added. Its pins, pad order, supplies, die and every other
+register are the deep-log part's. A controller that runs it above 115 MHz
+needs three things:
+
+* A receiver with one beat of skid. Under LOG_SKID at 1 a beat is taken at a
+  rising edge of ``clk_out`` at which ``log_valid`` is 1 and ``log_hold`` was
+  0 in the cycle before, so the receiver must have room for one more beat when
+  it raises ``log_hold``.
+* The change order of the interface document (section Drain port settings):
+  raise ``log_hold``, write LOG_PORT, read LOG_PORT until bit 1 follows, switch
+  the receiver, drop ``log_hold``, and only then raise ``clk_core`` above
+  115 MHz. The way back lowers the clock first.
+* The setting after every reset. ``rst_n`` returns LOG_PORT to 0, so the
+  controller applies setting 1 by the same order after each ``rst_n`` and before
+  the sequencer's first START. Under setting 0 the port is allowed up to
+  115 MHz only.
+
+At 115 MHz or less the grade works with either setting, and with LOG_PORT
+left at 0 it behaves at the port exactly as the deep-log part.
+
 Known limits
 ------------
 

@@ -14,6 +14,11 @@ of 4,096 records and differs from ID version 2 only where this document names
 ID version 3. Software tells the parts apart by the ID register and takes the
 log's capacity and the width of LOG_LEVEL from it.
 
+The 125 MHz grade of the deep-log part (ID version 4, release 3.0) adds one
+setting of the drain port, LOG_SKID, under which the port takes one more beat
+after ``log_hold`` rises and ``clk_core`` may run up to 125 MHz. It differs
+from ID version 3 only where this document names ID version 4.
+
 Signal levels are 3.3 V CMOS on IOVDD. The core runs at 1.2 V on VDD. Time in
 this document is at the chip's pins unless stated otherwise. A core cycle is
 one period of ``clk_core``.
@@ -63,7 +68,8 @@ Ports
      - west, middle
      - sg13g2_IOPadIn
      - own
-     - 115 MHz (8.696 ns) in func, at most 25 MHz in test
+     - 115 MHz (8.696 ns) in func, at most 25 MHz in test. In ID version 4
+       up to 125 MHz (8.0 ns) with LOG_SKID at 1 (see Drain port settings)
    * - ``rst_n``
      - in
      - west
@@ -106,7 +112,8 @@ Ports
      - north
      - sg13g2_IOPadOut30mA
      - ``clk_core`` / 2
-     - 57.5 MHz (17.392 ns), 10 pF
+     - 57.5 MHz (17.392 ns), 10 pF. In ID version 4 up to 62.5 MHz
+       (16.0 ns)
    * - ``log_hold``
      - in
      - north, east end
@@ -438,8 +445,11 @@ Capacity and overflow:
 
 With ``log_hold`` high from an empty log, C + 2 logged steps are kept (one on
 the port, one in the drain, C in the banks) and step C + 3 is the first lost:
-2,050 kept in ID versions 1 and 2, 4,098 in ID version 3. With C = 4,096 the
-record number (bits 103:92) is unique among the records in the log.
+2,050 kept in ID versions 1 and 2, 4,098 in ID versions 3 and 4. In ID
+version 4 this holds under both settings of LOG_SKID, because the port only
+moves past a beat after ``log_hold`` rises if it was low in the cycle before.
+With C = 4,096 the record number (bits 103:92) is unique among the records in
+the log.
 
 The drain reads records in order. A read whose bank is written in the same
 core cycle waits one cycle. Consecutive records lie in different banks, so a
@@ -495,7 +505,74 @@ is 0, the beat on the pins is taken and the next beat is launched, or
 ``log_valid`` falls if none is ready. When ``log_valid`` is 1 and ``log_hold`` is
 1, the pins keep their beat. When ``log_valid`` is 0, ``log_hold`` has no effect
 and a beat is launched as soon as one is ready. ``log_hold`` acts at the edge
-for which it was driven, so the port has no skid.
+for which it was driven, so the port has no skid. In ID version 4 this is
+setting 0 of LOG_SKID, and setting 1 adds one beat of skid (below).
+
+Drain port settings
+~~~~~~~~~~~~~~~~~~~
+
+ID version 4 has two rules for ``log_hold``, chosen by LOG_SKID (LOG_PORT bit
+0). Below, edge n is the nth rising edge of ``clk_out``, h(n) is ``log_hold``
+as the receiver drives it after edge n, and beat n is the beat on the pins
+after edge n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Setting
+     - Port, while ``log_valid`` is 1
+     - Receiver
+   * - 0
+     - moves on at edge n+1 when h(n) is 0, and keeps beat n when h(n) is 1
+     - takes beat n when ``log_valid`` is 1 and h(n) is 0
+   * - 1
+     - registers h(n) at edge n+1 and moves on at edge n+2 when h(n) is 0
+     - takes beat n when ``log_valid`` is 1 and h(n-1) is 0. After raising
+       ``log_hold`` behind edge k it still takes beat k, and then no beat
+       until one cycle after it drops ``log_hold``
+
+Setting 0 is the port of ID version 3, and setting 1 is the same port one
+edge later. Under both settings ``log_hold`` has no effect while
+``log_valid`` is 0, and a beat is launched as soon as one is ready. Where hold,
+``log_valid`` and a record boundary meet:
+
+* With ``log_hold`` high, beat 7 of a record stays on the pins like any other
+  beat, and the next record's beat 0 follows it only after the hold ends. Under
+  setting 1 the beat launched at the edge after the hold rose may be beat 0 of
+  the next record, which the receiver then takes as its skid beat.
+* When the last ready beat is taken, ``log_valid`` falls at the next edge, and
+  a record that becomes ready later starts with ``log_valid`` rising at the
+  edge after it is ready, whatever ``log_hold`` is. Under setting 1 that beat 0
+  is taken only if h of the cycle before was 0, so a receiver that holds while
+  ``log_valid`` is low sees beat 0 stay until it drops the hold.
+
+The rates allowed for each setting:
+
+* setting 0: ``clk_core`` up to 115 MHz (8.696 ns), as in ID version 3
+* setting 1: ``clk_core`` at any rate up to 125 MHz (8.0 ns)
+
+The setting in use at the port is LOG_PORT bit 1. A new value of LOG_SKID
+is taken only at an edge n at which h(n-1) and h(n-2) were both 1. Both rules
+keep the port still at that edge, so the switch loses and repeats no beat,
+and the new rule applies from edge n+1. Software and receiver change the
+setting in this order:
+
+1. The receiver raises ``log_hold``, and keeps it high.
+2. Software writes LOG_PORT bit 0.
+3. Software reads LOG_PORT until bit 1 equals bit 0. With ``log_hold``
+   already high for two ``clk_out`` cycles, the setting changes at the first
+   edge of ``clk_out`` after the write, so the first read shows it.
+4. The receiver switches to the rule of the new setting.
+5. The receiver drops ``log_hold``.
+6. Only then ``clk_core`` is raised above 115 MHz (to setting 1) or was
+   lowered to 115 MHz or less before step 1 (to setting 0).
+
+After ``rst_n`` the setting is 0. Above 115 MHz software applies setting 1 by
+the order above after every ``rst_n`` and before the sequencer starts, so no
+record reaches the port under setting 0 at the higher rate. The log is empty
+after ``rst_n`` and nothing is logged before the sequencer starts, so
+``log_valid`` stays 0 until then.
 
 ``site_fail[k]`` changes at rising edges of ``clk_out``. It is 1 for the
 ``clk_out`` cycle after an edge when site k's flag was set at P3 in either of
@@ -581,10 +658,11 @@ and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
    * - 0x00
      - ID
      - ro
-     - 0x46434D02 (0x46434D03 in ID version 3)
+     - 0x46434D02 (0x46434D03 in ID version 3, 0x46434D04 in ID version 4)
      - "FCM" in ASCII and the ID version, 2 from release 1.2 (0x46434D01,
        version 1, in releases 1.0 and 1.1). The deep-log part reads
-       0x46434D03, version 3, from release 2.0.
+       0x46434D03, version 3, from release 2.0, and its 125 MHz grade
+       0x46434D04, version 4, from release 3.0.
    * - 0x01
      - CONTROL
      - rw
@@ -618,6 +696,13 @@ and ignore writes. Writes to read-only bits are ignored, and unused bits read 0.
      - [3:0] ``log_site_off``, bit k at 1 leaves site k out of the log
        decision (below). New in ID version 2. In version 1 the address reads
        0 and ignores writes.
+   * - 0x07
+     - LOG_PORT
+     - [0] rw, [1] ro
+     - 0
+     - [0] LOG_SKID, the drain port setting asked for, [1] the setting in use
+       at the port (see Drain port settings). New in ID version 4. In
+       versions 1 to 3 the address reads 0 and ignores writes.
    * - 0x08 to 0x0B
      - SITE_MASK0 to 3
      - rw
@@ -976,6 +1061,14 @@ between failing steps or accepts either outcome for the steps in flight.
        frame counts only after ``spi_cs_n`` has been seen high after release.
    * - ``rst_n`` during a drain transfer
      - ``log_valid`` falls at once and the record in flight is lost with the
-       rest of the log
+       rest of the log. In ID version 4 the setting returns to 0 with it.
+   * - a LOG_PORT write while ``log_hold`` is low (ID version 4)
+     - LOG_PORT bit 0 takes the value and bit 1 keeps the setting in use until
+       ``log_hold`` has been high for two cycles of ``clk_out``. The port
+       follows its old rule meanwhile.
+   * - ``log_hold`` high for two cycles and a LOG_SKID write in the same core
+       cycle (ID version 4)
+     - the setting in use follows LOG_SKID at the first edge of ``clk_out``
+       that sees the new value with h(n-1) and h(n-2) high
    * - a command nibble among a reload's six beats
      - it is address data
