@@ -54,6 +54,7 @@ include deep/checks.mk
 include deep/formal.mk
 include deep/verify.mk
 include fast/function.mk
+include fast/formal.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep signoff signoff-base signoff-eco signoff-deep eco-handoff \
     signoff-lane-deep signoff-lane-standard signoff-base-run signoff-base-checks eco-build
