@@ -10,7 +10,7 @@ FAST_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
 FAST_SIGNOFF_CONFIG = signoff/collagen_fast.toml
 FAST_SIGNOFF_VARS = -D fast_build=$(FAST_BUILD)
 
-.PHONY: fast-source fast-synth fast-sim ci-fast-function
+.PHONY: fast-source fast-synth fast-sim fast-sim-115 fast-bench-faults ci-fast-function
 
 $(FAST_BUILD)/stamps/source.sha256: FORCE
 	$(call content_stamp,find rtl model tb -type f | LC_ALL=C sort | xargs sha256sum && \
@@ -36,19 +36,54 @@ fast-synth: $(FAST_DESIGN)
 	    RTL_FILES="$$(sed -e 's://.*$$::' -e 's:#.*$$::' $(FAST_SOURCE_DIR)/rtl/files.f | awk -v ORS=' ' 'NF { print "$(FAST_SOURCE_DIR)/" $$1 }')"
 
 # BENCH RUNS
-# One run for each plusargs entry of the copy's design.json.
+# One run for each plusargs entry of the copy's design.json, at the grade's 8.0 ns with setting 1.
+# fast-sim-115 runs them all at 8.696 ns, where the bench keeps setting 0 and release 2.0's
+# receiver, to show the port of release 2.0.
+FAST_SIM_PERIOD_NS = 8.0
+FAST_SIM_115_DIR = $(FAST_BUILD)/sim_115
+
+# $(1) runs (all if empty), $(2) clk_core period in ns, $(3) folder of the logs
 fast_sim = runs=$$(python3 -c "$$ECO_SIM_RUNS" $(FAST_DESIGN) $(1)) || exit 1; \
     eval $(MAKE) --no-print-directory -C $(FAST_SOURCE_DIR) -I $(CURDIR) -f $(CURDIR)/Makefile sim \
-        LOG_SRAM=$(FAST_SRAM) SIM_DIR=$(abspath $(FAST_SIM_DIR)) $$runs
+        LOG_SRAM=$(FAST_SRAM) SIM_DIR=$(abspath $(3)) SIM_PERIOD_NS=$(2) $$runs
 
-fast-sim: export ECO_SIM_RUNS = $(eco_sim_runs)
+fast-sim fast-sim-115 fast-bench-faults: export ECO_SIM_RUNS = $(eco_sim_runs)
 fast-sim-%: export ECO_SIM_RUNS = $(eco_sim_runs)
 
 fast-sim: $(FAST_DESIGN)
-	@$(call fast_sim)
+	@$(call fast_sim,,$(FAST_SIM_PERIOD_NS),$(FAST_SIM_DIR))
+
+fast-sim-115: $(FAST_DESIGN)
+	@$(call fast_sim,,8.696,$(FAST_SIM_115_DIR))
 
 fast-sim-%: $(FAST_DESIGN)
-	@$(call fast_sim,$*)
+	@$(call fast_sim,$*,$(FAST_SIM_PERIOD_NS),$(FAST_SIM_DIR))
+
+# DELIBERATE BAD INPUTS OF THE BENCH
+# Each bad copy of out_stage must fail its run at 8.0 ns with the bench's own message, and a
+# workload run that keeps setting 0 at 8.0 ns must trip the setting assertion.
+FAST_BENCH_FAULTS_DIR = $(abspath $(FAST_BUILD))/bench_faults
+
+# $(1) patch under tests/faults or empty, $(2) run, $(3) message, $(4) extra plusargs
+fast_bench_expect_fail = name=$(if $(1),$(basename $(notdir $(1))),$(2)$(subst +,_,$(subst =,,$(4)))); \
+    source=$(FAST_BENCH_FAULTS_DIR)/$$name/src; rm -rf $(FAST_BENCH_FAULTS_DIR)/$$name; \
+    mkdir -p $(FAST_BENCH_FAULTS_DIR)/$$name; cp -r $(FAST_SOURCE_DIR) $$source; \
+    $(if $(1),patch -s -d $$source -p1 --fuzz=0 < $(1) || { echo "$(1) does not apply"; exit 1; };) \
+    runs=$$(python3 -c "$$ECO_SIM_RUNS" $(FAST_DESIGN) $(2)) || exit 1; \
+    log=$(FAST_BENCH_FAULTS_DIR)/$$name/sim/$(2).log; \
+    if eval $(MAKE) --no-print-directory -C $$source -I $(CURDIR) -f $(CURDIR)/Makefile sim LOG_SRAM=$(FAST_SRAM) \
+        SIM_DIR=$(FAST_BENCH_FAULTS_DIR)/$$name/sim SIM_PERIOD_NS=$(FAST_SIM_PERIOD_NS) $$runs \
+        "'sim_plusargs_$(2)+= $(4)'" > $(FAST_BENCH_FAULTS_DIR)/$$name/make.log 2>&1; then \
+        echo "bench run $(2) passed its deliberate bad input $$name"; exit 1; \
+    fi; \
+    grep -q -F "$(3)" $$log || { tail -n 20 $$log; echo "bench run $(2) failed $$name without its message: $(3)"; exit 1; }; \
+    grep -m 1 -F "$(3)" $$log; echo "bench run $(2) fails on its deliberate bad input $$name, as it should"
+
+fast-bench-faults: $(FAST_DESIGN)
+	@$(call fast_bench_expect_fail,tests/faults/fast_bench_no_stall.patch,hold-skid,held beat changed)
+	@$(call fast_bench_expect_fail,tests/faults/fast_bench_stall_early.patch,hold-skid,held beat changed)
+	@$(call fast_bench_expect_fail,tests/faults/fast_bench_skid_anytime.patch,latency-setting,SPI read of register 07)
+	@$(call fast_bench_expect_fail,,workload,while LOG_PORT[1] was 0,+skid=0)
 
 # CONTINUOUS INTEGRATION
 ci-fast-function: $(FAST_DESIGN)
