@@ -622,8 +622,13 @@ as S1 to S5, each fixed in the plan. Each row names the test or run that covers 
        high, where both rules keep it still. LOG_PORT bit 1 shows the setting
        in use, and the interface gives the order: raise ``log_hold``, write,
        poll, switch the receiver, drop ``log_hold``, then change the clock.
-     - the grade's bench run that changes the setting in mid-traffic by that
-       order, both ways; the skid proof with LOG_SKID free under the rule
+     - bench run ``latency +then=setting`` at 8.0 ns: four changes in
+       mid-traffic by that order with a record on the pins, both ways, and a
+       write with ``log_hold`` low or pulsed for one cycle that must leave the
+       setting in use alone; proof ``skid_no_loss`` (LOG_SKID free, every beat
+       taken once and in order), which fails on a copy that takes the setting
+       at any edge and on a receiver that switches before the setting in use
+       changes (``make fast-formal-faults``)
    * - S2
      - The setting resets to 0, which the fast mode's case constant assumes
        away, and the plan's rule on allowed settings contradicted itself.
@@ -634,10 +639,14 @@ as S1 to S5, each fixed in the plan. Each row names the test or run that covers 
        125 MHz. Above 115 MHz software applies setting 1 after every
        ``rst_n`` before the sequencer starts. The case constant sits on the
        setting in use (``port_skid``) and its reason cites that rule.
-     - the grade's 8.0 ns bench run with ``rst_n`` in mid-traffic and LOG_PORT
-       written in the first cycle after it, and the assertion in every 8.0 ns
-       run that ``log_valid`` never rises while the setting in use is 0; the
-       case constant's proof
+     - bench run ``latency +then=setting`` at 8.0 ns with ``rst_n`` in
+       mid-traffic and LOG_PORT written in the first cycle after it; the
+       assertion in every 8.0 ns run that ``log_valid`` never rises while the
+       setting in use is 0, which a workload run left at setting 0 trips
+       (``make fast-bench-faults``); proof ``skid_case`` of the case
+       constant. The assertion follows the setting in use as the bench's own
+       record, checked against every LOG_PORT read, since the bench sees only
+       the pins.
    * - S3
      - Signing off 3.0 at the tip in place of 2.0.1 does not sign off 2.0.1.
        The grade has another ID, register 0x07 and layout, and builds on the
