@@ -596,8 +596,9 @@ as S1 to S5, each fixed in the plan. Each row names the test or run that covers 
        and the deep-log part's ``--release`` run have ended SIGNOFF PASS.
      - run 48 (runs/release_2_0.rst): ``make signoff`` from an empty build
        folder, exit status 0 after 234 minutes, all three configurations
-       SIGNOFF PASS, the machine at 38.2 GiB at its peak. The ``--release``
-       run has not been run yet
+       SIGNOFF PASS, the machine at 38.2 GiB at its peak; run 49: the
+       deep-log part's ``--release`` run alone on run 48's build, SIGNOFF PASS
+       after 68 minutes at 19.1 GiB, tag ``v2.0.1``
    * - N2
      - The reset_quiet proof, which discharges the div_reset proof's
        assumption that out_stage's inputs keep their reset values until edge

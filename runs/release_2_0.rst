@@ -4,14 +4,14 @@ Release 2.0
 Release 2.0 is the deep-log part: release 1.2's function with the log doubled to 4,096
 records in eight RM_IHPSG13_1P_1024x64 macros, LOG_LEVEL[12:0] and ID version 3
 (0x46434D03), on a 4,002 x 2,306 um die. It was tagged ``v2.0`` on 8d42966 while no whole
-sign-off run of the deep-log part had ended (run 45, below). Release 2.0.1 is commit 1e8a5c7, on
-which run 48 signed off all three configurations; its tag ``v2.0.1`` waits for the deep-log
-part's ``--release`` run (run 49). It changes no layout and no RTL: it adds the
+sign-off run of the deep-log part had ended (run 45, below). Release 2.0.1 is built from commit 1e8a5c7, on
+which run 48 signed off all three configurations. Run 49 passed the deep-log part's
+``--release`` run on 83336c7, which reads the same files, and carries the tag ``v2.0.1``. It changes no layout and no RTL: it adds the
 reset_quiet proof on the deep-log RTL and makes ``make signoff`` run at most two sign-off runs
 side by side, with a memory log. Its layouts equal release 2.0's.
 
-Release 2.0.1 (runs 47 and 48)
-------------------------------
+Release 2.0.1 (runs 47 to 49)
+-----------------------------
 
 Memory, run 47
 ~~~~~~~~~~~~~~
@@ -160,10 +160,65 @@ about 42.5 GiB, which is over the 40 GiB aimed at and under the machine's 47.2 G
 Release run, run 49
 ~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/collagen_deep.toml -D deep_build=build/collagen_deep --release`` on run
-48's build, alone on the machine, has not been run. It was set to start when run 48 ended, but
-it needs about 90 minutes, which did not fit before the records had to land, and it may not
-run beside another run. Release 2.0.1 is tagged when it passes.
+Run 49 ran ``signoff run signoff/collagen_deep.toml -D deep_build=build/collagen_deep
+--release -j 8`` on run 48's deep-log build, in a checkout of 83336c7, alone on the machine
+and with the memory log sampling its process tree. 83336c7 differs from 1e8a5c7 in records,
+one Makefile comment and the new locked limits file signoff/collagen_fast.limits.toml, which
+none of the three configurations reads. The lock check needs that file, so the run could not
+be made on 1e8a5c7 itself. It ended SIGNOFF PASS after 68 minutes (4,100 s). Each line gives
+the time into the run at which the check ended::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  equiv        6 of 6 items passed, 459 s
+    PASS  grid         11 of 11 items passed, 618 s
+    PASS  crossings    8 of 8 items passed, 956 s
+    PASS  routing      5 of 5 items passed, 1784 s
+    PASS  placement    3 of 3 items passed, 1790 s
+    PASS  parasitics   3 of 3 items passed, 1871 s
+    PASS  electrical   19 of 19 items passed, 1871 s
+    PASS  slack        36 of 36 items passed, 1874 s
+    PASS  corners      12 of 12 items passed, 1874 s
+    PASS  bench        19 of 19 items passed, 2119 s
+    PASS  coverage     3 of 3 items passed, 2149 s
+    PASS  antenna      1 of 1 items passed, 2173 s
+    PASS  constrained  19 of 19 items passed, 2236 s
+    PASS  clocks       25 of 25 items passed, 2236 s
+    PASS  sdc          26 of 26 items passed, 2236 s
+    PASS  exceptions   3 of 3 items passed, 2236 s
+    PASS  macros       13 of 13 items passed, 2270 s
+    PASS  rtl          6 of 6 items passed, 2328 s
+    PASS  power        7 of 7 items passed, 2349 s
+    PASS  gatesim      24 of 24 items passed, 2509 s
+    PASS  mutants      2 of 2 items passed, 2753 s
+    PASS  ir           2 of 2 items passed, 3001 s
+    PASS  lvs          25 of 25 items passed, 3312 s
+    PASS  drc          3 of 3 items passed, 4092 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS collagen_deep: 31 passed; not applicable: frozen, levels, faults
+
+The release bars leave the kit's extra DRC rules out for a design of over 10,000 cells, so
+this DRC ran the kit's 591 rules with density and found 0 markers (1,295 ``Pad.fR`` inside
+the pad cells not counted). Run 48's whole run had already passed the extra rules on the same
+GDS. Every figure matched runs/signoff.csv (19 of 19), and the workload's IR drop, LVS counts
+and hold slack equal run 48's. The memory log ends::
+
+    # summary after 816 samples over 68.3 minutes, machine memory 48327 MB
+    # peak collagen_deep_release: 19564 MB at 06:11:26, checks running (MB): drc:9174,run:7497,routing:2892
+    # peak machine: 19846 MB in use at 06:11:21, runs: collagen_deep_release: drc:9157,run:7497,routing:2892
+
+The run peaked at 19.1 GiB, 3.4 GiB under the whole run of run 48, since the extra rules'
+largest deck did not run. Release 2.0.1 is tagged ``v2.0.1`` on 83336c7, the commit that this
+run passed on. ``git diff 1e8a5c7 83336c7`` touches README.md, doc/design_review.rst,
+runs/release_2_0.rst, runs/runs.rst, a comment of the Makefile and the new limits file, so
+every file that a build or sign-off of the three configurations reads is equal to 1e8a5c7's.
 
 Release 2.0, run 45
 -------------------

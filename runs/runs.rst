@@ -343,3 +343,12 @@ compares them.
      - 0 with density and the extra rules on all three layouts
      - 699,952
      - `release 2.0 <release_2_0.rst>`_
+   * - release 2.0.1, deep-log ``--release`` on run 48's build in a checkout of 83336c7 (run 49)
+     - SIGNOFF PASS (31 checks) after 68 minutes alone on the machine, peak 19.1 GiB; tag ``v2.0.1`` on 83336c7
+     - 0 (shift, a latch borrowing); func 0.276 (clk_out)
+     - 0
+     - +0.090 (fast)
+     - 1,713 of the detailed-route reserve, no edge over its tracks
+     - 0 with density (the release bars leave the extra rules out)
+     - 699,952
+     - `release 2.0 <release_2_0.rst>`_

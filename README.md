@@ -11,7 +11,7 @@ ring, in two parts:
 | Part | Releases | Log | Die | ID |
 |---|---|---|---|---|
 | standard | 1.0, 1.1, 1.2 (a metal ECO on 1.1) | 2,048 records in eight 512x64 SRAMs | 4,002 x 1,754 um | 0x46434D01, 0x46434D02 |
-| deep-log | 2.0, 2.0.1 (signed off) | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
+| deep-log | 2.0, 2.0.1 (signed off, tag `v2.0.1`) | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
 
 Both parts build from this repository: the deep-log part's RTL, model and bench are release
 1.2's with the patches in deep/, and its layout runs the same flow with its own macro and
@@ -111,10 +111,13 @@ STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within th
 
 ## Release 2.0.1
 
-Release 2.0.1 is commit 1e8a5c7. Run 48 signed off all three configurations on it, the
-deep-log part's included. Its tag `v2.0.1` is set once the deep-log part's `--release` run has
-passed on run 48's build, which has not been run yet (below). Later commits change records
-and the memory figures in a comment of the Makefile only. Release 2.0 (tag `v2.0`, commit
+Release 2.0.1 is signed off and tagged `v2.0.1` on commit 83336c7. Its build is that of commit
+1e8a5c7, on which run 48 signed off all three configurations. Run 49 then passed the deep-log
+part's `--release` run on 83336c7, whose lock check needs the new locked limits file of the
+125 MHz grade. Between the two commits only records, one Makefile comment and that limits file
+changed, and none of the three configurations reads it, so everything that a build or sign-off
+of releases 1.1, 1.2 and 2.0.1 reads is equal to 1e8a5c7's (`git diff --stat 1e8a5c7 83336c7`).
+Release 2.0 (tag `v2.0`, commit
 8d42966) was tagged before any whole sign-off run of the deep-log part had ended: its release run put a `--release` run beside the three sign-off
 runs of `make signoff`, and the machine ran out of memory (review finding N1). Release 2.0.1
 changes no layout and no RTL, and its three layouts equal release 2.0's. It changes two things:
@@ -136,13 +139,15 @@ ended with exit status 0 after 234 minutes, with the machine at 38.2 GiB at its 
 deep-log part's DRC with the kit's extra rules found 0 markers, LVS matched, and the
 workload's IR drop is 0.790% on VDD.
 
-The deep-log part's `signoff run signoff/collagen_deep.toml --release` on run 48's build has
-not been run: it needs about 90 minutes alone on the machine, and it may not run beside
-another sign-off run. Until it passes, release 2.0.1 carries no tag.
+Run 49 ran `signoff run signoff/collagen_deep.toml --release` on run 48's build, alone on the
+machine: SIGNOFF PASS (31 checks) after 68 minutes, at a peak of 19.1 GiB. The release bars
+leave the kit's extra DRC rules out at this size, and run 48's whole run had passed them on the
+same GDS.
 
 Closed by these runs: the deep-log part's whole sign-off run, DRC with the kit's extra rules,
 LVS and the workload's IR drop on its release layout, the exit status of `make signoff`
-(finding M1) and the reset_quiet proof on the deep-log RTL. Open and weak points of release
+(finding M1), the reset_quiet proof on the deep-log RTL and the deep-log part's `--release`
+run. Open and weak points of release
 2.0 that stay open are listed at the end of the next section.
 
 ## Release 2.0
@@ -200,8 +205,6 @@ end of the session. Release 2.0.1 (above) closes this.
 
 Known weaknesses and open points of releases 2.0 and 2.0.1:
 
-- The deep-log part's `--release` run has not been run on release 2.0.1's build, so release
-  2.0.1 is not yet tagged.
 - `make signoff` keeps two sign-off runs under 40 GiB only while the ECO's run starts after
   the deep-log run's DRC has peaked. The lanes' offset sets this (in run 48 the ECO's run
   started 76 minutes after the deep-log run, whose DRC had peaked 10 minutes before). The
