@@ -55,9 +55,12 @@ include deep/formal.mk
 include deep/verify.mk
 include fast/function.mk
 include fast/formal.mk
+include fast/layout.mk
+include fast/checks.mk
 
 .PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep signoff signoff-base signoff-eco signoff-deep eco-handoff \
-    signoff-lane-deep signoff-lane-standard signoff-base-run signoff-base-checks eco-build
+    signoff-phases signoff-builds signoff-earlier-checks signoff-base-run signoff-base-checks eco-build \
+    signoff-eco-run signoff-eco-checks signoff-deep-run signoff-deep-checks
 
 synth: $(SYNTH_NETLIST)
 
@@ -75,38 +78,51 @@ layout: $(LAYOUT)
 # signed off under its own configuration: the own checks on its layout with the ECO's tables,
 # their bad inputs, the mask list against the base and the scan reach of the log writer.
 #
-# The deep-log part of release 2.0 is built from its own sources to GDS and signed off under
-# its own configuration, with every own check, its bad inputs and its proofs.
+# The deep-log part of release 2.0 and its 125 MHz grade of release 3.0 are each built from
+# their own sources to GDS and signed off under their own configurations, with every own
+# check, its bad inputs and its proofs.
 #
 # MEMORY AND SCHEDULE
-# At most two sign-off runs go side by side. In run 47 the three runs at -j 5 each filled the
-# machine's 47.2 GiB in their DRC decks and the kernel killed the deep-log run. Their peaks,
-# summed over each run's process tree, were 14.6 GiB for the base, 17.1 GiB for the ECO and
-# 20.6 GiB for the deep-log part, each with DRC running (and LVS in the deep-log run). The
-# kit's largest DRC deck runs on one core for about 75 minutes, so a run takes about 95 minutes
-# whatever its -j. The deep-log lane therefore runs beside the standard lane, which signs off
-# the base and then the ECO while the base's own checks run. In run 48 the machine peaked at
-# 38.2 GiB, with the base's and the deep-log part's DRC side by side. make signoff logs the
-# memory every 5 s to $(SIGNOFF_MEMORY_LOG).
+# A sign-off run peaks in its DRC decks. Summed over each run's process tree, run 48 measured
+# 18.6 GiB for the base, 20.0 GiB for the ECO and 22.5 GiB for the deep-log part, and the grade
+# has the deep-log part's size. Only the base and the ECO, 38.6 GiB together, may therefore
+# run side by side. The deep-log part and the grade each run beside builds or own checks
+# alone, which took at most 6.4 GiB in run 48, so the machine stays under about 40 GiB whatever
+# the runs' timing. The kit's largest DRC deck runs on one core for about 80 minutes, so each
+# phase takes about 100 minutes. make signoff logs the memory every 5 s to $(SIGNOFF_MEMORY_LOG).
 SIGNOFF_MEMORY_LOG = $(SIGNOFF_DIR)/memory.log
 
 signoff: layout pad-order
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(CHECK_PYTHON) flow/memory_log.py --log $(SIGNOFF_MEMORY_LOG) --interval 5 & logger=$$!; \
 	start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-lane-deep signoff-lane-standard || status=1; \
+	$(MAKE) --no-print-directory -k signoff-phases || status=1; \
 	kill $$logger; wait $$logger || status=1; \
 	grep '^# ' $(SIGNOFF_MEMORY_LOG) | tail -n +2; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, exit status $$status"; \
 	exit $$status
 
-signoff-lane-deep: signoff-deep
-
-# The ECO is built while the base's run goes, and signed off while the base's checks run.
-signoff-lane-standard:
+# Each line is one phase, and a phase ends before the next starts.
+signoff-phases:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-base-run eco-build || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-base-checks signoff-eco || status=1; \
+	$(MAKE) --no-print-directory deep-layout || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-deep-run signoff-builds || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base-run signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-fast-run signoff-earlier-checks || status=1; \
+	$(MAKE) --no-print-directory -k signoff-fast-checks || status=1; \
+	exit $$status
+
+signoff-builds:
+	status=0; \
+	$(MAKE) --no-print-directory eco-build || status=1; \
+	$(MAKE) --no-print-directory fast-layout || status=1; \
+	exit $$status
+
+signoff-earlier-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-base-checks || status=1; \
+	$(MAKE) --no-print-directory -k signoff-eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k signoff-deep-checks || status=1; \
 	exit $$status
 
 signoff-base:
@@ -131,19 +147,39 @@ ECO_CHECK_ARGS = DESIGN_DIR=$(ECO_BUILD) PARASITICS_DIR=$(SIGNOFF_DIR)/$(DESIGN)
     FLOORPLAN_DEF=$(DESIGN_DIR)/place/$(TOP).def SPARES_CONNECTIONS=$(ECO_CONNECTIONS) \
     SCAN_EXCLUSIONS=$(ECO_SCAN_EXCLUSIONS) LATENCY_SIM=eco-sim-latency LATENCY_LOG=$(ECO_BUILD)/sim/latency.log
 
-signoff-eco: eco-source eco-synth eco-layout
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
+	exit $$status
+
+signoff-eco-run: eco-source eco-synth eco-layout
 	status=0; \
 	$(MAKE) --no-print-directory pad-order DESIGN_DIR=$(ECO_BUILD) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)_eco || status=1; \
+	exit $$status
+
+signoff-eco-checks:
+	status=0; \
 	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks-faults $(ECO_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k mask-list scan-reach mask-list-fault scan-reach-fault CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
 	exit $$status
 
-signoff-deep: deep-layout
+signoff-deep:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-deep-run || status=1; \
+	$(MAKE) --no-print-directory signoff-deep-checks || status=1; \
+	exit $$status
+
+signoff-deep-run: deep-layout
 	status=0; \
 	$(MAKE) --no-print-directory pad-order $(DEEP_CHECK_ARGS) || status=1; \
 	signoff run $(DEEP_SIGNOFF_CONFIG) $(DEEP_SIGNOFF_VARS) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)_deep || status=1; \
+	exit $$status
+
+signoff-deep-checks:
+	status=0; \
 	$(MAKE) --no-print-directory deep-checks || status=1; \
 	$(MAKE) --no-print-directory -k deep-checks-faults || status=1; \
 	$(MAKE) --no-print-directory -k check-ir-burst check-ir-burst-fault deep-scan-reach deep-scan-reach-fault $(DEEP_CHECK_ARGS) || status=1; \
