@@ -19,6 +19,10 @@ FAST_MODE_SDC = constraints/collagen_fast_fast.sdc constraints/collagen_fast_por
 FAST_FUNC_SDC = constraints/collagen_fast_func.sdc constraints/collagen_fast_ports.sdc constraints/collagen_deep_func.sdc
 FAST_PASS_INPUTS = flow/fast_func_pass.tcl $(FAST_FUNC_REPAIR_SDC) constraints/collagen_flow.sdc constraints/collagen_deep_func.sdc
 
+# Settings of the part's own: the deep-log part's matched clk_div leaves, and one more supply
+# pair at the north end of the east and west rows for the all-fail burst at 125 MHz.
+FAST_PART_SETTINGS = $(DEEP_PART_SETTINGS) PAD_RING_SUPPLY_PAIRS=1
+
 FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NETLIST=$(FAST_LAYOUT_NETLIST) \
     LAYOUT_SDC=$(FAST_FLOW_SDC) LAYOUT_SDC_INPUTS="$(FAST_FLOW_SDC) constraints/collagen_deep_func.sdc" \
     LAYOUT_TIMING_SDC="$(FAST_MODE_SDC)" \
@@ -28,7 +32,7 @@ FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NE
     CTS_SCRIPTS="$(CTS_SCRIPTS) $(FAST_PASS_INPUTS) flow/fast_clock_repair.tcl" \
     ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) $(FAST_PASS_INPUTS) flow/fast_route_gate.tcl" \
     LOG_SRAM=$(FAST_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) \
-    $(DEEP_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(DEEP_PART_SETTINGS)" \
+    $(FAST_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(FAST_PART_SETTINGS)" \
     SYNTH_DIR=$(FAST_BUILD)/synth RING_LIBERTY=$(FAST_BUILD)/lib/sg13g2_io_ring.lib \
     RTL_LIST=$(FAST_LAYOUT_SOURCE)/rtl/files.f \
     RTL_FILES="$$(sed -e 's://.*$$::' -e 's:\#.*$$::' $(FAST_LAYOUT_SOURCE)/rtl/files.f 2>/dev/null | \

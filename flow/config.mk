@@ -54,6 +54,10 @@ export CORE_AREA := $(shell LAYOUT_SRAM_LEF=$(LAYOUT_SRAM_LEF) LAYOUT_CELL_AREA=
 
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_touch.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+
+# The 125 MHz grade adds one VDD and VSS pair at the north end of the east and of the west row
+# for the all-fail burst. The other parts keep their pad rings.
+export PAD_RING_SUPPLY_PAIRS ?= 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -133,6 +133,10 @@ set west_order [list {VDD VSS rst_n spi_sclk spi_cs_n IOVDD clk_core IOVSS spi_m
 
 set east_order [list {VDD VSS} {IOVDD IOVSS} {VDD VSS}]
 
+# Extra supply pairs go at the north end of the east and west rows, so the signal pads and
+# the other supply pads keep their places.
+set extra_pairs $::env(PAD_RING_SUPPLY_PAIRS)
+
 # PAD SUPPLIES
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
@@ -152,6 +156,13 @@ pad_ring::place_side south IO_SOUTH $south_order $row_start [expr {$outline::die
 pad_ring::place_side north IO_NORTH $north_order $row_start [expr {$outline::die_width - $row_start}] clk_out
 pad_ring::place_side west IO_WEST $west_order $row_start [expr {$outline::die_height - $row_start}] clk_core
 pad_ring::place_side east IO_EAST $east_order $row_start [expr {$outline::die_height - $row_start}]
+if {$extra_pairs > 0} {
+    set pair_width [expr {$extra_pairs * 2 * $outline::pad_width}]
+    set pair_start [expr {$outline::die_height - $row_start - $pair_width - $outline::pad_width}]
+    set pair_end [expr {$pair_start + $pair_width}]
+    pad_ring::place_side west IO_WEST [list [lrepeat $extra_pairs VDD VSS]] $pair_start $pair_end
+    pad_ring::place_side east IO_EAST [list [lrepeat $extra_pairs VDD VSS]] $pair_start $pair_end
+}
 
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
