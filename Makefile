@@ -279,9 +279,9 @@ ci-eq: place
 	@$(MAKE) --no-print-directory eq || { grep -q '^eq ' signoff/pending \
 	    && echo "ci-eq: failed, and listed in signoff/pending: $$(grep '^eq ' signoff/pending)"; }
 
-# The function checks of the base, the ECO and the deep-log configuration run side by side.
+# The function checks of the base, the ECO, the deep-log part and the grade run side by side.
 ci-functions:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-eco-function ci-deep-function SIGNOFF_JOBS=5
+	$(MAKE) --no-print-directory -j 4 ci-function ci-eco-function ci-deep-function ci-fast-function SIGNOFF_JOBS=4
 
 # The deep-log part's bench in the simulator, its proofs, its flow through placement with
 # equivalence of the placed netlist, the early sign-off run and the floorplan checks.
@@ -291,7 +291,8 @@ ci-deep: deep-sim deep-formal deep-formal-faults site-off-formal site-off-formal
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_deep_early
 	$(MAKE) --no-print-directory deep-checks-ci
 
-ci: ci-functions sim formal formal-faults place ci-eq ci-early ci-deep
+ci: ci-functions sim formal formal-faults place ci-eq ci-early ci-deep \
+    fast-sim fast-sim-115 fast-bench-faults fast-formal fast-formal-faults ci-fast
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
 	@echo "ci: every step passed or is listed in signoff/pending"

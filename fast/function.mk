@@ -49,12 +49,16 @@ fast_sim = runs=$$(python3 -c "$$ECO_SIM_RUNS" $(FAST_DESIGN) $(1)) || exit 1; \
 
 fast-sim fast-sim-115 fast-bench-faults: export ECO_SIM_RUNS = $(eco_sim_runs)
 fast-sim-%: export ECO_SIM_RUNS = $(eco_sim_runs)
+fast-sim-115-%: export ECO_SIM_RUNS = $(eco_sim_runs)
 
 fast-sim: $(FAST_DESIGN)
 	@$(call fast_sim,,$(FAST_SIM_PERIOD_NS),$(FAST_SIM_DIR))
 
 fast-sim-115: $(FAST_DESIGN)
 	@$(call fast_sim,,8.696,$(FAST_SIM_115_DIR))
+
+fast-sim-115-%: $(FAST_DESIGN)
+	@$(call fast_sim,$*,8.696,$(FAST_SIM_115_DIR))
 
 fast-sim-%: $(FAST_DESIGN)
 	@$(call fast_sim,$*,$(FAST_SIM_PERIOD_NS),$(FAST_SIM_DIR))

@@ -115,5 +115,5 @@ reason = "scan_in reaches a chain's first lockup latch, which in func drives onl
 # HAND-OFF
 # The grade keeps the deep-log part's pad ring, so its pad order is compared with that part's file.
 [[rebuilt]]
-committed = "doc/pad_order_deep.csv"
+committed = "doc/pad_order_fast.csv"
 built = "$fast_build/views/pad_order.csv"
