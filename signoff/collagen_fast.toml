@@ -113,7 +113,8 @@ modes = ["func"]
 reason = "scan_in reaches a chain's first lockup latch, which in func drives only scan data pins that no register reads with scan_en at 0"
 
 # HAND-OFF
-# The grade keeps the deep-log part's pad ring, so its pad order is compared with that part's file.
+# The grade adds a supply pair at the north end of the east and west rows to the deep-log
+# part's pad ring, so its pad order has a file of its own.
 [[rebuilt]]
 committed = "doc/pad_order_fast.csv"
 built = "$fast_build/views/pad_order.csv"
