@@ -9,8 +9,11 @@ global routing, a func pass times the design at 115 MHz with release 2.0's flow 
 which leave the setting free, and repairs the direct ``log_hold`` path there. Each pass keeps
 its constraints in a mode of its own, so no repair sees a merged set.
 
-Synthesis and placement
------------------------
+Synthesis and placement, run 50
+-------------------------------
+
+Run 50 ran the flow with the files of 56633ed in a build folder of its own, before the grade's
+pad ring changed (run 51).
 
 Synthesis gives 25,007 cells with 6,430 registers, three more than the deep-log part
 (``log_skid``, ``port_skid`` and ``hold_late``). The placed design keeps release 2.0's die
@@ -82,8 +85,8 @@ The fast mode's ``log_hold`` figure is the path from the pad into ``port_skid``,
 takes the pin by the change rule. At global route the func pass found nothing to repair in
 func (+0.030 ns setup, +0.617 ns on the direct path), and the fast mode stayed met.
 
-Routed layout
--------------
+Routed layout, run 50
+---------------------
 
 The layout reached GDS in 15 minutes at four threads (``make fast-layout``), with 0 router
 markers, 0 antenna violations, 36,007 cells and 693,605 um2. Global-route overflow was 2,266
@@ -131,8 +134,8 @@ the change rule: +0.048 ns, of which a hold delay cell that repair put on its D 
 0.645 ns. The pin's path needs no such cell (+5.208 ns of hold), so the cell serves the
 register's other inputs, and the flow has no means yet to put it on those alone.
 
-Burst IR drop at 125 MHz
-------------------------
+Burst IR drop at 125 MHz, runs 50 and 51
+----------------------------------------
 
 ``make fast-ir-burst-place`` runs the all-fail burst check on the placed design with the fast
 mode's clocks, without parasitics. It misses on VSS::
@@ -146,6 +149,35 @@ VDD 2.378% and VSS 3.422% (184.3 mW in the core), so the miss stands after routi
 2.0's placed design at 115 MHz it gives VDD 2.014% and VSS 2.774%, and 1.903% and 2.614% on
 that part's routed layout. More supply pads are needed (review finding S5). The check's two
 bad inputs (a limit of 0.01% and a VDD pad taken out) fail as they should.
+
+The core power rose by 6.5% from release 2.0 (125.5 to 133.7 mW in the burst at placement), but
+the VSS drop by 23%. The worst node is the ``clk_out`` pad at the middle of the north row, about
+1.1 mm from the north row's one supply pair at its west end. Run 51 added one VDD and VSS pair
+at the north end of the east row and one in the free sites at the north end of the west row,
+where the plan allows supply pads (``PAD_RING_SUPPLY_PAIRS=1``, new pad instances in the
+grade's chip RTL). No signal pad and no other supply pad moved, and the deep-log part's
+floorplan written with the changed pad ring script equals run 48's (DEF compared). At placement::
+
+    VDD: 9 supply pads as sources (u_pad_vdd_e0, u_pad_vdd_e1, u_pad_vdd_e2, u_pad_vdd_n0, u_pad_vdd_s0, u_pad_vdd_s1, u_pad_vdd_s2, u_pad_vdd_w0, u_pad_vdd_w1), 211 pad ring shapes added
+    VDD: worst drop 2.083 % (24.99 mV) at u_pad_log_data_9 (2161.0000, 2012.2750)
+    VSS: worst drop 2.844 % (34.13 mV) at u_pad_clk_out (2001.0000, 2001.7250)
+    ir_burst PASS: VDD 2.083 %, VSS 2.844 % in the burst, 136.5 mW in the core of which 33.1 mW in the macros, limit 3 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst at 125 MHz, placed
+     - run 50 (release 2.0's pads)
+     - run 51 (two more pairs)
+   * - VDD
+     - 2.349%
+     - 2.083%
+   * - VSS
+     - 3.404%
+     - 2.844%
+
+The margin is 0.16 points of the 3% limit. The pad order of the grade is now its own file,
+doc/pad_order_fast.csv, which differs from the deep-log part's by the four new supply pads.
 
 What was not run
 ----------------

@@ -103,14 +103,15 @@ scheme = "qualified"
 from = ["u_core.u_seq.storage", "u_core.u_rx0.storage", "u_core.u_rx1.storage", "u_core.u_rx2.storage"]
 reason = "FIFO words, read only at entries whose write pointer has passed the Gray pointer synchronizer"
 
-# The lane data pins are false into the first lockup latches in func, which makes them
-# asynchronous there. make check-lockups shows that every lockup latch drives only scan data pins.
+# The lane data pins are false into the first lockup latches in both functional modes, which
+# makes them asynchronous there. make check-lockups shows that every lockup latch drives only
+# scan data pins.
 [[crossing]]
 scheme = "other"
 from = ["rx0_data", "rx1_data", "rx2_data", "seq_data"]
 to = ["scan_lockup_*"]
-modes = ["func"]
-reason = "scan_in reaches a chain's first lockup latch, which in func drives only scan data pins that no register reads with scan_en at 0"
+modes = ["func", "fast"]
+reason = "scan_in reaches a chain's first lockup latch, which in func and fast drives only scan data pins that no register reads with scan_en at 0"
 
 # HAND-OFF
 # The grade adds a supply pair at the north end of the east and west rows to the deep-log

@@ -404,6 +404,10 @@ unconnected supply), equivalence of the placed netlist with the RTL, the early s
 the placed design, and the floorplan and scan targets. The deep-log part gets the same:
 its bench runs in the simulator, its proofs, its flow through placement with equivalence, the
 early sign-off run and the floorplan and spare checks of its placed design (`make ci-deep`).
+The 125 MHz grade gets its function checks beside the others, its bench runs at 8.0 ns and at
+8.696 ns, the bench's bad inputs, its proofs and their bad inputs, and its flow through
+placement with equivalence, the early sign-off run, the floorplan and spare checks and the
+burst IR drop at placement (`make ci-fast`).
 
 | Command | What it does |
 |---|---|
@@ -416,7 +420,7 @@ early sign-off run and the floorplan and spare checks of its placed design (`mak
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the layout to GDS, the pad order, the whole sign-off run into build/signoff/collagen/, the own checks and their bad inputs; then release 1.2's ECO layout (built meanwhile), its sign-off run into build/signoff/collagen_eco/, its own checks with the ECO's tables, their bad inputs, the mask list and the scan reach; beside both, the deep-log part's layout, its sign-off run into build/signoff/collagen_deep/, its own checks, bad inputs and proofs; the memory is logged to build/signoff/memory.log |
+| `make signoff` | the four configurations to GDS and through their whole sign-off runs into build/signoff/collagen/, collagen_eco/, collagen_deep/ and collagen_fast/, each followed by its own checks, bad inputs and proofs; the memory is logged to build/signoff/memory.log (schedule below) |
 | `make eco-source`, `make eco-synth`, `make eco-sim` | release 1.2's patched copy of the RTL, model and bench in build/collagen_eco/src/, its synthesis, its bench runs |
 | `make eco-layout` | the metal ECO of eco/site_off.csv on release 1.1's final database, to GDS in build/collagen_eco/final/ |
 | `make eco-handoff` | the hand-off views, model comparison and reports of the ECO layout (after `make signoff`) |
@@ -433,15 +437,24 @@ early sign-off run and the floorplan and spare checks of its placed design (`mak
 | `make deep-place`, `make deep-layout` | the deep-log part's flow through placement, and to GDS in build/collagen_deep/final/ |
 | `make deep-formal`, `make site-off-formal` | the two-cycle read, bank hand-over and reset-window proofs of the deep-log part, the LOG_SITE_OFF cycle proof of both parts; each with `-faults` for its bad inputs |
 | `make deep-checks`, `make deep-handoff` | the own checks on the deep-log layout (after `make signoff`), and its views, model comparison, reports, pad order and cell classes |
+| `make fast-source`, `make fast-synth`, `make fast-sim`, `make fast-sim-115` | the 125 MHz grade's patched copy in build/collagen_fast/src/, its synthesis, its bench runs at 8.0 ns with setting 1 and at 8.696 ns with setting 0; `make fast-bench-faults` runs the bench on its bad inputs |
+| `make fast-place`, `make fast-layout`, `make ci-fast` | the grade's flow through placement, and to GDS in build/collagen_fast/final/; its CI steps |
+| `make fast-formal`, `make fast-formal-faults` | the drain port proofs of the grade (setting 0 against release 2.0, no beat lost under the change rule, the case constant), and their bad inputs |
+| `make fast-checks`, `make fast-handoff` | the own checks on the grade's layout in func and again in fast (after its sign-off run), and its views, reports, pad order and cell classes |
 | `make check-ir-burst`, `make deep-scan-reach` | the static IR drop in an all-fail burst; the log writer's scan reach with LOG_SITE_OFF masked in test mode |
 | `make eco-trial` | a metal-only change with two spare inverters on a copy of the layout, signed off against the original |
 
-`make signoff` needs about 40 GiB of memory and four hours on 15 cores. It runs at most
-two sign-off runs side by side: the deep-log lane beside a standard lane that signs off the
-base and then the ECO. Three side by side filled the machine's 47.2 GiB in run 47. In run 48,
-from an empty build folder, the machine peaked at 38.2 GiB in use (39,112 MiB, with the base's
-and the deep-log part's DRC side by side), and each run's process tree at 18.6 GiB for the base,
-22.5 GiB for the deep-log part and 20.0 GiB for the ECO, each in its DRC. It took 234 minutes, 11 of them for the base's layout, and exited 0.
+`make signoff` keeps the machine under about 40 GiB by its schedule. A sign-off run peaks in its
+DRC decks, and run 48 measured each run's process tree at 18.6 GiB for the base, 20.0 GiB for
+the ECO and 22.5 GiB for the deep-log part, whose size the grade shares. Three runs side by
+side filled the machine's 47.2 GiB in run 47. Only the base and the ECO (38.6 GiB together)
+therefore run side by side. The deep-log part and the grade each run alone, with builds or own
+checks beside them, which took at most 6.4 GiB in run 48. The phases are the deep-log layout;
+its sign-off run beside the ECO and grade builds; the base and ECO runs; the grade's run beside
+the earlier configurations' own checks; the grade's own checks. Each phase takes about 100
+minutes, since the kit's largest DRC deck runs on one core for about 80, so the whole takes
+about six hours on 15 cores. This schedule has not yet run whole (see Release 3.0). Release
+2.0.1's two-lane schedule took 234 minutes and peaked at 38.2 GiB in run 48.
 build/signoff/memory.log has the samples and the peaks. A `--release` run must run alone.
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its
