@@ -58,7 +58,7 @@ include fast/formal.mk
 include fast/layout.mk
 include fast/checks.mk
 
-.PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep signoff signoff-base signoff-eco signoff-deep eco-handoff \
+.PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep ci-standard ci-fast-all signoff signoff-base signoff-eco signoff-deep eco-handoff \
     signoff-phases signoff-builds signoff-earlier-checks signoff-base-run signoff-base-checks eco-build \
     signoff-eco-run signoff-eco-checks signoff-deep-run signoff-deep-checks
 
@@ -291,8 +291,14 @@ ci-deep: deep-sim deep-formal deep-formal-faults site-off-formal site-off-formal
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_deep_early
 	$(MAKE) --no-print-directory deep-checks-ci
 
-ci: ci-functions sim formal formal-faults place ci-eq ci-early ci-deep \
-    fast-sim fast-sim-115 fast-bench-faults fast-formal fast-formal-faults ci-fast
+# The standard part, the deep-log part and the grade then run side by side, on the patched
+# copies that the function checks have made.
+ci: ci-functions
+	$(MAKE) --no-print-directory -k -j 3 ci-standard ci-deep ci-fast-all
+	@echo "ci: every step passed or is listed in signoff/pending"
+
+ci-standard: sim formal formal-faults place ci-eq ci-early
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
-	@echo "ci: every step passed or is listed in signoff/pending"
+
+ci-fast-all: fast-sim fast-sim-115 fast-bench-faults fast-formal fast-formal-faults ci-fast

@@ -6,7 +6,7 @@ FAST_PLACED_DEF = $(FAST_BUILD)/place/$(TOP).def
 
 FAST_CHECK_ARGS = DESIGN_DIR=$(FAST_BUILD) PARASITICS_DIR=$(FAST_PARASITICS_DIR) LOG_SRAM=$(FAST_SRAM) \
     FUNC_SDC="$(FAST_FUNC_SDC)" LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) SCAN_EXCLUSIONS= SPARES_CONNECTIONS= \
-    LATENCY_SIM=fast-sim-115-latency-setting LATENCY_LOG=$(FAST_SIM_115_DIR)/latency-setting.log FILL_CORNERS="slow fast"
+    FLOORPLAN_DOC=doc/pad_order_fast.rst LATENCY_SIM=fast-sim-115-latency-setting LATENCY_LOG=$(FAST_SIM_115_DIR)/latency-setting.log FILL_CORNERS="slow fast"
 
 # The checks that time the layout run again in the fast mode, at 8.0 ns with the bench's latency
 # at 8.0 ns, into a folder of their own.
