@@ -642,8 +642,8 @@ The 125 MHz grade (release 3.0, ID 0x46434D04) is the deep-log part with one
 drain port setting added. Its pins, signal pads, die and every other register
 are the deep-log part's. It has one more VDD and VSS pair at the north end of
 the west row and of the east row, for the drop in an all-fail burst at
-125 MHz, so it has nine core supply pairs against seven. Its pad order is in the grade's
-pad order document (doc/pad_order_fast.rst and doc/pad_order_fast.csv). A
+125 MHz, so it has nine core supply pairs against seven. Its pad order is in the document
+Collagen-FCM 125 MHz grade pad order, with its data in doc/pad_order_fast.csv. A
 controller that runs it above 115 MHz needs three things:
 
 * A receiver with one beat of skid. Under LOG_SKID at 1 a beat is taken at a
