@@ -667,8 +667,10 @@ as S1 to S5, each fixed in the plan. Each row names the test or run that covers 
      - low
      - The flow repairs each functional mode with its own constraints, and
        func's direct path keeps its release 2.0 margin.
-     - sign-off's func and fast slack at slow and fast, and the ``log_hold``
-       round trip in the release record (not yet run)
+     - sign-off's slack in func, fast and shift at slow, typical and fast
+       (run 54, 57 of 57 items); the direct ``log_hold`` path in func and the
+       paths into the skid registers in fast, from a timer session on run 54's
+       parasitics (runs/release_3_0.rst)
    * - S5
      - The IR remedy (more supply pairs) contradicted the kept pad order. The
        all-fail burst at 125 MHz comes to about 2.84% of the 3% limit.
@@ -676,5 +678,6 @@ as S1 to S5, each fixed in the plan. Each row names the test or run that covers 
      - Supply pairs may go into the east row or free sites of the west row,
        which changes supply pads only within the same outline. The burst check
        runs on the placed fast layout before routing.
-     - ``make check-ir-burst`` on the grade's layout at placement and at
-       sign-off (not yet run)
+     - ``make fast-ir-burst-place``: VSS 3.404% with release 2.0's pads and
+       2.844% with the two new pairs at placement (runs 50, 51); ``make
+       check-ir-burst`` at 125 MHz on the routed layout, VSS 2.760% (run 55)

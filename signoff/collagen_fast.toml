@@ -119,3 +119,8 @@ reason = "scan_in reaches a chain's first lockup latch, which in func and fast d
 [[rebuilt]]
 committed = "doc/pad_order_fast.csv"
 built = "$fast_build/views/pad_order.csv"
+
+# POWER
+# The workload runs at the grade's 8.0 ns, so its power is judged in the fast mode.
+[power]
+mode = "fast"

@@ -12,10 +12,12 @@ ring, in two parts:
 |---|---|---|---|---|
 | standard | 1.0, 1.1, 1.2 (a metal ECO on 1.1) | 2,048 records in eight 512x64 SRAMs | 4,002 x 1,754 um | 0x46434D01, 0x46434D02 |
 | deep-log | 2.0, 2.0.1 (signed off, tag `v2.0.1`) | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
+| 125 MHz grade of the deep-log part | 3.0 (in progress, not signed off) | as the deep-log part; drain port setting LOG_SKID | 4,002 x 2,306 um | 0x46434D04 |
 
 Both parts build from this repository: the deep-log part's RTL, model and bench are release
 1.2's with the patches in deep/, and its layout runs the same flow with its own macro and
-outline ([picture](doc/layout_deep.png)). The picture below is the standard part.
+outline ([picture](doc/layout_deep.png)). The 125 MHz grade is the deep-log part with the
+patches in fast/ on top, on the same outline. The picture below is the standard part.
 
 ![Routed layout with pad ring and seal ring](doc/layout.png)
 
@@ -108,6 +110,39 @@ RTL freeze was declared on the RTL of commit 2e3551e, and the outline follows fr
 (derivation in the plan's floorplan section). Review finding F1 changed the RTL after the
 freeze: rtl/lane_step.sv, rtl/csr.sv and rtl/collagen_core.sv gained the slip monitor and
 STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within the outline.
+
+## Release 3.0 (in progress)
+
+Release 3.0 is the 125 MHz grade of the deep-log part: the same log, record, pins and outline,
+with one drain port setting, LOG_SKID in register LOG_PORT (0x07), under which `log_hold` is
+registered beside its pad and the receiver takes one more beat after raising it. ID version 4
+(0x46434D04). Setting 0 is allowed up to 115 MHz and behaves as release 2.0.1; setting 1 up to
+125 MHz. The specification is in the interface document (section Drain port settings), the
+plan (section 125 MHz grade of release 3.0) and the integration notes (section 125 MHz grade);
+the review of its plan is S1 to S5 in doc/design_review.rst. It is not signed off yet, and no
+tag is set. Figures below come from commit 46bfce5 and later records commits, whose build and
+sign-off inputs are the same.
+
+Closed so far:
+
+- RTL, model and bench as patches in fast/ on the deep-log part. Every run of the locked bench
+  passes at 8.0 ns with setting 1 applied after each reset and a receiver with one beat of skid
+  (`make fast-sim`), and at 8.696 ns with setting 0 (`make fast-sim-115`). New runs cover hold
+  pulses at every beat position, a full log's drain at 16.000 core cycles per record, setting
+  changes in mid-traffic both ways, `rst_n` in mid-traffic with LOG_PORT written after it, and
+  an assertion that `log_valid` never rises under setting 0 at 8.0 ns. Bad inputs fail
+  (`make fast-bench-faults`).
+- Proofs: setting 0 equals release 2.0's drain port cycle by cycle, no beat is lost or repeated
+  with LOG_SKID free under the change rule, and with the setting in use at 1 `log_hold` reaches
+  the beat registers only through the skid register (the fast mode's case constant). Each ends
+  in a counterexample on its bad inputs (`make fast-formal`, `make fast-formal-faults`).
+- Constraints in three modes (func at 115 MHz, fast at 125 MHz with the case constant, shift),
+  every crossing bounded at 8.0 ns, and a layout on release 2.0's outline, macro places and
+  signal pad order that repairs each functional mode with its own constraints
+  ([runs/fast_layout.rst](runs/fast_layout.rst)).
+- The all-fail burst at 125 MHz dropped 3.404% on VSS at placement with release 2.0's pads. One
+  more VDD and VSS pair at the north end of the east and west rows brought it to 2.844%
+  (run 51), as the plan allows (review finding S5).
 
 ## Release 2.0.1
 
