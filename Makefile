@@ -84,11 +84,11 @@ layout: $(LAYOUT)
 #
 # MEMORY AND SCHEDULE
 # A sign-off run peaks in its DRC decks. Summed over each run's process tree, run 48 measured
-# 18.6 GiB for the base, 20.0 GiB for the ECO and 22.5 GiB for the deep-log part, and the grade
-# has the deep-log part's size. Only the base and the ECO, 38.6 GiB together, may therefore
-# run side by side. The deep-log part and the grade each run beside builds or own checks
-# alone, which took at most 6.4 GiB in run 48, so the machine stays under about 40 GiB whatever
-# the runs' timing. The kit's largest DRC deck runs on one core for about 80 minutes, so each
+# 18.6 GiB for the base, 20.0 GiB for the ECO and 22.5 GiB for the deep-log part, and run 54
+# 24.9 GiB for the grade. Only the base and the ECO, 38.6 GiB together, may therefore run side
+# by side. The deep-log part and the grade each run beside builds or own checks alone, which
+# took at most 6.4 GiB in run 48, so the machine stays under about 40 GiB whatever the runs'
+# timing. The kit's largest DRC deck runs on one core for about 80 minutes, so each
 # phase takes about 100 minutes. make signoff logs the memory every 5 s to $(SIGNOFF_MEMORY_LOG).
 SIGNOFF_MEMORY_LOG = $(SIGNOFF_DIR)/memory.log
 

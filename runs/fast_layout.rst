@@ -179,13 +179,11 @@ floorplan written with the changed pad ring script equals run 48's (DEF compared
 The margin is 0.16 points of the 3% limit. The pad order of the grade is now its own file,
 doc/pad_order_fast.csv, which differs from the deep-log part's by the four new supply pads.
 
-What was not run
-----------------
+What was not run here
+---------------------
 
-* The whole sign-off run of the grade (DRC, LVS, grid, IR, the bench and the rest), and the own
-  checks after it apart from the output window (``make check-output-skew`` with each
-  functional mode's constraints passed, worst skew -0.379 ns at slow and -0.446 ns at fast)
-  and the burst IR drop.
+Run 50's layouts had no whole sign-off run. The grade's layout with the supply pairs (run 52),
+its sign-off runs and its own checks are recorded in `release 3.0 <release_3_0.rst>`_.
 
 ``make ci-fast`` ran once from an empty build folder in 5 minutes 24 seconds at four threads:
 synthesis, placement, equivalence, the early sign-off run and the floorplan and spare checks

@@ -76,6 +76,106 @@ them unlisted::
 
 The entry now names both functional modes (``--only crossings``: 10 of 10).
 
+Run 54 is the whole run with that entry, on run 52's layout, alone on the machine but for CI and
+the own checks of run 55 (``signoff run signoff/collagen_fast.toml -j 5``, 127 minutes). It
+ended SIGNOFF FAIL on three checks, and every other check passed::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  equiv        6 of 6 items passed, 422 s
+    PASS  placement    3 of 3 items passed, 521 s
+    PASS  crossings    10 of 10 items passed, 647 s
+    PASS  grid         11 of 11 items passed, 852 s
+    PASS  routing      5 of 5 items passed, 2299 s
+    PASS  coverage     3 of 3 items passed, 2305 s
+    PASS  antenna      1 of 1 items passed, 3248 s
+    PASS  lvs          25 of 25 items passed, 3799 s
+    PASS  macros       13 of 13 items passed, 4393 s
+    PASS  bench        19 of 19 items passed, 4918 s
+    PASS  parasitics   3 of 3 items passed, 4925 s
+    PASS  electrical   28 of 28 items passed, 4926 s
+    PASS  slack        57 of 57 items passed, 4929 s
+    PASS  corners      15 of 15 items passed, 4929 s
+    PASS  rtl          6 of 6 items passed, 5090 s
+    PASS  clocks       45 of 45 items passed, 5178 s
+    PASS  constrained  26 of 26 items passed, 5179 s
+    PASS  sdc          36 of 36 items passed, 5179 s
+    PASS  exceptions   3 of 3 items passed, 5179 s
+    FAIL  power        6 of 7 items passed, 5301 s
+    PASS  gatesim      24 of 24 items passed, 5501 s
+    PASS  mutants      2 of 2 items passed, 5835 s
+    PASS  drc          3 of 3 items passed, 7633 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF FAIL collagen_fast (not signed off): 28 passed; failed: power, ir, record; not applicable: frozen, levels, faults
+
+The power check compares the workload's clock periods with the first functional mode's, and
+the workload runs at the grade's 8.0 ns while func signs off at 8.696 ns::
+
+    fail period/clk_core | the workload test=workload runs clk_core at 8 ns, and the mode func signs it off at 8.696 ns; pass the bench that period in power.workload
+
+``ir`` needs that power and ended in an error, and ``record`` finds no row for the grade in
+runs/signoff.csv, which only a passing run with ``--record`` writes. The configuration now
+judges power in the fast mode (``[power] mode = "fast"``). Run 56 (``--only power``) then passed
+with 58.456 mW on the workload at typical, and run 57 (``--only power,ir``) passed both::
+
+    PASS  power        7 of 7 items passed, 579 s
+    PASS  ir           2 of 2 items passed, 1429 s
+        pass drop/VDD 1.0101 % (at most 3), 12.1 mV at _25046_ (2479.57, 480.391)
+        pass drop/VSS 0.9745 % (at most 3), 11.7 mV at clkbuf_20_6__f__00550_ (2441.16, 475.903)
+
+No whole run with the fix has been made, so the grade is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 54
+     - func
+     - fast
+     - shift
+   * - register setup, slow / typical / fast
+     - +1.575 / +2.973 / +3.396 ns
+     - +0.900 / +2.646 / +3.069 ns
+     - 0 (latches that borrow)
+   * - worst setup with the output window, slow / typical / fast
+     - +0.281 / +0.316 / +0.338 ns
+     - +0.323 / +0.358 / +0.380 ns
+     - 0
+   * - worst hold, slow / typical / fast
+     - +0.098 / +0.038 / +0.006 ns
+     - +0.098 / +0.038 / +0.006 ns
+     - +0.098 / +0.087 / +0.034 ns
+
+Other figures: 24,991 synthesized cells (23,108 logic, 6,430 registers), 35,840 placed cells,
+694,460 um2 of cells, 53.4% utilization, 3.63 m of wire, 0 router markers, DRC of the kit's
+863 rules with density, 0 markers (1,377 ``Pad.fR`` inside the pad cells not counted), LVS 25
+of 25 items, clock slew 111 ps, 513 crossings, every crossing bounded at 8.0 ns. The run's
+process tree peaked at 24.9 GiB (25,522 MiB) in its DRC, 2.4 GiB over the deep-log part's, and
+the machine at 26.3 GiB.
+
+The worst register setup in fast is the lane 2 slip flag at slow (+0.900 ns, from the write
+pointer's synchronizer), against the plan's estimate of about +0.46 ns. The hold of +0.006 ns
+at fast is ``site_flags_pair[3]`` into ``site_fail[3]``, from clk_core into clk_div, which the
+fill check also finds thinnest (above). It passes, with no margin to spare.
+
+A timer session on run 54's slow parasitics with the constraints' derates, as the timing
+reports time ``log_hold``, gives the ``log_hold`` paths (review finding S4)::
+
+    func: log_hold max slack +0.824 ns at u_core.u_out_stage.log_data[10]$_DFFE_PN0P_/D
+    func: log_hold to u_core.u_out_stage.hold_late* setup +2.174 ns
+    func: log_hold to u_core.u_out_stage.port_skid* setup +1.613 ns
+    fast: log_hold max slack +0.531 ns at u_core.u_out_stage.port_skid$_DFFE_PN0P_/D
+    fast: log_hold to u_core.u_out_stage.hold_late* setup +0.824 ns
+
+In func the direct path keeps +0.824 ns against release 2.0's 0.230 ns. In fast the case
+constant blocks it, and the worst path from the pin is the change rule's enable of
+``port_skid``.
+
 Own checks, run 55
 ------------------
 
@@ -138,3 +238,14 @@ sign-off run's ``clocks`` check. The fill check's worst hold at fast is the clk_
 path into ``site_fail[3]``: 0.006 ns with sign-off's parasitics and 0.010 ns with the fill
 extracted, in the fill check's own timing session. Release 2.0 kept 0.090 ns there. It is the
 thinnest margin of the grade.
+
+Not run
+-------
+
+* A whole sign-off run with both fixes, then ``--record`` and ``--release``, and the tag.
+* ``make signoff`` over the four configurations from a clean checkout. Its schedule runs the
+  deep-log part and the grade each alone and only the base beside the ECO, so the machine stays
+  under about 40 GiB by the measured peaks (24.9 GiB for the grade in run 54); it takes about
+  six hours.
+* ``make fast-handoff``: the views and the skew and latency reports of each functional mode.
+* A test or proof for mutant 29.

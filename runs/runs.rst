@@ -352,3 +352,66 @@ compares them.
      - 0 with density (the release bars leave the extra rules out)
      - 699,952
      - `release 2.0 <release_2_0.rst>`_
+   * - 125 MHz grade, first layouts in a build folder of its own with the files of 56633ed (run 50)
+     - the first stopped at the route gate on the output window (-0.37 ns), with ``port_skid`` 900 um from the beat registers; with the skid registers fenced below the ``log_hold`` pad, GDS in 15 minutes; burst IR 3.404% on VSS at placement, over the 3% limit
+     - +0.072 (fast mode, global route); routed, with sign-off's parasitics, func +1.768, fast +1.365
+     - 0
+     - +0.052 (fast)
+     - 2,266 placed, 1,382 after the trees
+     - not run
+     - 693,605
+     - `grade layout <fast_layout.rst>`_
+   * - grade, one more VDD and VSS pair at the north end of the east and west rows, placed (run 51)
+     - burst IR at placement 2.844% on VSS, 2.083% on VDD; the deep-log part's floorplan with the changed pad ring script equals run 48's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - `grade layout <fast_layout.rst>`_
+   * - grade layout with the supply pairs in the build folder, 33ec0ef (run 52)
+     - GDS in 16 minutes; 0 router markers, 0 antenna violations
+     - see run 54
+     - 0
+     - see run 54
+     - see run 54
+     - see run 54
+     - see run 54
+     - `release 3.0 <release_3_0.rst>`_
+   * - grade, whole sign-off run on run 52 (run 53)
+     - stopped after 8 minutes: ``crossings`` found the lane pins into the first lockup latches unlisted in the fast mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - `release 3.0 <release_3_0.rst>`_
+   * - grade, whole sign-off run on run 52 with the crossing fixed (run 54)
+     - SIGNOFF FAIL: power (the workload at 8.0 ns against func's 8.696 ns), and ir and record after it; every other check passed, DRC 0 markers of 863 rules, LVS 25 of 25; 127 minutes, peak 24.9 GiB
+     - 0 (shift, a latch borrowing); func +0.281 (output window), fast register setup +0.900
+     - 0
+     - +0.006 (fast, ``site_fail[3]``)
+     - n/a
+     - 0 with density
+     - 694,460
+     - `release 3.0 <release_3_0.rst>`_
+   * - grade, own checks in func and fast on run 52 with run 54's parasitics (run 55)
+     - every own check passes in both modes; burst IR 2.760% on VSS at 125 MHz; fill leaves 0.010 ns of hold at fast
+     - n/a
+     - n/a
+     - +0.010 (fast, with fill)
+     - n/a
+     - n/a
+     - n/a
+     - `release 3.0 <release_3_0.rst>`_
+   * - grade, ``--only power`` and ``--only power,ir`` with power judged in the fast mode (runs 56, 57)
+     - power passes, 58.456 mW at typical; workload IR 1.010% on VDD, 0.975% on VSS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 3.0 <release_3_0.rst>`_

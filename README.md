@@ -61,6 +61,32 @@ and from run 44's sign-off figures in runs/signoff.csv, which run 48 matched wit
 | Spare cells | every row site within 250 um of an island | 47 islands of 658 spare and 188 tie cells, every row site within 245.4 um | `make check-spares`, run 45 |
 | Metal fill in the timing | every limit holds, at slow and fast | +9.2% net capacitance; setup 0.275 ns, hold 0.289 ns at slow; setup 0.332 ns, hold 0.090 ns at fast; spread 0.725 and 0.270 ns; window -0.424 and -0.450 ns | `make fill-timing` at both corners, run 45 |
 
+### 125 MHz grade (release 3.0, not signed off)
+
+Figures come from commit 46bfce5 and the records after it: run 52's layout, run 54's sign-off
+run on it (SIGNOFF FAIL on the power check's mode, with `ir` and `record` after it; the
+configuration is fixed and runs 56 and 57 pass power and IR), run 55's own checks, and the bench and proofs in CI. Both functional modes are
+given where they differ.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Vector throughput | 1 record per vector cycle | 1.000 at 8.0 ns and at 8.696 ns | bench `workload` |
+| Drain throughput | 16 core cycles per record | 16.000 (full log of 4,096 records in 524 us at 125 MHz) | bench `workload`, `hold +then=skid` |
+| Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | 4,098 under both settings, the 4,099th lost | bench `hold +then=skid`, `burst` |
+| Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal` |
+| Site-flag latency | 12 core cycles at each corner | func 10.67 at slow, 10.10 at fast; fast 10.57 to 10.91 at slow, 9.95 at fast | `make fast-checks`, run 55 |
+| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: register setup +1.575 ns (func) and +0.900 ns (fast) at slow, output window setup +0.281 ns (func), shift 0 ns on latches that borrow; hold +0.006 ns at fast (`site_fail[3]`, clk_core into clk_div) | sign-off `slack`, run 54 |
+| `log_hold` paths | func direct path keeps release 2.0's 0.230 ns; fast into the skid registers | func direct +0.824 ns; fast +0.824 ns into `hold_late`, +0.531 ns into `port_skid` | timer session on run 54's parasitics |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.378 ns at slow, -0.445 ns at fast (both modes) | `make check-output-skew`, run 55 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.36 to 2.70 ns, 0.339 ns at slow; 1.03 to 1.17 ns, 0.141 ns at fast | `make check-clock-tree`, run 55 |
+| Lane spread per lane | 0.8 ns | 0.663 ns at slow (rx2), 0.257 ns at fast | `make check-lane-spread`, run 55 |
+| Static IR drop | 3% | workload at 125 MHz: 1.010% VDD, 0.975% VSS (run 57); all-fail burst at 125 MHz: 2.011% VDD, 2.760% VSS (run 55) | sign-off `ir`, `make check-ir-burst` |
+| Power | none set | 58.456 mW on the workload at typical, fast mode | sign-off `power`, run 56 |
+| DRC, LVS | no marker, match | 0 markers of 863 rules with density (1,377 `Pad.fR` in the pad cells not counted); match, 25 of 25 items | sign-off `drc`, `lvs`, run 54 |
+| Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals`, run 54 |
+| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains, all 6,430 flops; 47 islands, every site within 245.4 um; Metal1 to Metal5; no TM2.bR fault | run 55 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds; thinnest: clk_div hold into `site_fail[3]` at fast, 0.010 ns with the fill (0.006 ns on sign-off's parasitics in the fill check's session) | `make fill-timing`, run 55 |
+
 ### Standard part (release 1.2)
 
 Figures come from the layout of release 1.2, a metal ECO on release 1.1's layout, at commit
@@ -142,7 +168,31 @@ Closed so far:
   ([runs/fast_layout.rst](runs/fast_layout.rst)).
 - The all-fail burst at 125 MHz dropped 3.404% on VSS at placement with release 2.0's pads. One
   more VDD and VSS pair at the north end of the east and west rows brought it to 2.844%
-  (run 51), as the plan allows (review finding S5).
+  (run 51), as the plan allows (review finding S5), and 2.760% on the routed layout (run 55).
+- Every own check on the grade's layout passes in func and again in fast (run 55). Run 54's
+  whole sign-off run passed 28 checks, DRC and LVS among them. It failed power, on the
+  configuration's choice of mode, and with it `ir`, which needs power, and `record`, which only
+  a passing `--record` run fills. With power judged in the fast mode, power passes (run 56,
+  58.456 mW) and so does the workload's IR drop (run 57).
+
+Open:
+
+- No whole sign-off run of the grade has passed. Run 53 stopped on the lane pins' crossing in
+  the fast mode and run 54 failed on the power check's mode, both errors of the configuration,
+  fixed in it since (`--only crossings`, `--only power` and `--only power,ir` pass). The next whole run, the
+  `--release` run alone, and `make signoff` over all four configurations from a clean checkout
+  (the schedule that keeps the machine under about 40 GiB by construction) have not run, so
+  release 3.0 carries no tag.
+- The hand-off views and the skew and latency reports of the grade in each functional mode:
+  `make fast-handoff` has not run, and as written it covers func only.
+- Mutant 29 of the grade's sample (lane 2's depth term in lane_step's ready condition, code the
+  grade does not change) survives, with neither a test that catches it nor a proof.
+- Thin margins: clk_div hold into `site_fail[3]` at fast (0.006 ns on sign-off's parasitics in
+  the fill check's session, 0.010 ns with the fill); `log_hold` into `port_skid` in fast
+  (+0.531 ns); the burst drop at 2.760% of 3%.
+- The bench's S2 assertion follows the setting in use as the bench's own record, checked
+  against every LOG_PORT read, since the bench sees only the pins; the proof `skid_case`
+  covers the register itself.
 
 ## Release 2.0.1
 
@@ -481,7 +531,7 @@ burst IR drop at placement (`make ci-fast`).
 
 `make signoff` keeps the machine under about 40 GiB by its schedule. A sign-off run peaks in its
 DRC decks, and run 48 measured each run's process tree at 18.6 GiB for the base, 20.0 GiB for
-the ECO and 22.5 GiB for the deep-log part, whose size the grade shares. Three runs side by
+the ECO and 22.5 GiB for the deep-log part, and run 54 at 24.9 GiB for the grade. Three runs side by
 side filled the machine's 47.2 GiB in run 47. Only the base and the ECO (38.6 GiB together)
 therefore run side by side. The deep-log part and the grade each run alone, with builds or own
 checks beside them, which took at most 6.4 GiB in run 48. The phases are the deep-log layout;
