@@ -15,7 +15,7 @@ DEEP_SIGNOFF_VARS = -D deep_build=$(DEEP_BUILD)
 
 $(DEEP_BUILD)/stamps/source.sha256: FORCE
 	$(call content_stamp,find rtl model tb -type f | LC_ALL=C sort | xargs sha256sum && \
-	    sha256sum design.json eco/function.mk deep/function.mk $(DEEP_PATCHES))
+	    sha256sum design.json eco/function.mk deep/function.mk $(DEEP_PATCHES) $(BENCH_FILES))
 
 $(DEEP_DESIGN): export ECO_DESIGN_EDIT = $(eco_design_edit)
 $(DEEP_DESIGN): $(DEEP_BUILD)/stamps/source.sha256
@@ -25,6 +25,8 @@ $(DEEP_DESIGN): $(DEEP_BUILD)/stamps/source.sha256
 	@$(foreach patch,$(DEEP_PATCHES),echo "applying $(patch)"; \
 	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(DEEP_SOURCE_DIR).new -i $(abspath $(patch)) \
 	        || { echo "$(patch) does not apply"; exit 1; };)
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(DEEP_SOURCE_DIR).new -i $(abspath bench/tb.patch)
+	cp bench/*.svh $(DEEP_SOURCE_DIR).new/tb/
 	python3 -c "$$ECO_DESIGN_EDIT" $(DEEP_SOURCE_DIR).new/design.json $(DEEP_SOURCE_DIR)
 	mv $(DEEP_SOURCE_DIR).new $(DEEP_SOURCE_DIR)
 

@@ -5,6 +5,7 @@
 ECO_SOURCE_DIR = $(ECO_BUILD)/src
 ECO_DESIGN = $(ECO_SOURCE_DIR)/design.json
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+BENCH_FILES = $(sort $(wildcard bench/*))
 ECO_SIM_DIR = $(ECO_BUILD)/sim
 ECO_SIGNOFF_CONFIG = signoff/collagen_eco.toml
 ECO_SIGNOFF_VARS = -D base_build=$(DESIGN_DIR) -D eco_build=$(ECO_BUILD)
@@ -27,6 +28,9 @@ design["model"] = moved(design["model"])
 bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [moved(name) for name in bench[key]]
+bench["inc"].append(f"{prefix}/tb")
+with open("bench/runs.txt") as runs:
+    bench["plusargs"] += [line.strip() for line in runs if line.strip()]
 
 with open(path, "w") as target:
     json.dump(design, target, indent=2)
@@ -35,7 +39,7 @@ endef
 
 $(ECO_BUILD)/stamps/source.sha256: FORCE
 	$(call content_stamp,find rtl model tb -type f | LC_ALL=C sort | xargs sha256sum && \
-	    sha256sum design.json eco/function.mk $(ECO_PATCHES))
+	    sha256sum design.json eco/function.mk $(ECO_PATCHES) $(BENCH_FILES))
 
 # The copy is made beside its place and moved there only once every patch has applied, so a
 # failed patch leaves no copy that looks up to date.
@@ -47,6 +51,8 @@ $(ECO_DESIGN): $(ECO_BUILD)/stamps/source.sha256
 	@$(foreach patch,$(ECO_PATCHES),echo "applying $(patch)"; \
 	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR).new -i $(abspath $(patch)) \
 	        || { echo "$(patch) does not apply"; exit 1; };)
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR).new -i $(abspath bench/tb.patch)
+	cp bench/*.svh $(ECO_SOURCE_DIR).new/tb/
 	python3 -c "$$ECO_DESIGN_EDIT" $(ECO_SOURCE_DIR).new/design.json $(ECO_SOURCE_DIR)
 	mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
 

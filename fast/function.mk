@@ -14,7 +14,7 @@ FAST_SIGNOFF_VARS = -D fast_build=$(FAST_BUILD)
 
 $(FAST_BUILD)/stamps/source.sha256: FORCE
 	$(call content_stamp,find rtl model tb -type f | LC_ALL=C sort | xargs sha256sum && \
-	    sha256sum design.json eco/function.mk deep/function.mk fast/function.mk $(FAST_PATCHES))
+	    sha256sum design.json eco/function.mk deep/function.mk fast/function.mk $(FAST_PATCHES) $(BENCH_FILES))
 
 $(FAST_DESIGN): export ECO_DESIGN_EDIT = $(eco_design_edit)
 $(FAST_DESIGN): $(FAST_BUILD)/stamps/source.sha256
@@ -24,6 +24,8 @@ $(FAST_DESIGN): $(FAST_BUILD)/stamps/source.sha256
 	@$(foreach patch,$(FAST_PATCHES),echo "applying $(patch)"; \
 	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(FAST_SOURCE_DIR).new -i $(abspath $(patch)) \
 	        || { echo "$(patch) does not apply"; exit 1; };)
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(FAST_SOURCE_DIR).new -i $(abspath bench/tb.patch)
+	cp bench/*.svh $(FAST_SOURCE_DIR).new/tb/
 	python3 -c "$$ECO_DESIGN_EDIT" $(FAST_SOURCE_DIR).new/design.json $(FAST_SOURCE_DIR)
 	mv $(FAST_SOURCE_DIR).new $(FAST_SOURCE_DIR)
 
