@@ -155,7 +155,8 @@ channel 8n+b, and 1 means fail.
 Data change at the rising edge of the lane's clock and are captured on its
 falling edge. Each lane writes a FIFO of sixteen entries. A write into a full
 FIFO is dropped and sets the lane's overflow flag, which stays set until the
-lane's next reset.
+lane's next reset. The lane side sees the core's read pointer through two flops
+of the lane clock, and the core sees the overflow flag through two core flops.
 
 Sequencer lane
 --------------
@@ -414,7 +415,8 @@ Record format (the lo half is bits 63:0):
    * - 103:92
      - record number modulo 4,096 (records written since ``rst_n``)
    * - 119:104
-     - low 16 bits of the lost count when the record is written
+     - low 16 bits of the lost count after the core cycle in which the step is
+       at P3 (0 when a lost-count clear acts in that cycle)
    * - 122:120
      - compare lanes joined in the step (bit 120+n is lane n)
    * - 123
@@ -428,7 +430,8 @@ Capacity and overflow:
   bank. LOG_LEVEL shows the count, 0 to C.
 * The drain holds at most two records outside the banks: the one whose beats
   it is sending and the next one, read ahead so that records leave back to
-  back. It reads whenever it holds fewer than two and a record is stored. A
+  back. It reads one record at a time, at most 10 core cycles after it holds
+  fewer than two and a record is stored, and the exact cycle is free. A
   record's place in the drain is freed when its last beat is launched onto the
   pins, where that beat stays until it is taken.
 * The log is full with C records stored, judged at the start of the core
@@ -593,11 +596,14 @@ Thirty-two data bits follow.
 
 * Write. The data bits come on ``spi_mosi``. The write completes in the core
   cycle in which the 40th rising edge of the frame is seen, and the register
-  holds the new value from the next core cycle.
+  holds the new value from the next core cycle. A COMMAND bit or a w1c bit
+  written as 1 acts in that next cycle, which is the cycle of the clear in
+  Meeting points.
 * Read. The register's value is taken in the core cycle in which the 8th
   rising edge is seen. Bit 31 appears on ``spi_miso`` after the 8th falling
-  edge and bit 0 after the 39th. ``spi_miso`` changes only after falling edges,
-  and is 0 outside the data bits and during writes.
+  edge and bit 0 after the 39th. ``spi_miso`` changes only after falling edges
+  of ``spi_sclk``, or to 0 after a rise of ``spi_cs_n``, and is 0 outside the
+  data bits and during writes.
 * Bits after the 40th, up to the rise of ``spi_cs_n``, are ignored.
 * A frame that ends before its 40th rising edge writes nothing.
 * A frame counts only if ``spi_cs_n`` was seen high after ``rst_n`` ended.
@@ -635,8 +641,8 @@ SPI timing at the pins:
    * - ``spi_mosi`` hold after ``spi_sclk`` rise
      - 20 ns
      -
-   * - ``spi_miso`` change after ``spi_sclk`` fall (estimate: three core
-       cycles and the pad)
+   * - ``spi_miso`` change after ``spi_sclk`` fall or ``spi_cs_n`` rise
+       (estimate: three core cycles and the pad)
      -
      - 35 ns
 
@@ -802,7 +808,9 @@ STATUS:
    * - 13
      - ``log_overflow``
      - w1c
-     - the overflow flag. Clearing it resumes logging.
+     - the overflow flag. Clearing it resumes logging. A 1 written while the
+       flag is 0 has no effect, unless a logged step finds the log full in
+       that cycle (see Meeting points).
    * - 14
      - ``log_empty``
      - ro
@@ -822,6 +830,13 @@ STATUS reads 0x00004000 after ``rst_n``, until a lane joins. A w1c bit is
 cleared by writing 1 to it, and a write of 0 leaves it. A compare lane's
 overflow flag ends with the lane's reset, and after that a clear of
 ``lane_overflow`` lasts.
+
+``running``, ``seq_synced``, ``lane_dropped``, ``lane_overflow``,
+``seq_overflow``, ``log_overflow``, LOG_LEVEL and LOST_COUNT show an event or a
+clear at most two core cycles after the cycle in which it happens, and the
+exact cycle is free. For ``running`` and ``seq_synced`` that is the cycle in
+which the step is popped, and for the log the cycle in which the step is at P3
+or the drain reads a record.
 
 A 40-bit first-fail cycle is read in two words. Read the INFO word first and,
 if it is valid, the LO word, which no longer changes until a clear.
@@ -1036,7 +1051,8 @@ between failing steps or accepts either outcome for the steps in flight.
      - full is judged at the start of the cycle, so the step is lost and sets
        the overflow flag. The place that the read frees is used once the flag
        is cleared.
-   * - overflow-flag clear and a logged step in one cycle
+   * - overflow-flag clear (of a set flag, or in the cycle of a logged step
+       that finds the log full) and a logged step in one cycle
      - the step is lost and counted, and the flag ends clear, also when the
        step found the log full. The next logged step is written if the log is
        not full, with record bit 123 set. A step that is not logged in that
