@@ -13,8 +13,9 @@ DEEP_LAYOUT_NEEDS ?= deep-synth
 # report it. The core height follows from it and the macros in flow/outline.tcl.
 DEEP_CELL_AREA ?= 664718.0
 
-# Settings of the part's own: matched clk_div leaves (runs/deep_layout.rst).
-DEEP_PART_SETTINGS = CLOCK_DIV_MATCHED=1
+# Settings of the part's own: matched clk_div leaves (runs/deep_layout.rst), and LOG_SITE_OFF on
+# the scan chains.
+DEEP_PART_SETTINGS = CLOCK_DIV_MATCHED=1 SCAN_EXCLUDED=
 
 DEEP_LAYOUT_ARGS = LAYOUT_BUILD=$(DEEP_BUILD) DESIGN_DIR=$(DEEP_BUILD) LAYOUT_NETLIST=$(DEEP_LAYOUT_NETLIST) \
     LAYOUT_SDC=constraints/collagen_deep_flow.sdc \

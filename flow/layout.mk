@@ -62,7 +62,7 @@ layout_settings = awk '/^\# $(1)$$/ { keep = 1; next } /^\# [A-Z][A-Z ]*$$/ { ke
 $(LAYOUT_STAMPS)/floorplan.sha256: $(LAYOUT_NETLIST) FORCE
 	$(call content_stamp,sha256sum $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS) $(FLOORPLAN_SCRIPTS) && \
 	    $(call layout_settings,DESIGN) | sha256sum && $(call layout_settings,FLOORPLAN) | sha256sum && \
-	    echo "cell area at freeze $(LAYOUT_CELL_AREA)")
+	    echo "cell area at freeze $(LAYOUT_CELL_AREA)" && echo "part settings $(LAYOUT_PART_SETTINGS)")
 
 $(LAYOUT_STAMPS)/place.sha256: $(LAYOUT_STAMPS)/floorplan.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum $(PLACE_SCRIPTS) && $(call layout_settings,PLACE) | sha256sum)

@@ -25,9 +25,16 @@ set tie [odb::dbInst_create $block $tie_master scan_tie]
 set tie_net [odb::dbNet_create $block scan_tie]
 [$tie findITerm $tie_pin] connect $tie_net
 
+# Registers that SCAN_EXCLUDED matches keep their plain flops and stay off the chains.
+set excluded $::env(SCAN_EXCLUDED)
+set kept_off 0
 set swapped 0
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_dfrbp(q?)_(\d+)$} [[$inst getMaster] getName] -> q_only drive]} {
+        continue
+    }
+    if {$excluded ne "" && [regexp $excluded [$inst getName]]} {
+        incr kept_off
         continue
     }
     set scan_master [$db findMaster sg13g2_sdfrbp${q_only}_$drive]
@@ -53,6 +60,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 utl::info FLW 822 "Swapped $swapped flops to scan flops, SCE on [$scan_enable getName]."
+utl::info FLW 825 "Kept $kept_off flops off the chains."
 
 set tie_library [get_name [get_property [lindex [get_lib_cell [$tie_master getName]] 0] library]]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/[$tie_master getName]/$tie_pin
