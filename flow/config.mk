@@ -64,7 +64,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # The standard part's LOG_SITE_OFF registers are held in reset while test_mode is 1, so they
 # cannot shift and stay off the chains. The deep-log part's are ordinary scan registers.
-export SCAN_EXCLUDED ?= ^u_core[.]u_csr[.]log_site_off[[]
+export SCAN_EXCLUDED ?= ^u_core[.]u_csr[.]log_site_off[^a-zA-Z0-9_]
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
