@@ -9,15 +9,15 @@ diff -ru a/rtl/collagen_core.sv b/rtl/collagen_core.sv
      logic         clear_results;
      logic         lost_clear;
      logic         overflow_clear;
-@@ -349,6 +350,7 @@
+@@ -350,6 +351,7 @@
          .pins           (p3_pins),
          .joined         (p3_joined),
          .nibble         (p3_nibble),
 +        .log_site_off   (log_site_off),
          .overflow_clear (overflow_clear),
          .lost_clear     (lost_clear),
-         .read_pointer   (read_pointer),
-@@ -431,6 +433,7 @@
+         .drain_holding  (drain_holding),
+@@ -434,6 +436,7 @@
      csr u_csr (
          .clk                 (clk_core),
          .rst_n               (core_rst_n),
@@ -25,7 +25,7 @@ diff -ru a/rtl/collagen_core.sv b/rtl/collagen_core.sv
          .register_address    (register_address),
          .write_strobe        (write_strobe),
          .write_data          (write_data),
-@@ -439,6 +442,7 @@
+@@ -442,6 +445,7 @@
          .lane_reset          (lane_reset),
          .delays              (delays),
          .site_masks          (site_masks),
@@ -115,7 +115,7 @@ diff -ru a/rtl/log_writer.sv b/rtl/log_writer.sv
  
      // csr
      input  logic                    overflow_clear,         // one-cycle pulse
-@@ -36,7 +37,7 @@
+@@ -39,7 +40,7 @@
  
      localparam int POINTER_BITS = ADDRESS_BITS + 3;
  
@@ -124,7 +124,7 @@ diff -ru a/rtl/log_writer.sv b/rtl/log_writer.sv
      logic full;
      logic lost;
      logic lost_counted;                                     // lost in the cycle before, not cleared
-@@ -47,11 +48,11 @@
+@@ -50,11 +51,11 @@
      // ACCEPT OR LOSE
      // The top pointer bit is the wrap bit, so equal word and bank bits with different wrap
      // bits mean all 2^(POINTER_BITS-1) records are stored.

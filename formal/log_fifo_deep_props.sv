@@ -45,6 +45,7 @@ module log_fifo_deep_props #(
     logic [23:0]             lost_count;
     logic [POINTER_BITS-1:0] log_level;
     logic                    log_empty;
+    logic                    drain_holding;
     logic [127:0]            record;
     logic                    record_toggle;
     logic                    taken_toggle = 1'b0;
@@ -65,6 +66,7 @@ module log_fifo_deep_props #(
         .test_mode      (test_mode),
         .overflow_clear (overflow_clear),
         .lost_clear     (lost_clear),
+        .drain_holding  (drain_holding),
         .read_pointer   (read_pointer),
         .write_pointer  (write_pointer),
         .write_next     (write_next),
@@ -106,7 +108,8 @@ module log_fifo_deep_props #(
         .bank_data     (bank_data),
         .record        (record),
         .record_toggle (record_toggle),
-        .taken_toggle  (taken_toggle)
+        .taken_toggle  (taken_toggle),
+        .holding       (drain_holding)
     );
 
     // CONSUMER AND DIVIDER PHASE

@@ -42,6 +42,7 @@ module log_fifo_props #(
     logic [23:0]             lost_count;
     logic [POINTER_BITS-1:0] log_level;
     logic                    log_empty;
+    logic                    drain_holding;
     logic [127:0]            record;
     logic                    record_toggle;
     logic                    taken_toggle = 1'b0;
@@ -60,6 +61,7 @@ module log_fifo_props #(
         .nibble         (4'd0),
         .overflow_clear (overflow_clear),
         .lost_clear     (lost_clear),
+        .drain_holding  (drain_holding),
         .read_pointer   (read_pointer),
         .write_pointer  (write_pointer),
         .write_next     (write_next),
@@ -99,7 +101,8 @@ module log_fifo_props #(
         .bank_data     (bank_data),
         .record        (record),
         .record_toggle (record_toggle),
-        .taken_toggle  (taken_toggle)
+        .taken_toggle  (taken_toggle),
+        .holding       (drain_holding)
     );
 
     // CONSUMER AND DIVIDER PHASE

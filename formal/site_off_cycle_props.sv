@@ -139,6 +139,7 @@ module site_off_cycle_props #(
 `endif
         .overflow_clear (overflow_clear),
         .lost_clear     (lost_clear),
+        .drain_holding  (1'b0),
         .read_pointer   (write_pointer),
         .write_pointer  (write_pointer),
         .write_next     (write_next),

@@ -335,6 +335,7 @@ module collagen_core #(
     logic [23:0]  lost_count;
     logic [11:0]  log_level;
     logic         log_empty;
+    logic         drain_holding;
     logic [127:0] record;
     logic         record_toggle;
     logic         taken_toggle;
@@ -351,6 +352,7 @@ module collagen_core #(
         .nibble         (p3_nibble),
         .overflow_clear (overflow_clear),
         .lost_clear     (lost_clear),
+        .drain_holding  (drain_holding),
         .read_pointer   (read_pointer),
         .write_pointer  (write_pointer),
         .write_next     (write_next),
@@ -388,7 +390,8 @@ module collagen_core #(
         .bank_data     (bank_read_data),
         .record        (record),
         .record_toggle (record_toggle),
-        .taken_toggle  (taken_toggle)
+        .taken_toggle  (taken_toggle),
+        .holding       (drain_holding)
     );
 
     // DRAIN PORT AND SITE FLAG PINS

@@ -19,7 +19,10 @@ module log_drain #(
     // out_stage
     output logic [127:0]            record,
     output logic                    record_toggle,          // flips when record is loaded
-    input  logic                    taken_toggle            // flips when record's last beat leaves
+    input  logic                    taken_toggle,           // flips when record's last beat leaves
+
+    // status
+    output logic                    holding                 // a record read, prefetched or on the port
 );
 
     logic         issue;
@@ -105,5 +108,8 @@ module log_drain #(
             record_toggle <= !record_toggle;
         end
     end
+
+    // HOLDING
+    assign holding = reserved || (record_toggle != taken_toggle);
 
 endmodule

@@ -17,6 +17,9 @@ module log_writer #(
     input  logic                    overflow_clear,         // one-cycle pulse
     input  logic                    lost_clear,             // one-cycle pulse
 
+    // log_drain
+    input  logic                    drain_holding,          // a record outside the banks not yet launched
+
     // pointers
     input  logic [ADDRESS_BITS+2:0] read_pointer,           // from log_drain
     output logic [ADDRESS_BITS+2:0] write_pointer,
@@ -81,14 +84,15 @@ module log_writer #(
 
     // OVERFLOW AND LOST COUNT
     // A clear wins over a record lost in the same cycle, so logging resumes with the next
-    // failing step.
+    // failing step. That record carries the first-after-clear bit also where the lost record
+    // found the flag clear, since the flag would have been set without the clear.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             log_overflow <= 1'b0;
             first_after_clear <= 1'b0;
         end else begin
             log_overflow <= !overflow_clear && (log_overflow || lost);
-            if (overflow_clear && log_overflow) begin
+            if (overflow_clear && (log_overflow || lost)) begin
                 first_after_clear <= 1'b1;
             end else if (write_next) begin
                 first_after_clear <= 1'b0;
@@ -130,6 +134,6 @@ module log_writer #(
         end
     end
 
-    assign log_empty = (log_level == '0);
+    assign log_empty = (log_level == '0) && !drain_holding;
 
 endmodule
