@@ -50,6 +50,7 @@ module lane_step (
     logic [3:0] seen;                     // non-empty one cycle before
     logic [3:0] trim;
     logic [3:0] take;
+    logic [2:0] hold_next;                // held from the next edge
     logic [3:0] deep;
     logic [2:0] ready;
     logic       seq_ready;
@@ -69,7 +70,7 @@ module lane_step (
     // A lane that is not joined is trimmed to its newest visible entry, one entry per cycle, so the
     // entry at its read pointer is always the newest one seen the cycle before and it joins with one pop.
     // An empty lane dropped in this cycle no longer holds the step back; waiting one more cycle for it
-    // overflows a lane that lags by one vector.
+    // overflows a lane that lags by one vector. A lane whose hold lands in its join cycle does not join.
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             trim[l] = !joined_now[l] && lane_count[l] >= 5'd2;
@@ -82,7 +83,7 @@ module lane_step (
 
     assign seq_ready = joined_now[3] ? not_empty[3] : seen[3];
     assign step = seq_ready && (&ready);
-    assign take = {4{step}} & not_empty & (joined_now | seen);
+    assign take = {4{step}} & not_empty & (joined_now | (seen & {1'b1, ~hold_next}));
     assign rx_pop = take[2:0] | trim[2:0];
     assign seq_pop = take[3] | trim[3];
 
@@ -90,7 +91,6 @@ module lane_step (
     logic [2:0] drop;
     logic [2:0] kept_out;                 // dropped and not yet reset or re-enabled
     logic [2:0] kept_out_next;
-    logic [2:0] hold_next;
     logic [2:0] run;                      // FIFO out of reset
 
     always_comb begin
