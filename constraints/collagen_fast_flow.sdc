@@ -85,7 +85,11 @@ set_input_delay -clock clk_out -min 0.0 [get_ports log_hold]
 
 # SPI AND CONTROL PINS
 set_input_delay -clock clk_core 0.0 [get_ports {rst_n spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
-set_output_delay -clock clk_core -max -8.0 [get_ports spi_miso]
+# A spi_sclk fall reaches the launching register within three clk_core cycles, and spi_miso must
+# change within 35 ns of it. Three cycles of func at 115 MHz leave the least, 35 - 3 x 8.696 =
+# 8.912 ns from the clk_core pin, which is -0.912 ns at this period. The 1.5 ns bound of the SPI
+# inputs is offset by at least 1.5 ns of clock insertion at the synchronizer.
+set_output_delay -clock clk_core -max -0.912 [get_ports spi_miso]
 set_output_delay -clock clk_core -min 0.0 [get_ports spi_miso]
 
 # Hold is not repaired from the test pins, which settle for whole tester cycles between shift and capture.
@@ -99,10 +103,11 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_
 # Removal is not repaired from the reset pin: its functional release is synchronized, and the tester holds it while shifting.
 set_false_path -hold -from [get_ports rst_n]
 
-# SPI pins are sampled by clk_core through two-stage synchronizers.
+# SPI pins are sampled by clk_core through two-stage synchronizers. The bound is 1.5 ns, not a
+# period, because the spi_miso budget counts the input pad and the route to the first stage.
 set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
 set spi_synchronizers [get_pins *u_pin_sync.stage1*/D]
-set_max_delay 8.0 -ignore_clock_latency -from $spi_inputs -to $spi_synchronizers
+set_max_delay 1.5 -ignore_clock_latency -from $spi_inputs -to $spi_synchronizers
 # Hold is not checked into the SPI synchronizers, since the pins are asynchronous to clk_core.
 set_false_path -hold -from $spi_inputs -to $spi_synchronizers
 
