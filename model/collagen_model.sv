@@ -366,6 +366,10 @@ package collagen_model_pkg;
           if (out.running && (old_aligned != out.aligned || old_flags != out.flags))
             bench_error($sformatf("step %0d: a mask or delay write lands where it changes a running step",
                                   step_index));
+          for (int s = 0; s < SITES; s++)
+            if (out.flags[s] && !site_valid[s] && (out.aligned & (old_mask[s] ^ site_mask[s])) != 24'b0)
+              bench_error($sformatf("step %0d: a mask write lands where it changes the pins of site %0d's result",
+                                    step_index, s));
         end
       end
 

@@ -259,6 +259,7 @@ module collagen_core #(
     logic [39:0] p3_cycle;
     logic [23:0] p3_address;
     logic [23:0] p3_pins;
+    logic [95:0] p3_site_pins;
     logic [3:0]  p3_nibble;
     logic [2:0]  p3_joined;
 
@@ -278,6 +279,7 @@ module collagen_core #(
         .cycle           (p3_cycle),
         .address         (p3_address),
         .pins            (p3_pins),
+        .site_pins       (p3_site_pins),
         .nibble          (p3_nibble),
         .joined          (p3_joined)
     );
@@ -310,11 +312,10 @@ module collagen_core #(
         .clk           (clk_core),
         .rst_n         (core_rst_n),
         .clear         (clear_results),
-        .site_mask     (site_masks),
         .site_flags    (p3_flags),
         .cycle         (p3_cycle),
         .address       (p3_address),
-        .pins          (p3_pins),
+        .site_pins     (p3_site_pins),
         .first_valid   (site_valid),
         .first_cycle   (site_first_cycle),
         .first_address (site_address),

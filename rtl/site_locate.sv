@@ -3,13 +3,12 @@ module site_locate (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             clear,
-    input  logic [95:0]      site_mask,   // site s at [24s+23:24s]
 
     // P3
     input  logic [3:0]       site_flags,
     input  logic [39:0]      cycle,
     input  logic [23:0]      address,
-    input  logic [23:0]      pins,
+    input  logic [95:0]      site_pins,   // site s at [24s+23:24s], under the mask of its flag
 
     output logic [3:0]       first_valid,
     output logic [3:0][39:0] first_cycle,
@@ -35,7 +34,7 @@ module site_locate (
                     first_valid[s] <= 1'b1;
                     first_cycle[s] <= cycle;
                     first_address[s] <= address;
-                    first_pins[s] <= pins & site_mask[24 * s +: 24];
+                    first_pins[s] <= site_pins[24 * s +: 24];
                 end
             end
         end

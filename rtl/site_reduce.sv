@@ -19,6 +19,7 @@ module site_reduce (
     output logic [39:0] cycle,
     output logic [23:0] address,
     output logic [23:0] pins,
+    output logic [95:0] site_pins,        // pins under the mask that raised each flag
     output logic [3:0]  nibble,
     output logic [2:0]  joined
 );
@@ -31,6 +32,7 @@ module site_reduce (
     logic [39:0] cycle_p2;
     logic [23:0] address_p2;
     logic [23:0] pins_p2;
+    logic [95:0] site_pins_p2;
     logic [3:0]  nibble_p2;
     logic [2:0]  joined_p2;
 
@@ -42,6 +44,7 @@ module site_reduce (
             cycle_p2 <= '0;
             address_p2 <= '0;
             pins_p2 <= '0;
+            site_pins_p2 <= '0;
             nibble_p2 <= '0;
             joined_p2 <= '0;
         end else begin
@@ -55,6 +58,7 @@ module site_reduce (
             cycle_p2 <= cycle_in;
             address_p2 <= address_in;
             pins_p2 <= fails_in;
+            site_pins_p2 <= {4{fails_in}} & site_mask;
             nibble_p2 <= nibble_in;
             joined_p2 <= joined_in;
         end
@@ -70,6 +74,7 @@ module site_reduce (
             cycle <= '0;
             address <= '0;
             pins <= '0;
+            site_pins <= '0;
             nibble <= '0;
             joined <= '0;
         end else begin
@@ -77,6 +82,7 @@ module site_reduce (
             cycle <= cycle_p2;
             address <= address_p2;
             pins <= pins_p2;
+            site_pins <= site_pins_p2;
             nibble <= nibble_p2;
             joined <= joined_p2;
         end
