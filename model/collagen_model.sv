@@ -259,6 +259,24 @@ package collagen_model_pkg;
       end
     endfunction
 
+    // A clear in traffic, placed by the bench from the results read back. Each kind of
+    // result counts again from the next step fed. The pin results start one step after
+    // the site results when a step was in P2 in the clear's cycle.
+    function void clear_pin_results();
+      foreach (pin_valid[c]) begin
+        pin_stale[c] = pin_stale[c] | pin_valid[c];
+        pin_valid[c] = 1'b0;
+        pin_count[c] = '0;
+      end
+    endfunction
+
+    function void clear_site_results();
+      foreach (site_valid[s]) begin
+        site_stale[s] = site_stale[s] | site_valid[s];
+        site_valid[s] = 1'b0;
+      end
+    endfunction
+
     function void clear_lost(int last);
       windows.push_back('{WINDOW_CLEAR_LOST, step_index, last});
       lost = '0;

@@ -15,23 +15,24 @@ module pin_locate (
     output logic [7:0][15:0] fail_count
 );
 
-    logic active;
+    logic [7:0] counted;
 
-    assign active = step_valid && running;
+    assign counted = {8{step_valid && running}} & fails;
 
-    // A clear in the same cycle as an update wins, and that update is lost.
+    // A clear drops every step counted so far, up to the one now in P2. The step in P1
+    // is counted on top of the cleared values.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_valid <= '0;
             first_cycle <= '0;
             fail_count <= '0;
-        end else if (clear) begin
-            first_valid <= '0;
-            first_cycle <= '0;
-            fail_count <= '0;
-        end else if (active) begin
+        end else begin
             for (int p = 0; p < 8; p++) begin
-                if (fails[p]) begin
+                if (clear) begin
+                    first_valid[p] <= counted[p];
+                    first_cycle[p] <= counted[p] ? cycle : 40'd0;
+                    fail_count[p] <= {15'd0, counted[p]};
+                end else if (counted[p]) begin
                     if (!first_valid[p]) begin
                         first_valid[p] <= 1'b1;
                         first_cycle[p] <= cycle;
