@@ -259,6 +259,24 @@ package collagen_model_pkg;
       end
     endfunction
 
+    // A clear in traffic, placed by the bench from the results read back. Each kind of
+    // result counts again from the next step fed. The pin results start one step after
+    // the site results when a step was in P2 in the clear's cycle.
+    function void clear_pin_results();
+      foreach (pin_valid[c]) begin
+        pin_stale[c] = pin_stale[c] | pin_valid[c];
+        pin_valid[c] = 1'b0;
+        pin_count[c] = '0;
+      end
+    endfunction
+
+    function void clear_site_results();
+      foreach (site_valid[s]) begin
+        site_stale[s] = site_stale[s] | site_valid[s];
+        site_valid[s] = 1'b0;
+      end
+    endfunction
+
     function void clear_lost(int last);
       windows.push_back('{WINDOW_CLEAR_LOST, step_index, last});
       lost = '0;
@@ -366,6 +384,10 @@ package collagen_model_pkg;
           if (out.running && (old_aligned != out.aligned || old_flags != out.flags))
             bench_error($sformatf("step %0d: a mask or delay write lands where it changes a running step",
                                   step_index));
+          for (int s = 0; s < SITES; s++)
+            if (out.flags[s] && !site_valid[s] && (out.aligned & (old_mask[s] ^ site_mask[s])) != 24'b0)
+              bench_error($sformatf("step %0d: a mask write lands where it changes the pins of site %0d's result",
+                                    step_index, s));
         end
       end
 
