@@ -82,6 +82,7 @@ module collagen_core #(
     logic [2:0]   lane_reset;
     logic [167:0] delays;
     logic [95:0]  site_masks;
+    logic [3:0]   log_site_off;
     logic         clear_results;
     logic         lost_clear;
     logic         overflow_clear;
@@ -351,6 +352,7 @@ module collagen_core #(
         .pins           (p3_pins),
         .joined         (p3_joined),
         .nibble         (p3_nibble),
+        .log_site_off   (log_site_off),
         .overflow_clear (overflow_clear),
         .lost_clear     (lost_clear),
         .drain_holding  (drain_holding),
@@ -435,6 +437,7 @@ module collagen_core #(
     csr u_csr (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
+        .test_mode           (test_mode),
         .register_address    (register_address),
         .write_strobe        (write_strobe),
         .write_data          (write_data),
@@ -443,6 +446,7 @@ module collagen_core #(
         .lane_reset          (lane_reset),
         .delays              (delays),
         .site_masks          (site_masks),
+        .log_site_off        (log_site_off),
         .clear_results       (clear_results),
         .lost_clear          (lost_clear),
         .overflow_clear      (overflow_clear),

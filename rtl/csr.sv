@@ -2,6 +2,7 @@
 module csr (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_mode,
 
     // spi_target
     input  logic [6:0]         register_address,
@@ -14,6 +15,7 @@ module csr (
     output logic [2:0]         lane_reset,
     output logic [24*7-1:0]    delays,                      // channel c at [7c+6:7c]
     output logic [4*24-1:0]    site_masks,                  // site s at [24s+23:24s]
+    output logic [3:0]         log_site_off,                // site s left out of the log decision
 
     // one-cycle pulses, registered
     output logic               clear_results,
@@ -55,12 +57,13 @@ module csr (
     localparam logic [6:0]  LOG_LEVEL = 7'h03;
     localparam logic [6:0]  LOST_COUNT = 7'h04;
     localparam logic [6:0]  COMMAND = 7'h05;
+    localparam logic [6:0]  LOG_SITE_OFF = 7'h06;
     localparam logic [6:0]  SITE_MASK = 7'h08;              // 4 words
     localparam logic [6:0]  DELAY = 7'h10;                  // 6 words
     localparam logic [6:0]  PIN_FIRST_LO = 7'h20;           // 24 words
     localparam logic [6:0]  PIN_INFO = 7'h38;               // 24 words
     localparam logic [6:0]  SITE_RESULTS = 7'h50;           // 4 groups of 4 words
-    localparam logic [31:0] ID_VALUE = 32'h46434D01;
+    localparam logic [31:0] ID_VALUE = 32'h46434D02;
 
     logic        command_write;
     logic        status_write;
@@ -74,6 +77,7 @@ module csr (
     logic [31:0] site_word;
     logic [31:0] delay_word;
     logic [31:0] read_value;
+    logic        site_off_rst_n;
 
     // CONFIGURATION
     always_ff @(posedge clk or negedge rst_n) begin
@@ -109,6 +113,19 @@ module csr (
                     end
                 end
             end
+        end
+    end
+
+    // LOG SITE ENABLES
+    // test_mode holds the register in reset, so that scan capture sees the log decision
+    // with every site on and the log writer's logic stays testable.
+    assign site_off_rst_n = rst_n && !test_mode;
+
+    always_ff @(posedge clk or negedge site_off_rst_n) begin
+        if (!site_off_rst_n) begin
+            log_site_off <= '0;
+        end else if (write_strobe && (register_address == LOG_SITE_OFF)) begin
+            log_site_off <= write_data[3:0];
         end
     end
 
@@ -199,6 +216,8 @@ module csr (
             read_value = {20'd0, log_level};
         end else if (register_address == LOST_COUNT) begin
             read_value = {8'd0, lost_count};
+        end else if (register_address == LOG_SITE_OFF) begin
+            read_value = {28'd0, log_site_off};
         end else if (register_address[6:2] == SITE_MASK[6:2]) begin
             read_value = {8'd0, site_masks[24*register_address[1:0] +: 24]};
         end else if ((register_address[6:3] == DELAY[6:3]) && (register_address[2:0] < 3'd6)) begin

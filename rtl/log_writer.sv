@@ -12,6 +12,7 @@ module log_writer #(
     input  logic [23:0]             pins,
     input  logic [2:0]              joined,
     input  logic [3:0]              nibble,
+    input  logic [3:0]              log_site_off,           // from csr
 
     // csr
     input  logic                    overflow_clear,         // one-cycle pulse
@@ -39,7 +40,7 @@ module log_writer #(
 
     localparam int POINTER_BITS = ADDRESS_BITS + 3;
 
-    logic failing;
+    logic logged;
     logic full;
     logic lost;
     logic lost_counted;                                     // lost in the cycle before, not cleared
@@ -50,11 +51,11 @@ module log_writer #(
     // ACCEPT OR LOSE
     // The top pointer bit is the wrap bit, so equal word and bank bits with different wrap
     // bits mean all 2^(POINTER_BITS-1) records are stored.
-    assign failing = |site_flags;
+    assign logged = |(site_flags & ~log_site_off);
     assign full = (write_pointer[POINTER_BITS-1] != read_pointer[POINTER_BITS-1])
                && (write_pointer[POINTER_BITS-2:0] == read_pointer[POINTER_BITS-2:0]);
-    assign write_next = failing && !full && !log_overflow;
-    assign lost = failing && (full || log_overflow);
+    assign write_next = logged && !full && !log_overflow;
+    assign lost = logged && (full || log_overflow);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
