@@ -43,8 +43,6 @@ include checks/checks.mk
 include checks/fill.mk
 include checks/reports.mk
 include flow/views.mk
-include flow/eco_layout.mk
-include checks/masks.mk
 include checks/scan_reach.mk
 include checks/ir_burst.mk
 include eco/function.mk
@@ -58,9 +56,9 @@ include fast/formal.mk
 include fast/layout.mk
 include fast/checks.mk
 
-.PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep ci-standard ci-fast-all signoff signoff-base signoff-eco signoff-deep eco-handoff \
-    signoff-phases signoff-builds signoff-earlier-checks signoff-base-run signoff-base-checks eco-build \
-    signoff-eco-run signoff-eco-checks signoff-deep-run signoff-deep-checks
+.PHONY: synth eq layout formal ci ci-function ci-functions ci-early ci-deep ci-standard ci-fast-all signoff signoff-base signoff-deep \
+    signoff-phases signoff-layouts signoff-earlier-checks signoff-base-run signoff-base-checks \
+    signoff-deep-run signoff-deep-checks standard-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -73,26 +71,20 @@ layout: $(LAYOUT)
 # the parasitics that the run leaves, and their deliberate bad inputs. The pad order is rebuilt
 # first, since the run compares the committed copy with it. The checks run even where
 # the sign-off run fails. SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed.
-#
-# Release 1.2 is a metal ECO on that layout. It is built from the base's final database and
-# signed off under its own configuration: the own checks on its layout with the ECO's tables,
-# their bad inputs, the mask list against the base and the scan reach of the log writer.
-#
-# The deep-log part of release 2.0 and its 125 MHz grade of release 3.0 are each built from
-# their own sources to GDS and signed off under their own configurations, with every own
-# check, its bad inputs and its proofs.
+# The standard part, the deep-log part and its 125 MHz grade are each built from their own
+# sources to GDS and signed off under their own configurations, with every own check, its bad
+# inputs and its proofs.
 #
 # MEMORY AND SCHEDULE
 # A sign-off run peaks in its DRC decks. Summed over each run's process tree, run 48 measured
-# 18.6 GiB for the base, 20.0 GiB for the ECO and 22.5 GiB for the deep-log part, and run 54
-# 24.9 GiB for the grade. Only the base and the ECO, 38.6 GiB together, may therefore run side
-# by side. The deep-log part and the grade each run beside builds or own checks alone, which
-# took at most 6.4 GiB in run 48, so the machine stays under about 40 GiB whatever the runs'
-# timing. The kit's largest DRC deck runs on one core for about 80 minutes, so each
-# phase takes about 100 minutes. make signoff logs the memory every 5 s to $(SIGNOFF_MEMORY_LOG).
+# 18.6 GiB for the standard part and 22.5 GiB for the deep-log part, and run 54 24.9 GiB for the
+# grade. Two runs side by side stay under about 47 GiB only without the grade, so the grade runs
+# beside own checks alone, which took at most 6.4 GiB in run 48. The kit's largest DRC deck runs
+# on one core for about 80 minutes, so each phase takes about 100 minutes. make signoff logs the
+# memory every 5 s to $(SIGNOFF_MEMORY_LOG).
 SIGNOFF_MEMORY_LOG = $(SIGNOFF_DIR)/memory.log
 
-signoff: layout pad-order
+signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(CHECK_PYTHON) flow/memory_log.py --log $(SIGNOFF_MEMORY_LOG) --interval 5 & logger=$$!; \
 	start=$$(date +%s); status=0; \
@@ -105,23 +97,21 @@ signoff: layout pad-order
 # Each line is one phase, and a phase ends before the next starts.
 signoff-phases:
 	status=0; \
-	$(MAKE) --no-print-directory deep-layout || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-deep-run signoff-builds || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-base-run signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-base-run signoff-deep-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-fast-run signoff-earlier-checks || status=1; \
 	$(MAKE) --no-print-directory -k signoff-fast-checks || status=1; \
 	exit $$status
 
-signoff-builds:
-	status=0; \
-	$(MAKE) --no-print-directory eco-build || status=1; \
-	$(MAKE) --no-print-directory fast-layout || status=1; \
-	exit $$status
+signoff-layouts: standard-layout deep-layout fast-layout
+
+standard-layout:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory pad-order
 
 signoff-earlier-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-base-checks || status=1; \
-	$(MAKE) --no-print-directory -k signoff-eco-checks || status=1; \
 	$(MAKE) --no-print-directory -k signoff-deep-checks || status=1; \
 	exit $$status
 
@@ -131,39 +121,13 @@ signoff-base:
 	$(MAKE) --no-print-directory signoff-base-checks || status=1; \
 	exit $$status
 
-signoff-base-run:
+signoff-base-run: eco-source
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)
 
 signoff-base-checks:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-faults || status=1; \
-	exit $$status
-
-eco-build: eco-source eco-synth eco-layout
-
-ECO_SCAN_EXCLUSIONS := eco/scan_exclusions.csv
-ECO_CHECK_ARGS = DESIGN_DIR=$(ECO_BUILD) PARASITICS_DIR=$(SIGNOFF_DIR)/$(DESIGN)_eco/parasitics \
-    FLOORPLAN_DEF=$(DESIGN_DIR)/place/$(TOP).def SPARES_CONNECTIONS=$(ECO_CONNECTIONS) \
-    SCAN_EXCLUSIONS=$(ECO_SCAN_EXCLUSIONS) LATENCY_SIM=eco-sim-latency LATENCY_LOG=$(ECO_BUILD)/sim/latency.log
-
-signoff-eco:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
-	exit $$status
-
-signoff-eco-run: eco-source eco-synth eco-layout
-	status=0; \
-	$(MAKE) --no-print-directory pad-order DESIGN_DIR=$(ECO_BUILD) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(DESIGN)_eco || status=1; \
-	exit $$status
-
-signoff-eco-checks:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks-faults $(ECO_CHECK_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k mask-list scan-reach mask-list-fault scan-reach-fault CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
 	exit $$status
 
 signoff-deep:
@@ -185,10 +149,6 @@ signoff-deep-checks:
 	$(MAKE) --no-print-directory -k check-ir-burst check-ir-burst-fault deep-scan-reach deep-scan-reach-fault $(DEEP_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k deep-formal deep-formal-faults site-off-formal site-off-formal-faults || status=1; \
 	exit $$status
-
-# Hand-off views and reports of the ECO layout, as make views views-compare reports give the base's.
-eco-handoff:
-	$(MAKE) --no-print-directory views views-compare reports $(ECO_CHECK_ARGS)
 
 # FORMAL
 # The bank hand-over of the log FIFO (k-induction at a reduced depth), and the proofs that
@@ -269,19 +229,19 @@ site-off-formal site-off-formal-faults: eco-source deep-source
 # equivalence of the placed netlist, the early sign-off run on the placed design and the
 # floorplan targets.
 # A step of our own that fails passes CI only while signoff/pending lists it by its name.
-ci-function:
+ci-function: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_function
 
-ci-early: place
+ci-early: place eco-source
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_early
 
 ci-eq: place
 	@$(MAKE) --no-print-directory eq || { grep -q '^eq ' signoff/pending \
 	    && echo "ci-eq: failed, and listed in signoff/pending: $$(grep '^eq ' signoff/pending)"; }
 
-# The function checks of the base, the ECO, the deep-log part and the grade run side by side.
+# The function checks of the three parts run side by side.
 ci-functions:
-	$(MAKE) --no-print-directory -j 4 ci-function ci-eco-function ci-deep-function ci-fast-function SIGNOFF_JOBS=4
+	$(MAKE) --no-print-directory -j 3 ci-function ci-deep-function ci-fast-function SIGNOFF_JOBS=5
 
 # The deep-log part's bench in the simulator, its proofs, its flow through placement with
 # equivalence of the placed netlist, the early sign-off run and the floorplan checks.
@@ -297,7 +257,7 @@ ci: ci-functions
 	$(MAKE) --no-print-directory -k -j 3 ci-standard ci-deep ci-fast-all
 	@echo "ci: every step passed or is listed in signoff/pending"
 
-ci-standard: sim formal formal-faults place ci-eq ci-early
+ci-standard: eco-sim formal formal-faults place ci-eq ci-early
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
 

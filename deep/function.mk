@@ -34,7 +34,7 @@ deep-source: $(DEEP_DESIGN)
 
 # SYNTHESIS
 # The project's synthesis rule in a make of its own on the copy's file list, with the deep
-# part's macro, as eco-synth runs it for the ECO.
+# part's macro.
 deep-synth: $(DEEP_DESIGN)
 	$(MAKE) --no-print-directory synth LOG_SRAM=$(DEEP_SRAM) SYNTH_DIR=$(DEEP_BUILD)/synth \
 	    RING_LIBERTY=$(DEEP_BUILD)/lib/sg13g2_io_ring.lib RTL_LIST=$(DEEP_SOURCE_DIR)/rtl/files.f \

@@ -1,16 +1,16 @@
 # PATCHED SOURCES
-# The RTL, model and bench of the metal ECO are the frozen ones with every eco/*.patch applied
-# in name order. They live in a copy under ECO_BUILD, so that the frozen sources still rebuild
-# the base layout. The copy's design.json names the copy's files.
+# The standard part's bench is the locked one with eco/tb.patch, which adds the LOG_SITE_OFF
+# runs, and the conformance tests. It lives with the RTL and model in a copy under ECO_BUILD,
+# whose design.json names the copy's files. eco/rtl.patch and eco/model.patch are already in
+# rtl/ and model/, and apply only to release 1.2's sources.
+ECO_BUILD ?= $(BUILD_DIR)/$(DESIGN)_eco
 ECO_SOURCE_DIR = $(ECO_BUILD)/src
 ECO_DESIGN = $(ECO_SOURCE_DIR)/design.json
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/tb.patch
 BENCH_FILES = $(sort $(wildcard bench/*))
 ECO_SIM_DIR = $(ECO_BUILD)/sim
-ECO_SIGNOFF_CONFIG = signoff/collagen_eco.toml
-ECO_SIGNOFF_VARS = -D base_build=$(DESIGN_DIR) -D eco_build=$(ECO_BUILD)
 
-.PHONY: eco-source eco-synth eco-sim ci-eco-function
+.PHONY: eco-source eco-sim
 
 define eco_design_edit
 import json, sys
@@ -58,15 +58,6 @@ $(ECO_DESIGN): $(ECO_BUILD)/stamps/source.sha256
 
 eco-source: $(ECO_DESIGN)
 
-# SYNTHESIS OF THE PATCHED RTL
-# The project's own synthesis rule, run in a make of its own on the copy's file list, with
-# its stamp, ring library and netlist in ECO_BUILD, apart from the base build's. The netlist
-# gets no rule here, because the inner make would take that rule for its own and call itself.
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_BUILD)/synth RING_LIBERTY=$(ECO_BUILD)/lib/sg13g2_io_ring.lib \
-	    RTL_LIST=$(ECO_SOURCE_DIR)/rtl/files.f \
-	    RTL_FILES="$$(sed -e 's://.*$$::' -e 's:#.*$$::' $(ECO_SOURCE_DIR)/rtl/files.f | awk -v ORS=' ' 'NF { print "$(ECO_SOURCE_DIR)/" $$1 }')"
-
 # BENCH RUNS OF THE PATCHED SOURCES
 # One bench run for each plusargs entry of the copy's design.json, named after the values of its
 # plusargs (traffic-1, site_off). The bench rules run in a make started in the copy, so that
@@ -98,9 +89,3 @@ eco-sim: $(ECO_DESIGN)
 
 eco-sim-%: $(ECO_DESIGN)
 	@$(call eco_sim,$*)
-
-# CONTINUOUS INTEGRATION
-# The function checks of the ECO configuration, on the patched sources.
-ci-eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) --only lock,design,bench,coverage,mutants \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_eco_function

@@ -1,5 +1,9 @@
 include = "signoff/collagen.limits.toml"
-design = "design.json"
+design = "$eco_build/src/design.json"
+
+# the copy that holds the bench with its LOG_SITE_OFF and conformance runs
+[vars]
+eco_build = "build/collagen_eco"
 
 [files]
 synth = "build/collagen/synth/collagen_chip.v"
