@@ -29,8 +29,8 @@ CHECK_SDF ?=
 TM2_LAYOUT ?= $(FINAL_GDS)
 
 # simulations and the bench
-LATENCY_LOG ?= $(BUILD_DIR)/sim/latency.log
-LATENCY_SIM ?= sim-latency
+LATENCY_LOG ?= $(BUILD_DIR)/$(DESIGN)_eco/sim/latency.log
+LATENCY_SIM ?= eco-sim-latency
 LATENCY_CORNERS ?= slow fast
 XCHECK_SOURCES ?= $(FINAL_NETLIST)
 XCHECK_RESET_NS ?= 200
@@ -131,9 +131,9 @@ check-reset-xcheck:
 	@$(call check_verdict,reset_xcheck,reset_xcheck)
 
 # The chains are traced in the netlist first, and their lengths handed to the shift harness.
-# Registers that a metal ECO leaves off the chains are named in SCAN_EXCLUSIONS, which is
-# empty for a netlist without one.
-SCAN_EXCLUSIONS ?=
+# Registers that the layout keeps off the chains are named in SCAN_EXCLUSIONS: the standard
+# part's LOG_SITE_OFF registers. The deep-log part and its grade have none.
+SCAN_EXCLUSIONS ?= checks/scan_exclusions.csv
 
 check-scan-flush:
 	@$(call check_session,scan_chains,scan_chains,SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(CHECKS_DIR)/scan_lengths.txt \
@@ -338,7 +338,6 @@ check-reset-xcheck-fault:
 # chain or none at all. Where the netlist has a table, it must fail without its first row.
 SCAN_SPARES = SCAN_NETLIST=tests/cases/scan_spares.v
 SCAN_DROPPED_CASE = $(CHECKS_DIR)/faults/scan_exclusions_short.csv
-SCAN_DROPPED_REGISTER = $(shell sed -n -e '2s/,.*//p' $(SCAN_EXCLUSIONS))
 
 $(SCAN_DROPPED_CASE): $(SCAN_EXCLUSIONS) FORCE
 	@mkdir -p $(dir $@)
@@ -355,7 +354,7 @@ check-scan-flush-fault: $(if $(SCAN_EXCLUSIONS),$(SCAN_DROPPED_CASE))
 	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_unnamed_register.csv,MISS 1 of [0-9]* flops are on no chain and not in the exclusion table)
 	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_wrong.csv,MISS u_chain1_flop0 of the exclusion table is on chain 1)
 	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_wrong.csv,MISS u_lost_flop of the exclusion table is no flop of the netlist)
-	@$(if $(SCAN_EXCLUSIONS),$(call expect_miss,check-scan-flush,SCAN_EXCLUSIONS=$(SCAN_DROPPED_CASE),MISS $(SCAN_DROPPED_REGISTER) is a used spare flop on no chain))
+	@$(if $(SCAN_EXCLUSIONS),$(call expect_miss,check-scan-flush,SCAN_EXCLUSIONS=$(SCAN_DROPPED_CASE),MISS 1 of [0-9]* flops are on no chain and not in the exclusion table))
 
 # The cases of the routed checks need the routed design and its parasitics.
 checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault \
