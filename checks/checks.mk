@@ -80,6 +80,15 @@ check-output-skew:
 	    $(call timing_session,output_skew,$(corner),$(FUNC_SDC),func));)
 	@$(call check_verdict,output_skew,output_skew_slow output_skew_fast)
 
+# The RTL takes three clk_core edges from a spi_sclk fall to spi_miso: the two synchronizer
+# stages and the spi_miso register. The check counts them again in the netlist.
+SPI_MISO_EDGES ?= 3
+
+check-spi-miso:
+	@$(foreach corner,slow fast,$(call check_session,spi_miso_$(corner),spi_miso $(corner),\
+	    SPI_MISO_EDGES=$(SPI_MISO_EDGES) $(call timing_session,spi_miso,$(corner),$(FUNC_SDC),func));)
+	@$(call check_verdict,spi_miso,spi_miso_slow spi_miso_fast)
+
 # Shift mode is timed only for clock-pin slew, and only where its SDC sets a clock-path limit.
 CLOCK_TREE_SHIFT = $(if $(shell grep -s -e '-clock_path' $(SHIFT_SDC)),slow fast)
 
@@ -151,20 +160,21 @@ check-scan-flush:
 checks-ci: check-floorplan
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares SPARES_DEF=$(FLOORPLAN_DEF) SPARES_CONNECTIONS=
 
-checks: check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers check-tm2-spacing \
-    check-latency check-reset-xcheck check-scan-flush check-lockups check-spares
+checks: check-floorplan check-lane-spread check-output-skew check-spi-miso check-clock-tree check-signal-layers \
+    check-tm2-spacing check-latency check-reset-xcheck check-scan-flush check-lockups check-spares
 
 # AFTER SIGN-OFF
 # Runs once a whole sign-off run has left its parasitics in PARASITICS_DIR. The latency run of
 # the bench comes first, then every check runs even after a miss, and the target fails if any
 # of them did. Old reports are removed first, so that a check that stops early cannot show a
 # verdict from an earlier run.
-SIGNOFF_CHECKS = floorplan lane-spread output-skew clock-tree signal-layers tm2-spacing latency reset-xcheck scan-flush \
+SIGNOFF_CHECKS = floorplan lane-spread output-skew spi-miso clock-tree signal-layers tm2-spacing latency reset-xcheck scan-flush \
     lockups spares fill-timing
 
 signoff_reports_floorplan = floorplan
 signoff_reports_lane-spread = lane_spread_slow lane_spread_fast
 signoff_reports_output-skew = output_skew_slow output_skew_fast
+signoff_reports_spi-miso = spi_miso_slow spi_miso_fast
 signoff_reports_clock-tree = clock_tree_func_slow clock_tree_func_fast $(addprefix clock_tree_shift_,$(CLOCK_TREE_SHIFT))
 signoff_reports_signal-layers = signal_layers
 signoff_reports_spares = spares
@@ -222,6 +232,14 @@ check-lane-spread-fault:
 
 check-output-skew-fault:
 	@$(call expect_miss,check-output-skew,CHECK_SDF=tests/cases/output_skew_slow_pin.sdf,MISS log_data.9. rise)
+
+# The spi_miso pad takes 12 ns, which puts the change well over 35 ns after the fall at either
+# corner. The routed netlist keeps three edges, so an RTL count of two must fail, and a corner
+# without parasitics leaves the check without a figure.
+check-spi-miso-fault:
+	@$(call expect_miss,check-spi-miso,CHECK_SDF=tests/cases/spi_miso_slow_pad.sdf,MISS spi_miso rise .* ns after the spi_sclk fall, over 35.0 ns)
+	@$(call expect_miss,check-spi-miso,SPI_MISO_EDGES=2,MISS the netlist has 3 clk_core edges from spi_sclk to .*, the RTL 2)
+	@$(call expect_miss,check-spi-miso,SPEF_fast=$(CHECKS_DIR)/faults/missing.spef,spi_miso fast FAIL: stopped before its verdict)
 
 check-clock-tree-fault:
 	@$(call expect_miss,check-clock-tree,FUNC_SDC="$(FUNC_SDC) tests/cases/clock_tree_slew.sdc",over the 0.010 ns slew limit)
@@ -363,12 +381,12 @@ checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fa
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-fault SPARES_DEF=$(FLOORPLAN_DEF) \
 	    SPARES_CONNECTIONS= CHECKS_DIR=$(CHECKS_DIR)/placed
 
-checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
+checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-spi-miso-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-latency-routed-fault \
     pad-order-fault reports-fault report-groups-fault check-lockups-fault fill-timing-fault check-spares-fault views-fault
 
-.PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-clock-tree check-signal-layers \
+.PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-spi-miso check-clock-tree check-signal-layers \
     check-tm2-spacing check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \
-    check-floorplan-fault check-lane-spread-fault check-output-skew-fault check-clock-tree-fault \
+    check-floorplan-fault check-lane-spread-fault check-output-skew-fault check-spi-miso-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-tm2-spacing-fault check-latency-fault \
     check-latency-routed-fault check-reset-xcheck-fault check-scan-flush-fault check-spares check-spares-fault

@@ -15,7 +15,7 @@ DEEP_CHECK_ARGS = DESIGN_DIR=$(DEEP_BUILD) PARASITICS_DIR=$(DEEP_PARASITICS_DIR)
     FUNC_SDC="$(DEEP_FUNC_SDC)" LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) SCAN_EXCLUSIONS= SPARES_CONNECTIONS= \
     LATENCY_SIM=deep-sim-latency LATENCY_LOG=$(DEEP_SIM_DIR)/latency.log FILL_CORNERS="slow fast"
 
-.PHONY: deep-checks deep-checks-faults deep-checks-ci deep-handoff
+.PHONY: deep-checks deep-checks-faults deep-checks-ci deep-handoff deep-check-spi-miso deep-check-spi-miso-fault
 
 deep-checks:
 	$(MAKE) --no-print-directory signoff-checks $(DEEP_CHECK_ARGS)
@@ -30,3 +30,10 @@ deep-checks-ci: $(DEEP_DESIGN)
 
 deep-handoff:
 	$(MAKE) --no-print-directory -k views views-compare reports pad-order cell-classes $(DEEP_CHECK_ARGS)
+
+# SPI OUTPUT TIMING ALONE
+deep-check-spi-miso:
+	$(MAKE) --no-print-directory check-spi-miso $(DEEP_CHECK_ARGS)
+
+deep-check-spi-miso-fault:
+	$(MAKE) --no-print-directory check-spi-miso-fault $(DEEP_CHECK_ARGS)

@@ -12,13 +12,14 @@ FAST_CHECK_ARGS = DESIGN_DIR=$(FAST_BUILD) PARASITICS_DIR=$(FAST_PARASITICS_DIR)
 # at 8.0 ns, into a folder of their own.
 FAST_MODE_CHECK_ARGS = $(FAST_CHECK_ARGS) FUNC_SDC="$(FAST_MODE_SDC)" CHECKS_DIR=$(FAST_BUILD)/checks_fast \
     LATENCY_SIM=fast-sim-latency-setting LATENCY_LOG=$(FAST_SIM_DIR)/latency-setting.log
-FAST_MODE_CHECKS = lane-spread output-skew clock-tree latency
+FAST_MODE_CHECKS = lane-spread output-skew spi-miso clock-tree latency
 
 # The reset check's bad input runs on the copy's RTL, whose file list is relative to the copy.
 fast_rtl_files = $(addprefix $(abspath $(FAST_SOURCE_DIR))/,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' \
     $(FAST_SOURCE_DIR)/rtl/files.f 2>/dev/null))
 
-.PHONY: fast-checks fast-checks-faults fast-handoff signoff-fast signoff-fast-run signoff-fast-checks
+.PHONY: fast-checks fast-checks-faults fast-handoff signoff-fast signoff-fast-run signoff-fast-checks \
+    fast-check-spi-miso fast-check-spi-miso-fault
 
 # Every own check in func, then the timing checks again in fast, and the burst IR drop on the
 # routed layout at 125 MHz.
@@ -39,6 +40,21 @@ fast-checks-faults: $(FAST_DESIGN)
 
 fast-handoff:
 	$(MAKE) --no-print-directory -k views views-compare reports pad-order cell-classes $(FAST_CHECK_ARGS)
+
+# SPI OUTPUT TIMING ALONE
+# In func at 8.696 ns and in fast at 8.0 ns, with the bad inputs in both modes.
+fast-check-spi-miso:
+	status=0; \
+	$(MAKE) --no-print-directory check-spi-miso $(FAST_CHECK_ARGS) || status=1; \
+	mkdir -p $(FAST_BUILD)/checks_fast; \
+	$(MAKE) --no-print-directory check-spi-miso $(FAST_MODE_CHECK_ARGS) || status=1; \
+	exit $$status
+
+fast-check-spi-miso-fault:
+	status=0; \
+	$(MAKE) --no-print-directory check-spi-miso-fault $(FAST_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-spi-miso-fault $(FAST_MODE_CHECK_ARGS) || status=1; \
+	exit $$status
 
 # SIGN-OFF
 signoff-fast:
