@@ -332,7 +332,8 @@ The lanes' phases are free, but their frequencies are not. A lane clock that
 pauses or loses an edge while the others run moves that lane against the
 sequencer lane by a vector. The chip flags this as a slip (below), and the
 lane must then be recalibrated. ``clk_seq`` must therefore start and stop with
-the compare lanes.
+the compare lanes. All four lane clocks may stop and start together while
+``clk_core`` runs, which moves no lane and sets no slip flag.
 
 Sequencer lane timing
 ---------------------

@@ -300,6 +300,15 @@ lockstep (dropped, ``lane_reset``, ``lane_enable`` cleared) the monitor stops
 and forgets its reference, and it starts again from cycle 0 at the next join.
 ``rst_n`` stops every monitor.
 
+A pause of all four lane clocks together moves no lane against another. Every
+FIFO drains and d stays at 0, which is off the reference of a lane whose clock
+leads ``clk_seq``. The monitor of lane n therefore holds in every core cycle in
+which lane n and the sequencer lane have both been empty for more than 3
+cycles. In normal running they are never empty together for more than one
+cycle (RTL simulation at lane phases 250 ps apart, at 8.0 ns and from 8.680
+to 8.700 ns). A held cycle is not a cycle of the monitor, so such a pause sets no
+bit, and the cycle counts and times in this section leave held cycles out.
+
 A slip from cycle 144 on is flagged at the end of the window in which it
 shows in the counts, or else at the end of the next window. The bit is
 therefore set at most 256 core cycles (2.23 us) after the slip. The earliest
@@ -311,6 +320,9 @@ These events set the bit:
 * a pause of ``clk_seq`` of one or more lane cycles, too short to overflow a
   compare FIFO, sets the bit of every compare lane past cycle 143
 * a pause of one compare lane's clock sets that lane's bit
+
+A pause of ``clk_seq`` alone or of one compare lane fills the other FIFOs, so
+the monitors do not hold in it.
 
 A clock that stops for good, or a pause of ``clk_seq`` that overflows the
 compare FIFOs (12 lane cycles in RTL simulation), ends in drops instead. If
@@ -350,6 +362,11 @@ Limits:
   every window, as it does at 115 MHz. A core clock near 100 MHz or 200 MHz
   would sample it at one or two points for long stretches, and could flag a
   lane whose clock rises near ``clk_seq``.
+* The first 3 cycles of a common pause still count, with d at 0 instead of
+  its mean, which lies between -1 and 1. In RTL simulation window sums moved
+  by at most 8 across common pauses of 2 to 300 lane cycles. About twenty
+  common pauses within one window can add up to the threshold and set the
+  bit.
 
 Alignment, site flags and locate results
 ----------------------------------------
