@@ -10,7 +10,7 @@ ECO_PATCHES = eco/tb.patch
 BENCH_FILES = $(sort $(wildcard bench/*))
 ECO_SIM_DIR = $(ECO_BUILD)/sim
 
-.PHONY: eco-source eco-sim
+.PHONY: eco-source eco-sim conformance-faults
 
 define eco_design_edit
 import json, sys
@@ -89,3 +89,30 @@ eco-sim: $(ECO_DESIGN)
 
 eco-sim-%: $(ECO_DESIGN)
 	@$(call eco_sim,$*)
+
+# DELIBERATE BAD INPUTS OF THE BENCH
+# $(1) copy of the sources, $(2) folder of the bad copies, $(3) patch under tests/faults or
+# empty, $(4) run, $(5) message, $(6) extra plusargs, $(7) extra settings of the bench's make
+bench_expect_fail = name=$(if $(3),$(basename $(notdir $(3))),$(4)$(subst +,_,$(subst =,,$(6)))); \
+    source=$(2)/$$name/src; rm -rf $(2)/$$name; \
+    mkdir -p $(2)/$$name; cp -r $(1) $$source; \
+    $(if $(3),patch -s -d $$source -p1 --fuzz=0 < $(3) || { echo "$(3) does not apply"; exit 1; };) \
+    runs=$$(python3 -c "$$ECO_SIM_RUNS" $(1)/design.json $(4)) || exit 1; \
+    log=$(2)/$$name/sim/$(4).log; \
+    if eval $(MAKE) --no-print-directory -C $$source -I $(CURDIR) -f $(CURDIR)/Makefile sim $(7) \
+        SIM_DIR=$(2)/$$name/sim $$runs "'sim_plusargs_$(4)+= $(6)'" > $(2)/$$name/make.log 2>&1; then \
+        echo "bench run $(4) passed its deliberate bad input $$name"; exit 1; \
+    fi; \
+    grep -q -F "$(5)" $$log || { tail -n 20 $$log; echo "bench run $(4) failed $$name without its message: $(5)"; exit 1; }; \
+    grep -m 1 -F "$(5)" $$log; echo "bench run $(4) fails on its deliberate bad input $$name, as it should"
+
+# Each patch puts one mended fault back into the standard part's copy, and the conformance run
+# that covers it must fail with its message.
+CONFORMANCE_FAULTS_DIR = $(abspath $(ECO_BUILD))/bench_faults
+
+conformance-faults: export ECO_SIM_RUNS = $(eco_sim_runs)
+conformance-faults: $(ECO_DESIGN)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/site_pins_late_mask.patch,site_mask_pins,but the mask that raised the flag gives)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/pin_clear_drops_step.patch,clear_traffic,clear race: pin)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/log_empty_banks.patch,log_empty,log_empty 1)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/overflow_mark_flag.patch,overflow_mark,has bit 123 at 0 after)

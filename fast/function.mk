@@ -71,19 +71,8 @@ fast-sim-%: $(FAST_DESIGN)
 FAST_BENCH_FAULTS_DIR = $(abspath $(FAST_BUILD))/bench_faults
 
 # $(1) patch under tests/faults or empty, $(2) run, $(3) message, $(4) extra plusargs
-fast_bench_expect_fail = name=$(if $(1),$(basename $(notdir $(1))),$(2)$(subst +,_,$(subst =,,$(4)))); \
-    source=$(FAST_BENCH_FAULTS_DIR)/$$name/src; rm -rf $(FAST_BENCH_FAULTS_DIR)/$$name; \
-    mkdir -p $(FAST_BENCH_FAULTS_DIR)/$$name; cp -r $(FAST_SOURCE_DIR) $$source; \
-    $(if $(1),patch -s -d $$source -p1 --fuzz=0 < $(1) || { echo "$(1) does not apply"; exit 1; };) \
-    runs=$$(python3 -c "$$ECO_SIM_RUNS" $(FAST_DESIGN) $(2)) || exit 1; \
-    log=$(FAST_BENCH_FAULTS_DIR)/$$name/sim/$(2).log; \
-    if eval $(MAKE) --no-print-directory -C $$source -I $(CURDIR) -f $(CURDIR)/Makefile sim LOG_SRAM=$(FAST_SRAM) \
-        SIM_DIR=$(FAST_BENCH_FAULTS_DIR)/$$name/sim SIM_PERIOD_NS=$(FAST_SIM_PERIOD_NS) $$runs \
-        "'sim_plusargs_$(2)+= $(4)'" > $(FAST_BENCH_FAULTS_DIR)/$$name/make.log 2>&1; then \
-        echo "bench run $(2) passed its deliberate bad input $$name"; exit 1; \
-    fi; \
-    grep -q -F "$(3)" $$log || { tail -n 20 $$log; echo "bench run $(2) failed $$name without its message: $(3)"; exit 1; }; \
-    grep -m 1 -F "$(3)" $$log; echo "bench run $(2) fails on its deliberate bad input $$name, as it should"
+fast_bench_expect_fail = $(call bench_expect_fail,$(FAST_SOURCE_DIR),$(FAST_BENCH_FAULTS_DIR),$(1),$(2),$(3),$(4),\
+    LOG_SRAM=$(FAST_SRAM) SIM_PERIOD_NS=$(FAST_SIM_PERIOD_NS))
 
 fast-bench-faults: $(FAST_DESIGN)
 	@$(call fast_bench_expect_fail,tests/faults/fast_bench_no_stall.patch,hold-skid,held beat changed)
