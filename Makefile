@@ -128,6 +128,7 @@ signoff-base-checks:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-faults || status=1; \
+	$(MAKE) --no-print-directory -k eco-sim conformance-faults formal formal-faults || status=1; \
 	exit $$status
 
 signoff-deep:
@@ -257,7 +258,7 @@ ci: ci-functions
 	$(MAKE) --no-print-directory -k -j 3 ci-standard ci-deep ci-fast-all
 	@echo "ci: every step passed or is listed in signoff/pending"
 
-ci-standard: eco-sim formal formal-faults place ci-eq ci-early
+ci-standard: eco-sim conformance-faults formal formal-faults place ci-eq ci-early
 	$(MAKE) --no-print-directory checks-ci
 	$(MAKE) --no-print-directory checks-faults-ci
 
