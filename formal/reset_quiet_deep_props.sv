@@ -65,7 +65,8 @@ module reset_quiet_deep_props #(
         .bank_data     (bank_data),
         .record        (record),
         .record_toggle (record_toggle),
-        .taken_toggle  (taken_toggle)
+        .taken_toggle  (taken_toggle),
+        .holding       ()
     );
 
     // P1 TO P3
