@@ -1,4 +1,4 @@
-  // LOG STATUS HELPERS
+  // LOG STATUS UTILITIES
   // The ID register names the part, and the part fixes the log's capacity.
   task automatic read_capacity(output int records);
     logic [31:0] id;
