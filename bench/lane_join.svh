@@ -1,8 +1,230 @@
+  // HOLD AT A JOIN
+  // Lane 2 waits with its clock stopped, and a CONTROL write that resets lanes 0 and 2 races its first
+  // join. Only site 0 sees lane 2's channels, and every lane fails in every beat. Lane 1 runs on lane
+  // 2's clock, so it joins at the step at which lane 2 would. Lane 0 leaves at edge E+1, so its last
+  // step is the last one popped up to that edge. Every pass repeats the same clock phases and moves
+  // the write half a core cycle later. The first pass in which lane 1's first step is no later than
+  // lane 0's last is the one whose edge E ends the cycle before that step, so lane 2's hold lands in
+  // its join cycle there. Lane 2 must take part in no step of any pass.
+  localparam int HOLD_JOIN_PASSES = 16;
+  localparam longint HOLD_JOIN_PASS_PS = 60000000;
+
+  function automatic longint common_multiple(longint a, longint b);
+    longint x;
+    longint y;
+    longint r;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      r = x % y;
+      x = y;
+      y = r;
+    end
+    return a / x * b;
+  endfunction
+
   task automatic test_hold_join();
-    fail("hold_join: not written");
+    longint repeat_ps;
+    longint base;
+    longint pass_start;
+    longint first_write;
+    logic [31:0] info;
+    logic [31:0] first;
+    longint joined_first;
+    longint held_last;
+    bit found;
+
+    power_up();
+    start_session(24'h000300);
+    write_masks(24'hFF0000, 24'h000000, 24'h000000, 24'h000000);
+
+    // lanes 1 and 2 out, on one stopped clock
+    write_control(3'b001, 3'b000);
+    for (int l = 1; l < 3; l++) begin
+      lane_event(l, step_now(), LANE_OUT, 0);
+      lane_status[l] = LANE_OUT;
+    end
+    lane_run[1] = 1'b0;
+    lane_run[2] = 1'b0;
+    wait_words(20);
+    lane_phase[2] = phase_near_sequencer(3000);
+    lane_phase[1] = lane_phase[2];
+
+    // The model takes lanes 0 and 1 as out, since their channels are in no site mask and their pin
+    // results are read unchecked. STATUS is not judged on their joined bits.
+    for (int l = 0; l < 2; l++) begin
+      lane_event(l, step_now(), LANE_OUT, 0);
+      lane_status[l] = LANE_UNKNOWN;
+    end
+
+    // every beat fails
+    for (int l = 0; l < 3; l++) begin
+      lane_source[l] = SOURCE_RAW;
+      raw_ppm[l] = 1000000;
+    end
+    global_quiet = 1'b0;
+
+    // Every clock repeats its phase after repeat_ps, and lanes 1 and 2 start on an edge of lane 2 in
+    // every pass. Lane 2's first entry is written at its third edge, and the write lands about 79 SPI
+    // half periods after its frame starts.
+    repeat_ps = common_multiple(LANE_PERIOD, core_period);
+    repeat_ps = (HOLD_JOIN_PASS_PS + repeat_ps - 1) / repeat_ps * repeat_ps;
+    base = lane_phase[2] + (longint'(word_at(2, now_ps())) + 3000) * LANE_PERIOD;
+    first_write = 2 * LANE_PERIOD - 79 * SPI_HALF - 3 * core_period;
+    found = 1'b0;
+
+    for (int pass = 0; pass < HOLD_JOIN_PASSES && !found; pass++) begin
+      pass_start = base + longint'(pass) * repeat_ps;
+
+      // lane 0 joined, lanes 1 and 2 waiting, results clear
+      wait_until(pass_start - 24000000);
+      write_control(3'b111, 3'b111);
+      lane_run[1] = 1'b0;
+      lane_run[2] = 1'b0;
+      wait_until(pass_start - 19000000);
+      write_control(3'b111, 3'b000);
+      wait_until(pass_start - 10000000);
+      reg_write(REG_COMMAND, 32'h1);
+
+      // the race
+      wait_until(pass_start + first_write + longint'(pass) * core_half);
+      fork
+        write_control(3'b111, 3'b101);
+        begin
+          wait_until(pass_start - 1000);
+          lane_run[1] = 1'b1;
+          lane_run[2] = 1'b1;
+        end
+      join
+
+      // what each lane took part in
+      wait_until(pass_start + 2000000);
+      reg_read(REG_PIN_INFO + 16, info);
+      if (info[31] || info[15:0] != 0)
+        fail($sformatf("pass %0d: PIN_INFO[16] %08h, but lane 2 never joined", pass, info));
+      if (site_high_cycles(pass_start - 20000000, now_ps(), 0) != 0)
+        fail($sformatf("pass %0d: site_fail[0] rose, but lane 2 never joined", pass));
+      read_status(1'b0);
+      reg_peek(REG_PIN_INFO + 8, info);
+      reg_peek(REG_PIN_FIRST_LO + 8, first);
+      if (!info[31]) fail($sformatf("pass %0d: lane 1 did not join", pass));
+      joined_first = longint'(first);
+      reg_peek(REG_PIN_INFO + 0, info);
+      reg_peek(REG_PIN_FIRST_LO + 0, first);
+      held_last = longint'(first) + longint'(info[15:0]) - 1;
+      note($sformatf("pass %0d: lane 1 first in step %0d, lane 0 last in step %0d", pass, joined_first, held_last));
+      if (joined_first <= held_last) begin
+        if (pass == 0) fail("hold_join: the first write already lands after lane 1 joins");
+        found = 1'b1;
+      end
+    end
+    if (!found) fail($sformatf("hold_join: no write in %0d passes landed in lane 1's join cycle", HOLD_JOIN_PASSES));
+    global_quiet = 1'b1;
+    finish_run();
+  endtask
+
+  // COMMON PAUSE
+  // Every lane clock leaves out the edges of the same steps, so no lane moves against another. The
+  // word that each lane captures last before the pause is written at its first edge after it, so the
+  // site flags of that step are not judged.
+  task automatic pause_all_clocks(int cycles);
+    int first;
+    blackout_from.push_back(now_ps());
+    blackout_to.push_back(FOREVER);
+    first = step_now() + 10;
+    fork
+      stop_clock(0, first + lane_offset[0], cycles);
+      stop_clock(1, first + lane_offset[1], cycles);
+      stop_clock(2, first + lane_offset[2], cycles);
+      stop_clock(3, first, cycles);
+    join
+    blackout_to[blackout_to.size() - 1] = now_ps() + 50 * core_period;
+    step_of_start = step_of_start + cycles;
+  endtask
+
+  task automatic check_slipped(logic [2:0] want, string what);
+    logic [31:0] value;
+    reg_peek(REG_STATUS, value);
+    note($sformatf("STATUS %08h after %s", value, what));
+    if (value[ST_LANE_SLIPPED +: 3] !== want)
+      fail($sformatf("STATUS %08h after %s: lane_slipped %03b, want %03b", value, what, value[ST_LANE_SLIPPED +: 3],
+                     want));
+    read_status(1'b0);
+  endtask
+
+  // A session with each compare lane rising the given time from clk_seq, past every reference window.
+  task automatic pause_session(int offset0, int offset1, int offset2);
+    longint watching;
+    reset_assert();
+    lane_phase[0] = phase_near_sequencer(offset0);
+    lane_phase[1] = phase_near_sequencer(offset1);
+    lane_phase[2] = phase_near_sequencer(offset2);
+    #(RESET_MIN);
+    reset_release();
+    start_session(24'h000A00);
+    write_masks(24'h0000FF, 24'h00FF00, 24'hFF0000, 24'h924924);
+    traffic(1500);
+    watching = 0;
+    for (int l = 0; l < 3; l++) if (slip_watching_from[l] > watching) watching = slip_watching_from[l];
+    wait_until(watching);
+    wait_words(300);
+  endtask
+
+  task automatic common_pause(int cycles);
+    pause_all_clocks(cycles);
+    wait_until(now_ps() + 600 * core_period);
+    check_slipped(3'b000, $sformatf("a pause of all lane clocks for %0d cycles", cycles));
+    wait_words(random_range(0, 200));
   endtask
 
   task automatic test_common_pause();
-    fail("common_pause: not written");
-  endtask
+    int l;
+    int first;
+    power_up();
 
+    // lanes 8 ns and 4 ns ahead of clk_seq and 2 ns behind it
+    pause_session(-8000, -4000, 2000);
+    common_pause(300);
+    common_pause(1);
+    common_pause(4);
+    common_pause(40);
+    common_pause(1000);
+
+    // lanes near clk_seq and one far ahead
+    pause_session(-1000, 1100, -6000);
+    common_pause(300);
+    common_pause(2);
+    common_pause(12);
+
+    // a clk_seq pause of one cycle slips every compare lane
+    blackout_from.push_back(now_ps());
+    blackout_to.push_back(FOREVER);
+    first = step_now() + 3;
+    for (int n = 0; n < 3; n++) begin
+      lane_offset[n] = lane_offset[n] - 1;
+      lane_event(n, first, LANE_IN, lane_offset[n]);
+    end
+    stop_clock(3, first, 1);
+    for (int n = 0; n < 3; n++) note_slip(n);
+    step_of_start = step_of_start + 1;
+    wait_slip_judged(3'b111);
+    check_slipped(3'b111, "a clk_seq pause of one cycle");
+    recalibrate(3'b111);
+
+    // a pause of one compare lane slips that lane alone
+    l = 1;
+    blackout_from.push_back(now_ps());
+    blackout_to.push_back(FOREVER);
+    first = word_at(l, now_ps()) + 3;
+    lane_event(l, first - lane_offset[l], LANE_IN, lane_offset[l] + 1);
+    lane_offset[l] = lane_offset[l] + 1;
+    stop_clock(l, first, 1);
+    note_slip(l);
+    wait_slip_judged(3'b010);
+    check_slipped(3'b010, "a pause of lane 1's clock for one cycle");
+    recalibrate(3'b010);
+
+    // recalibrated lanes hold through a common pause too
+    common_pause(300);
+    finish_run();
+  endtask
