@@ -17,7 +17,10 @@ written, and the plan's section on it was then reviewed against the requirements
 interface document alone, as P1 to P5. Release 2.0 was then read as integration would take
 it, and its findings follow as N1 and N2. The plan of the 125 MHz grade (release 3.0) was
 reviewed against the requirements alone before its RTL was written, and its findings follow
-as S1 to S5, each fixed in the plan. Each row names the test or run that covers it.
+as S1 to S5, each fixed in the plan. Six faults of the RTL that every part shares, found
+against the interface document on legal input after releases 1.2 and 2.0.1 and the grade's
+first layout, follow as T1 to T6, and a pin timing of the interface that no check held as T7.
+Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -681,3 +684,65 @@ as S1 to S5, each fixed in the plan. Each row names the test or run that covers 
      - ``make fast-ir-burst-place``: VSS 3.404% with release 2.0's pads and
        2.844% with the two new pairs at placement (runs 50, 51); ``make
        check-ir-burst`` at 125 MHz on the routed layout, VSS 2.760% (run 55)
+   * - T1
+     - A SITE_MASK write that completes as a site's first failing step enters
+       P2, or one cycle later, leaves SITE_PINS at 0 beside a valid
+       SITE_INFO, because the site result masked the P3 pins with the mask
+       of the P3 cycle.
+     - high
+     - site_reduce carries each site's masked pins from P2 to P3 and
+       site_locate stores them (192 flops).
+     - bench ``site_mask_pins`` on every part; ``make conformance-faults``
+       (tests/faults/site_pins_late_mask.patch)
+   * - T2
+     - A results clear in traffic loses the pin update of the step in P1 as
+       well as the one in P2, so pins count from two steps after the site.
+     - medium
+     - In the clear's cycle pin_locate applies the P1 step's update on top of
+       the cleared values.
+     - bench ``clear_traffic`` on every part; ``make conformance-faults``
+       (tests/faults/pin_clear_drops_step.patch)
+   * - T3
+     - A CONTROL write that holds a waiting lane in its join cycle lets the
+       lane pop and show its fail bits at P0 for one step, which raises a
+       site flag for one ``clk_out`` cycle.
+     - high
+     - The join term of lane_step's pop leaves out lanes held from the next
+       edge.
+     - bench ``hold_join`` on every part
+   * - T4
+     - ``log_empty`` reads 1 while the drain still holds up to two records
+       that the receiver has not taken.
+     - high
+     - log_drain reports a record read, prefetched or on the port, and
+       ``log_empty`` waits for it.
+     - bench ``log_empty`` on every part; ``make conformance-faults``
+       (tests/faults/log_empty_banks.patch)
+   * - T5
+     - An overflow-flag clear in the P3 cycle of the step that first finds
+       the log full leaves record bit 123 at 0 in the next logged record.
+     - medium
+     - The clear arms the first-after-clear bit also when a step is lost in
+       its cycle.
+     - bench ``overflow_mark`` on every part; ``make conformance-faults``
+       (tests/faults/overflow_mark_flag.patch)
+   * - T6
+     - A pause of all four lane clocks together drains every FIFO, and d
+       stays at 0 against the reference of a lane that leads ``clk_seq``, so
+       300 skipped edges set ``lane_slipped``.
+     - medium
+     - Each monitor holds its window while its lane and the sequencer lane
+       have been empty together for more than 3 cycles, which normal
+       running never shows (see the interface's Slip detection section).
+     - bench ``common_pause`` on every part, and the locked bench's ``lanes``
+       run for the slips that must still be flagged
+   * - T7
+     - The constraints allowed 16.7 ns from ``clk_core`` to ``spi_miso``, so a
+       chip whose ``spi_miso`` changed about 41.5 ns after a ``spi_sclk`` fall
+       passed, against the interface's 35 ns.
+     - medium
+     - The output budget is 35 ns less three core periods, and the SPI inputs
+       are bounded at 1.5 ns (plan, Budgets). The time is measured on each
+       routed layout.
+     - ``make check-spi-miso``, ``deep-check-spi-miso`` and
+       ``fast-check-spi-miso``, each with its bad inputs

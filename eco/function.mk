@@ -116,3 +116,5 @@ conformance-faults: $(ECO_DESIGN)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/pin_clear_drops_step.patch,clear_traffic,clear race: pin)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/log_empty_banks.patch,log_empty,log_empty 1)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/overflow_mark_flag.patch,overflow_mark,has bit 123 at 0 after)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/lane_hold_join.patch,hold_join,but lane 2 never joined)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/slip_common_pause.patch,common_pause,lane_slipped)
