@@ -29,8 +29,6 @@ bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [moved(name) for name in bench[key]]
 bench["inc"].append(f"{prefix}/tb")
-with open("bench/runs.txt") as runs:
-    bench["plusargs"] += [line.strip() for line in runs if line.strip()]
 
 with open(path, "w") as target:
     json.dump(design, target, indent=2)
@@ -59,14 +57,18 @@ $(ECO_DESIGN): $(ECO_BUILD)/stamps/source.sha256
 eco-source: $(ECO_DESIGN)
 
 # BENCH RUNS OF THE PATCHED SOURCES
-# One bench run for each plusargs entry of the copy's design.json, named after the values of its
-# plusargs (traffic-1, site_off). The bench rules run in a make started in the copy, so that
-# its file lists name the patched sources, and -I lets that make find the project's includes.
+# One bench run for each plusargs entry of the copy's design.json and each conformance run in
+# bench/runs.txt, named after the values of its plusargs (traffic-1, site_off). Sign-off's bench
+# takes at most 12 runs, so the conformance runs stay out of the copy's design.json. The bench
+# rules run in a make started in the copy, so that its file lists name the patched sources, and
+# -I lets that make find the project's includes.
 define eco_sim_runs
 import json, shlex, sys
 
 with open(sys.argv[1]) as source:
     plusargs = json.load(source)["bench"]["plusargs"]
+with open("bench/runs.txt") as runs:
+    plusargs += [line.strip() for line in runs if line.strip()]
 runs = {"-".join(word.split("=", 1)[-1] for word in entry.split()): entry for entry in plusargs}
 chosen = sys.argv[2:] or list(runs)
 unknown = [name for name in chosen if name not in runs]
