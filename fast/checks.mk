@@ -38,8 +38,13 @@ fast-checks-faults: $(FAST_DESIGN)
 	$(MAKE) --no-print-directory -k check-ir-burst-fault $(FAST_CHECK_ARGS) IR_BURST_SDC="$(FAST_MODE_SDC)" || status=1; \
 	exit $$status
 
+# Views, model comparison and reports in func, and again in fast at 8.0 ns in folders of their own.
 fast-handoff:
-	$(MAKE) --no-print-directory -k views views-compare reports pad-order cell-classes $(FAST_CHECK_ARGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k views views-compare reports pad-order cell-classes $(FAST_CHECK_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k views views-compare reports $(FAST_MODE_CHECK_ARGS) VIEWS_DIR=$(FAST_BUILD)/views_fast \
+	    VIEWS_WORK=$(FAST_BUILD)/views_fast_work REPORTS_DIR=$(FAST_BUILD)/reports_fast || status=1; \
+	exit $$status
 
 # SPI OUTPUT TIMING ALONE
 # In func at 8.696 ns and in fast at 8.0 ns, with the bad inputs in both modes.
