@@ -65,7 +65,7 @@ timing_session = CHECK_CORNER=$(2) CHECK_MODE=$(4) CHECK_NETLIST=$(FINAL_NETLIST
 # SCAN_STITCHED=0 accepts a placement whose chains are not stitched yet.
 check-floorplan:
 	@$(call check_session,floorplan,floorplan,FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=$(FLOORPLAN_CONFIG) \
-	    FLOORPLAN_DOC=$(FLOORPLAN_DOC) SCAN_STITCHED=$(SCAN_STITCHED) \
+	    FLOORPLAN_DOC=$(FLOORPLAN_DOC) SCAN_STITCHED=$(SCAN_STITCHED) SCAN_EXCLUSIONS=$(SCAN_EXCLUSIONS) \
 	    $(CHECK_OPENROAD) -no_init -no_splash -threads $(THREADS) -exit checks/floorplan.tcl)
 	@$(call check_verdict,floorplan,floorplan)
 
@@ -226,6 +226,7 @@ expect_miss = mkdir -p $(CHECKS_DIR)/faults; \
 
 check-floorplan-fault:
 	@$(call expect_miss,check-floorplan,FLOORPLAN_CONFIG=tests/cases/floorplan_layers.mk,MAX_ROUTING_LAYER is TopMetal1)
+	@$(call expect_miss,check-floorplan,SCAN_EXCLUSIONS=tests/cases/scan_exclusions_unknown.csv,MISS 0 of the 1 registers of the exclusion table)
 
 check-lane-spread-fault:
 	@$(call expect_miss,check-lane-spread,CHECK_SDF=tests/cases/lane_spread_slow_bit.sdf,MISS rx1: spread .* to rx1_data.5.)

@@ -350,12 +350,25 @@ foreach supply {VDD VSS} {
 }
 
 # SCAN
-# Unused spare flops stay off the chains, as the scan check allows.
+# Unused spare flops and the registers of the exclusion table stay off the chains, as the scan
+# check allows.
+set table_name [expr {[info exists ::env(SCAN_EXCLUSIONS)] ? $::env(SCAN_EXCLUSIONS) : ""}]
+set excluded [dict create]
+if {$table_name ne "" && [catch {scan_chains::exclusions $table_name} excluded]} {
+    miss $excluded
+    set excluded [dict create]
+}
 set flops {}
+set kept_off 0
 foreach flop [scan_chains::scan_flops] {
-    if {![scan_chains::unused_spare $flop]} {
+    if {[dict exists $excluded [string map {\\ ""} [get_full_name $flop]]]} {
+        incr kept_off
+    } elseif {![scan_chains::unused_spare $flop]} {
         lappend flops $flop
     }
+}
+if {$kept_off != [dict size $excluded]} {
+    miss "$kept_off of the [dict size $excluded] registers of the exclusion table are flops of the design"
 }
 set plain {}
 set enable_misses {}
