@@ -4,6 +4,7 @@ module log_fifo_props #(
 ) (
     input  logic       clk,
     input  logic [3:0] site_flags,
+    input  logic [3:0] log_site_off,
     input  logic       overflow_clear,
     input  logic       lost_clear,
     input  logic       take                                 // consumer takes the record when it may
@@ -59,6 +60,7 @@ module log_fifo_props #(
         .pins           (24'd0),
         .joined         (3'd0),
         .nibble         (4'd0),
+        .log_site_off   (log_site_off),
         .overflow_clear (overflow_clear),
         .lost_clear     (lost_clear),
         .drain_holding  (drain_holding),
@@ -138,7 +140,7 @@ module log_fifo_props #(
     logic       overflow_before = 1'b0;
     logic [3:0] waiting = '0;                               // cycles with a record due and the output free
 
-    assign failing = |site_flags;
+    assign failing = |(site_flags & ~log_site_off);
     assign issued = read + COUNT_BITS'(|read_enable);
     assign stored = accepted - issued;
     assign written = accepted - COUNT_BITS'(|write_enable);
