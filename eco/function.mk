@@ -120,3 +120,4 @@ conformance-faults: $(ECO_DESIGN)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/overflow_mark_flag.patch,overflow_mark,has bit 123 at 0 after)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/lane_hold_join.patch,hold_join,but lane 2 never joined)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/slip_common_pause.patch,common_pause,lane_slipped)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/slip_pause_lane2.patch,common_pause,lane_slipped)

@@ -2,20 +2,20 @@ name,figure,value
 collagen,bench_drain_cycles_per_record,16
 collagen,bench_site_flag_latency_cycles,9.63
 collagen,bench_vector_cycles_per_record,1
-collagen,cell_area_um2,682906
+collagen,cell_area_um2,707402
 collagen,core_area_um2,3.43381e+06
 collagen,die_area_um2,7.01951e+06
-collagen,excepted_endpoints,314
+collagen,excepted_endpoints,308
 collagen,exceptions,26
-collagen,hold_slack_ns,0.059819
-collagen,max_delays_ns,8.696
+collagen,hold_slack_ns,0.049996
+collagen,max_delays_ns,10.196
 collagen,multicycles,-1
 collagen,period_ns,8.696
-collagen,power_mw,53.8252
+collagen,power_mw,54.676
 collagen,setup_slack_ns,0
-collagen,synth_cells,23447
-collagen,timed_endpoints,33092
-collagen,wire_length_um,3.4822e+06
+collagen,synth_cells,23752
+collagen,timed_endpoints,34092
+collagen,wire_length_um,3.71612e+06
 collagen_deep,bench_drain_cycles_per_record,16
 collagen_deep,bench_site_flag_latency_cycles,9.67
 collagen_deep,bench_vector_cycles_per_record,1
