@@ -50,3 +50,20 @@ collagen_eco,setup_slack_ns,0
 collagen_eco,synth_cells,23470
 collagen_eco,timed_endpoints,33104
 collagen_eco,wire_length_um,3.49182e+06
+collagen_fast,bench_drain_cycles_per_record,16
+collagen_fast,bench_site_flag_latency_cycles,9.49
+collagen_fast,bench_vector_cycles_per_record,1
+collagen_fast,cell_area_um2,705938
+collagen_fast,core_area_um2,5.25025e+06
+collagen_fast,die_area_um2,9.22861e+06
+collagen_fast,excepted_endpoints,2632
+collagen_fast,exceptions,31
+collagen_fast,hold_slack_ns,0.074886
+collagen_fast,max_delays_ns,9.5
+collagen_fast,multicycles,2
+collagen_fast,period_ns,8.696
+collagen_fast,power_mw,58.7926
+collagen_fast,setup_slack_ns,0
+collagen_fast,synth_cells,25189
+collagen_fast,timed_endpoints,55710
+collagen_fast,wire_length_um,3.71606e+06
