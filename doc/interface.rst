@@ -659,7 +659,9 @@ SPI timing at the pins:
      - 20 ns
      -
    * - ``spi_miso`` change after ``spi_sclk`` fall or ``spi_cs_n`` rise
-       (estimate: three core cycles and the pad)
+       (three core cycles and the pads; after a fall, measured at slow with
+       10 pF on the layouts of releases 1.3, 2.1 and 3.0: 32.32, 32.39 and
+       32.30 ns at 115 MHz, and 30.21 ns for release 3.0 at 125 MHz)
      -
      - 35 ns
 
