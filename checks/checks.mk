@@ -354,7 +354,8 @@ check-reset-xcheck-fault:
 # a scan enable that log_hold can take away, the check must fail.
 # The same netlist with registers off the chains passes with its exclusion table, and fails where
 # the table leaves out the spare flop in use or the plain register, or names a register on a
-# chain or none at all. Where the netlist has a table, it must fail without its first row.
+# chain or none at all. Where the layout has a table, its placed netlist, which CI builds too,
+# must fail without the table's first row.
 SCAN_SPARES = SCAN_NETLIST=tests/cases/scan_spares.v
 SCAN_DROPPED_CASE = $(CHECKS_DIR)/faults/scan_exclusions_short.csv
 
@@ -373,7 +374,7 @@ check-scan-flush-fault: $(if $(SCAN_EXCLUSIONS),$(SCAN_DROPPED_CASE))
 	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_unnamed_register.csv,MISS 1 of [0-9]* flops are on no chain and not in the exclusion table)
 	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_wrong.csv,MISS u_chain1_flop0 of the exclusion table is on chain 1)
 	@$(call expect_miss,check-scan-flush,$(SCAN_SPARES) SCAN_EXCLUSIONS=tests/cases/scan_spares_wrong.csv,MISS u_lost_flop of the exclusion table is no flop of the netlist)
-	@$(if $(SCAN_EXCLUSIONS),$(call expect_miss,check-scan-flush,SCAN_EXCLUSIONS=$(SCAN_DROPPED_CASE),MISS 1 of [0-9]* flops are on no chain and not in the exclusion table))
+	@$(if $(SCAN_EXCLUSIONS),$(call expect_miss,check-scan-flush,SCAN_NETLIST=$(PLACED_NETLIST) SCAN_EXCLUSIONS=$(SCAN_DROPPED_CASE),MISS 1 of [0-9]* flops are on no chain and not in the exclusion table))
 
 # The cases of the routed checks need the routed design and its parasitics.
 checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fault check-reset-xcheck-fault \
