@@ -5,6 +5,7 @@
   `include "site_results.svh"
   `include "lane_join.svh"
   `include "log_status.svh"
+  `include "lane_drop.svh"
 
   task automatic conformance_test(string name, output bit known);
     known = 1'b1;
@@ -15,6 +16,7 @@
       "common_pause": test_common_pause();
       "log_empty": test_log_empty();
       "overflow_mark": test_overflow_mark();
+      "drop_depth": test_drop_depth();
       default: known = 1'b0;
     endcase
   endtask
