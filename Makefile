@@ -78,10 +78,10 @@ layout: $(LAYOUT)
 # MEMORY AND SCHEDULE
 # A sign-off run peaks in its DRC decks. Summed over each run's process tree, run 48 measured
 # 18.6 GiB for the standard part and 22.5 GiB for the deep-log part, and run 54 24.9 GiB for the
-# grade. Two runs side by side stay under about 47 GiB only without the grade, so the grade runs
-# beside own checks alone, which took at most 6.4 GiB in run 48. The kit's largest DRC deck runs
-# on one core for about 80 minutes, so each phase takes about 100 minutes. make signoff logs the
-# memory every 5 s to $(SIGNOFF_MEMORY_LOG).
+# grade. Run 59 put the standard part and the grade side by side, and the machine peaked at
+# 43.2 GiB of its 47. The grade therefore runs beside own checks alone, which took at most
+# 6.4 GiB in run 48. The kit's largest DRC deck runs on one core for 80 minutes or more, so each
+# phase takes about two hours. make signoff logs the memory every 5 s to $(SIGNOFF_MEMORY_LOG).
 SIGNOFF_MEMORY_LOG = $(SIGNOFF_DIR)/memory.log
 
 signoff:

@@ -104,3 +104,98 @@ The standard part's layout keeps its four LOG_SITE_OFF registers off the
 chains (16 chains of 403 to 404 flops, 6,463 scan flops). The floorplan check
 first failed on them as plain flops, and now reads the exclusion table that
 the scan check reads.
+
+Sign-off of the standard part and the grade (run 59)
+----------------------------------------------------
+
+Run 59 ran the whole sign-off runs of the standard part and the grade side by side with
+``--record``, at ``-j 5`` each, on run 58's layouts at commit 8a013e9. Both ended SIGNOFF PASS
+with 30 checks (frozen, levels, faults and record not applicable), the standard part after
+137 minutes and the grade after 171. The machine peaked at 43.2 GiB with both DRC decks
+running, about 4 GiB short of its 47 GiB. The grade's own checks, which had been started beside
+them, were held for ten minutes at that peak, and the fill extraction that they had started
+was stopped and run again afterwards (run 62b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard part
+     - Grade
+   * - worst func setup at slow
+     - +0.063 ns, ``spi_mosi`` into its synchronizer
+     - +0.065 ns, ``spi_cs_n`` into its synchronizer
+   * - output window setup at slow
+     - +0.270 ns
+     - +0.278 ns (func), +0.320 ns (fast)
+   * - worst hold (fast corner)
+     - +0.050 ns, log write data into a bank
+     - +0.075 ns, log write data into a bank
+   * - DRC, LVS
+     - 0 of 863 rules; 161,991 instances
+     - 0 of 863 rules; 233,879 instances
+   * - workload IR drop, power
+     - 0.981% VDD, 54.68 mW
+     - 0.968% VDD, 58.79 mW
+   * - mutants
+     - 27 of 30 caught, survivors 3, 17, 29
+     - 26 of 30 caught, survivors 3, 18, 28, 29
+
+The SPI inputs' 1.5 ns bound is now the thinnest setup margin on both parts. Survivors 3
+and 17 (18 on the grade) are the equivalent mutants that ``make formal`` proves. Survivor 29
+holds lane 2's pause count at 0, so lane 2's monitor never holds in a common pause, and
+survivor 28 leaves lane 2's depth out of the step's ready term. Both are caught by
+conformance runs (``common_pause`` and ``drop_depth``, the latter written after this run),
+which sign-off's bench cannot take, since it allows 12 runs. ``make conformance-faults``
+applies each as a bad input and sees its run fail.
+
+Deep-log part (run 60)
+----------------------
+
+Run 60, the deep-log part's whole sign-off run with ``--record`` at commit ecb5763, started
+beside the last hour of run 59 and passed lock, design, size, structure, crossings, placement,
+antenna, equiv, rtl, parasitics, electrical, slack (36 of 36 items) and corners. It was
+stopped after 82 minutes, while two of the kit's extra DRC decks ran and four waited, so that
+the grade's release run and CI had the machine before the session ended. It wrote no
+figures, and the part is not signed off. Its source copy was also rebuilt once under it,
+with the same content, by an own-check target started beside it; the checks that had read
+the copy by then passed.
+
+Own checks (runs 61, 62, 64)
+----------------------------
+
+Every own check passes on the three layouts but one. On the standard part, with the metal
+fill extracted as grounded metal at slow, clk_core's skew is 0.623 ns, over its 0.6 ns limit.
+Without the fill it is 0.537 ns: the earliest sinks are bank 3's read registers at 2.376 ns and
+the latest a group of about 25 log writer and drain registers on six leaves under one buf_2 at
+2.87 to 2.91 ns. A timer session in which that buffer was swapped for a stronger one took
+the group earlier, but left hold at the banks' write data inputs at -0.047 ns at fast, so no
+change was made, and the miss stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Standard part
+     - Deep-log part
+     - Grade (func; fast)
+   * - ``spi_miso`` after a ``spi_sclk`` fall, slow
+     - 32.316 ns
+     - 32.389 ns
+     - 32.297 ns; 30.209 ns
+   * - site-flag latency, slow
+     - 10.70 cycles
+     - 10.72 cycles
+     - 10.70; 10.61 cycles
+   * - clk_core skew at slow, without and with fill
+     - 0.537, **0.623** ns
+     - 0.501, 0.510 ns
+     - 0.479, 0.528 ns
+   * - lane spread at slow, with fill
+     - 0.756 ns
+     - 0.759 ns
+     - 0.729 ns
+   * - all-fail burst IR drop, VSS
+     - not run
+     - 2.847%
+     - 2.592% at 125 MHz

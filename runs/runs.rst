@@ -415,3 +415,58 @@ compares them.
      - n/a
      - n/a
      - `release 3.0 <release_3_0.rst>`_
+   * - three parts with the interface mends and the spi_miso budget, laid out side by side (run 58)
+     - standard, deep-log and grade layouts to GDS in 18, 25 and 25 minutes; 0 router markers each
+     - +0.014, +0.024, +0.056 (route stage, estimated)
+     - 0
+     - -0.012, +0.003, -0.070 (route stage, estimated)
+     - 0
+     - n/a
+     - 652,993; 682,075; 681,563
+     - `interface mends <mends.rst>`_
+   * - standard part and grade, whole sign-off runs with ``--record`` side by side (run 59)
+     - SIGNOFF PASS both: standard 30 checks in 137 minutes, grade 30 checks in 171 minutes; machine peak 43.2 GiB with both DRC decks running
+     - 0 (shift, latches borrowing); func +0.063 (standard), +0.065 (grade)
+     - 0
+     - +0.050 (standard, fast), +0.075 (grade, fast)
+     - n/a
+     - 0 of 863 rules, both
+     - 707,400 (standard); 705,940 (grade)
+     - `interface mends <mends.rst>`_
+   * - standard part, own checks on run 58 with run 59's parasitics (run 61)
+     - every own check passes but fill timing: clk_core skew 0.623 ns at slow with the fill extracted, over 0.6 ns (0.537 ns without); spi_miso 32.316 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `interface mends <mends.rst>`_
+   * - grade, own checks in func and fast on run 58 with run 59's parasitics (runs 62, 62b)
+     - every own check passes in both modes; spi_miso 32.297 ns (func) and 30.209 ns (fast) at slow; burst IR 2.592% on VSS at 125 MHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `interface mends <mends.rst>`_
+   * - deep-log part, whole sign-off run with ``--record`` (run 60)
+     - stopped after 82 minutes in its DRC decks, to free the machine; 13 checks passed, slack among them; no verdict
+     - met (sign-off ``slack``, 36 of 36 items)
+     - 0
+     - met
+     - n/a
+     - not ended
+     - n/a
+     - `interface mends <mends.rst>`_
+   * - deep-log part, own checks, bad inputs and proofs on run 58 with run 60's parasitics (run 64)
+     - every own check passes; spi_miso 32.389 ns at slow; burst IR 2.847% on VSS; fill holds (clk_core skew 0.510 ns)
+     - n/a
+     - n/a
+     - +0.038 (fast, with fill)
+     - n/a
+     - n/a
+     - n/a
+     - `interface mends <mends.rst>`_
+
