@@ -45,7 +45,7 @@ CLASSES = [
     ("clock tree", "clock gates", {"clock_gate"}, r"(?!spare_).*"),
     ("clock tree", "clock muxes (clock_mux)", {"mux"}, r"u_core\..*\.u_cell"),
     ("clock tree", "clock delay cells (clock_delay)", {"delay"}, r"u_core\..*\.u_cell"),
-    ("repair", "setup repair buffers (rebuffer*)", {"buffer"}, r"rebuffer\d+"),
+    ("repair", "setup repair buffers and delay cells (rebuffer*)", {"buffer", "delay"}, r"rebuffer\d+"),
     ("repair", "fan-out, slew and load buffers (fanout*, load_slew*, max_cap*)", {"buffer", "delay"},
         r"(fanout|load_slew|max_cap)\d+"),
     ("repair", "hold buffers and delay cells (hold*)", {"buffer", "delay"}, r"hold\d+"),
