@@ -141,6 +141,16 @@ was stopped and run again afterwards (run 62b).
      - 27 of 30 caught, survivors 3, 17, 29
      - 26 of 30 caught, survivors 3, 18, 28, 29
 
+From the two runs' logs::
+
+    PASS  slack        36 of 36 items passed, 4448 s
+    PASS  drc          3 of 3 items passed, 8248 s
+    SIGNOFF PASS collagen: 30 passed; not applicable: frozen, levels, faults, record
+
+    PASS  slack        57 of 57 items passed, 4998 s
+    PASS  drc          3 of 3 items passed, 10117 s
+    SIGNOFF PASS collagen_fast: 30 passed; not applicable: frozen, levels, faults, record
+
 The SPI inputs' 1.5 ns bound is now the thinnest setup margin on both parts. Survivors 3
 and 17 (18 on the grade) are the equivalent mutants that ``make formal`` proves. Survivor 29
 holds lane 2's pause count at 0, so lane 2's monitor never holds in a common pause, and
@@ -199,3 +209,23 @@ change was made, and the miss stays open.
      - not run
      - 2.847%
      - 2.592% at 125 MHz
+
+Release run and hand-off of the grade (runs 63, 65)
+---------------------------------------------------
+
+Run 63, ``signoff run signoff/collagen_fast.toml --release -j 4`` at commit 412d85e, started
+once run 59 had ended, beside the deep-log run, CI and the own checks. It passed rebuilt,
+lock, design, size, structure, antenna, equiv, placement, crossings and grid, and was still in
+its mutants, DRC and LVS checks when the session closed, so it has no verdict.
+
+Run 65, ``make fast-handoff``, wrote the grade's views and read each back, compared the
+timing models with flat timing at slow, typical and fast (28 lane pins within 50 ps and 21 log
+outputs within 10 ps, in func and in fast) and wrote 13 skew and latency reports in each mode.
+Its cell-class count failed on four delay cells that setup repair had placed under the
+``rebuffer`` name. The class table now allows them, and the count then passed.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone) failed on commit 412d85e after 48
+minutes: the scan check's bad input without the first exclusion row read the final netlist,
+which CI does not build. It reads the placed netlist now, and CI passed on commit 1555a5c
+after 49 minutes, beside the release run and the own checks.
+

@@ -469,4 +469,22 @@ compares them.
      - n/a
      - n/a
      - `interface mends <mends.rst>`_
+   * - grade, ``--release`` run (run 63)
+     - no verdict: still in mutants, DRC and LVS at the session's close; 10 checks passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not ended
+     - n/a
+     - `interface mends <mends.rst>`_
+   * - grade, hand-off views, model comparison and reports in func and in fast (run 65)
+     - pass, after the cell-class table took repair's delay cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `interface mends <mends.rst>`_
 

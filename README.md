@@ -10,14 +10,23 @@ ring, in two parts:
 
 | Part | Releases | Log | Die | ID |
 |---|---|---|---|---|
-| standard | 1.0, 1.1, 1.2 (a metal ECO on 1.1) | 2,048 records in eight 512x64 SRAMs | 4,002 x 1,754 um | 0x46434D01, 0x46434D02 |
-| deep-log | 2.0, 2.0.1 (signed off, tag `v2.0.1`) | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
-| 125 MHz grade of the deep-log part | 3.0 (in progress, not signed off) | as the deep-log part; drain port setting LOG_SKID | 4,002 x 2,306 um | 0x46434D04 |
+| standard | 1.0, 1.1, 1.2 (a metal ECO on 1.1), 1.3 (a new layout with the interface mends; in progress) | 2,048 records in eight 512x64 SRAMs | 4,002 x 1,754 um | 0x46434D01, 0x46434D02 |
+| deep-log | 2.0, 2.0.1 (tag `v2.0.1`), 2.1 (a new layout with the interface mends; in progress) | 4,096 records in eight 1024x64 SRAMs | 4,002 x 2,306 um | 0x46434D03 |
+| 125 MHz grade of the deep-log part | 3.0 (in progress) | as the deep-log part; drain port setting LOG_SKID | 4,002 x 2,306 um | 0x46434D04 |
 
-Both parts build from this repository: the deep-log part's RTL, model and bench are release
-1.2's with the patches in deep/, and its layout runs the same flow with its own macro and
-outline ([picture](doc/layout_deep.png)). The 125 MHz grade is the deep-log part with the
-patches in fast/ on top, on the same outline. The picture below is the standard part.
+Every part builds from this repository. rtl/ and model/ hold the standard part, with release
+1.2's LOG_SITE_OFF. The deep-log part's RTL, model and bench are the standard part's with the
+patches in deep/, and its layout runs the same flow with its own macro and outline
+([picture](doc/layout_deep.png)). The 125 MHz grade is the deep-log part with the patches in
+fast/ on top, on the same outline ([picture](doc/layout_fast.png)). The standard part's bench is the locked one with
+eco/tb.patch, and every part's bench gets the conformance tests of bench/. The picture below
+is the standard part; the three pictures come from run 58's layouts.
+
+Releases 1.0 to 2.0.1 rebuild from their tags (`v1.0`, `v1.1`, `v1.2`, `v2.0`, `v2.0.1`).
+Release 1.2's metal ECO, that is eco/rtl.patch, eco/model.patch, eco/site_off.csv,
+eco/scan_exclusions.csv, flow/eco_layout.mk, flow/eco_metal.tcl, checks/masks.mk and
+signoff/collagen_eco.toml, runs at tag `v1.2` (commit e97074e) and is outside the build and CI.
+Its RTL and model changes are in rtl/ and model/ now.
 
 ![Routed layout with pad ring and seal ring](doc/layout.png)
 
@@ -27,117 +36,135 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-### Deep-log part (release 2.0.1)
+The tables give the layouts that this repository builds: the standard part of release 1.3,
+the deep-log part of release 2.1 and the 125 MHz grade of release 3.0, each laid out anew in
+run 58 from commit 90829fc. Earlier releases' figures are in their run records
+(runs/release_1_0.rst to runs/release_3_0.rst).
 
-Figures come from run 48, `make signoff` in a clean checkout of commit 1e8a5c7 (release
-2.0.1), whose deep-log layout equals run 44's and whose deep-log sign-off run ended SIGNOFF PASS
-(runs/deep_layout.rst, runs/release_2_0.rst), from runs 45 and 48 for the own checks on the same layout (both gave the same figures),
-and from run 44's sign-off figures in runs/signoff.csv, which run 48 matched within 2%.
+### Standard part (release 1.3)
+
+Figures come from run 59, the whole sign-off run with `--record` on run 58's layout (SIGNOFF
+PASS, 30 checks, at commit 8a013e9, whose build and sign-off inputs equal those
+of later commits), and from run 61, the own checks on the same layout with run 59's parasitics.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
+| Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.70 at slow, 10.09 at fast (9.63 in the RTL plus 9.331 and 3.979 ns of layout delay) | `make check-latency`, run 61 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the six conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`), and 29 (lane 2's pause hold) is caught by `common_pause`, which sign-off's 12-run bench leaves out (`make conformance-faults`) | sign-off `mutants`, run 59 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches (the clear branch of pin_locate that only `clear_traffic` reaches) | sign-off `coverage`, run 59 |
+| Size | about 30,000 cells (estimate) | 23,752 synthesized (sign-off's count); 36,764 placed standard cells | sign-off `size`, `make check-spares` |
+| Utilization | 53% | 54.0% at placement | `make check-floorplan`, run 58 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.063 ns at slow (`spi_mosi` into its synchronizer under the 1.5 ns input bound), output window +0.270 ns; hold +0.050 ns at fast (log write data into a bank); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 59 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.422 ns at slow, -0.443 ns at fast | `make check-output-skew`, run 61 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.316 ns at slow, 28.708 ns at fast | `make check-spi-miso`, run 61 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.38 to 2.91 ns, 0.537 ns at slow; 1.05 to 1.25 ns, 0.196 ns at fast | `make check-clock-tree`, run 61 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.78 ns, 0.165 ns at slow | `make check-clock-tree`, run 61 |
+| Lane spread per lane | 0.8 ns | 0.712 ns at slow (rx1), 0.268 ns at fast | `make check-lane-spread`, run 61 |
+| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 59 |
+| DRC | no marker | 0 markers of 863 rules with density (1,295 `Pad.fR` markers inside the kit's pad cells not counted) | sign-off `drc`, run 59 |
+| LVS | match | 161,991 instances, 37,459 nets and 67 ports compared; 0 opens, 0 shorts | sign-off `lvs`, run 59 |
+| Signal layers | Metal1 to Metal5 | 583,527 shapes of 36,784 signal nets | `make check-signal-layers`, run 61 |
+| Static IR drop | 3% | workload: 0.981% on VDD, 0.739% on VSS | sign-off `ir`, run 59 |
+| Power | none set | 54.68 mW on the workload at typical | sign-off `power`, run 59 |
+| Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
+| Scan shift through every chain | 16 chains | 16 chains of 403 to 404 flops, all 6,463 scan flops on them; the 4 LOG_SITE_OFF registers stay off them, held at 0 in test mode | `make check-scan-flush`, run 61 |
+| Spare cells | every row site within 250 um of an island | 38 islands of 684 spare and tie cells (1.86% of 36,764), every site within 246.9 um | `make check-spares`, run 61 |
+| Metal fill in the timing | every limit holds, at slow | **missed**: clk_core skew 0.623 ns at slow with the fill extracted (0.537 ns without); lane spread 0.756 ns and window -0.434 ns hold | `make fill-timing`, run 61 |
+
+### Deep-log part (release 2.1)
+
+Figures come from run 64, the own checks on run 58's layout with the parasitics of run 60.
+Run 60, the whole sign-off run with `--record` at commit ecb5763, was stopped after 82 minutes,
+while its DRC decks ran, to give the machine to the grade's release run. It had passed lock,
+design, size, structure, crossings, placement, antenna, equiv, rtl, parasitics, electrical,
+slack (36 of 36 items) and corners, and wrote no figures. The deep-log part of release 2.1 is
+therefore not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | LOG_LEVEL reads 4,096, the 4,099th step is the first lost | bench `burst` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.75 at slow, 10.14 at fast (9.67 in the RTL plus 9.35 and 4.07 ns of layout delay) | bench `latency`, `make check-latency`, run 45 |
-| Bench, mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 12 of 12 runs on the RTL and the netlists; mutants pass (the two survivors are release 1.1's, proven equivalent); coverage passes | sign-off `bench`, `gatesim`, `mutants`, `coverage`, `make deep-sim` |
-| Proofs | pass | two-cycle read and bank hand-over, the reset windows of out_stage's inputs, LOG_SITE_OFF cycle on both parts; each fails on its bad inputs | `make deep-formal`, `make site-off-formal` and their `-faults` |
-| Size | about 30,000 cells (estimate) | 24,883 synthesized (sign-off's count), 36,389 placed standard cells | sign-off `size`, run 44 |
-| Utilization | 53% | 53.0% at placement | `make check-floorplan`, run 45 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup 0.276 ns at slow (log outputs against clk_out), shift setup 0 ns on lockup latches that borrow; hold 0.090 ns worst (fast) | sign-off `slack`, runs 44, 45 |
-| Bank read (two cycles) | meets at the second edge | multicycle pair with its proof; the read path is no longer among the worst | sign-off `slack`, `exceptions`, `make deep-formal` |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.417 ns at slow, -0.445 ns at fast | `make check-output-skew`, run 45 |
-| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.62 to 3.03 ns, 0.415 ns at slow; 1.12 to 1.29 ns, 0.176 ns at fast | `make check-clock-tree`, run 45 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.60 ns, 0.16 ns at slow | `make check-clock-tree`, run 45 |
-| Lane spread per lane | 0.8 ns | 0.707 ns at slow (rx1), 0.265 ns at fast | `make check-lane-spread`, run 45 |
-| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, runs 45, 48 |
-| DRC | no marker | 0 markers with density and the kit's extra rules (1,295 Pad.fR markers inside the kit's pad cells not counted) | sign-off `drc`, run 48 |
-| LVS | match | 233,584 instances, 37,102 nets and 67 ports compared; 0 opens, 0 shorts | sign-off `lvs`, run 48 |
-| Signal layers | Metal1 to Metal5 | 576,457 shapes of 36,283 signal nets | `make check-signal-layers`, run 45 |
-| Static IR drop | 3% | workload: 0.790% on VDD, 0.633% on VSS (run 48); all-fail burst: 1.903% on VDD, 2.614% on VSS (run 45) | sign-off `ir`, `make check-ir-burst` |
-| Power | none set | 54.22 mW on the workload at typical (0.33 mW in the macros) | sign-off `power`, run 44 |
-| Die area | 9,228,612 um2 (goal from the freeze) | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals` |
-| Scan shift through every chain | 16 chains, every register | 16 chains of up to 402 flops, all 6,427 flops on them | `make check-scan-flush`, run 45 |
-| Spare cells | every row site within 250 um of an island | 47 islands of 658 spare and 188 tie cells, every row site within 245.4 um | `make check-spares`, run 45 |
-| Metal fill in the timing | every limit holds, at slow and fast | +9.2% net capacitance; setup 0.275 ns, hold 0.289 ns at slow; setup 0.332 ns, hold 0.090 ns at fast; spread 0.725 and 0.270 ns; window -0.424 and -0.450 ns | `make fill-timing` at both corners, run 45 |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.72 at slow (9.114 ns of layout delay), 3.917 ns of layout delay at fast | `make check-latency`, run 64 |
+| Bench, mutants, coverage | all runs pass; 85% of 30, 70% of 20; 90% | 12 of 12 runs and the six conformance runs in the simulator; sign-off's bench, mutants and coverage did not end in run 60 | sign-off `bench`, `gatesim`, `mutants`, `coverage`, run 60 |
+| Size | about 30,000 cells (estimate) | 25,061 in the synthesis log, 36,725 placed standard cells; sign-off `size` passed in run 60 | synthesis, `make check-spares`, run 64 |
+| Utilization | 53% | 53.2% at placement | `make check-floorplan`, run 64 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met in run 60 (sign-off `slack`, 36 of 36 items); on its parasitics with the fill extracted, setup +0.066 ns and hold +0.178 ns at slow, hold +0.038 ns at fast | sign-off `slack`, run 60; `make fill-timing`, run 64 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.426 ns at slow, -0.454 ns at fast | `make check-output-skew`, run 64 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.389 ns at slow, 28.741 ns at fast | `make deep-check-spi-miso`, run 64 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.49 to 2.99 ns, 0.501 ns at slow; 1.11 to 1.28 ns, 0.176 ns at fast | `make check-clock-tree`, run 64 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.73 ns, 0.119 ns at slow | `make check-clock-tree`, run 64 |
+| Lane spread per lane | 0.8 ns | 0.743 ns at slow (rx1), 0.275 ns at fast | `make check-lane-spread`, run 64 |
+| Routing, DRC, LVS | no marker, match | not judged: run 60 stopped in its DRC decks; 0 router markers at the route stage (run 58) | sign-off `routing`, `antenna`, `drc`, `lvs`, run 60 |
+| Signal layers | Metal1 to Metal5 | 582,429 shapes of 36,616 signal nets | `make check-signal-layers`, run 64 |
+| Static IR drop | 3% | workload not judged (run 60 stopped); all-fail burst: 1.936% on VDD, 2.847% on VSS | sign-off `ir`, run 60; `make check-ir-burst`, run 64 |
+| Power | none set | not judged (run 60 stopped) | sign-off `power`, run 60 |
+| Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals` |
+| Scan shift through every chain | 16 chains, every register | 16 chains of up to 415 flops, all 6,625 flops on them | `make check-scan-flush`, run 64 |
+| Spare cells | every row site within 250 um of an island | 47 islands of 846 spare and tie cells, every site within 245.4 um | `make check-spares`, run 64 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds: +9.5% net capacitance; setup +0.066 ns, hold +0.178 ns at slow; hold +0.038 ns at fast; clk_core skew 0.510 ns, spread 0.759 ns, window -0.430 ns at slow | `make fill-timing`, run 64 |
 
-### 125 MHz grade (release 3.0, not signed off)
+### 125 MHz grade (release 3.0)
 
-Figures come from commit 46bfce5 and the records after it: run 52's layout, run 54's sign-off
-run on it (SIGNOFF FAIL on the power check's mode, with `ir` and `record` after it; the
-configuration is fixed and runs 56 and 57 pass power and IR), run 55's own checks, and the bench and proofs in CI. Both functional modes are
-given where they differ.
+Figures come from run 59's whole sign-off run of the grade with `--record` on run 58's layout
+(SIGNOFF PASS, 30 checks, at commit 8a013e9), and from run 62, the own checks on the same
+layout in func and again in fast. Both functional modes are given where they differ.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 at 8.0 ns and at 8.696 ns | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 (full log of 4,096 records in 524 us at 125 MHz) | bench `workload`, `hold +then=skid` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | 4,098 under both settings, the 4,099th lost | bench `hold +then=skid`, `burst` |
-| Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal` |
-| Site-flag latency | 12 core cycles at each corner | func 10.67 at slow, 10.10 at fast; fast 10.57 to 10.91 at slow, 9.95 at fast | `make fast-checks`, run 55 |
-| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: register setup +1.575 ns (func) and +0.900 ns (fast) at slow, output window setup +0.281 ns (func), shift 0 ns on latches that borrow; hold +0.006 ns at fast (`site_fail[3]`, clk_core into clk_div) | sign-off `slack`, run 54 |
-| `log_hold` paths | func direct path keeps release 2.0's 0.230 ns; fast into the skid registers | func direct +0.824 ns; fast +0.824 ns into `hold_late`, +0.531 ns into `port_skid` | timer session on run 54's parasitics |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.378 ns at slow, -0.445 ns at fast (both modes) | `make check-output-skew`, run 55 |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.36 to 2.70 ns, 0.339 ns at slow; 1.03 to 1.17 ns, 0.141 ns at fast | `make check-clock-tree`, run 55 |
-| Lane spread per lane | 0.8 ns | 0.663 ns at slow (rx2), 0.257 ns at fast | `make check-lane-spread`, run 55 |
-| Static IR drop | 3% | workload at 125 MHz: 1.010% VDD, 0.975% VSS (run 57); all-fail burst at 125 MHz: 2.011% VDD, 2.760% VSS (run 55) | sign-off `ir`, `make check-ir-burst` |
-| Power | none set | 58.456 mW on the workload at typical, fast mode | sign-off `power`, run 56 |
-| DRC, LVS | no marker, match | 0 markers of 863 rules with density (1,377 `Pad.fR` in the pad cells not counted); match, 25 of 25 items | sign-off `drc`, `lvs`, run 54 |
-| Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals`, run 54 |
-| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains, all 6,430 flops; 47 islands, every site within 245.4 um; Metal1 to Metal5; no TM2.bR fault | run 55 |
-| Metal fill in the timing | every limit holds, at slow and fast | holds; thinnest: clk_div hold into `site_fail[3]` at fast, 0.010 ns with the fill (0.006 ns on sign-off's parasitics in the fill check's session) | `make fill-timing`, run 55 |
+| Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal`, run 62 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the six conformance runs at 8.0 and 8.696 ns in the simulator | sign-off `bench`, `gatesim`, run 62 |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 20 of 20; survivors 3 and 18 are proven equivalent (`make formal`), 29 (lane 2's pause hold) is caught by `common_pause` outside sign-off's bench, and 28 (lane 2's depth term in lane_step's ready condition) is open | sign-off `mutants`, run 59 |
+| Site-flag latency | 12 core cycles at each corner | func 10.70 at slow; fast 10.61 at slow | `make fast-checks`, run 62 |
+| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.065 ns at slow (`spi_cs_n` into its synchronizer under the 1.5 ns input bound), output window +0.278 ns (func) and +0.320 ns (fast); hold +0.075 ns at fast (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 59 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.396 ns at slow, -0.449 ns at fast (both modes) | `make check-output-skew`, run 62 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | func 32.297 ns at slow, 28.737 ns at fast; fast 30.209 and 26.649 ns | `make fast-check-spi-miso`, run 62 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.84 to 3.32 ns, 0.479 ns at slow; 1.21 to 1.37 ns, 0.160 ns at fast | `make check-clock-tree`, run 62 |
+| Lane spread per lane | 0.8 ns | 0.705 ns at slow (rx1), 0.268 ns at fast | `make check-lane-spread`, run 62 |
+| Static IR drop | 3% | workload at 125 MHz: 0.968% VDD, 0.933% VSS; all-fail burst at 125 MHz: 1.945% VDD, 2.592% VSS | sign-off `ir`, run 59; `make check-ir-burst`, run 62 |
+| Power | none set | 58.79 mW on the workload at typical, fast mode | sign-off `power`, run 59 |
+| DRC, LVS | no marker, match | 0 markers of 863 rules with density (1,377 `Pad.fR` in the pad cells not counted); 233,879 instances, 37,125 nets and 67 ports compared | sign-off `drc`, `lvs`, run 59 |
+| Size, utilization | about 30,000 cells; 53% | 25,189 synthesized (sign-off's count), 36,413 placed standard cells; 53.2% at placement | sign-off `size`, run 58 |
+| Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals`, run 59 |
+| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains of up to 415 flops, all 6,628 flops; 47 islands, every site within 245.4 um; 579,025 shapes of 36,306 nets on Metal1 to Metal5; no TM2.bR fault | run 62 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds in both modes: setup +0.066 ns and hold +0.144 ns at slow, hold +0.079 ns at fast, clk_core skew 0.528 ns, lane spread 0.729 ns, window -0.400 ns at slow with the fill (+9.6% net capacitance) | `make fill-timing`, runs 62, 62b |
 
-### Standard part (release 1.2)
+## Releases 1.3, 2.1 and 3.0 (in progress)
 
-Figures come from the layout of release 1.2, a metal ECO on release 1.1's layout, at commit
-0c3d8b6: run 39 (runs/eco_site_off.rst) built it on the main build, after run 37 had built a
-first version and recorded the sign-off figures under `collagen_eco` in runs/signoff.csv, and
-run 40, the release run in a clean checkout, rebuilt both layouts and signed both off
-(runs/release_1_2.rst). Release 1.1's
-figures are in runs/release_1_1.rst and release 1.0's in runs/release_1_0.rst.
+Six behaviours of the RTL that every part shares broke rules of the interface document on
+legal input, and the constraints let `spi_miso` change later than the interface's 35 ns after
+a `spi_sclk` fall. Review findings T1 to T7 in doc/design_review.rst give each case, and
+[runs/mends.rst](runs/mends.rst) the runs. The mends are in rtl/, so each part takes them:
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
-| Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.70 at slow, 10.09 at fast (9.63 in the RTL plus 9.31 and 3.98 ns of layout delay) | bench `latency`, `make check-latency`, runs 39, 40 |
-| Bench | all runs pass | 12 of 12 on release 1.2's RTL and netlist, with the LOG_SITE_OFF phases; release 1.1's 12 of 12 on its own | sign-off `bench`, `gatesim`, `make eco-sim`, `make sim` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 on release 1.2's RTL; the two survivors are release 1.1's, proven equivalent | sign-off `mutants`, `make formal` |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off `coverage` |
-| Proofs | pass | log FIFO bank hand-over, and five proofs that mutants 4 and 17 change no output; each fails on its bad input | `make formal`, `make formal-faults` |
-| Final netlist equal to the RTL | proof | sign-off `equiv` (against the resynthesized patched RTL) and `rtl` (against the patched RTL) pass, scan_en held at 0 | runs 39, 40 |
-| Size | about 30,000 cells (estimate) | 23,470 synthesized from release 1.2's RTL at ALIGN_DEPTH 80 (sign-off's count; 23,407 standard cells); 35,648 placed standard cells, the same as release 1.1: 15,926 logic, 6,310 registers and lockups, 2,044 clock tree, 8,990 repair buffers, 2,378 spare and tie cells; besides them 108,267 decap and 18,388 fill cells | sign-off `size`, `make cell-classes`, run 39 |
-| Metal-only change | no cell added, removed, moved or resized; base layers, TopMetal1 and TopMetal2 unchanged | 0 cells added, removed, moved or resized; 84 nets rerouted; Metal2 to Metal5 and Via1 to Via4 changed (8 masks), every other layer identical | sign-off `frozen`, `goals`, `make mask-list`, runs 39, 40 |
-| Utilization | 53% | 53.6% at placement | `make check-floorplan`, runs 39, 40 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup 0.262 ns (log outputs against clk_out) and 0.432 ns (clk_core) at slow; shift setup 0 ns on lockup latches that borrow; hold 0.060 ns worst (fast). Each clock group at each corner in runs/release_1_2.rst | sign-off `slack`, `make report-groups`, runs 39, 40 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | met: worst -0.410 ns at slow, -0.439 ns at fast | `make check-output-skew`, runs 39, 40 |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.38 to 2.80 ns, 0.424 ns at slow; 1.04 to 1.19 ns, 0.148 ns at fast | `make check-clock-tree`, runs 39, 40 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.63 ns, 0.16 ns at slow | `make check-clock-tree`, sign-off `clocks`, runs 39, 40 |
-| Lane spread per lane | 0.8 ns | 0.739 ns worst at slow (rx2), 0.271 ns at fast | `make check-lane-spread`, runs 39, 40 |
-| Placement timing | -0.43 ns with repair | -1.98 ns as placed, +0.86 ns after a trial repair; the forwarded-clock window apart, -1.15 ns (-1.04 after repair); release 1.1's placement, unchanged by the ECO | `make place-timing`, run 33 |
-| Global-route overflow | 0 | no gcell edge short of tracks; 1,743 tracks of the detailed-route reserve used on 1,374 edges (release 1.1's route) | run 33, route stage |
-| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, runs 39, 40 |
-| Signal layers | Metal1 to Metal5 | 563,979 wire and via shapes of 35,702 signal nets on Metal1 to Metal5; the 63 port pins above them lie on the bond pads | `make check-signal-layers`, runs 39, 40 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes | `make check-tm2-spacing` |
-| Static IR drop | 3% | 1.020% on VDD, 0.698% on VSS | sign-off `ir`, runs 37, 40 |
-| Power | none set | 53.6 mW on release 1.2's workload at typical (53.8 mW on release 1.1's) | sign-off `power`, runs 37, 40 |
-| Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
-| DRC, LVS | clean | DRC 0 markers with density and the kit's extra rules (1,295 Pad.fR inside the kit's pad cells, not counted); LVS 25 of 25 | sign-off `drc`, `lvs`, runs 39, 40 |
-| Scan shift through every chain | 16 chains | 16 chains of 391 to 392 flops, all 6,265 scan registers on them, shift 512 random bits and more each, with the functional inputs random; the 4 LOG_SITE_OFF registers stay off the chains, held at 0 in test mode | `make check-scan-flush`, runs 39, 40 |
-| Scan reach of the log writer | none set | 2,254 of 2,406 stuck-at faults of the log writer's fan-in and the ECO cells in one capture, 2,077 without the test-mode hold | `make scan-reach`, runs 39, 40 |
-| No unknown control output after reset | none | every control output known from the release of rst_n on (final netlist) | `make check-reset-xcheck` |
-| Pad order | the pin sides and the board's lane order | passes, and equals doc/pad_order.csv | `make pad-order`, sign-off `rebuilt` |
-| Spare cells | about 1.5% of the placed cells, every row site within 250 um of an island | 38 islands of 532 spare and 152 tie cells (1.5% of 35,648), every row site within 246.9 um; release 1.2 uses 39 spare cells of five islands, and every used pin is as its table gives | `make check-spares`, runs 39, 40 |
-| Decoupling | about 2 nF for one core cycle's charge at a 10% dip | 108,267 decap cells, 3.70 nF between VDD and VSS, 18.8 times the 197 pF that the clocks and registers switch per core cycle at typical | run 33 (`power`), runs/release_1_1.rst |
-| Hand-off timing models | lane pins within 50 ps, log window within 10 ps of flat timing | lane pins within 3 ps at slow, 2 ps at typical and 1 ps at fast, log window within 0 ps; the models carry the derates and early and late arcs | `make views-compare`, runs 39, 40 |
-| Metal fill in the timing | every limit holds | every limit holds with the fill extracted as grounded metal at slow: +8.3% net capacitance, setup 0.265 ns worst (clk_out), clk_core 0.054 ns less, hold 0.14 ns less (clk_div), lane spread 0.751 ns, window -0.435 ns | `make fill-timing`, runs 39, 40 |
+- T1: a site result takes its failing pins under the mask that raised its flag (site_reduce
+  carries each site's masked pins from P2 to P3, 192 flops).
+- T2: a results clear in traffic keeps the pin update of the step in P1 (pin_locate).
+- T3: a lane whose hold lands in its join cycle neither pops nor shows its bits at P0
+  (lane_step).
+- T4: `log_empty` stays 0 while the drain holds a record (log_drain and log_writer).
+- T5: an overflow-flag clear in the cycle of the step that first finds the log full arms
+  record bit 123 (log_writer).
+- T6: a pause of all four lane clocks together leaves `lane_slipped` clear (lane_step holds a
+  lane's slip monitor while it and the sequencer lane stay empty together; the interface's
+  Slip detection section gives the rule).
+- T7: the output budget of `spi_miso` is 35 ns less three core periods from the `clk_core`
+  pin, and the SPI inputs are bounded at 1.5 ns (plan, Budgets). `make check-spi-miso` and
+  its deep-log and grade forms measure the time on each routed layout.
 
-RTL freeze was declared on the RTL of commit 2e3551e, and the outline follows from it
-(derivation in the plan's floorplan section). Review finding F1 changed the RTL after the
-freeze: rtl/lane_step.sv, rtl/csr.sv and rtl/collagen_core.sv gained the slip monitor and
-STATUS `lane_slipped` (doc/design_review.rst), 821 cells in synthesis, within the outline.
-
-## Release 3.0 (in progress)
+No register, pin or record field changes, so the ID versions stay. Each mend has a
+conformance run in bench/ (`site_mask_pins`, `clear_traffic`, `hold_join`, `log_empty`,
+`overflow_mark`, `common_pause`) that failed before it and passes after it on every part, and
+`make conformance-faults` shows each run failing again with its fault put back. A seventh run,
+`drop_depth`, checks the step in the drop cycle of a stopped lane and catches a mutant of the
+step's ready term that no other run did. The standard
+part's RTL and model now carry release 1.2's LOG_SITE_OFF, so all three parts are laid out
+anew from their own sources with the new constraints (run 58), once each.
 
 Release 3.0 is the 125 MHz grade of the deep-log part: the same log, record, pins and outline,
 with one drain port setting, LOG_SKID in register LOG_PORT (0x07), under which `log_hold` is
@@ -145,54 +172,44 @@ registered beside its pad and the receiver takes one more beat after raising it.
 (0x46434D04). Setting 0 is allowed up to 115 MHz and behaves as release 2.0.1; setting 1 up to
 125 MHz. The specification is in the interface document (section Drain port settings), the
 plan (section 125 MHz grade of release 3.0) and the integration notes (section 125 MHz grade);
-the review of its plan is S1 to S5 in doc/design_review.rst. It is not signed off yet, and no
-tag is set. Figures below come from commit 46bfce5 and later records commits, whose build and
-sign-off inputs are the same.
+the review of its plan is S1 to S5 in doc/design_review.rst. Its bench, proofs and bad inputs
+are as before ([runs/release_3_0.rst](runs/release_3_0.rst)), and `make fast-handoff` now
+writes the views, model comparison and reports in func and again in fast.
 
-Closed so far:
+Status:
 
-- RTL, model and bench as patches in fast/ on the deep-log part. Every run of the locked bench
-  passes at 8.0 ns with setting 1 applied after each reset and a receiver with one beat of skid
-  (`make fast-sim`), and at 8.696 ns with setting 0 (`make fast-sim-115`). New runs cover hold
-  pulses at every beat position, a full log's drain at 16.000 core cycles per record, setting
-  changes in mid-traffic both ways, `rst_n` in mid-traffic with LOG_PORT written after it, and
-  an assertion that `log_valid` never rises under setting 0 at 8.0 ns. Bad inputs fail
-  (`make fast-bench-faults`).
-- Proofs: setting 0 equals release 2.0's drain port cycle by cycle, no beat is lost or repeated
-  with LOG_SKID free under the change rule, and with the setting in use at 1 `log_hold` reaches
-  the beat registers only through the skid register (the fast mode's case constant). Each ends
-  in a counterexample on its bad inputs (`make fast-formal`, `make fast-formal-faults`).
-- Constraints in three modes (func at 115 MHz, fast at 125 MHz with the case constant, shift),
-  every crossing bounded at 8.0 ns, and a layout on release 2.0's outline, macro places and
-  signal pad order that repairs each functional mode with its own constraints
-  ([runs/fast_layout.rst](runs/fast_layout.rst)).
-- The all-fail burst at 125 MHz dropped 3.404% on VSS at placement with release 2.0's pads. One
-  more VDD and VSS pair at the north end of the east and west rows brought it to 2.844%
-  (run 51), as the plan allows (review finding S5), and 2.760% on the routed layout (run 55).
-- Every own check on the grade's layout passes in func and again in fast (run 55). Run 54's
-  whole sign-off run passed 28 checks, DRC and LVS among them. It failed power, on the
-  configuration's choice of mode, and with it `ir`, which needs power, and `record`, which only
-  a passing `--record` run fills. With power judged in the fast mode, power passes (run 56,
-  58.456 mW) and so does the workload's IR drop (run 57).
+- Standard part, release 1.3: signed off. Run 59's whole sign-off run ended SIGNOFF PASS with
+  30 checks on run 58's layout. Every own check passes on it but one: with the metal fill
+  extracted as grounded metal, clk_core's skew at slow is 0.623 ns, over the 0.6 ns limit
+  (0.537 ns without the fill, which sign-off reads; see runs/mends.rst). No `--release` run
+  has run, so no tag is set.
+- 125 MHz grade, release 3.0: signed off. Run 59's whole sign-off run ended SIGNOFF PASS with
+  30 checks, and every own check passes in func and in fast (runs 62 and 62b). Its `--release` run (run 63, beside CI and
+  the own checks) had not ended when this session closed, so no tag `v3.0` is set. Its hand-off
+  views, model comparison and skew and latency reports pass in func and in fast (run 65).
+- Deep-log part, release 2.1: not signed off. Its own checks all pass on run 58's layout
+  (run 64), but run 60, its whole sign-off run, was stopped in its DRC decks after passing
+  13 checks (slack among them), so that the grade's release run and CI had the machine before
+  the end of the session. No tag is set.
 
 Open:
 
-- No whole sign-off run of the grade has passed. Run 53 stopped on the lane pins' crossing in
-  the fast mode and run 54 failed on the power check's mode, both errors of the configuration,
-  fixed in it since (`--only crossings`, `--only power` and `--only power,ir` pass). The next whole run, the
-  `--release` run alone, and `make signoff` over all four configurations from a clean checkout
-  (the schedule that keeps the machine under about 40 GiB by construction) have not run, so
-  release 3.0 carries no tag.
-- The hand-off views and the skew and latency reports of the grade in each functional mode:
-  `make fast-handoff` has not run, and as written it covers func only.
-- Mutant 29 of the grade's sample (lane 2's depth term in lane_step's ready condition, code the
-  grade does not change) survives, with neither a test that catches it nor a proof.
-- Thin margins: clk_div hold into `site_fail[3]` at fast (0.006 ns on sign-off's parasitics in
-  the fill check's session, 0.010 ns with the fill); `log_hold` into `port_skid` in fast
-  (+0.531 ns); the burst drop at 2.760% of 3%.
+- The deep-log part's whole sign-off run, and the `--release` runs of the standard and
+  deep-log parts; `make signoff` over the three parts from a clean checkout has not run.
+- The standard part's clk_core skew with the fill (above). A stronger buffer above the late
+  leaves left the hold of the banks' write data at -0.047 ns at fast in a timer session, so
+  the change waits for a layout run that rebalances the tree.
+- Sign-off's mutant runs count survivors that only conformance runs catch (29 of both samples,
+  28 of the grade's), since sign-off's bench takes 12 runs; `make conformance-faults` shows
+  each caught. The coverage of branches misses the clear branch of pin_locate for the same
+  reason (99.5%).
+- The slip monitor's hold starts after three empty cycles, so about twenty short common pauses
+  within one window could still set `lane_slipped` (the interface's Slip detection limits).
+- The SPI inputs' 1.5 ns bound is the thinnest setup margin of every part (+0.063 ns).
+- The grade's `log_hold` paths were timed on run 54's layout (+0.531 ns into `port_skid`) and
+  not again; the deep-log part's all-fail burst drop is 2.847% of 3% on VSS.
 - The bench's S2 assertion follows the setting in use as the bench's own record, checked
-  against every LOG_PORT read, since the bench sees only the pins; the proof `skid_case`
-  covers the register itself.
+  against every LOG_PORT read; the proof `skid_case` covers the register itself.
 
 ## Release 2.0.1
 
@@ -481,35 +498,35 @@ Known weaknesses:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
-function checks (lock, design, bench, coverage, mutants) of release 1.1's configuration and,
-beside them, of release 1.2's and of the deep-log part's on their patched copies, the twelve
-bench runs in the simulator, the proofs and their bad inputs, the flow through placement
-(which fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an
-unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off run on
-the placed design, and the floorplan and scan targets. The deep-log part gets the same:
+function checks (lock, design, bench, coverage, mutants) of the three parts side by side, on
+their source copies. Then, for the standard part: its bench runs in the simulator, with
+release 1.2's LOG_SITE_OFF runs and the seven conformance runs, the conformance runs' bad
+inputs (`make conformance-faults`), the proofs and their bad inputs, the flow through
+placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
+or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off
+run on the placed design, and the floorplan and scan targets. The deep-log part gets the same:
 its bench runs in the simulator, its proofs, its flow through placement with equivalence, the
 early sign-off run and the floorplan and spare checks of its placed design (`make ci-deep`).
-The 125 MHz grade gets its function checks beside the others, its bench runs at 8.0 ns and at
-8.696 ns, the bench's bad inputs, its proofs and their bad inputs, and its flow through
-placement with equivalence, the early sign-off run, the floorplan and spare checks and the
-burst IR drop at placement (`make ci-fast`).
+The 125 MHz grade gets its bench runs at 8.0 ns and at 8.696 ns, the bench's bad inputs, its
+proofs and their bad inputs, and its flow through placement with equivalence, the early
+sign-off run, the floorplan and spare checks and the burst IR drop at placement
+(`make ci-fast`). The three parts' steps run side by side.
 
 | Command | What it does |
 |---|---|
-| `make sim` | the twelve bench runs in the simulator, logs in build/sim/ |
+| `make eco-source`, `make eco-sim` | the standard part's source copy in build/collagen_eco/src/ (rtl/, model/, the locked bench with eco/tb.patch and bench/), and its bench runs, one with `make eco-sim-NAME` |
+| `make conformance-faults` | each mended fault put back into a copy of the standard part, whose conformance run must fail |
 | `make synth` | synthesis at the slow corner into build/collagen/synth/ |
 | `make place` | floorplan, pads, macros, power grid, scan, placement |
 | `make place-timing` | placement timing with the budgeted clock latencies |
 | `make congestion` | global route of the placed design, overflow and picture |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees and repair, routing, the ECO stage, the GDS with seal ring and fill into build/collagen/final/ |
+| `make standard-layout` | the standard part to GDS and its pad order |
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | the four configurations to GDS and through their whole sign-off runs into build/signoff/collagen/, collagen_eco/, collagen_deep/ and collagen_fast/, each followed by its own checks, bad inputs and proofs; the memory is logged to build/signoff/memory.log (schedule below) |
-| `make eco-source`, `make eco-synth`, `make eco-sim` | release 1.2's patched copy of the RTL, model and bench in build/collagen_eco/src/, its synthesis, its bench runs |
-| `make eco-layout` | the metal ECO of eco/site_off.csv on release 1.1's final database, to GDS in build/collagen_eco/final/ |
-| `make eco-handoff` | the hand-off views, model comparison and reports of the ECO layout (after `make signoff`) |
-| `make mask-list` | the layers that differ between release 1.1's and release 1.2's GDS |
+| `make check-spi-miso` | the time from a `spi_sclk` fall to the `spi_miso` change at the pins, at slow and fast (`deep-check-spi-miso`, `fast-check-spi-miso` for the other parts) |
+| `make signoff` | the three parts to GDS and through their whole sign-off runs into build/signoff/collagen/, collagen_deep/ and collagen_fast/, each followed by its own checks, bad inputs and proofs; the memory is logged to build/signoff/memory.log (schedule below) |
 | `make scan-reach` | the log writer's stuck-at faults that one scan capture reaches, with and without the test-mode hold |
 | `make cell-classes` | the cells of the final layout and of the synthesized netlist by class |
 | `make views` | the hand-off views into build/collagen/views/, each read back (after `make signoff`); `make views-compare` times the models against flat timing at slow, typical and fast |
@@ -525,30 +542,29 @@ burst IR drop at placement (`make ci-fast`).
 | `make fast-source`, `make fast-synth`, `make fast-sim`, `make fast-sim-115` | the 125 MHz grade's patched copy in build/collagen_fast/src/, its synthesis, its bench runs at 8.0 ns with setting 1 and at 8.696 ns with setting 0; `make fast-bench-faults` runs the bench on its bad inputs |
 | `make fast-place`, `make fast-layout`, `make ci-fast` | the grade's flow through placement, and to GDS in build/collagen_fast/final/; its CI steps |
 | `make fast-formal`, `make fast-formal-faults` | the drain port proofs of the grade (setting 0 against release 2.0, no beat lost under the change rule, the case constant), and their bad inputs |
-| `make fast-checks`, `make fast-handoff` | the own checks on the grade's layout in func and again in fast (after its sign-off run), and its views, reports, pad order and cell classes |
+| `make fast-checks`, `make fast-handoff` | the own checks on the grade's layout in func and again in fast (after its sign-off run), and its views, model comparison and reports in func and in fast, pad order and cell classes |
 | `make check-ir-burst`, `make deep-scan-reach` | the static IR drop in an all-fail burst; the log writer's scan reach with LOG_SITE_OFF masked in test mode |
 | `make eco-trial` | a metal-only change with two spare inverters on a copy of the layout, signed off against the original |
 
-`make signoff` keeps the machine under about 40 GiB by its schedule. A sign-off run peaks in its
-DRC decks, and run 48 measured each run's process tree at 18.6 GiB for the base, 20.0 GiB for
-the ECO and 22.5 GiB for the deep-log part, and run 54 at 24.9 GiB for the grade. Three runs side by
-side filled the machine's 47.2 GiB in run 47. Only the base and the ECO (38.6 GiB together)
-therefore run side by side. The deep-log part and the grade each run alone, with builds or own
-checks beside them, which took at most 6.4 GiB in run 48. The phases are the deep-log layout;
-its sign-off run beside the ECO and grade builds; the base and ECO runs; the grade's run beside
-the earlier configurations' own checks; the grade's own checks. Each phase takes about 100
-minutes, since the kit's largest DRC deck runs on one core for about 80, so the whole takes
-about six hours on 15 cores. This schedule has not yet run whole (see Release 3.0). Release
-2.0.1's two-lane schedule took 234 minutes and peaked at 38.2 GiB in run 48.
-build/signoff/memory.log has the samples and the peaks. A `--release` run must run alone.
+`make signoff` lays out the three parts side by side, signs off the standard part and the
+deep-log part side by side, then the grade beside the earlier parts' own checks, and last the
+grade's own checks. A sign-off run peaks in its DRC decks: run 59 put the standard part and
+the grade side by side and the machine peaked at 43.2 GiB of its 47 GiB, and run 48 measured
+22.5 GiB for the deep-log part alone. The standard and deep-log parts together come to about
+41 GiB. A `--release` run must run alone or beside one other run, and no run may be started
+beside a sign-off run that rebuilds the source copy the run reads (`make eco-source`,
+`deep-source`, `fast-source` rewrite their copies when eco/, deep/, fast/ or bench/ change).
+This schedule has not run whole.
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its
 inputs changes.
 
 ## Tools
 
-The sign-off is the installed `signoff` command, configured in signoff/ (the locked limits
-are signoff/collagen.limits.toml and, for the deep-log part, signoff/collagen_deep.limits.toml). Only its SIGNOFF PASS counts as signed off.
+The sign-off is the installed `signoff` command, a tool the project needs, configured in
+signoff/ (the locked limits are signoff/collagen.limits.toml, signoff/collagen_deep.limits.toml
+and, for the 125 MHz grade, signoff/collagen_fast.limits.toml). Only its SIGNOFF PASS counts as
+signed off.
 Synthesis, place and route, simulation and equivalence run on the team's tools; their
 settings, versions and the step each one runs are in [tools/](tools/README.rst).
 OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys with SymbiYosys,
