@@ -160,11 +160,13 @@ module lane_step (
     // of the lane clocks drifts against clk_core, so single values of d are not compared. From each
     // join the monitor skips 16 cycles, sums d over one window as the reference and then compares the
     // sum of every later window with it. The flag beats a clear in the same cycle.
-    // When every lane clock pauses, every FIFO drains and d stands at 0, which is off the mean of a
-    // lane whose clock leads clk_seq. The monitor of lane n therefore holds its window position while
-    // lane n and the seq lane have both been empty for more than PAUSE_CYCLES cycles, which they never
-    // are in normal running. The sum needs no hold, since d is 0 in those cycles. A pause of clk_seq
-    // alone or of one compare lane fills the other FIFOs, so it is not held.
+    // When every lane clock pauses, no step is popped and each FIFO keeps at most the one entry that
+    // it took last before the stop, so d stands at -1, 0 or +1 for the whole pause, off the mean of
+    // the lane's reference. The monitor of lane n therefore holds, window position and sum alike,
+    // in every cycle in which no step is popped and lane n and the seq lane each hold one entry or
+    // none, once that has lasted for more than PAUSE_CYCLES cycles, which it never does in normal
+    // running. A pause of clk_seq alone or of one compare lane fills the other FIFOs, so it is not
+    // held.
     localparam int         WINDOW = 128;
     localparam logic [6:0] JOIN_POSITION = 7'(WINDOW - 16);
     localparam logic [1:0] SETTLE = 2'd0;
@@ -181,8 +183,8 @@ module lane_step (
     logic signed [13:0] window_shift [3];
     logic [2:0]         window_end;
     logic [2:0]         slip;
-    logic [2:0]         both_empty;               // lane n and seq lane
-    logic [1:0]         empty_run [3];            // earlier cycles both empty, up to PAUSE_CYCLES
+    logic [2:0]         quiet;                // no step, lane n and seq lane at most one entry
+    logic [1:0]         quiet_run [3];        // earlier quiet cycles, up to PAUSE_CYCLES
     logic [2:0]         paused;
 
     always_comb begin
@@ -190,8 +192,8 @@ module lane_step (
             offset[l] = $signed({1'b0, lane_count[l]}) - $signed({1'b0, lane_count[3]});
             window_total[l] = window_sum[l] + 13'(offset[l]);
             window_shift[l] = 14'(window_total[l]) - 14'(reference_sum[l]);
-            both_empty[l] = !not_empty[l] && !not_empty[3];
-            paused[l] = both_empty[l] && empty_run[l] == PAUSE_CYCLES;
+            quiet[l] = !step && lane_count[l] <= 5'd1 && lane_count[3] <= 5'd1;
+            paused[l] = quiet[l] && quiet_run[l] == PAUSE_CYCLES;
             window_end[l] = joined_now[l] && !paused[l] && window_position[l] == 7'(WINDOW - 1);
             slip[l] = window_end[l] && monitor_phase[l] == WATCH
                       && (window_shift[l] >= 14'(WINDOW / 2) || window_shift[l] <= -14'(WINDOW / 2));
@@ -205,23 +207,25 @@ module lane_step (
                 monitor_phase[l] <= SETTLE;
                 window_sum[l] <= '0;
                 reference_sum[l] <= '0;
-                empty_run[l] <= '0;
+                quiet_run[l] <= '0;
             end
             lane_slipped <= '0;
         end else begin
             for (int l = 0; l < 3; l++) begin
-                if (!both_empty[l]) begin
-                    empty_run[l] <= '0;
+                if (!quiet[l]) begin
+                    quiet_run[l] <= '0;
                 end else if (!paused[l]) begin
-                    empty_run[l] <= empty_run[l] + 2'd1;
+                    quiet_run[l] <= quiet_run[l] + 2'd1;
                 end
                 if (!joined_now[l]) begin
                     window_position[l] <= JOIN_POSITION;
                     monitor_phase[l] <= SETTLE;
                     window_sum[l] <= '0;
                 end else begin
-                    window_position[l] <= window_position[l] + 7'(!paused[l]);
-                    window_sum[l] <= window_end[l] ? 13'sd0 : window_total[l];
+                    if (!paused[l]) begin
+                        window_position[l] <= window_position[l] + 7'd1;
+                        window_sum[l] <= window_end[l] ? 13'sd0 : window_total[l];
+                    end
                     if (window_end[l] && monitor_phase[l] == REFERENCE) begin
                         reference_sum[l] <= window_total[l];
                     end
