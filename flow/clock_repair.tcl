@@ -27,6 +27,10 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_leaves.tcl
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/clock_branches.tcl
+clock_branches::upsize clk_core [[[[ord::get_db_block] findInst u_pad_clk_core] findITerm p2c] getNet] \
+    {estimate_parasitics -placement}
+
 # OUTPUT REGISTERS
 # The registers that drive output pads get the stronger flop: the pad's rise and fall come
 # closer together, which widens the log port's window at the slow corner, and the pad input

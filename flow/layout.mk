@@ -29,7 +29,7 @@ FLOORPLAN_SCRIPTS = flow/outline.tcl flow/dont_touch.tcl flow/pad_ring.tcl flow/
     flow/fastroute.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/outline.tcl flow/place_setup.tcl flow/spares.tcl flow/spare_islands.tcl flow/channel_release.tcl \
     flow/place_check.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_SCRIPTS = flow/clock_prepare.tcl flow/clock_leaves.tcl flow/clock_trim.tcl flow/clock_repair.tcl flow/clock_report.tcl
+CTS_SCRIPTS = flow/clock_prepare.tcl flow/clock_leaves.tcl flow/clock_branches.tcl flow/clock_trim.tcl flow/clock_repair.tcl flow/clock_report.tcl
 ROUTE_SCRIPTS = flow/route_layers.tcl flow/route_gate.tcl flow/route_decap.tcl flow/route_check.tcl
 FINAL_SCRIPTS = flow/final_write.tcl flow/gds_finish.py flow/gds_fill.py
 ECO_SCRIPTS = flow/eco.tcl flow/route_decap.tcl
