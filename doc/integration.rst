@@ -332,8 +332,10 @@ The lanes' phases are free, but their frequencies are not. A lane clock that
 pauses or loses an edge while the others run moves that lane against the
 sequencer lane by a vector. The chip flags this as a slip (below), and the
 lane must then be recalibrated. ``clk_seq`` must therefore start and stop with
-the compare lanes. All four lane clocks may stop and start together while
-``clk_core`` runs, which moves no lane and sets no slip flag.
+the compare lanes. All four lane clocks may stop together at any instant and
+start again together while ``clk_core`` runs, which moves no lane and sets no
+slip flag, unless they pause ten or more times within 1.11 us (interface
+document, section Slip detection).
 
 Sequencer lane timing
 ---------------------

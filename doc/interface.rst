@@ -301,14 +301,17 @@ lockstep (dropped, ``lane_reset``, ``lane_enable`` cleared) the monitor stops
 and forgets its reference, and it starts again from cycle 0 at the next join.
 ``rst_n`` stops every monitor.
 
-A pause of all four lane clocks together moves no lane against another. Every
-FIFO drains and d stays at 0, which is off the reference of a lane whose clock
-leads ``clk_seq``. The monitor of lane n therefore holds in every core cycle in
-which lane n and the sequencer lane have both been empty for more than 3
-cycles. In normal running they are never empty together for more than one
-cycle (RTL simulation at lane phases 250 ps apart, at 8.0 ns and from 8.680
-to 8.700 ns). A held cycle is not a cycle of the monitor, so such a pause sets no
-bit, and the cycle counts and times in this section leave held cycles out.
+A pause of all four lane clocks together moves no lane against another. No
+step is popped in it, and each FIFO keeps at most the one entry that it took
+last before the stop, so d stands at -1, 0 or +1 for the whole pause, off the
+reference of most lanes. The monitor of lane n therefore holds in every core
+cycle in which no step is popped and lane n and the sequencer lane each hold
+one entry or none, once that has lasted for more than 3 cycles. In normal
+running it never lasts for more than one cycle (RTL simulation at lane phases
+250 ps apart over the whole lane period, at 8.0 ns and from 8.680 to 8.700 ns).
+A held cycle is not a cycle of the monitor and adds nothing to the window's
+sum, so such a pause sets no bit, and the cycle counts and times in this
+section leave held cycles out.
 
 A slip from cycle 144 on is flagged at the end of the window in which it
 shows in the counts, or else at the end of the next window. The bit is
@@ -363,11 +366,12 @@ Limits:
   every window, as it does at 115 MHz. A core clock near 100 MHz or 200 MHz
   would sample it at one or two points for long stretches, and could flag a
   lane whose clock rises near ``clk_seq``.
-* The first 3 cycles of a common pause still count, with d at 0 instead of
-  its mean, which lies between -1 and 1. In RTL simulation window sums moved
-  by at most 8 across common pauses of 2 to 300 lane cycles. About twenty
-  common pauses within one window can add up to the threshold and set the
-  bit.
+* The first 3 cycles of a common pause still count, with d off its mean by
+  less than 2. In RTL simulation window sums moved by at most 9 from their
+  reference across common pauses of 2 to 600 lane cycles, stopped at the
+  words of one step or at random instants, which is as far as they move
+  without a pause. Ten or more common pauses within one window (1.11 us)
+  could add up to the threshold and set the bit.
 
 Alignment, site flags and locate results
 ----------------------------------------
