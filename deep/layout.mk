@@ -23,6 +23,7 @@ DEEP_LAYOUT_ARGS = LAYOUT_BUILD=$(DEEP_BUILD) DESIGN_DIR=$(DEEP_BUILD) LAYOUT_NE
     LAYOUT_TIMING_SDC="constraints/collagen_func.sdc constraints/collagen_deep_func.sdc" \
     LOG_SRAM=$(DEEP_LAYOUT_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) \
     $(DEEP_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(DEEP_PART_SETTINGS)" \
+    ECO_HOLD_PINS= \
     SYNTH_DIR=$(DEEP_BUILD)/synth RING_LIBERTY=$(DEEP_BUILD)/lib/sg13g2_io_ring.lib \
     RTL_LIST=$(DEEP_LAYOUT_SOURCE)/rtl/files.f \
     RTL_FILES="$$(sed -e 's://.*$$::' -e 's:\#.*$$::' $(DEEP_LAYOUT_SOURCE)/rtl/files.f 2>/dev/null | \

@@ -22,7 +22,11 @@ ROUTE_DB = $(LAYOUT_BUILD)/route/$(TOP).odb
 FINAL_DIR = $(LAYOUT_BUILD)/final
 FINAL_DB = $(FINAL_DIR)/$(TOP).odb
 ECO_DIR = $(LAYOUT_BUILD)/eco
-LAYOUT_ECO_FIXES ?=
+# Pins that sign-off's extraction found short of hold at fast on the standard part's layout of
+# run 66, func and shift modes alike (-0.011 ns). The ECO stage puts a delay cell in front of
+# each; the derivatives list none.
+ECO_HOLD_PINS ?= u_core.g_bank[3].u_bank.u_high.u_macro/A_DIN[37]
+LAYOUT_ECO_FIXES ?= $(if $(strip $(ECO_HOLD_PINS)),flow/eco_hold.tcl)
 PNR_EXTRACT_ARGS ?=
 
 FLOORPLAN_SCRIPTS = flow/outline.tcl flow/dont_touch.tcl flow/pad_ring.tcl flow/tracks.tcl \
@@ -84,7 +88,7 @@ $(LAYOUT_STAMPS)/final.sha256: $(LAYOUT_STAMPS)/eco.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum $(FINAL_SCRIPTS) flow/picture.tcl && $(call layout_settings,FINAL) | sha256sum)
 
 $(LAYOUT_STAMPS)/eco.sha256: $(LAYOUT_STAMPS)/route.sha256 FORCE
-	$(call content_stamp,cat $< && sha256sum $(ECO_SCRIPTS) $(LAYOUT_ECO_FIXES))
+	$(call content_stamp,cat $< && sha256sum $(ECO_SCRIPTS) $(LAYOUT_ECO_FIXES)$(if $(strip $(ECO_HOLD_PINS)), && echo '$(ECO_HOLD_PINS)'))
 
 # FLOORPLAN
 # pads, scan flops, macros, rows and the power grid
@@ -200,7 +204,7 @@ $(ECO_DIR)/$(TOP).odb: $(LAYOUT_STAMPS)/eco.sha256 | $(ROUTE_DB) layout-tool
 	mkdir -p $(@D)
 	rm -f $@
 	LAYOUT_ECO_IN=$(abspath $(ROUTE_DB)) LAYOUT_ECO_OUT=$(abspath $@) LAYOUT_REPORT=$(abspath $(@D))/eco.rpt \
-	    LAYOUT_ECO_FIXES="$(abspath $(LAYOUT_ECO_FIXES))" \
+	    LAYOUT_ECO_FIXES="$(abspath $(LAYOUT_ECO_FIXES))" ECO_HOLD_PINS='$(ECO_HOLD_PINS)' \
 	    $(call LAYOUT_RUN,flow/eco.tcl)
 	@test -f $@
 
