@@ -14,6 +14,7 @@
       "clear_traffic": test_clear_traffic();
       "hold_join": test_hold_join();
       "common_pause": test_common_pause();
+      "split_pause": test_split_pause();
       "log_empty": test_log_empty();
       "overflow_mark": test_overflow_mark();
       "drop_depth": test_drop_depth();

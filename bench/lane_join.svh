@@ -153,13 +153,13 @@
   endtask
 
   // A session with each compare lane rising the given time from clk_seq, past every reference window.
-  task automatic pause_session(int offset0, int offset1, int offset2);
+  task automatic pause_session(int offset0, int offset1, int offset2, longint release_delay = 0);
     longint watching;
     reset_assert();
     lane_phase[0] = phase_near_sequencer(offset0);
     lane_phase[1] = phase_near_sequencer(offset1);
     lane_phase[2] = phase_near_sequencer(offset2);
-    #(RESET_MIN);
+    wait_until(now_ps() + RESET_MIN + release_delay);
     reset_release();
     start_session(24'h000A00);
     write_masks(24'h0000FF, 24'h00FF00, 24'hFF0000, 24'h924924);
@@ -226,5 +226,167 @@
 
     // recalibrated lanes hold through a common pause too
     common_pause(300);
+    finish_run();
+  endtask
+
+  // SPLIT PAUSE
+  // Every lane clock stops at one instant and leaves out the same number of edges, with the instant
+  // between an edge of one side and the edge of the other side that writes the paired beat. The FIFO
+  // that took the first edge keeps its beat for the whole pause, and the step that this beat makes
+  // takes its other words from after the pause. The feed is told the words of that one step, and it
+  // waits for them where they come after its sequencer word.
+  localparam longint SPLIT_LANE_LEAD = 2360;         // placement A, lane 1's edge to the stop
+  localparam longint SPLIT_LANE_FOLLOW = 1640;       // and the stop to the paired clk_seq edge
+  localparam longint SPLIT_SEQUENCER_LEAD = 1720;    // placement B, clk_seq's edge to the stop
+  localparam longint SPLIT_SEQUENCER_FOLLOW = 280;   // and the stop to the paired edges of lanes 0 and 2
+  localparam int SPLIT_SESSIONS = 16;
+  localparam longint SPLIT_RELEASE_STEP = 250;
+
+  longint clock_rise [4];
+
+  always @(posedge clk_rx0) clock_rise[0] = now_ps();
+  always @(posedge clk_rx1) clock_rise[1] = now_ps();
+  always @(posedge clk_rx2) clock_rise[2] = now_ps();
+  always @(posedge clk_seq) clock_rise[3] = now_ps();
+
+  function automatic longint edge_time(int lane, int word);
+    return lane_phase[lane] + longint'(word) * LANE_PERIOD;
+  endfunction
+
+  function automatic longint rise_from_sequencer(int lane);
+    return ((lane_phase[lane] - lane_phase[3] + LANE_HALF) % LANE_PERIOD + LANE_PERIOD) % LANE_PERIOD - LANE_HALF;
+  endfunction
+
+  // Time from a compare lane's edge to the clk_seq edge that writes the paired beat.
+  function automatic longint pair_lead(int lane);
+    return edge_time(3, -lane_offset[lane]) - edge_time(lane, 0);
+  endfunction
+
+  // sequencer_first 0 is placement A, where lane 1's beat waits for clk_seq's, and 1 is placement B,
+  // where clk_seq's beat waits for those of lanes 0 and 2.
+  task automatic split_pause(bit sequencer_first, int edges);
+    string placement;
+    longint pause_at;
+    longint restart_at;
+    longint first_edge;
+    longint paired_edge;
+    int last_word [4];
+    int ahead [3];
+    int want [3];
+    int sequencer_word;
+    int hold_step;
+    int hold_lane;
+
+    placement = sequencer_first ? "B" : "A";
+    blackout_from.push_back(now_ps());
+    blackout_to.push_back(FOREVER);
+    if (sequencer_first) pause_at = edge_time(3, step_now() + 10) + SPLIT_SEQUENCER_LEAD;
+    else pause_at = edge_time(1, word_at(1, now_ps()) + 10) + SPLIT_LANE_LEAD;
+    restart_at = pause_at + longint'(edges) * LANE_PERIOD;
+
+    // lockstep pairs at the stop
+    for (int l = 0; l < 4; l++) last_word[l] = word_at(l, pause_at);
+    sequencer_word = last_word[3];
+    for (int l = 0; l < 3; l++) begin
+      ahead[l] = last_word[l] - lane_offset[l] - sequencer_word;
+      want[l] = (sequencer_first && l != 1) ? -1 : (!sequencer_first && l == 1) ? 1 : 0;
+      if (ahead[l] != want[l])
+        fail($sformatf("split pause %s: lane %0d's last beat before the stop is %0d steps ahead of clk_seq's, want %0d",
+                       placement, l, ahead[l], want[l]));
+    end
+    note($sformatf("split pause %s, %0d edges: lanes rise %0d, %0d and %0d ps from clk_seq, word offsets %0d, %0d and %0d",
+                   placement, edges, rise_from_sequencer(0), rise_from_sequencer(1), rise_from_sequencer(2),
+                   lane_offset[0], lane_offset[1], lane_offset[2]));
+    if (sequencer_first) begin
+      first_edge = edge_time(3, sequencer_word);
+      for (int l = 0; l < 3; l += 2) begin
+        paired_edge = edge_time(l, sequencer_word + lane_offset[l]);
+        note($sformatf("split pause %s: stop at %0t ps, %0d ps after clk_seq's edge of step %0d and %0d ps before lane %0d's edge of its pair, word %0d",
+                       placement, pause_at, pause_at - first_edge, sequencer_word, paired_edge - pause_at, l,
+                       sequencer_word + lane_offset[l]));
+        if (pause_at - first_edge != SPLIT_SEQUENCER_LEAD || paired_edge - pause_at != SPLIT_SEQUENCER_FOLLOW)
+          fail($sformatf("split pause %s: the stop does not lie between clk_seq's edge and lane %0d's paired edge",
+                         placement, l));
+      end
+      note($sformatf("split pause %s: the seq FIFO keeps the beat written at clk_seq's edge of step %0d, and lanes 0 and 2 have none",
+                     placement, sequencer_word));
+    end else begin
+      first_edge = edge_time(1, last_word[1]);
+      paired_edge = edge_time(3, last_word[1] - lane_offset[1]);
+      note($sformatf("split pause %s: stop at %0t ps, %0d ps after lane 1's edge of word %0d and %0d ps before clk_seq's edge of its pair, step %0d",
+                     placement, pause_at, pause_at - first_edge, last_word[1], paired_edge - pause_at,
+                     last_word[1] - lane_offset[1]));
+      if (pause_at - first_edge != SPLIT_LANE_LEAD || paired_edge - pause_at != SPLIT_LANE_FOLLOW)
+        fail($sformatf("split pause %s: the stop does not lie between lane 1's edge and clk_seq's paired edge", placement));
+      note($sformatf("split pause %s: lane 1's FIFO keeps the beat written at its edge of word %0d, and the seq FIFO has none",
+                     placement, last_word[1]));
+    end
+
+    // the straddling step
+    hold_step = NEVER;
+    hold_lane = 0;
+    for (int l = 0; l < 3; l++) begin
+      if (ahead[l] > 0) begin
+        lane_event(l, sequencer_word + edges + 1, LANE_IN, lane_offset[l] - edges);
+        lane_event(l, sequencer_word + edges + 2, LANE_IN, lane_offset[l]);
+      end else if (ahead[l] < 0) begin
+        lane_event(l, sequencer_word, LANE_IN, lane_offset[l] + edges);
+        lane_event(l, sequencer_word + 1, LANE_IN, lane_offset[l]);
+        hold_step = sequencer_word;
+        hold_lane = l;
+      end
+    end
+    if (hold_step != NEVER) feed_limit = hold_step;
+
+    // the pause, checked against the clock pins
+    wait_until(pause_at);
+    for (int l = 0; l < 4; l++) lane_run[l] = 1'b0;
+    for (int l = 0; l < 4; l++)
+      if (clock_rise[l] != edge_time(l, last_word[l]))
+        fail($sformatf("split pause %s: lane %0d last rose at %0t ps, want its edge of word %0d at %0t ps", placement,
+                       l, clock_rise[l], last_word[l], edge_time(l, last_word[l])));
+    wait_until(restart_at);
+    for (int l = 0; l < 4; l++) lane_run[l] = 1'b1;
+    wait_until(restart_at + LANE_PERIOD + 1);
+    for (int l = 0; l < 4; l++)
+      if (clock_rise[l] != edge_time(l, last_word[l] + edges + 1))
+        fail($sformatf("split pause %s: lane %0d rose at %0t ps after the pause, want %0t ps, %0d edges left out",
+                       placement, l, clock_rise[l], edge_time(l, last_word[l] + edges + 1), edges));
+    if (hold_step != NEVER) begin
+      wait_until(edge_time(hold_lane, last_word[hold_lane] + edges + 1) + LANE_HALF + 1);
+      feed_limit = NEVER;
+    end
+    blackout_to[blackout_to.size() - 1] = restart_at + 50 * core_period;
+    step_of_start = step_of_start + edges;
+
+    wait_until(restart_at + 600 * core_period);
+    check_slipped(3'b000, $sformatf("split pause %s of all lane clocks for %0d edges", placement, edges));
+
+    // a flag from one pause must not hide the outcome of the next
+    reg_write(REG_STATUS, 32'h7 << ST_LANE_SLIPPED);
+    wait_words(random_range(0, 200));
+  endtask
+
+  task automatic test_split_pause();
+    bit found;
+    power_up();
+
+    // Lanes 0 and 2 rise 2 ns after clk_seq and lane 1 4 ns before it. The clk_seq edge that each lane
+    // pairs with is set where the lanes join after rst_n, so the release moves until lanes 0 and 2
+    // pair with the clk_seq edge before their own and lane 1 with the one after.
+    found = 1'b0;
+    for (int session = 0; session < SPLIT_SESSIONS && !found; session++) begin
+      pause_session(2000, -4000, 2000, longint'(session) * SPLIT_RELEASE_STEP);
+      note($sformatf("session %0d: lanes 0, 1 and 2 rise %0d, %0d and %0d ps before the clk_seq edge that they pair with",
+                     session, pair_lead(0), pair_lead(1), pair_lead(2)));
+      found = pair_lead(0) == -2000 && pair_lead(1) == 4000 && pair_lead(2) == -2000;
+    end
+    if (!found) fail($sformatf("split_pause: no session of %0d paired lanes 0 and 2 2 ns after clk_seq and lane 1 4 ns before it",
+                               SPLIT_SESSIONS));
+
+    split_pause(1'b0, 300);
+    split_pause(1'b1, 300);
+    split_pause(1'b0, 400);
+    split_pause(1'b1, 500);
     finish_run();
   endtask
