@@ -20,7 +20,8 @@ reviewed against the requirements alone before its RTL was written, and its find
 as S1 to S5, each fixed in the plan. Six faults of the RTL that every part shares, found
 against the interface document on legal input after releases 1.2 and 2.0.1 and the grade's
 first layout, follow as T1 to T6, and a pin timing of the interface that no check held as T7.
-Each row names the test or run that covers it.
+A common pause that T6's hold still flagged and a clock skew of the standard part's layout that
+only the metal fill showed follow as T8 and T9. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -731,9 +732,8 @@ Each row names the test or run that covers it.
        stays at 0 against the reference of a lane that leads ``clk_seq``, so
        300 skipped edges set ``lane_slipped``.
      - medium
-     - Each monitor holds its window while its lane and the sequencer lane
-       have been empty together for more than 3 cycles, which normal
-       running never shows (see the interface's Slip detection section).
+     - Each monitor holds its window in a common pause. The first rule,
+       both FIFOs empty, missed the case of T8 and was replaced by T8's.
      - bench ``common_pause`` on every part, and the locked bench's ``lanes``
        run for the slips that must still be flagged
    * - T7
@@ -746,3 +746,27 @@ Each row names the test or run that covers it.
        routed layout.
      - ``make check-spi-miso``, ``deep-check-spi-miso`` and
        ``fast-check-spi-miso``, each with its bad inputs
+   * - T8
+     - A pause of all four lane clocks that starts between a lane's edge and
+       the ``clk_seq`` edge paired with it leaves one of the two FIFOs
+       holding that beat, so T6's hold never starts and d stands at +1 or -1
+       for the whole pause: 300 skipped edges set ``lane_slipped``.
+     - medium
+     - Each monitor holds, window position and sum alike, while no step is
+       popped and its lane and the sequencer lane each hold one entry or
+       none for more than 3 cycles (see the interface's Slip detection
+       section). Slips of ``clk_seq`` and of one compare lane are flagged as
+       before.
+     - bench ``split_pause`` on every part, placements with the compare
+       lane's edge first and with the sequencer's first; ``make
+       conformance-faults`` (tests/faults/slip_split_pause.patch)
+   * - T9
+     - With the metal fill extracted, the standard part's clk_core skew at
+       slow was 0.623 ns, over the 0.6 ns limit. One sg13g2_buf_2 above the
+       latest sinks drove a long wire, with a stage of 0.39 ns where no other
+       took over 0.28 ns.
+     - medium
+     - After the tree is built, a tree buffer whose stage lies more than
+       0.08 ns over the tree's median gets the next drive up
+       (flow/clock_branches.tcl).
+     - ``make fill-timing`` on the standard part's layout of run 66
