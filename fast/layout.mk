@@ -23,6 +23,10 @@ FAST_PASS_INPUTS = flow/fast_func_pass.tcl $(FAST_FUNC_REPAIR_SDC) constraints/c
 # pair at the north end of the east and west rows for the all-fail burst at 125 MHz.
 FAST_PART_SETTINGS = $(DEEP_PART_SETTINGS) PAD_RING_SUPPLY_PAIRS=1
 
+# Pins that sign-off's extraction found short of hold on the grade's layout of run 70: bank 0's
+# data bit 2 at slow in every mode (-0.027 ns; the next endpoint had +0.017 ns).
+FAST_ECO_HOLD_PINS = u_core.g_bank[0].u_bank.u_high.u_macro/A_DIN[2]
+
 FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NETLIST=$(FAST_LAYOUT_NETLIST) \
     LAYOUT_SDC=$(FAST_FLOW_SDC) LAYOUT_SDC_INPUTS="$(FAST_FLOW_SDC) constraints/collagen_deep_func.sdc" \
     LAYOUT_TIMING_SDC="$(FAST_MODE_SDC)" \
@@ -33,7 +37,7 @@ FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NE
     ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) $(FAST_PASS_INPUTS) flow/fast_route_gate.tcl" \
     LOG_SRAM=$(FAST_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) \
     $(FAST_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(FAST_PART_SETTINGS)" \
-    ECO_HOLD_PINS= \
+    ECO_HOLD_PINS="$(FAST_ECO_HOLD_PINS)" \
     SYNTH_DIR=$(FAST_BUILD)/synth RING_LIBERTY=$(FAST_BUILD)/lib/sg13g2_io_ring.lib \
     RTL_LIST=$(FAST_LAYOUT_SOURCE)/rtl/files.f \
     RTL_FILES="$$(sed -e 's://.*$$::' -e 's:\#.*$$::' $(FAST_LAYOUT_SOURCE)/rtl/files.f 2>/dev/null | \
