@@ -6,6 +6,7 @@
   `include "lane_join.svh"
   `include "log_status.svh"
   `include "lane_drop.svh"
+  `include "register_reads.svh"
 
   task automatic conformance_test(string name, output bit known);
     known = 1'b1;
@@ -18,6 +19,7 @@
       "log_empty": test_log_empty();
       "overflow_mark": test_overflow_mark();
       "drop_depth": test_drop_depth();
+      "delay_readback": test_delay_readback();
       default: known = 1'b0;
     endcase
   endtask
