@@ -488,3 +488,66 @@ compares them.
      - n/a
      - `interface mends <mends.rst>`_
 
+   * - standard and deep-log parts after the slip monitor's second mend, laid out side by side (run 66)
+     - to GDS in 15 and 21 minutes; 0 router markers each; two clk_core tree buffers of the standard part sized up by the new rule
+     - +0.016, +0.022 (route stage, estimated)
+     - 0
+     - +0.016, +0.013 (route stage, estimated)
+     - 0
+     - n/a
+     - 693,932; 712,660
+     - `common pauses <common_pause.rst>`_
+   * - grade after the slip monitor's second mend (run 66)
+     - stopped at the route gate: clk_out 0.38 ns late against its zero output delay at slow in the 125 MHz mode, behind a clk_div tree net routed round bank 3
+     - -0.383 (global route)
+     - -0.383
+     - +0.057 (global route)
+     - 0
+     - n/a
+     - n/a
+     - `common pauses <common_pause.rst>`_
+   * - standard part, hold ECO stage (run 67)
+     - a delay cell in front of bank 3's A_DIN[37], which sign-off read 0.011 ns short at fast; two nets rerouted, 0 router markers; the early sign-off run then passes slack
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `common pauses <common_pause.rst>`_
+   * - standard and deep-log parts, whole sign-off runs with ``--record`` side by side (run 68)
+     - SIGNOFF PASS both, 30 checks, in 135 and 162 minutes; machine peak 41.6 GiB
+     - 0 (shift, latches borrowing); func +0.065 (standard), +0.064 (deep-log)
+     - 0
+     - +0.048 (standard, fast), +0.012 (deep-log, fast)
+     - n/a
+     - 0 of 863 rules, both
+     - 693,946 (standard); 712,660 (deep-log)
+     - `common pauses <common_pause.rst>`_
+   * - standard and deep-log parts, own checks, bad inputs and proofs on run 68's parasitics (run 69)
+     - every one passes; standard clk_core skew 0.573 ns at slow with the fill (0.587 ns without)
+     - n/a
+     - n/a
+     - +0.183 (standard, slow, with fill)
+     - n/a
+     - n/a
+     - n/a
+     - `common pauses <common_pause.rst>`_
+   * - grade with the divider fenced below the clk_out pad, and its hold ECO stage (runs 70, 71)
+     - route gate passes (+0.064 ns at slow, 125 MHz mode), 0 router markers; bank 0's A_DIN[2] (-0.027 ns at slow) takes a delay cell; the early sign-off run then passes every item
+     - +0.064 (early sign-off)
+     - 0
+     - +0.017 (fast), +0.032 (slow)
+     - 0
+     - not run
+     - 701,583
+     - `common pauses <common_pause.rst>`_
+   * - grade, own checks in func and fast on run 71's early parasitics (run 72)
+     - every one passes; with the fill, setup +0.007 ns at slow in the 125 MHz mode; burst IR 2.166% on VSS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `common pauses <common_pause.rst>`_
