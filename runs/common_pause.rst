@@ -262,7 +262,7 @@ the grade.
 
 The grade's whole sign-off run did not run. Beside the two runs of run 68 it would have needed
 about 25 GiB more than the machine's 47 GiB at their peak, and started after them it would
-have ended about three hours later, past the end of the session.
+have ended about three hours later, after these records.
 
 Not run
 -------

@@ -20,7 +20,7 @@ patches in deep/, and its layout runs the same flow with its own macro and outli
 ([picture](doc/layout_deep.png)). The 125 MHz grade is the deep-log part with the patches in
 fast/ on top, on the same outline ([picture](doc/layout_fast.png)). The standard part's bench is the locked one with
 eco/tb.patch, and every part's bench gets the conformance tests of bench/. The picture below
-is the standard part; the three pictures come from run 58's layouts.
+is the standard part; the three pictures come from the layouts of runs 66, 67, 70 and 71.
 
 Releases 1.0 to 2.0.1 rebuild from their tags (`v1.0`, `v1.1`, `v1.2`, `v2.0`, `v2.0.1`).
 Release 1.2's metal ECO, that is eco/rtl.patch, eco/model.patch, eco/site_off.csv,
@@ -37,110 +37,114 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 ## Targets and results
 
 The tables give the layouts that this repository builds: the standard part of release 1.3,
-the deep-log part of release 2.1 and the 125 MHz grade of release 3.0, each laid out anew in
-run 58 from commit 90829fc. Earlier releases' figures are in their run records
-(runs/release_1_0.rst to runs/release_3_0.rst).
+the deep-log part of release 2.1 and the 125 MHz grade of release 3.0, each laid out anew
+after the slip monitor's second mend, in runs 66 and 67 (standard part, commit 9e171d8),
+run 66 (deep-log part, commit 6565d85, whose layout inputs later commits keep) and runs 70
+and 71 (grade, commit 621fa9a). Earlier releases' figures are in their run records
+(runs/release_1_0.rst to runs/release_3_0.rst), and the layouts before this round in
+runs/mends.rst.
 
 ### Standard part (release 1.3)
 
-Figures come from run 59, the whole sign-off run with `--record` on run 58's layout (SIGNOFF
-PASS, 30 checks, at commit 8a013e9, whose build and sign-off inputs equal those
-of later commits), and from run 61, the own checks on the same layout with run 59's parasitics.
+Figures come from run 68, the whole sign-off run with `--record` on the layout of runs 66 and
+67 (SIGNOFF PASS, 30 checks, at commit c097a6d, whose build and sign-off inputs equal those of
+later commits), and from run 69, the own checks on the same layout with run 68's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.70 at slow, 10.09 at fast (9.63 in the RTL plus 9.331 and 3.979 ns of layout delay) | `make check-latency`, run 61 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the six conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`), and 29 (lane 2's pause hold) is caught by `common_pause`, which sign-off's 12-run bench leaves out (`make conformance-faults`) | sign-off `mutants`, run 59 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches (the clear branch of pin_locate that only `clear_traffic` reaches) | sign-off `coverage`, run 59 |
-| Size | about 30,000 cells (estimate) | 23,752 synthesized (sign-off's count); 36,764 placed standard cells | sign-off `size`, `make check-spares` |
-| Utilization | 53% | 54.0% at placement | `make check-floorplan`, run 58 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.063 ns at slow (`spi_mosi` into its synchronizer under the 1.5 ns input bound), output window +0.270 ns; hold +0.050 ns at fast (log write data into a bank); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 59 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.422 ns at slow, -0.443 ns at fast | `make check-output-skew`, run 61 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.316 ns at slow, 28.708 ns at fast | `make check-spi-miso`, run 61 |
-| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.38 to 2.91 ns, 0.537 ns at slow; 1.05 to 1.25 ns, 0.196 ns at fast | `make check-clock-tree`, run 61 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.78 ns, 0.165 ns at slow | `make check-clock-tree`, run 61 |
-| Lane spread per lane | 0.8 ns | 0.712 ns at slow (rx1), 0.268 ns at fast | `make check-lane-spread`, run 61 |
-| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 59 |
-| DRC | no marker | 0 markers of 863 rules with density (1,295 `Pad.fR` markers inside the kit's pad cells not counted) | sign-off `drc`, run 59 |
-| LVS | match | 161,991 instances, 37,459 nets and 67 ports compared; 0 opens, 0 shorts | sign-off `lvs`, run 59 |
-| Signal layers | Metal1 to Metal5 | 583,527 shapes of 36,784 signal nets | `make check-signal-layers`, run 61 |
-| Static IR drop | 3% | workload: 0.981% on VDD, 0.739% on VSS | sign-off `ir`, run 59 |
-| Power | none set | 54.68 mW on the workload at typical | sign-off `power`, run 59 |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.68 at slow, 10.09 at fast (9.63 in the RTL plus 9.147 and 3.964 ns of layout delay) | `make check-latency`, run 69 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eight conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`) | sign-off `mutants`, run 68 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches (the clear branch of pin_locate and the slip monitor's held cycle, which only conformance runs reach) | sign-off `coverage`, run 68 |
+| Size | about 30,000 cells (estimate) | 23,778 synthesized (sign-off's count); 35,645 placed standard cells | sign-off `size`, `make check-spares` |
+| Utilization | 53% | 54.0% at placement | `make check-floorplan`, run 69 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.065 ns at slow (`spi_sclk` into its synchronizer under the 1.5 ns input bound), output window +0.278 ns; hold +0.048 ns at fast (log write data into a bank); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 68 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.430 ns at slow, -0.448 ns at fast | `make check-output-skew`, run 69 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.318 ns at slow, 28.739 ns at fast | `make check-spi-miso`, run 69 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.44 to 3.03 ns, 0.587 ns at slow; 1.08 to 1.26 ns, 0.189 ns at fast | `make check-clock-tree`, run 69 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.90 ns, 0.127 ns at slow | `make check-clock-tree`, run 69 |
+| Lane spread per lane | 0.8 ns | 0.717 ns at slow (rx2), 0.270 ns at fast | `make check-lane-spread`, run 69 |
+| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 68 |
+| DRC | no marker | 0 markers of 863 rules with density (1,295 `Pad.fR` markers inside the kit's pad cells not counted) | sign-off `drc`, run 68 |
+| LVS | match | 161,038 instances, 36,339 nets and 67 ports compared; 0 opens, 0 shorts | sign-off `lvs`, run 68 |
+| Signal layers | Metal1 to Metal5 | 571,821 shapes of 35,664 signal nets | `make check-signal-layers`, run 69 |
+| Static IR drop | 3% | workload: 0.998% on VDD, 0.727% on VSS | sign-off `ir`, run 68 |
+| Power | none set | 55.15 mW on the workload at typical | sign-off `power`, run 68 |
 | Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
-| Scan shift through every chain | 16 chains | 16 chains of 403 to 404 flops, all 6,463 scan flops on them; the 4 LOG_SITE_OFF registers stay off them, held at 0 in test mode | `make check-scan-flush`, run 61 |
-| Spare cells | every row site within 250 um of an island | 38 islands of 684 spare and tie cells (1.86% of 36,764), every site within 246.9 um | `make check-spares`, run 61 |
-| Metal fill in the timing | every limit holds, at slow | **missed**: clk_core skew 0.623 ns at slow with the fill extracted (0.537 ns without); lane spread 0.756 ns and window -0.434 ns hold | `make fill-timing`, run 61 |
+| Scan shift through every chain | 16 chains | 16 chains of up to 404 flops, all 6,463 scan flops on them; the 4 LOG_SITE_OFF registers stay off them, held at 0 in test mode | `make check-scan-flush`, run 69 |
+| Spare cells | every row site within 250 um of an island | 38 islands of 684 spare and tie cells (1.92% of 35,645), every site within 246.9 um | `make check-spares`, run 69 |
+| Metal fill in the timing | every limit holds, at slow | holds: +8.0% net capacitance; setup +0.047 ns, hold +0.183 ns; clk_core skew 0.573 ns, lane spread 0.735 ns, window -0.446 ns | `make fill-timing`, run 69 |
 
 ### Deep-log part (release 2.1)
 
-Figures come from run 64, the own checks on run 58's layout with the parasitics of run 60.
-Run 60, the whole sign-off run with `--record` at commit ecb5763, was stopped after 82 minutes,
-while its DRC decks ran, to give the machine to the grade's release run. It had passed lock,
-design, size, structure, crossings, placement, antenna, equiv, rtl, parasitics, electrical,
-slack (36 of 36 items) and corners, and wrote no figures. The deep-log part of release 2.1 is
-therefore not signed off.
+Figures come from run 68, the whole sign-off run with `--record` on run 66's layout (SIGNOFF
+PASS, 30 checks, at commit c097a6d), and from run 69, the own checks on the same layout with
+run 68's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | LOG_LEVEL reads 4,096, the 4,099th step is the first lost | bench `burst` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.72 at slow (9.114 ns of layout delay), 3.917 ns of layout delay at fast | `make check-latency`, run 64 |
-| Bench, mutants, coverage | all runs pass; 85% of 30, 70% of 20; 90% | 12 of 12 runs and the six conformance runs in the simulator; sign-off's bench, mutants and coverage did not end in run 60 | sign-off `bench`, `gatesim`, `mutants`, `coverage`, run 60 |
-| Size | about 30,000 cells (estimate) | 25,061 in the synthesis log, 36,725 placed standard cells; sign-off `size` passed in run 60 | synthesis, `make check-spares`, run 64 |
-| Utilization | 53% | 53.2% at placement | `make check-floorplan`, run 64 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met in run 60 (sign-off `slack`, 36 of 36 items); on its parasitics with the fill extracted, setup +0.066 ns and hold +0.178 ns at slow, hold +0.038 ns at fast | sign-off `slack`, run 60; `make fill-timing`, run 64 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.426 ns at slow, -0.454 ns at fast | `make check-output-skew`, run 64 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.389 ns at slow, 28.741 ns at fast | `make deep-check-spi-miso`, run 64 |
-| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.49 to 2.99 ns, 0.501 ns at slow; 1.11 to 1.28 ns, 0.176 ns at fast | `make check-clock-tree`, run 64 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.73 ns, 0.119 ns at slow | `make check-clock-tree`, run 64 |
-| Lane spread per lane | 0.8 ns | 0.743 ns at slow (rx1), 0.275 ns at fast | `make check-lane-spread`, run 64 |
-| Routing, DRC, LVS | no marker, match | not judged: run 60 stopped in its DRC decks; 0 router markers at the route stage (run 58) | sign-off `routing`, `antenna`, `drc`, `lvs`, run 60 |
-| Signal layers | Metal1 to Metal5 | 582,429 shapes of 36,616 signal nets | `make check-signal-layers`, run 64 |
-| Static IR drop | 3% | workload not judged (run 60 stopped); all-fail burst: 1.936% on VDD, 2.847% on VSS | sign-off `ir`, run 60; `make check-ir-burst`, run 64 |
-| Power | none set | not judged (run 60 stopped) | sign-off `power`, run 60 |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.74 at slow (9.287 ns of layout delay), 10.13 at fast (3.979 ns) | `make check-latency`, run 69 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eight conformance runs in the simulator | sign-off `bench`, `gatesim`, run 68 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`), and 34 (a delay register's read) is caught by `delay_readback`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 68 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off `coverage`, run 68 |
+| Size | about 30,000 cells (estimate) | 25,120 synthesized (sign-off's count), 36,541 placed standard cells | sign-off `size`, `make check-spares` |
+| Utilization | 53% | 53.2% at placement | `make check-floorplan`, run 69 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.064 ns at slow (`spi_mosi` into its synchronizer), output window +0.283 ns; hold +0.012 ns at fast (log write data into a bank); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 68 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.418 ns at slow, -0.450 ns at fast | `make check-output-skew`, run 69 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.631 ns at slow, 28.799 ns at fast | `make deep-check-spi-miso`, run 69 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.54 to 3.08 ns, 0.538 ns at slow; 1.10 to 1.28 ns, 0.184 ns at fast | `make check-clock-tree`, run 69 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.72 ns, 0.125 ns at slow | `make check-clock-tree`, run 69 |
+| Lane spread per lane | 0.8 ns | 0.726 ns at slow (rx1), 0.270 ns at fast | `make check-lane-spread`, run 69 |
+| Routing, DRC, LVS | no marker, match | 0 router markers, 0 antenna violations; 0 markers of 863 rules with density (1,295 `Pad.fR` in the pad cells not counted); 232,727 instances, 37,254 nets and 67 ports compared | sign-off `routing`, `antenna`, `drc`, `lvs`, run 68 |
+| Signal layers | Metal1 to Metal5 | 578,323 shapes of 36,435 signal nets | `make check-signal-layers`, run 69 |
+| Static IR drop | 3% | workload: 0.733% on VDD, 0.637% on VSS; all-fail burst: 1.657% on VDD, 2.463% on VSS | sign-off `ir`, run 68; `make check-ir-burst`, run 69 |
+| Power | none set | 55.53 mW on the workload at typical | sign-off `power`, run 68 |
 | Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals` |
-| Scan shift through every chain | 16 chains, every register | 16 chains of up to 415 flops, all 6,625 flops on them | `make check-scan-flush`, run 64 |
-| Spare cells | every row site within 250 um of an island | 47 islands of 846 spare and tie cells, every site within 245.4 um | `make check-spares`, run 64 |
-| Metal fill in the timing | every limit holds, at slow and fast | holds: +9.5% net capacitance; setup +0.066 ns, hold +0.178 ns at slow; hold +0.038 ns at fast; clk_core skew 0.510 ns, spread 0.759 ns, window -0.430 ns at slow | `make fill-timing`, run 64 |
+| Scan shift through every chain | 16 chains, every register | 16 chains of up to 415 flops, all 6,625 flops on them | `make check-scan-flush`, run 69 |
+| Spare cells | every row site within 250 um of an island | 47 islands of 846 spare and tie cells, every site within 245.4 um | `make check-spares`, run 69 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds: +9.6% net capacitance; setup +0.065 ns, hold +0.112 ns at slow; hold +0.025 ns at fast; clk_core skew 0.572 ns, spread 0.745 ns, window -0.423 ns at slow | `make fill-timing`, run 69 |
 
 ### 125 MHz grade (release 3.0)
 
-Figures come from run 59's whole sign-off run of the grade with `--record` on run 58's layout
-(SIGNOFF PASS, 30 checks, at commit 8a013e9), and from run 62, the own checks on the same
-layout in func and again in fast. Both functional modes are given where they differ.
+The grade's new layout (runs 70 and 71) has no whole sign-off run yet, so release 3.0 is not
+signed off on it. Figures come from run 71's early sign-off run (`--only` parasitics, corners,
+slack, clocks, electrical: PARTIAL, every item passed) and from run 72, the own checks on the
+same layout with those parasitics, in func and again in fast. Sign-off's function checks
+(bench, coverage, mutants) run on the grade's source copy in CI; DRC, LVS, IR drop and power
+have not run on this layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 at 8.0 ns and at 8.696 ns | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 (full log of 4,096 records in 524 us at 125 MHz) | bench `workload`, `hold +then=skid` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | 4,098 under both settings, the 4,099th lost | bench `hold +then=skid`, `burst` |
-| Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal`, run 62 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the six conformance runs at 8.0 and 8.696 ns in the simulator | sign-off `bench`, `gatesim`, run 62 |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 20 of 20; survivors 3 and 18 are proven equivalent (`make formal`), 29 (lane 2's pause hold) is caught by `common_pause` outside sign-off's bench, and 28 (lane 2's depth term in lane_step's ready condition) is open | sign-off `mutants`, run 59 |
-| Site-flag latency | 12 core cycles at each corner | func 10.70 at slow; fast 10.61 at slow | `make fast-checks`, run 62 |
-| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.065 ns at slow (`spi_cs_n` into its synchronizer under the 1.5 ns input bound), output window +0.278 ns (func) and +0.320 ns (fast); hold +0.075 ns at fast (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 59 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.396 ns at slow, -0.449 ns at fast (both modes) | `make check-output-skew`, run 62 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | func 32.297 ns at slow, 28.737 ns at fast; fast 30.209 and 26.649 ns | `make fast-check-spi-miso`, run 62 |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.84 to 3.32 ns, 0.479 ns at slow; 1.21 to 1.37 ns, 0.160 ns at fast | `make check-clock-tree`, run 62 |
-| Lane spread per lane | 0.8 ns | 0.705 ns at slow (rx1), 0.268 ns at fast | `make check-lane-spread`, run 62 |
-| Static IR drop | 3% | workload at 125 MHz: 0.968% VDD, 0.933% VSS; all-fail burst at 125 MHz: 1.945% VDD, 2.592% VSS | sign-off `ir`, run 59; `make check-ir-burst`, run 62 |
-| Power | none set | 58.79 mW on the workload at typical, fast mode | sign-off `power`, run 59 |
-| DRC, LVS | no marker, match | 0 markers of 863 rules with density (1,377 `Pad.fR` in the pad cells not counted); 233,879 instances, 37,125 nets and 67 ports compared | sign-off `drc`, `lvs`, run 59 |
-| Size, utilization | about 30,000 cells; 53% | 25,189 synthesized (sign-off's count), 36,413 placed standard cells; 53.2% at placement | sign-off `size`, run 58 |
-| Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals`, run 59 |
-| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains of up to 415 flops, all 6,628 flops; 47 islands, every site within 245.4 um; 579,025 shapes of 36,306 nets on Metal1 to Metal5; no TM2.bR fault | run 62 |
-| Metal fill in the timing | every limit holds, at slow and fast | holds in both modes: setup +0.066 ns and hold +0.144 ns at slow, hold +0.079 ns at fast, clk_core skew 0.528 ns, lane spread 0.729 ns, window -0.400 ns at slow with the fill (+9.6% net capacitance) | `make fill-timing`, runs 62, 62b |
+| Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal`, run 72 |
+| Bench | all runs pass | 12 of 12; the eight conformance runs at 8.0 and 8.696 ns in the simulator | `make fast-sim`, `fast-sim-115` |
+| Site-flag latency | 12 core cycles at each corner | func 10.64 at slow, 10.09 at fast; fast mode 10.55 at slow, 9.94 at fast | `make fast-checks`, run 72 |
+| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.064 ns at slow (`spi_mosi` into its synchronizer), output window +0.274 ns (func) and +0.316 ns (fast); hold +0.017 ns at fast and +0.032 ns at slow (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 71 (early) |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.397 ns at slow, -0.452 ns at fast (both modes) | `make check-output-skew`, run 72 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | func 32.355 ns at slow, 28.682 ns at fast; fast 30.267 and 26.594 ns | `make fast-check-spi-miso`, run 72 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.52 to 2.86 ns, 0.342 ns at slow; 1.08 to 1.24 ns, 0.151 ns at fast | `make check-clock-tree`, run 72 |
+| Lane spread per lane | 0.8 ns | 0.729 ns at slow (rx1), 0.272 ns at fast | `make check-lane-spread`, run 72 |
+| Static IR drop | 3% | all-fail burst at 125 MHz: 1.681% VDD, 2.166% VSS; the workload's not run on this layout | `make check-ir-burst`, run 72 |
+| Routing | no marker | 0 router markers, 0 antenna violations at the route and ECO stages | runs 70, 71 |
+| Size, utilization | about 30,000 cells; 53% | 35,870 placed standard cells; 53.2% at placement | `make check-spares`, `check-floorplan`, run 72 |
+| Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | outline |
+| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains of up to 415 flops, all 6,628 flops; 47 islands, every site within 245.4 um; 566,043 shapes of 35,764 nets on Metal1 to Metal5; no TM2.bR fault | run 72 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds in both modes: setup +0.007 ns (fast mode) and hold +0.069 ns at slow, hold +0.031 ns at fast, clk_core skew 0.349 ns, lane spread 0.739 ns, window -0.408 ns at slow with the fill (+10.0% net capacitance) | `make fill-timing`, run 72 |
 
 ## Releases 1.3, 2.1 and 3.0 (in progress)
 
-Six behaviours of the RTL that every part shares broke rules of the interface document on
+Seven behaviours of the RTL that every part shares broke rules of the interface document on
 legal input, and the constraints let `spi_miso` change later than the interface's 35 ns after
-a `spi_sclk` fall. Review findings T1 to T7 in doc/design_review.rst give each case, and
-[runs/mends.rst](runs/mends.rst) the runs. The mends are in rtl/, so each part takes them:
+a `spi_sclk` fall. Review findings T1 to T8 in doc/design_review.rst give each case, and
+[runs/mends.rst](runs/mends.rst) and [runs/common_pause.rst](runs/common_pause.rst) the runs.
+The mends are in rtl/, so each part takes them:
 
 - T1: a site result takes its failing pins under the mask that raised its flag (site_reduce
   carries each site's masked pins from P2 to P3, 192 flops).
@@ -150,21 +154,32 @@ a `spi_sclk` fall. Review findings T1 to T7 in doc/design_review.rst give each c
 - T4: `log_empty` stays 0 while the drain holds a record (log_drain and log_writer).
 - T5: an overflow-flag clear in the cycle of the step that first finds the log full arms
   record bit 123 (log_writer).
-- T6: a pause of all four lane clocks together leaves `lane_slipped` clear (lane_step holds a
-  lane's slip monitor while it and the sequencer lane stay empty together; the interface's
-  Slip detection section gives the rule).
+- T6 and T8: a pause of all four lane clocks together, starting at any instant, leaves
+  `lane_slipped` clear. lane_step holds a lane's slip monitor, window position and sum, while
+  no step is popped and the lane and the sequencer lane each hold one entry or none; the
+  interface's Slip detection section gives the rule and its limit.
 - T7: the output budget of `spi_miso` is 35 ns less three core periods from the `clk_core`
   pin, and the SPI inputs are bounded at 1.5 ns (plan, Budgets). `make check-spi-miso` and
   its deep-log and grade forms measure the time on each routed layout.
 
 No register, pin or record field changes, so the ID versions stay. Each mend has a
 conformance run in bench/ (`site_mask_pins`, `clear_traffic`, `hold_join`, `log_empty`,
-`overflow_mark`, `common_pause`) that failed before it and passes after it on every part, and
-`make conformance-faults` shows each run failing again with its fault put back. A seventh run,
-`drop_depth`, checks the step in the drop cycle of a stopped lane and catches a mutant of the
-step's ready term that no other run did. The standard
-part's RTL and model now carry release 1.2's LOG_SITE_OFF, so all three parts are laid out
-anew from their own sources with the new constraints (run 58), once each.
+`overflow_mark`, `common_pause`, `split_pause`) that failed before it and passes after it on
+every part, and `make conformance-faults` shows each run failing again with its fault put
+back. Two further runs catch mutants that sign-off's 12-run bench let survive: `drop_depth`
+checks the step in the drop cycle of a stopped lane (the step's ready term), and
+`delay_readback` writes each delay register and reads every one back (the delay read mux).
+
+The layouts of this round (runs 66 to 71) take three changes of the flow:
+
+- After the clock tree is built, a tree buffer whose stage lies more than 0.08 ns over the
+  tree's median gets the next drive up (T9: the standard part's clk_core skew with the metal
+  fill, 0.623 ns on run 58's layout).
+- The ECO stage puts a delay cell in front of each pin that ECO_HOLD_PINS names: pins that
+  sign-off's extraction read short of hold where the flow's estimate had met it (one bank
+  data pin on the standard part and one on the grade).
+- The grade fences its divider register and clock mux below the clk_out pad, so that the
+  clk_div tree does not cross a bank.
 
 Release 3.0 is the 125 MHz grade of the deep-log part: the same log, record, pins and outline,
 with one drain port setting, LOG_SKID in register LOG_PORT (0x07), under which `log_hold` is
@@ -178,38 +193,45 @@ writes the views, model comparison and reports in func and again in fast.
 
 Status:
 
-- Standard part, release 1.3: signed off. Run 59's whole sign-off run ended SIGNOFF PASS with
-  30 checks on run 58's layout. Every own check passes on it but one: with the metal fill
-  extracted as grounded metal, clk_core's skew at slow is 0.623 ns, over the 0.6 ns limit
-  (0.537 ns without the fill, which sign-off reads; see runs/mends.rst). No `--release` run
-  has run, so no tag is set.
-- 125 MHz grade, release 3.0: signed off. Run 59's whole sign-off run ended SIGNOFF PASS with
-  30 checks, and every own check passes in func and in fast (runs 62 and 62b). Its `--release` run (run 63, beside CI and
-  the own checks) had not ended when this session closed, so no tag `v3.0` is set. Its hand-off
-  views, model comparison and skew and latency reports pass in func and in fast (run 65).
-- Deep-log part, release 2.1: not signed off. Its own checks all pass on run 58's layout
-  (run 64), but run 60, its whole sign-off run, was stopped in its DRC decks after passing
-  13 checks (slack among them), so that the grade's release run and CI had the machine before
-  the end of the session. No tag is set.
+- Standard part, release 1.3: signed off. Run 68's whole sign-off run ended SIGNOFF PASS with
+  30 checks on the layout of runs 66 and 67, and every own check, bad input and proof passes
+  on it (run 69), the metal fill's timing among them (clk_core skew 0.573 ns at slow with the
+  fill). No `--release` run has run, so no tag is set.
+- Deep-log part, release 2.1: signed off. Run 68's whole sign-off run ended SIGNOFF PASS with
+  30 checks on run 66's layout, beside the standard part's, and every own check passes on it
+  (run 69). No `--release` run has run, so no tag is set.
+- 125 MHz grade, release 3.0: not signed off. Its new layout (runs 70 and 71) passes the early
+  sign-off run (slack in every mode and corner, clocks, electrical) and every own check in func
+  and in fast (run 72). Its whole sign-off run, about three hours, has not run: it could not
+  share the machine's memory with the other two parts' runs, and started after them it would
+  not have ended before these records. Run 59's SIGNOFF PASS was on run 58's layout, before the
+  slip monitor's second mend.
 
 Open:
 
-- The deep-log part's whole sign-off run, and the `--release` runs of the standard and
-  deep-log parts; `make signoff` over the three parts from a clean checkout has not run.
-- The standard part's clk_core skew with the fill (above). A stronger buffer above the late
-  leaves left the hold of the banks' write data at -0.047 ns at fast in a timer session, so
-  the change waits for a layout run that rebalances the tree.
-- Sign-off's mutant runs count survivors that only conformance runs catch (29 of both samples,
-  28 of the grade's), since sign-off's bench takes 12 runs; `make conformance-faults` shows
-  each caught. The coverage of branches misses the clear branch of pin_locate for the same
-  reason (99.5%).
-- The slip monitor's hold starts after three empty cycles, so about twenty short common pauses
+- The grade's whole sign-off run on its new layout, and its hand-off views (`make
+  fast-handoff`) on it.
+- The `--release` runs of the three parts, and `make signoff` over the three parts from a clean
+  checkout (about six and a half hours by the times above), have not run.
+- The standard part's clk_core skew is 0.587 ns at slow on sign-off's parasitics, 13 ps inside
+  the 0.6 ns limit; the latest sinks are bank 1's read data registers.
+- Hold into the banks' data pins is the thinnest margin at fast on every part (+0.012 ns on the
+  deep-log part), and the route stage's estimate does not see it: each part's ECO stage names
+  the pins that sign-off's extraction read short (flow/eco_hold.tcl).
+- Sign-off's mutant runs count survivors that only conformance runs catch, since sign-off's
+  bench takes 12 runs (34 of the deep-log part's sample, caught by `delay_readback`); `make
+  conformance-faults` shows each caught. The coverage of branches misses pin_locate's clear
+  branch and the slip monitor's held cycle for the same reason (99.1% and 99.5%).
+- The slip monitor's hold starts after three quiet cycles, so ten or more common pauses
   within one window could still set `lane_slipped` (the interface's Slip detection limits).
-- The SPI inputs' 1.5 ns bound is the thinnest setup margin of every part (+0.063 ns).
+- The SPI inputs' 1.5 ns bound is the thinnest setup margin of every part (+0.064 ns).
 - The grade's `log_hold` paths were timed on run 54's layout (+0.531 ns into `port_skid`) and
-  not again; the deep-log part's all-fail burst drop is 2.847% of 3% on VSS.
+  not again.
 - The bench's S2 assertion follows the setting in use as the bench's own record, checked
   against every LOG_PORT read; the proof `skid_case` covers the register itself.
+- Written at once after `power_up`, with no session started, a delay register read 0 where
+  the bench's model expected the written word; whether the bench's first frame keeps the
+  interface's 100 ns of `spi_cs_n` high after `rst_n` was not looked into.
 
 ## Release 2.0.1
 
@@ -500,7 +522,7 @@ Known weaknesses:
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants) of the three parts side by side, on
 their source copies. Then, for the standard part: its bench runs in the simulator, with
-release 1.2's LOG_SITE_OFF runs and the seven conformance runs, the conformance runs' bad
+release 1.2's LOG_SITE_OFF runs and the eight conformance runs, the conformance runs' bad
 inputs (`make conformance-faults`), the proofs and their bad inputs, the flow through
 placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
 or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off
@@ -548,11 +570,13 @@ sign-off run, the floorplan and spare checks and the burst IR drop at placement
 
 `make signoff` lays out the three parts side by side, signs off the standard part and the
 deep-log part side by side, then the grade beside the earlier parts' own checks, and last the
-grade's own checks. A sign-off run peaks in its DRC decks: run 59 put the standard part and
-the grade side by side and the machine peaked at 43.2 GiB of its 47 GiB, and run 48 measured
-22.5 GiB for the deep-log part alone. The standard and deep-log parts together come to about
-41 GiB. A `--release` run must run alone or beside one other run, and no run may be started
-beside a sign-off run that rebuilds the source copy the run reads (`make eco-source`,
+grade's own checks. A sign-off run peaks in its DRC decks: run 68 put the standard and
+deep-log parts side by side, with their own checks beside them, and the machine peaked at
+41.6 GiB of its 47 GiB (135 and 162 minutes); run 59 put the standard part and the grade side
+by side and peaked at 43.2 GiB (the grade's run took 171 minutes). The own checks take 46, 76
+and 97 minutes at two threads, so the whole schedule takes about six and a half hours. A
+`--release` run must run alone or beside one other run, and no run may be started beside a
+sign-off run that rebuilds the source copy the run reads (`make eco-source`,
 `deep-source`, `fast-source` rewrite their copies when eco/, deep/, fast/ or bench/ change).
 This schedule has not run whole.
 
