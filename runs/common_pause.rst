@@ -264,10 +264,26 @@ The grade's whole sign-off run did not run. Beside the two runs of run 68 it wou
 about 25 GiB more than the machine's 47 GiB at their peak, and started after them it would
 have ended about three hours later, after these records.
 
+Hand-off (run 73)
+-----------------
+
+The views, the model comparison (28 lane pins within 50 ps and the log outputs within 10 ps
+of flat timing at slow, typical and fast), the reports, the pad order and the cell classes
+pass for the standard and deep-log parts on run 68's parasitics, and for the grade in func and
+in fast on run 71's early parasitics. The cell-class table first failed on the standard part
+and the grade, since it had no class for the ECO stage's delay cell; it now has one.
+
 Not run
 -------
 
-* The grade's whole sign-off run and its hand-off views on the new layout.
+* The grade's whole sign-off run on the new layout.
 * The ``--release`` runs of the three parts, and ``make signoff`` from a clean checkout.
 * A probe of lane phases beyond one period of lead or lag between a compare lane and
   ``clk_seq``; the joins that the bench makes never give them.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of commit f499a0a ended with ``ci: every step
+passed or is listed in signoff/pending`` after 50 minutes, beside the hand-off run. The later
+commits change records, pictures, the README and the cell-class table, which CI does not run.

@@ -551,3 +551,12 @@ compares them.
      - n/a
      - n/a
      - `common pauses <common_pause.rst>`_
+   * - three parts, hand-off views, model comparison, reports, pad order and cell classes (run 73)
+     - pass, once the cell-class table took the ECO stage's delay cell
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `common pauses <common_pause.rst>`_

@@ -209,8 +209,9 @@ Status:
 
 Open:
 
-- The grade's whole sign-off run on its new layout, and its hand-off views (`make
-  fast-handoff`) on it.
+- The grade's whole sign-off run on its new layout. Its hand-off views, model comparison and
+  reports pass in func and in fast on the early run's parasitics (run 73), as do the standard
+  and deep-log parts' on run 68's.
 - The `--release` runs of the three parts, and `make signoff` over the three parts from a clean
   checkout (about six and a half hours by the times above), have not run.
 - The standard part's clk_core skew is 0.587 ns at slow on sign-off's parasitics, 13 ps inside
