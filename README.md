@@ -55,7 +55,7 @@ later commits), and from run 69, the own checks on the same layout with run 68's
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
 | Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.68 at slow, 10.09 at fast (9.63 in the RTL plus 9.147 and 3.964 ns of layout delay) | `make check-latency`, run 69 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eight conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the nine conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`) | sign-off `mutants`, run 68 |
 | Coverage | 90% lines and branches | 100% lines, 99.1% branches (the clear branch of pin_locate and the slip monitor's held cycle, which only conformance runs reach) | sign-off `coverage`, run 68 |
 | Size | about 30,000 cells (estimate) | 23,778 synthesized (sign-off's count); 35,645 placed standard cells | sign-off `size`, `make check-spares` |
@@ -89,7 +89,7 @@ run 68's parasitics.
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | LOG_LEVEL reads 4,096, the 4,099th step is the first lost | bench `burst` |
 | Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.74 at slow (9.287 ns of layout delay), 10.13 at fast (3.979 ns) | `make check-latency`, run 69 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eight conformance runs in the simulator | sign-off `bench`, `gatesim`, run 68 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the nine conformance runs in the simulator | sign-off `bench`, `gatesim`, run 68 |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`), and 34 (a delay register's read) is caught by `delay_readback`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 68 |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off `coverage`, run 68 |
 | Size | about 30,000 cells (estimate) | 25,120 synthesized (sign-off's count), 36,541 placed standard cells | sign-off `size`, `make check-spares` |
@@ -124,7 +124,7 @@ have not run on this layout.
 | Drain throughput | 16 core cycles per record | 16.000 (full log of 4,096 records in 524 us at 125 MHz) | bench `workload`, `hold +then=skid` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | 4,098 under both settings, the 4,099th lost | bench `hold +then=skid`, `burst` |
 | Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal`, run 72 |
-| Bench | all runs pass | 12 of 12; the eight conformance runs at 8.0 and 8.696 ns in the simulator | `make fast-sim`, `fast-sim-115` |
+| Bench | all runs pass | 12 of 12; the nine conformance runs at 8.0 and 8.696 ns in the simulator | `make fast-sim`, `fast-sim-115` |
 | Site-flag latency | 12 core cycles at each corner | func 10.64 at slow, 10.09 at fast; fast mode 10.55 at slow, 9.94 at fast | `make fast-checks`, run 72 |
 | Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.064 ns at slow (`spi_mosi` into its synchronizer), output window +0.274 ns (func) and +0.316 ns (fast); hold +0.017 ns at fast and +0.032 ns at slow (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 71 (early) |
 | Output window against clk_out | +/-1.0 ns at 10 pF | -0.397 ns at slow, -0.452 ns at fast (both modes) | `make check-output-skew`, run 72 |
@@ -523,7 +523,7 @@ Known weaknesses:
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants) of the three parts side by side, on
 their source copies. Then, for the standard part: its bench runs in the simulator, with
-release 1.2's LOG_SITE_OFF runs and the eight conformance runs, the conformance runs' bad
+release 1.2's LOG_SITE_OFF runs and the nine conformance runs, the conformance runs' bad
 inputs (`make conformance-faults`), the proofs and their bad inputs, the flow through
 placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
 or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off
