@@ -160,11 +160,13 @@ module lane_step (
     // of the lane clocks drifts against clk_core, so single values of d are not compared. From each
     // join the monitor skips 16 cycles, sums d over one window as the reference and then compares the
     // sum of every later window with it. The flag beats a clear in the same cycle.
-    // When every lane clock pauses, no step is popped and each FIFO keeps at most the one entry that
-    // it took last before the stop, so d stands at -1, 0 or +1 for the whole pause, off the mean of
-    // the lane's reference. The monitor of lane n therefore holds, window position and sum alike,
-    // in every cycle in which no step is popped and lane n and the seq lane each hold one entry or
-    // none, once that has lasted for more than PAUSE_CYCLES cycles, which it never does in normal
+    // When every lane clock pauses, no step is popped and no FIFO gains or loses an entry, so d
+    // stands still for the whole pause at a value that depends on where the stop fell and may lie
+    // off the mean of the lane's reference. A lane that joined up to a lane period ahead of the
+    // latest lane keeps its last entry, and one that joined further ahead keeps two. The monitor of
+    // lane n therefore holds, window position and sum alike, in every cycle in which no step is
+    // popped and neither the count of lane n nor that of the seq lane has changed from the cycle
+    // before, once that has lasted for more than PAUSE_CYCLES cycles, which it never does in normal
     // running. A pause of clk_seq alone or of one compare lane fills the other FIFOs, so it is not
     // held.
     localparam int         WINDOW = 128;
@@ -183,7 +185,8 @@ module lane_step (
     logic signed [13:0] window_shift [3];
     logic [2:0]         window_end;
     logic [2:0]         slip;
-    logic [2:0]         quiet;                // no step, lane n and seq lane at most one entry
+    logic [4:0]         last_count [4];       // lane counts of the cycle before
+    logic [2:0]         quiet;                // no step, counts of lane n and seq lane unchanged
     logic [1:0]         quiet_run [3];        // earlier quiet cycles, up to PAUSE_CYCLES
     logic [2:0]         paused;
 
@@ -192,7 +195,7 @@ module lane_step (
             offset[l] = $signed({1'b0, lane_count[l]}) - $signed({1'b0, lane_count[3]});
             window_total[l] = window_sum[l] + 13'(offset[l]);
             window_shift[l] = 14'(window_total[l]) - 14'(reference_sum[l]);
-            quiet[l] = !step && lane_count[l] <= 5'd1 && lane_count[3] <= 5'd1;
+            quiet[l] = !step && lane_count[l] == last_count[l] && lane_count[3] == last_count[3];
             paused[l] = quiet[l] && quiet_run[l] == PAUSE_CYCLES;
             window_end[l] = joined_now[l] && !paused[l] && window_position[l] == 7'(WINDOW - 1);
             slip[l] = window_end[l] && monitor_phase[l] == WATCH
@@ -209,8 +212,14 @@ module lane_step (
                 reference_sum[l] <= '0;
                 quiet_run[l] <= '0;
             end
+            for (int l = 0; l < 4; l++) begin
+                last_count[l] <= '0;
+            end
             lane_slipped <= '0;
         end else begin
+            for (int l = 0; l < 4; l++) begin
+                last_count[l] <= lane_count[l];
+            end
             for (int l = 0; l < 3; l++) begin
                 if (!quiet[l]) begin
                     quiet_run[l] <= '0;
