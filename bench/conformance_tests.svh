@@ -16,6 +16,7 @@
       "hold_join": test_hold_join();
       "common_pause": test_common_pause();
       "split_pause": test_split_pause();
+      "rejoin_pause": test_rejoin_pause();
       "log_empty": test_log_empty();
       "overflow_mark": test_overflow_mark();
       "drop_depth": test_drop_depth();

@@ -262,33 +262,101 @@
     return edge_time(3, -lane_offset[lane]) - edge_time(lane, 0);
   endfunction
 
+  // Steps by which lane l's last beat before the instant t leads clk_seq's last beat before it: a
+  // positive count of beats that wait in lane l's FIFO for clk_seq, or a negative count of beats that
+  // wait in the seq FIFO for lane l.
+  function automatic int beats_ahead(int lane, longint t);
+    return word_at(lane, t) - lane_offset[lane] - word_at(3, t);
+  endfunction
+
+  // Every lane clock stops at pause_at and leaves out the given number of edges. A step that pairs a
+  // beat from before the stop with one from after it takes the older beat's word, and the feed is
+  // told so. It waits where a beat of a compare lane comes after its sequencer word. STATUS is read
+  // 600 core cycles after the restart and must show no slip.
+  task automatic pause_at_instant(string what, longint pause_at, int edges);
+    longint restart_at;
+    int last_word [4];
+    int ahead;
+    int sequencer_word;
+    int hold_step;
+    int hold_lane;
+    int hold_words;
+
+    restart_at = pause_at + longint'(edges) * LANE_PERIOD;
+    for (int l = 0; l < 4; l++) last_word[l] = word_at(l, pause_at);
+    sequencer_word = last_word[3];
+    hold_step = NEVER;
+    hold_lane = 0;
+    hold_words = 0;
+    for (int l = 0; l < 3; l++) begin
+      ahead = beats_ahead(l, pause_at);
+      if (ahead > 0) begin
+        lane_event(l, sequencer_word + edges + 1, LANE_IN, lane_offset[l] - edges);
+        lane_event(l, sequencer_word + edges + 1 + ahead, LANE_IN, lane_offset[l]);
+      end else if (ahead < 0) begin
+        lane_event(l, sequencer_word + ahead + 1, LANE_IN, lane_offset[l] + edges);
+        lane_event(l, sequencer_word + 1, LANE_IN, lane_offset[l]);
+        if (sequencer_word + ahead + 1 < hold_step) begin
+          hold_step = sequencer_word + ahead + 1;
+          hold_lane = l;
+          hold_words = -ahead;
+        end
+      end
+    end
+    if (hold_step != NEVER) feed_limit = hold_step;
+
+    // the pause, checked against the clock pins
+    wait_until(pause_at);
+    for (int l = 0; l < 4; l++) lane_run[l] = 1'b0;
+    for (int l = 0; l < 4; l++)
+      if (clock_rise[l] != edge_time(l, last_word[l]))
+        fail($sformatf("%s: lane %0d last rose at %0t ps, want its edge of word %0d at %0t ps", what, l, clock_rise[l],
+                       last_word[l], edge_time(l, last_word[l])));
+    wait_until(restart_at);
+    for (int l = 0; l < 4; l++) lane_run[l] = 1'b1;
+    wait_until(restart_at + LANE_PERIOD + 1);
+    for (int l = 0; l < 4; l++)
+      if (clock_rise[l] != edge_time(l, last_word[l] + edges + 1))
+        fail($sformatf("%s: lane %0d rose at %0t ps after the pause, want %0t ps, %0d edges left out", what, l,
+                       clock_rise[l], edge_time(l, last_word[l] + edges + 1), edges));
+    if (hold_step != NEVER) begin
+      wait_until(edge_time(hold_lane, last_word[hold_lane] + edges + hold_words) + LANE_HALF + 1);
+      feed_limit = NEVER;
+    end
+    blackout_to[blackout_to.size() - 1] = restart_at + 50 * core_period;
+    step_of_start = step_of_start + edges;
+
+    wait_until(restart_at + 600 * core_period);
+    check_slipped(3'b000, $sformatf("%s of all lane clocks for %0d edges", what, edges));
+
+    // a flag from one pause must not hide the outcome of the next
+    reg_write(REG_STATUS, 32'h7 << ST_LANE_SLIPPED);
+    wait_words(random_range(0, 200));
+  endtask
+
   // sequencer_first 0 is placement A, where lane 1's beat waits for clk_seq's, and 1 is placement B,
   // where clk_seq's beat waits for those of lanes 0 and 2.
   task automatic split_pause(bit sequencer_first, int edges);
     string placement;
     longint pause_at;
-    longint restart_at;
     longint first_edge;
     longint paired_edge;
     int last_word [4];
     int ahead [3];
     int want [3];
     int sequencer_word;
-    int hold_step;
-    int hold_lane;
 
     placement = sequencer_first ? "B" : "A";
     blackout_from.push_back(now_ps());
     blackout_to.push_back(FOREVER);
     if (sequencer_first) pause_at = edge_time(3, step_now() + 10) + SPLIT_SEQUENCER_LEAD;
     else pause_at = edge_time(1, word_at(1, now_ps()) + 10) + SPLIT_LANE_LEAD;
-    restart_at = pause_at + longint'(edges) * LANE_PERIOD;
 
     // lockstep pairs at the stop
     for (int l = 0; l < 4; l++) last_word[l] = word_at(l, pause_at);
     sequencer_word = last_word[3];
     for (int l = 0; l < 3; l++) begin
-      ahead[l] = last_word[l] - lane_offset[l] - sequencer_word;
+      ahead[l] = beats_ahead(l, pause_at);
       want[l] = (sequencer_first && l != 1) ? -1 : (!sequencer_first && l == 1) ? 1 : 0;
       if (ahead[l] != want[l])
         fail($sformatf("split pause %s: lane %0d's last beat before the stop is %0d steps ahead of clk_seq's, want %0d",
@@ -321,50 +389,7 @@
       note($sformatf("split pause %s: lane 1's FIFO keeps the beat written at its edge of word %0d, and the seq FIFO has none",
                      placement, last_word[1]));
     end
-
-    // the straddling step
-    hold_step = NEVER;
-    hold_lane = 0;
-    for (int l = 0; l < 3; l++) begin
-      if (ahead[l] > 0) begin
-        lane_event(l, sequencer_word + edges + 1, LANE_IN, lane_offset[l] - edges);
-        lane_event(l, sequencer_word + edges + 2, LANE_IN, lane_offset[l]);
-      end else if (ahead[l] < 0) begin
-        lane_event(l, sequencer_word, LANE_IN, lane_offset[l] + edges);
-        lane_event(l, sequencer_word + 1, LANE_IN, lane_offset[l]);
-        hold_step = sequencer_word;
-        hold_lane = l;
-      end
-    end
-    if (hold_step != NEVER) feed_limit = hold_step;
-
-    // the pause, checked against the clock pins
-    wait_until(pause_at);
-    for (int l = 0; l < 4; l++) lane_run[l] = 1'b0;
-    for (int l = 0; l < 4; l++)
-      if (clock_rise[l] != edge_time(l, last_word[l]))
-        fail($sformatf("split pause %s: lane %0d last rose at %0t ps, want its edge of word %0d at %0t ps", placement,
-                       l, clock_rise[l], last_word[l], edge_time(l, last_word[l])));
-    wait_until(restart_at);
-    for (int l = 0; l < 4; l++) lane_run[l] = 1'b1;
-    wait_until(restart_at + LANE_PERIOD + 1);
-    for (int l = 0; l < 4; l++)
-      if (clock_rise[l] != edge_time(l, last_word[l] + edges + 1))
-        fail($sformatf("split pause %s: lane %0d rose at %0t ps after the pause, want %0t ps, %0d edges left out",
-                       placement, l, clock_rise[l], edge_time(l, last_word[l] + edges + 1), edges));
-    if (hold_step != NEVER) begin
-      wait_until(edge_time(hold_lane, last_word[hold_lane] + edges + 1) + LANE_HALF + 1);
-      feed_limit = NEVER;
-    end
-    blackout_to[blackout_to.size() - 1] = restart_at + 50 * core_period;
-    step_of_start = step_of_start + edges;
-
-    wait_until(restart_at + 600 * core_period);
-    check_slipped(3'b000, $sformatf("split pause %s of all lane clocks for %0d edges", placement, edges));
-
-    // a flag from one pause must not hide the outcome of the next
-    reg_write(REG_STATUS, 32'h7 << ST_LANE_SLIPPED);
-    wait_words(random_range(0, 200));
+    pause_at_instant($sformatf("split pause %s", placement), pause_at, edges);
   endtask
 
   task automatic test_split_pause();
@@ -388,5 +413,81 @@
     split_pause(1'b1, 300);
     split_pause(1'b0, 400);
     split_pause(1'b1, 500);
+    finish_run();
+  endtask
+
+  // PAUSE AFTER A REJOIN
+  // A lane takes at its join the newest entry that it held one core cycle before the step, so a lane
+  // that rises shortly before clk_seq can pair with the clk_seq beat after the next one, more than a
+  // lane period later. Such a lane holds two entries from its edge until the next clk_seq edge, and
+  // every lane clock stops at one instant in that interval. The three compare lanes rise 2, 3 and 4 ns
+  // before clk_seq and are reset and rejoin until one pairs that way.
+  localparam int REJOIN_TRIES = 12;
+  localparam longint REJOIN_STOP_DELAY = 500;        // the far lane's edge to the stop
+  localparam longint REJOIN_EDGE_GAP = 400;          // no clock edge this close to the stop
+
+  task automatic rejoin_pause(int lane, int edges);
+    longint pause_at;
+    longint lane_edge;
+    longint sequencer_edge;
+    int ahead;
+    int waiting;
+
+    blackout_from.push_back(now_ps());
+    blackout_to.push_back(FOREVER);
+    lane_edge = edge_time(lane, word_at(lane, now_ps()) + 10);
+    sequencer_edge = edge_time(3, word_at(3, lane_edge) + 1);
+    pause_at = lane_edge + REJOIN_STOP_DELAY;
+    note($sformatf("rejoin pause, %0d edges: lanes rise %0d, %0d and %0d ps before the clk_seq edges that they pair with",
+                   edges, pair_lead(0), pair_lead(1), pair_lead(2)));
+    note($sformatf("rejoin pause: stop at %0t ps, %0d ps after lane %0d's edge of word %0d and %0d ps before clk_seq's next edge",
+                   pause_at, pause_at - lane_edge, lane, word_at(lane, lane_edge), sequencer_edge - pause_at));
+    // the beats that wait for clk_seq, from the word offsets and again from the edge times
+    for (int l = 0; l < 4; l++)
+      for (int k = -1; k <= 1; k++)
+        if (edge_time(l, word_at(l, pause_at) + k) > pause_at - REJOIN_EDGE_GAP
+            && edge_time(l, word_at(l, pause_at) + k) < pause_at + REJOIN_EDGE_GAP)
+          fail($sformatf("rejoin pause: lane %0d has an edge within %0d ps of the stop", l, REJOIN_EDGE_GAP));
+    for (int l = 0; l < 3; l++) begin
+      ahead = beats_ahead(l, pause_at);
+      waiting = 0;
+      for (longint rise = edge_time(l, word_at(l, pause_at)); rise + pair_lead(l) > pause_at; rise -= LANE_PERIOD)
+        waiting++;
+      note($sformatf("rejoin pause: lane %0d's FIFO keeps %0d beats for clk_seq", l, ahead));
+      if (ahead != waiting)
+        fail($sformatf("rejoin pause: lane %0d keeps %0d beats at the stop, but %0d of its edges pair after it", l,
+                       ahead, waiting));
+    end
+    if (beats_ahead(lane, pause_at) != 2)
+      fail($sformatf("rejoin pause: lane %0d keeps %0d beats at the stop, want 2", lane, beats_ahead(lane, pause_at)));
+    pause_at_instant("rejoin pause", pause_at, edges);
+  endtask
+
+  task automatic test_rejoin_pause();
+    longint watching;
+    int far;
+    power_up();
+    pause_session(-2000, -3000, -4000);
+
+    far = -1;
+    for (int attempt = 0; attempt < REJOIN_TRIES && far < 0; attempt++) begin
+      wait_words(random_range(0, 50));
+      recalibrate(3'b111);
+      note($sformatf("rejoin %0d: lanes 0, 1 and 2 rise %0d, %0d and %0d ps before the clk_seq edge that they pair with",
+                     attempt, pair_lead(0), pair_lead(1), pair_lead(2)));
+      for (int l = 0; l < 3; l++) if (far < 0 && pair_lead(l) > LANE_PERIOD) far = l;
+    end
+    if (far < 0) fail($sformatf("rejoin_pause: no lane paired more than a lane period ahead in %0d rejoins", REJOIN_TRIES));
+
+    // every monitor has its reference, and nothing is flagged before the pause
+    watching = 0;
+    for (int l = 0; l < 3; l++) if (slip_watching_from[l] > watching) watching = slip_watching_from[l];
+    wait_until(watching);
+    wait_words(100);
+    check_slipped(3'b000, "the rejoin");
+
+    rejoin_pause(far, 300);
+    rejoin_pause(far, 400);
+    rejoin_pause(far, 500);
     finish_run();
   endtask
