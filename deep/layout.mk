@@ -17,13 +17,19 @@ DEEP_CELL_AREA ?= 664718.0
 # the scan chains.
 DEEP_PART_SETTINGS = CLOCK_DIV_MATCHED=1 SCAN_EXCLUDED=
 
+# Sign-off's extraction of run 74's layout: site_fail[3] 0.015 ns short of hold at fast behind a
+# delay cell 1.7 mm away, and bank 3's A_DOUT[26] at 65.2 fF over its 64 fF limit, on a wire
+# routed round the macro to one buffer. Each $$ is read twice on its way to the ECO stage.
+DEEP_ECO_HOLD_PINS = u_core.u_out_stage.site_fail[3]$$$$_DFF_PN0_/D
+DEEP_ECO_LOAD_PINS = rebuffer2285/A
+
 DEEP_LAYOUT_ARGS = LAYOUT_BUILD=$(DEEP_BUILD) DESIGN_DIR=$(DEEP_BUILD) LAYOUT_NETLIST=$(DEEP_LAYOUT_NETLIST) \
     LAYOUT_SDC=constraints/collagen_deep_flow.sdc \
     LAYOUT_SDC_INPUTS="constraints/collagen_deep_flow.sdc constraints/collagen_flow.sdc constraints/collagen_deep_func.sdc" \
     LAYOUT_TIMING_SDC="constraints/collagen_func.sdc constraints/collagen_deep_func.sdc" \
     LOG_SRAM=$(DEEP_LAYOUT_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) \
     $(DEEP_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(DEEP_PART_SETTINGS)" \
-    ECO_HOLD_PINS= \
+    ECO_HOLD_PINS='$(DEEP_ECO_HOLD_PINS)' ECO_LOAD_PINS='$(DEEP_ECO_LOAD_PINS)' \
     SYNTH_DIR=$(DEEP_BUILD)/synth RING_LIBERTY=$(DEEP_BUILD)/lib/sg13g2_io_ring.lib \
     RTL_LIST=$(DEEP_LAYOUT_SOURCE)/rtl/files.f \
     RTL_FILES="$$(sed -e 's://.*$$::' -e 's:\#.*$$::' $(DEEP_LAYOUT_SOURCE)/rtl/files.f 2>/dev/null | \

@@ -27,6 +27,10 @@ FAST_PART_SETTINGS = $(DEEP_PART_SETTINGS) PAD_RING_SUPPLY_PAIRS=1
 # data bit 2 at slow in every mode (-0.027 ns; the next endpoint had +0.017 ns).
 FAST_ECO_HOLD_PINS = u_core.g_bank[0].u_bank.u_high.u_macro/A_DIN[2]
 
+# Run 74's layout: bank 0's read_data[16] drove 303 fF at slow against its 300 fF limit, most
+# of it a 1.1 mm wire to the farthest of its three loads.
+FAST_ECO_LOAD_PINS = _35069_/A1
+
 FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NETLIST=$(FAST_LAYOUT_NETLIST) \
     LAYOUT_SDC=$(FAST_FLOW_SDC) LAYOUT_SDC_INPUTS="$(FAST_FLOW_SDC) constraints/collagen_deep_func.sdc" \
     LAYOUT_TIMING_SDC="$(FAST_MODE_SDC)" \
@@ -37,7 +41,7 @@ FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NE
     ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) $(FAST_PASS_INPUTS) flow/fast_route_gate.tcl" \
     LOG_SRAM=$(FAST_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) \
     $(FAST_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(FAST_PART_SETTINGS)" \
-    ECO_HOLD_PINS="$(FAST_ECO_HOLD_PINS)" \
+    ECO_HOLD_PINS="$(FAST_ECO_HOLD_PINS)" ECO_LOAD_PINS="$(FAST_ECO_LOAD_PINS)" \
     SYNTH_DIR=$(FAST_BUILD)/synth RING_LIBERTY=$(FAST_BUILD)/lib/sg13g2_io_ring.lib \
     RTL_LIST=$(FAST_LAYOUT_SOURCE)/rtl/files.f \
     RTL_FILES="$$(sed -e 's://.*$$::' -e 's:\#.*$$::' $(FAST_LAYOUT_SOURCE)/rtl/files.f 2>/dev/null | \

@@ -20,9 +20,15 @@ foreach name $::env(ECO_HOLD_PINS) {
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set buffer eco_hold_${count}_cell
+
+    # A register kept whole for its pad's timing still takes a delay cell in front of it.
+    set load [[sta::sta_to_db_pin $pin] getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     insert_buffer -buffer_cell $hold_cell -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $buffer -net_name $buffer
+    $load setDoNotTouch $kept
     # The router may append a number to the name it is given.
     set inst [$block findInst $buffer]
     if {$inst eq "NULL"} {
