@@ -21,7 +21,8 @@ as S1 to S5, each fixed in the plan. Six faults of the RTL that every part share
 against the interface document on legal input after releases 1.2 and 2.0.1 and the grade's
 first layout, follow as T1 to T6, and a pin timing of the interface that no check held as T7.
 A common pause that T6's hold still flagged and a clock skew of the standard part's layout that
-only the metal fill showed follow as T8 and T9. Each row names the test or run that covers it.
+only the metal fill showed follow as T8 and T9, and a common pause that T8's hold still flagged
+after a rejoin as T10. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -752,11 +753,10 @@ only the metal fill showed follow as T8 and T9. Each row names the test or run t
        holding that beat, so T6's hold never starts and d stands at +1 or -1
        for the whole pause: 300 skipped edges set ``lane_slipped``.
      - medium
-     - Each monitor holds, window position and sum alike, while no step is
-       popped and its lane and the sequencer lane each hold one entry or
-       none for more than 3 cycles (see the interface's Slip detection
-       section). Slips of ``clk_seq`` and of one compare lane are flagged as
-       before.
+     - Each monitor holds, window position and sum alike, in a common pause
+       that starts at any instant. T8's rule (no step, and its lane and the
+       sequencer lane at one entry or none) missed the case of T10 and was
+       replaced by T10's.
      - bench ``split_pause`` on every part, placements with the compare
        lane's edge first and with the sequencer's first; ``make
        conformance-faults`` (tests/faults/slip_split_pause.patch)
@@ -770,3 +770,18 @@ only the metal fill showed follow as T8 and T9. Each row names the test or run t
        0.08 ns over the tree's median gets the next drive up
        (flow/clock_branches.tcl).
      - ``make fill-timing`` on the standard part's layout of run 66
+   * - T10
+     - A lane that rejoins can pair with a ``clk_seq`` beat more than a lane
+       period later, and then holds two entries from its edge to the next
+       ``clk_seq`` edge. A pause of all four lane clocks that starts there
+       leaves it at two, so T8's hold never starts and d stands at +2 for the
+       whole pause: 300 skipped edges set ``lane_slipped``.
+     - medium
+     - Each monitor holds, window position and sum alike, while no step is
+       popped and neither its lane's count nor the sequencer lane's count
+       has changed from the cycle before, for more than 3 cycles (see the
+       interface's Slip detection section). Slips of ``clk_seq`` and of one
+       compare lane are flagged as before.
+     - bench ``rejoin_pause`` on every part, lanes 2 to 4 ns ahead of
+       ``clk_seq`` rejoined until one pairs more than a lane period ahead;
+       ``make conformance-faults`` (tests/faults/slip_rejoin_pause.patch)

@@ -292,9 +292,9 @@ the first core cycle in which ``lane_joined[n]`` reads 1:
 The threshold stands for a shift of half a vector in the mean of d. Without a
 slip, a window can hold about 128/23, or six, more or fewer samples of the
 rarer value than the reference. In RTL simulation we saw differences of at
-most 7 without a slip, over lanes from -1000 to +1100 ps from ``clk_seq`` and
-``clk_core`` periods from 8.680 to 8.700 ns, and from 123 to 134 after a slip
-of one vector.
+most 9 without a slip, over lane phases 250 ps apart across the whole lane
+period and ``clk_core`` periods from 8.680 to 8.700 ns, and from 123 to 134
+after a slip of one vector.
 
 The monitor runs only while lane n stays joined. When the lane leaves the
 lockstep (dropped, ``lane_reset``, ``lane_enable`` cleared) the monitor stops
@@ -302,16 +302,22 @@ and forgets its reference, and it starts again from cycle 0 at the next join.
 ``rst_n`` stops every monitor.
 
 A pause of all four lane clocks together moves no lane against another. No
-step is popped in it, and each FIFO keeps at most the one entry that it took
-last before the stop, so d stands at -1, 0 or +1 for the whole pause, off the
-reference of most lanes. The monitor of lane n therefore holds in every core
-cycle in which no step is popped and lane n and the sequencer lane each hold
-one entry or none, once that has lasted for more than 3 cycles. In normal
-running it never lasts for more than one cycle (RTL simulation at lane phases
-250 ps apart over the whole lane period, at 8.0 ns and from 8.680 to 8.700 ns).
-A held cycle is not a cycle of the monitor and adds nothing to the window's
-sum, so such a pause sets no bit, and the cycle counts and times in this
-section leave held cycles out.
+step is popped in it and no FIFO gains or loses an entry, so d stands still
+for the whole pause, at a value that depends on the instant of the stop and
+can lie off the mean of the lane's reference. A compare lane keeps the beats
+whose paired ``clk_seq`` beats come after the stop: one at most where it
+joined up to a lane period ahead of ``clk_seq``, and up to two where a later
+join paired it with a ``clk_seq`` beat more than a lane period away (see
+Join). The sequencer lane likewise keeps a beat whose paired compare beat
+comes after the stop. The monitor of lane n holds in
+every core cycle in which no step is popped and neither lane n's count nor
+the sequencer lane's count has changed from the cycle before, once that has
+lasted for more than 3 cycles. In normal running it never lasts for more
+than one cycle (RTL simulation at lane phases 250 ps apart over the whole lane
+period, after joins that paired lanes up to 14 ns ahead of ``clk_seq``, at
+8.0 ns and from 8.680 to 8.700 ns). A held cycle is not a cycle of
+the monitor and adds nothing to the window's sum, so such a pause sets no
+bit, and the cycle counts and times in this section leave held cycles out.
 
 A slip from cycle 144 on is flagged at the end of the window in which it
 shows in the counts, or else at the end of the next window. The bit is
@@ -329,7 +335,8 @@ A pause of ``clk_seq`` alone or of one compare lane fills the other FIFOs, so
 the monitors do not hold in it.
 
 A clock that stops for good, or a pause of ``clk_seq`` that overflows the
-compare FIFOs (12 lane cycles in RTL simulation), ends in drops instead. If
+compare FIFOs (10 to 12 lane cycles in RTL simulation, by the lane phases),
+ends in drops instead. If
 ``clk_seq`` stops, the compare lanes are dropped about 20 core cycles later,
 with ``lane_dropped`` and ``lane_overflow`` set. If a compare lane's clock
 stops, that lane is dropped once another lane holds four entries. In both
