@@ -17,6 +17,7 @@
       "common_pause": test_common_pause();
       "split_pause": test_split_pause();
       "rejoin_pause": test_rejoin_pause();
+      "slip_time": test_slip_time();
       "log_empty": test_log_empty();
       "overflow_mark": test_overflow_mark();
       "drop_depth": test_drop_depth();

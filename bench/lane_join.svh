@@ -491,3 +491,49 @@
     rejoin_pause(far, 500);
     finish_run();
   endtask
+
+  // SLIP FLAG TIME
+  // lane_slipped must be set at most 256 core cycles after a slip from cycle 144 on. Lane 1 rises
+  // 100 ps after clk_seq, so its count and the seq lane's change in the same core cycles, and its
+  // clock leaves out one edge at eight instants spread over a window. STATUS is taken in the core
+  // cycle in which the 8th rising edge of the read's frame is seen, so the frame starts SPI_TAKE
+  // before that cycle. The limit adds the count's synchronizer, the flag and the SPI input's
+  // synchronizer to the bound.
+  localparam int SLIP_TIME_SLIPS = 8;
+  localparam int SLIP_TIME_LIMIT = 256 + 12;
+  localparam longint SPI_TAKE = 15 * SPI_HALF;
+
+  task automatic test_slip_time();
+    logic [31:0] value;
+    longint skipped;
+    int first;
+    int l;
+
+    power_up();
+    pause_session(-3000, 100, 2000);
+    l = 1;
+    for (int slip = 0; slip < SLIP_TIME_SLIPS; slip++) begin
+      wait_words(14 * slip);
+      blackout_from.push_back(now_ps());
+      blackout_to.push_back(FOREVER);
+      first = word_at(l, now_ps()) + 3;
+      lane_event(l, first - lane_offset[l], LANE_IN, lane_offset[l] + 1);
+      lane_offset[l] = lane_offset[l] + 1;
+      skipped = edge_time(l, first);
+      stop_clock(l, first, 1);
+      note_slip(l);
+
+      wait_until(skipped + SLIP_TIME_LIMIT * core_period - SPI_TAKE);
+      reg_peek(REG_STATUS, value);
+      note($sformatf("slip %0d: STATUS %08h taken %0d core cycles after lane 1's left-out edge", slip, value,
+                     SLIP_TIME_LIMIT));
+      if (!value[ST_LANE_SLIPPED + l])
+        fail($sformatf("slip_time: lane_slipped[1] still 0 %0d core cycles after lane 1 left out an edge (slip %0d)",
+                       SLIP_TIME_LIMIT, slip));
+      wait_slip_judged(3'b010);
+      check_slipped(3'b010, "a pause of lane 1's clock for one cycle");
+      recalibrate(3'b010);
+      wait_until(slip_watching_from[l]);
+    end
+    finish_run();
+  endtask

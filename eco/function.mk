@@ -123,5 +123,6 @@ conformance-faults: $(ECO_DESIGN)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/slip_pause_lane2.patch,common_pause,lane_slipped)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/slip_split_pause.patch,split_pause,lane_slipped)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/slip_rejoin_pause.patch,rejoin_pause,lane_slipped)
+	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/slip_hold_in_steps.patch,slip_time,lane_slipped[1] still 0)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/lane2_depth_ignored.patch,drop_depth,want 2 from a join in the step of the drop cycle)
 	@$(call bench_expect_fail,$(ECO_SOURCE_DIR),$(CONFORMANCE_FAULTS_DIR),tests/faults/delay_read_stuck.patch,delay_readback,SPI read of register 13 gave)
