@@ -50,6 +50,7 @@ CLASSES = [
         r"(fanout|load_slew|max_cap)\d+"),
     ("repair", "hold buffers and delay cells (hold*)", {"buffer", "delay"}, r"hold\d+"),
     ("repair", "ECO hold delay cells (eco_hold_*)", {"delay"}, r"eco_hold_\d+_cell"),
+    ("repair", "ECO load buffers (eco_load_*)", {"buffer"}, r"eco_load_\d+_cell"),
     ("repair", "split loads and output feedback (split*, *_feedback*)", {"buffer"}, r"(split\d+|u_pad_\w+_feedback\d*)"),
     ("repair", "antenna diodes", {"antenna"}, ANY),
     ("spares and ties", "spare cells", {"buffer", "mux", "gate", "plain_flop"}, r"spare_\w+"),
