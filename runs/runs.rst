@@ -560,3 +560,57 @@ compares them.
      - n/a
      - n/a
      - `common pauses <common_pause.rst>`_
+   * - three parts after the slip monitor's third mend, laid out side by side (run 74)
+     - to GDS in 15 to 25 minutes; 0 router markers each; the standard part's early sign-off run passes every item, the deep-log part's misses one hold endpoint and one macro pin's capacitance, the grade's one register's capacitance
+     - +0.022, +0.030, +0.070 (route stage, estimated)
+     - 0
+     - +0.041, +0.047, +0.058 (route stage, estimated)
+     - 0
+     - n/a
+     - 707,315; 709,666; 711,138
+     - `rejoin pauses <rejoin_pause.rst>`_
+   * - deep-log part and grade, ECO stage with ECO_LOAD_PINS and the deep-log part's hold pin (run 76)
+     - four nets rerouted each, 0 router markers; both early sign-off runs pass every item
+     - 0 (early sign-off)
+     - 0
+     - +0.035 (deep-log, fast), +0.042 (grade, fast)
+     - 0
+     - n/a
+     - n/a
+     - `rejoin pauses <rejoin_pause.rst>`_
+   * - standard part, whole sign-off run with ``--record`` (run 75)
+     - SIGNOFF PASS, 30 checks, in 127 minutes beside the other runs; control survivor 93 then caught by the new conformance run ``slip_time``
+     - 0 (shift, latches borrowing); func +0.065
+     - 0
+     - +0.034 (fast)
+     - n/a
+     - 0 of 863 rules
+     - 707,329
+     - `rejoin pauses <rejoin_pause.rst>`_
+   * - three parts, own checks, bad inputs and proofs on the early runs' parasitics (run 78)
+     - every one passes; clk_core skew with the fill 0.350, 0.420 and 0.592 ns at slow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rejoin pauses <rejoin_pause.rst>`_
+   * - deep-log part, whole sign-off run with ``--record`` (run 77)
+     - SIGNOFF PASS, 30 checks, after 238 minutes beside the other runs (paused 21 minutes by the memory guard)
+     - 0 (shift, latches borrowing); func +0.065
+     - 0
+     - +0.035 (fast)
+     - n/a
+     - 0 of 863 rules
+     - 709,666
+     - `rejoin pauses <rejoin_pause.rst>`_
+   * - grade, whole sign-off run (run 77), then ``--only`` the checks without DRC (run 80)
+     - run 77 killed by the kernel's memory limit after 57 minutes, every ended check passed; run 80 passed grid, LVS and rtl before it was stopped for these records
+     - +0.065 (early sign-off, run 76)
+     - 0
+     - +0.042 (fast)
+     - n/a
+     - not run
+     - 711,138
+     - `rejoin pauses <rejoin_pause.rst>`_
