@@ -20,7 +20,7 @@ patches in deep/, and its layout runs the same flow with its own macro and outli
 ([picture](doc/layout_deep.png)). The 125 MHz grade is the deep-log part with the patches in
 fast/ on top, on the same outline ([picture](doc/layout_fast.png)). The standard part's bench is the locked one with
 eco/tb.patch, and every part's bench gets the conformance tests of bench/. The picture below
-is the standard part; the three pictures come from the layouts of runs 66, 67, 70 and 71.
+is the standard part; the three pictures come from the layouts of runs 74 and 76.
 
 Releases 1.0 to 2.0.1 rebuild from their tags (`v1.0`, `v1.1`, `v1.2`, `v2.0`, `v2.0.1`).
 Release 1.2's metal ECO, that is eco/rtl.patch, eco/model.patch, eco/site_off.csv,
@@ -38,112 +38,116 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 
 The tables give the layouts that this repository builds: the standard part of release 1.3,
 the deep-log part of release 2.1 and the 125 MHz grade of release 3.0, each laid out anew
-after the slip monitor's second mend, in runs 66 and 67 (standard part, commit 9e171d8),
-run 66 (deep-log part, commit 6565d85, whose layout inputs later commits keep) and runs 70
-and 71 (grade, commit 621fa9a). Earlier releases' figures are in their run records
-(runs/release_1_0.rst to runs/release_3_0.rst), and the layouts before this round in
-runs/mends.rst.
+after the slip monitor's third mend, in run 74 (standard part, sources of commit 463b38e,
+whose build inputs later commits keep) and runs 74 and 76 (deep-log part and grade, commit
+6ba9a25). Earlier releases' figures are in their run records (runs/release_1_0.rst to
+runs/release_3_0.rst), and the layouts before this round in runs/mends.rst and
+runs/common_pause.rst.
 
 ### Standard part (release 1.3)
 
-Figures come from run 68, the whole sign-off run with `--record` on the layout of runs 66 and
-67 (SIGNOFF PASS, 30 checks, at commit c097a6d, whose build and sign-off inputs equal those of
-later commits), and from run 69, the own checks on the same layout with run 68's parasitics.
+Figures come from run 75, the whole sign-off run with `--record` on run 74's layout (SIGNOFF
+PASS, 30 checks, on the sources of commit 463b38e), and from run 78, the own checks on the same
+layout with the parasitics of run 74's early sign-off run, which extracts as run 75 does.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.68 at slow, 10.09 at fast (9.63 in the RTL plus 9.147 and 3.964 ns of layout delay) | `make check-latency`, run 69 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the nine conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`) | sign-off `mutants`, run 68 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches (the clear branch of pin_locate and the slip monitor's held cycle, which only conformance runs reach) | sign-off `coverage`, run 68 |
-| Size | about 30,000 cells (estimate) | 23,778 synthesized (sign-off's count); 35,645 placed standard cells | sign-off `size`, `make check-spares` |
-| Utilization | 53% | 54.0% at placement | `make check-floorplan`, run 69 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.065 ns at slow (`spi_sclk` into its synchronizer under the 1.5 ns input bound), output window +0.278 ns; hold +0.048 ns at fast (log write data into a bank); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 68 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.430 ns at slow, -0.448 ns at fast | `make check-output-skew`, run 69 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.318 ns at slow, 28.739 ns at fast | `make check-spi-miso`, run 69 |
-| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.44 to 3.03 ns, 0.587 ns at slow; 1.08 to 1.26 ns, 0.189 ns at fast | `make check-clock-tree`, run 69 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.90 ns, 0.127 ns at slow | `make check-clock-tree`, run 69 |
-| Lane spread per lane | 0.8 ns | 0.717 ns at slow (rx2), 0.270 ns at fast | `make check-lane-spread`, run 69 |
-| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 68 |
-| DRC | no marker | 0 markers of 863 rules with density (1,295 `Pad.fR` markers inside the kit's pad cells not counted) | sign-off `drc`, run 68 |
-| LVS | match | 161,038 instances, 36,339 nets and 67 ports compared; 0 opens, 0 shorts | sign-off `lvs`, run 68 |
-| Signal layers | Metal1 to Metal5 | 571,821 shapes of 35,664 signal nets | `make check-signal-layers`, run 69 |
-| Static IR drop | 3% | workload: 0.998% on VDD, 0.727% on VSS | sign-off `ir`, run 68 |
-| Power | none set | 55.15 mW on the workload at typical | sign-off `power`, run 68 |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.60 at slow, 10.05 at fast (9.63 in the RTL plus 8.454 and 3.609 ns of layout delay) | `make check-latency`, run 78 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eleven conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%); survivors 3 and 17 are proven equivalent (`make formal`), and control survivor 93 (the hold's no-step term) is caught by `slip_time`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 75 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches (the clear branch of pin_locate and the slip monitor's held cycle, which only conformance runs reach) | sign-off `coverage`, run 75 |
+| Size | about 30,000 cells (estimate) | 23,880 synthesized (sign-off's count); 36,882 placed standard cells | sign-off `size`, `make check-spares` |
+| Utilization | 53% | 54.1% at placement | `make check-floorplan`, run 78 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.065 ns at slow (`spi_cs_n` into its synchronizer under the 1.5 ns input bound), output window +0.270 ns; hold +0.034 ns at fast (log write data into bank 3); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 75 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.426 ns at slow, -0.445 ns at fast | `make check-output-skew`, run 78 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.291 ns at slow, 28.702 ns at fast | `make check-spi-miso`, run 78 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.36 to 2.71 ns, 0.348 ns at slow; 1.02 to 1.20 ns, 0.179 ns at fast | `make check-clock-tree`, run 78 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.65 ns, 0.140 ns at slow | `make check-clock-tree`, run 78 |
+| Lane spread per lane | 0.8 ns | 0.725 ns at slow (rx2), 0.271 ns at fast | `make check-lane-spread`, run 78 |
+| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 75 |
+| DRC | no marker | 0 markers of 863 rules with density (1,295 `Pad.fR` markers inside the kit's pad cells not counted) | sign-off `drc`, run 75 |
+| LVS | match | 161,712 instances, 37,577 nets and 67 ports compared | sign-off `lvs`, run 75 |
+| Signal layers | Metal1 to Metal5 | 588,022 shapes of 36,902 signal nets | `make check-signal-layers`, run 78 |
+| Static IR drop | 3% | workload: 0.981% on VDD, 0.733% on VSS | sign-off `ir`, run 75 |
+| Power | none set | 55.48 mW on the workload at typical | sign-off `power`, run 75 |
 | Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
-| Scan shift through every chain | 16 chains | 16 chains of up to 404 flops, all 6,463 scan flops on them; the 4 LOG_SITE_OFF registers stay off them, held at 0 in test mode | `make check-scan-flush`, run 69 |
-| Spare cells | every row site within 250 um of an island | 38 islands of 684 spare and tie cells (1.92% of 35,645), every site within 246.9 um | `make check-spares`, run 69 |
-| Metal fill in the timing | every limit holds, at slow | holds: +8.0% net capacitance; setup +0.047 ns, hold +0.183 ns; clk_core skew 0.573 ns, lane spread 0.735 ns, window -0.446 ns | `make fill-timing`, run 69 |
+| Scan shift through every chain | 16 chains | 16 chains of up to 406 flops, all 6,483 scan flops on them; the 4 LOG_SITE_OFF registers stay off them, held at 0 in test mode | `make check-scan-flush`, run 78 |
+| Spare cells | every row site within 250 um of an island | 38 islands of 684 spare and tie cells (1.85% of 36,882), every site within 246.9 um | `make check-spares`, run 78 |
+| Metal fill in the timing | every limit holds, at slow | holds: +8.0% net capacitance; setup +0.069 ns, hold +0.090 ns; clk_core skew 0.350 ns, lane spread 0.738 ns, window -0.440 ns | `make fill-timing`, run 78 |
 
 ### Deep-log part (release 2.1)
 
-Figures come from run 68, the whole sign-off run with `--record` on run 66's layout (SIGNOFF
-PASS, 30 checks, at commit c097a6d), and from run 69, the own checks on the same layout with
-run 68's parasitics.
+Figures come from run 77, the whole sign-off run with `--record` on run 76's layout (SIGNOFF
+PASS, 30 checks, at commit 6ba9a25), and from run 78, the own checks on the same layout with
+the parasitics of run 76's early run, which extracts as run 77 does.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | LOG_LEVEL reads 4,096, the 4,099th step is the first lost | bench `burst` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.74 at slow (9.287 ns of layout delay), 10.13 at fast (3.979 ns) | `make check-latency`, run 69 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the nine conformance runs in the simulator | sign-off `bench`, `gatesim`, run 68 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 20 of 20; survivors 3 and 17 are proven equivalent (`make formal`), and 34 (a delay register's read) is caught by `delay_readback`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 68 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off `coverage`, run 68 |
-| Size | about 30,000 cells (estimate) | 25,120 synthesized (sign-off's count), 36,541 placed standard cells | sign-off `size`, `make check-spares` |
-| Utilization | 53% | 53.2% at placement | `make check-floorplan`, run 69 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.064 ns at slow (`spi_mosi` into its synchronizer), output window +0.283 ns; hold +0.012 ns at fast (log write data into a bank); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 68 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.418 ns at slow, -0.450 ns at fast | `make check-output-skew`, run 69 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.631 ns at slow, 28.799 ns at fast | `make deep-check-spi-miso`, run 69 |
-| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.54 to 3.08 ns, 0.538 ns at slow; 1.10 to 1.28 ns, 0.184 ns at fast | `make check-clock-tree`, run 69 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.72 ns, 0.125 ns at slow | `make check-clock-tree`, run 69 |
-| Lane spread per lane | 0.8 ns | 0.726 ns at slow (rx1), 0.270 ns at fast | `make check-lane-spread`, run 69 |
-| Routing, DRC, LVS | no marker, match | 0 router markers, 0 antenna violations; 0 markers of 863 rules with density (1,295 `Pad.fR` in the pad cells not counted); 232,727 instances, 37,254 nets and 67 ports compared | sign-off `routing`, `antenna`, `drc`, `lvs`, run 68 |
-| Signal layers | Metal1 to Metal5 | 578,323 shapes of 36,435 signal nets | `make check-signal-layers`, run 69 |
-| Static IR drop | 3% | workload: 0.733% on VDD, 0.637% on VSS; all-fail burst: 1.657% on VDD, 2.463% on VSS | sign-off `ir`, run 68; `make check-ir-burst`, run 69 |
-| Power | none set | 55.53 mW on the workload at typical | sign-off `power`, run 68 |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.71 at slow (9.030 ns of layout delay); 3.875 ns of layout delay at fast | `make check-latency`, run 78 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eleven conformance runs in the simulator | sign-off `bench`, `gatesim`, run 77 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%); survivors 3 and 17 are proven equivalent (`make formal`), 34 (a delay register's read) is caught by `delay_readback` and control survivor 93 by `slip_time`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 77 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off `coverage`, run 77 |
+| Size | about 30,000 cells (estimate) | 25,154 synthesized (sign-off's count); 36,420 placed standard cells | sign-off `size`, `make check-spares` |
+| Utilization | 53% | 53.2% at placement | `make check-floorplan`, run 78 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.065 ns at slow (`spi_mosi` into its synchronizer), output window +0.280 ns; hold +0.035 ns at fast (`site_fail[1]`'s register); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 77 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.407 ns at slow, -0.440 ns at fast | `make check-output-skew`, run 78 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.532 ns at slow, 28.793 ns at fast | `make deep-check-spi-miso`, run 78 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.66 to 3.07 ns, 0.407 ns at slow; 1.16 to 1.29 ns, 0.133 ns at fast | `make check-clock-tree`, run 78 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.74 ns, 0.179 ns at slow | `make check-clock-tree`, run 78 |
+| Lane spread per lane | 0.8 ns | 0.702 ns at slow (rx1), 0.265 ns at fast | `make check-lane-spread`, run 78 |
+| Routing, DRC, LVS | no marker, match | 0 router markers, 0 antenna violations; 0 DRC markers of 863 rules with density (1,295 `Pad.fR` in the pad cells not counted); 233,907 instances, 37,132 nets and 67 ports compared | sign-off `routing`, `antenna`, `drc`, `lvs`, run 77 |
+| Signal layers | Metal1 to Metal5 | 580,272 shapes of 36,313 signal nets | `make check-signal-layers`, run 78 |
+| Static IR drop | 3% | workload: 0.754% on VDD, 0.650% on VSS; all-fail burst: 1.925% on VDD, 2.840% on VSS | sign-off `ir`, run 77; `make check-ir-burst`, run 78 |
+| Power | none set | 55.47 mW on the workload at typical | sign-off `power`, run 77 |
 | Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals` |
-| Scan shift through every chain | 16 chains, every register | 16 chains of up to 415 flops, all 6,625 flops on them | `make check-scan-flush`, run 69 |
-| Spare cells | every row site within 250 um of an island | 47 islands of 846 spare and tie cells, every site within 245.4 um | `make check-spares`, run 69 |
-| Metal fill in the timing | every limit holds, at slow and fast | holds: +9.6% net capacitance; setup +0.065 ns, hold +0.112 ns at slow; hold +0.025 ns at fast; clk_core skew 0.572 ns, spread 0.745 ns, window -0.423 ns at slow | `make fill-timing`, run 69 |
+| Scan shift through every chain | 16 chains, every register | 16 chains of up to 416 flops, all 6,645 flops on them | `make check-scan-flush`, run 78 |
+| Spare cells | every row site within 250 um of an island | 47 islands of 846 spare and tie cells, every site within 245.4 um | `make check-spares`, run 78 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds: +9.8% net capacitance; setup +0.067 ns, hold +0.079 ns at slow; hold +0.052 ns at fast; clk_core skew 0.420 ns, spread 0.723 ns, window -0.413 ns at slow | `make fill-timing`, run 78 |
 
 ### 125 MHz grade (release 3.0)
 
-The grade's new layout (runs 70 and 71) has no whole sign-off run yet, so release 3.0 is not
-signed off on it. Figures come from run 71's early sign-off run (`--only` parasitics, corners,
-slack, clocks, electrical: PARTIAL, every item passed) and from run 72, the own checks on the
-same layout with those parasitics, in func and again in fast. Sign-off's function checks
-(bench, coverage, mutants) run on the grade's source copy in CI; DRC, LVS, IR drop and power
-have not run on this layout.
+The grade's new layout (runs 74 and 76) has no whole sign-off run, so release 3.0 is not
+signed off on it. Its whole run (run 77) was killed by the kernel's memory limit after 57
+minutes, beside the two other parts' runs, with every check that had ended passed (rebuilt,
+lock, design, size, structure, placement, antenna, crossings, equiv). Figures come from run
+76's early sign-off run (`--only` parasitics, corners, slack, clocks, electrical: PARTIAL,
+every item passed), from run 80 (`--only` the checks other than DRC, of which grid, LVS and rtl passed before it was stopped for these records), and from run 78, the own checks
+on the same layout with the early run's parasitics, in func and again in fast. DRC has not run
+on this layout. Sign-off's function checks (bench, coverage, mutants) run on the grade's source
+copy in CI.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 at 8.0 ns and at 8.696 ns | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 (full log of 4,096 records in 524 us at 125 MHz) | bench `workload`, `hold +then=skid` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | 4,098 under both settings, the 4,099th lost | bench `hold +then=skid`, `burst` |
-| Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal`, run 72 |
-| Bench | all runs pass | 12 of 12; the nine conformance runs at 8.0 and 8.696 ns in the simulator | `make fast-sim`, `fast-sim-115` |
-| Site-flag latency | 12 core cycles at each corner | func 10.64 at slow, 10.09 at fast; fast mode 10.55 at slow, 9.94 at fast | `make fast-checks`, run 72 |
-| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.064 ns at slow (`spi_mosi` into its synchronizer), output window +0.274 ns (func) and +0.316 ns (fast); hold +0.017 ns at fast and +0.032 ns at slow (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 71 (early) |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.397 ns at slow, -0.452 ns at fast (both modes) | `make check-output-skew`, run 72 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | func 32.355 ns at slow, 28.682 ns at fast; fast 30.267 and 26.594 ns | `make fast-check-spi-miso`, run 72 |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.52 to 2.86 ns, 0.342 ns at slow; 1.08 to 1.24 ns, 0.151 ns at fast | `make check-clock-tree`, run 72 |
-| Lane spread per lane | 0.8 ns | 0.729 ns at slow (rx1), 0.272 ns at fast | `make check-lane-spread`, run 72 |
-| Static IR drop | 3% | all-fail burst at 125 MHz: 1.681% VDD, 2.166% VSS; the workload's not run on this layout | `make check-ir-burst`, run 72 |
-| Routing | no marker | 0 router markers, 0 antenna violations at the route and ECO stages | runs 70, 71 |
-| Size, utilization | about 30,000 cells; 53% | 35,870 placed standard cells; 53.2% at placement | `make check-spares`, `check-floorplan`, run 72 |
+| Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal`, run 78 |
+| Bench | all runs pass | 12 of 12; the eleven conformance runs at 8.0 and 8.696 ns in the simulator | `make fast-sim`, `fast-sim-115` |
+| Site-flag latency | 12 core cycles at each corner | func 10.64, fast mode 10.54 at slow (the worst corner) | `make fast-checks`, run 78 |
+| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.065 ns at slow (`spi_mosi` into its synchronizer), output window +0.289 ns (func) and +0.331 ns (fast); hold +0.042 ns at fast and +0.097 ns at slow (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 76 (early) |
+| Output window against clk_out | +/-1.0 ns at 10 pF | func -0.401 ns at slow, -0.455 ns at fast; fast mode -0.414 and -0.461 ns | `make check-output-skew`, run 78 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | func 32.624 ns at slow, 28.809 ns at fast; fast 30.536 and 26.721 ns | `make fast-check-spi-miso`, run 78 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.34 to 2.90 ns, 0.559 ns at slow; 1.01 to 1.24 ns, 0.225 ns at fast | `make check-clock-tree`, run 78 |
+| Lane spread per lane | 0.8 ns | 0.641 ns at slow (rx1), 0.251 ns at fast; fast mode 0.650 and 0.255 ns | `make check-lane-spread`, run 78 |
+| Static IR drop | 3% | all-fail burst at 125 MHz: 1.610% VDD, 2.192% VSS; the workload's did not end in run 80 | `make check-ir-burst`, run 78 |
+| Routing, LVS | no marker, match | 0 router markers, 0 antenna violations at the route and ECO stages; LVS passes (25 of 25 items); DRC not run | runs 74, 76; sign-off `lvs`, run 80 |
+| Size, utilization | about 30,000 cells; 53% | 25,271 synthesized; 36,988 placed standard cells; 53.2% at placement | synthesis, `make check-spares`, `check-floorplan`, run 78 |
 | Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | outline |
-| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains of up to 415 flops, all 6,628 flops; 47 islands, every site within 245.4 um; 566,043 shapes of 35,764 nets on Metal1 to Metal5; no TM2.bR fault | run 72 |
-| Metal fill in the timing | every limit holds, at slow and fast | holds in both modes: setup +0.007 ns (fast mode) and hold +0.069 ns at slow, hold +0.031 ns at fast, clk_core skew 0.349 ns, lane spread 0.739 ns, window -0.408 ns at slow with the fill (+10.0% net capacitance) | `make fill-timing`, run 72 |
+| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains of up to 416 flops, all 6,648 flops; 47 islands, every site within 245.4 um; 580,620 shapes of 36,882 nets on Metal1 to Metal5; no TM2.bR fault | run 78 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds in both modes: setup +0.066 ns and hold +0.158 ns at slow, hold +0.060 ns at fast, clk_core skew 0.592 ns, lane spread 0.650 ns, window -0.414 ns at slow with the fill (+9.3% net capacitance) | `make fill-timing`, run 78 |
 
 ## Releases 1.3, 2.1 and 3.0 (in progress)
 
-Seven behaviours of the RTL that every part shares broke rules of the interface document on
+Eight behaviours of the RTL that every part shares broke rules of the interface document on
 legal input, and the constraints let `spi_miso` change later than the interface's 35 ns after
-a `spi_sclk` fall. Review findings T1 to T8 in doc/design_review.rst give each case, and
-[runs/mends.rst](runs/mends.rst) and [runs/common_pause.rst](runs/common_pause.rst) the runs.
+a `spi_sclk` fall. Review findings T1 to T10 in doc/design_review.rst give each case, and
+[runs/mends.rst](runs/mends.rst), [runs/common_pause.rst](runs/common_pause.rst) and
+[runs/rejoin_pause.rst](runs/rejoin_pause.rst) the runs.
 The mends are in rtl/, so each part takes them:
 
 - T1: a site result takes its failing pins under the mask that raised its flag (site_reduce
@@ -154,30 +158,36 @@ The mends are in rtl/, so each part takes them:
 - T4: `log_empty` stays 0 while the drain holds a record (log_drain and log_writer).
 - T5: an overflow-flag clear in the cycle of the step that first finds the log full arms
   record bit 123 (log_writer).
-- T6 and T8: a pause of all four lane clocks together, starting at any instant, leaves
-  `lane_slipped` clear. lane_step holds a lane's slip monitor, window position and sum, while
-  no step is popped and the lane and the sequencer lane each hold one entry or none; the
-  interface's Slip detection section gives the rule and its limit.
+- T6, T8 and T10: a pause of all four lane clocks together, starting at any instant and after
+  any join, leaves `lane_slipped` clear. lane_step holds a lane's slip monitor, window position
+  and sum, while no step is popped and neither the lane's count nor the sequencer lane's has
+  changed from the cycle before; the interface's Slip detection section gives the rule and its
+  limit.
 - T7: the output budget of `spi_miso` is 35 ns less three core periods from the `clk_core`
   pin, and the SPI inputs are bounded at 1.5 ns (plan, Budgets). `make check-spi-miso` and
   its deep-log and grade forms measure the time on each routed layout.
 
 No register, pin or record field changes, so the ID versions stay. Each mend has a
 conformance run in bench/ (`site_mask_pins`, `clear_traffic`, `hold_join`, `log_empty`,
-`overflow_mark`, `common_pause`, `split_pause`) that failed before it and passes after it on
+`overflow_mark`, `common_pause`, `split_pause`, `rejoin_pause`) that failed before it and passes after it on
 every part, and `make conformance-faults` shows each run failing again with its fault put
 back. Two further runs catch mutants that sign-off's 12-run bench let survive: `drop_depth`
 checks the step in the drop cycle of a stopped lane (the step's ready term), and
 `delay_readback` writes each delay register and reads every one back (the delay read mux).
 
-The layouts of this round (runs 66 to 71) take three changes of the flow:
+The layouts of this round (run 74 for the standard part, runs 74 and 76 for the deep-log part
+and the grade) take four changes of the flow:
 
 - After the clock tree is built, a tree buffer whose stage lies more than 0.08 ns over the
   tree's median gets the next drive up (T9: the standard part's clk_core skew with the metal
   fill, 0.623 ns on run 58's layout).
 - The ECO stage puts a delay cell in front of each pin that ECO_HOLD_PINS names: pins that
   sign-off's extraction read short of hold where the flow's estimate had met it (one bank
-  data pin on the standard part and one on the grade).
+  data pin on the standard part and one on the grade, and the deep-log part's site_fail[3]).
+  A register kept whole for its pad still takes the delay cell in front of it.
+- The ECO stage moves each load pin that ECO_LOAD_PINS names behind a buffer placed at its
+  driver, where sign-off's extraction read the driver a few femtofarads over its capacitance
+  limit (the deep-log part's bank 3 A_DOUT[26], the grade's bank 0 read_data[16]).
 - The grade fences its divider register and clock mux below the clk_out pad, so that the
   clk_div tree does not cross a bank.
 
@@ -193,39 +203,48 @@ writes the views, model comparison and reports in func and again in fast.
 
 Status:
 
-- Standard part, release 1.3: signed off. Run 68's whole sign-off run ended SIGNOFF PASS with
-  30 checks on the layout of runs 66 and 67, and every own check, bad input and proof passes
-  on it (run 69), the metal fill's timing among them (clk_core skew 0.573 ns at slow with the
-  fill). No `--release` run has run, so no tag is set.
-- Deep-log part, release 2.1: signed off. Run 68's whole sign-off run ended SIGNOFF PASS with
-  30 checks on run 66's layout, beside the standard part's, and every own check passes on it
-  (run 69). No `--release` run has run, so no tag is set.
-- 125 MHz grade, release 3.0: not signed off. Its new layout (runs 70 and 71) passes the early
-  sign-off run (slack in every mode and corner, clocks, electrical) and every own check in func
-  and in fast (run 72). Its whole sign-off run, about three hours, has not run: it could not
-  share the machine's memory with the other two parts' runs, and started after them it would
-  not have ended before these records. Run 59's SIGNOFF PASS was on run 58's layout, before the
-  slip monitor's second mend.
+- Standard part, release 1.3: signed off. Run 75's whole sign-off run ended SIGNOFF PASS with
+  30 checks on run 74's layout, and every own check, bad input and proof of `make
+  signoff-base-checks` passes on it (run 78), the metal fill's timing among them. Its hand-off
+  reports (`make reports`, run 81) miss one limit: `log_hold` into `log_data[15]`'s register
+  has -0.114 ns of setup at slow against `clk_out`, behind a slew buffer and a hold delay cell
+  (see Open). No `--release` run has run, so no tag is set.
+- Deep-log part, release 2.1: signed off. Run 77's whole sign-off run ended SIGNOFF PASS with
+  30 checks on run 76's layout, and every own check, bad input and proof passes on it (run 78).
+  No `--release` run has run, so no tag is set.
+- 125 MHz grade, release 3.0: not signed off. Its whole sign-off run (run 77) was killed by the
+  kernel's memory limit beside the two other parts' runs. Run 76's early run and run 80 pass
+  every check that ended (slack in every mode and corner, clocks, electrical, grid, LVS, rtl),
+  and every own check passes in func and in fast (run 78), but DRC has not run on this layout.
 
 Open:
 
-- The grade's whole sign-off run on its new layout. Its hand-off views, model comparison and
-  reports pass in func and in fast on the early run's parasitics (run 73), as do the standard
-  and deep-log parts' on run 68's.
+- The grade's whole sign-off run on its new layout, and DRC on it. A whole run needs about
+  three hours with no more than one other sign-off run beside it.
+- The deep-log part's and the grade's hand-off views, model comparison, reports and cell
+  classes on the new layouts (run 81 was stopped after the standard part's).
+- The standard part's `log_hold` setup of -0.114 ns at slow in `make reports`. Sign-off's
+  slack and the own output-window check pass, and the flow's repair did not see the path. A
+  larger drive for the slew buffer `load_slew13213` by ECO, with the layout signed off again, is
+  the likely mend; the deep-log part and the grade have not been read for the same path.
 - The `--release` runs of the three parts, and `make signoff` over the three parts from a clean
-  checkout (about six and a half hours by the times above), have not run.
-- The standard part's clk_core skew is 0.587 ns at slow on sign-off's parasitics, 13 ps inside
-  the 0.6 ns limit; the latest sinks are bank 1's read data registers.
-- Hold into the banks' data pins is the thinnest margin at fast on every part (+0.012 ns on the
-  deep-log part), and the route stage's estimate does not see it: each part's ECO stage names
-  the pins that sign-off's extraction read short (flow/eco_hold.tcl).
+  checkout (about six and a half hours), have not run.
+- The grade's clk_core skew is 0.559 ns at slow on sign-off's parasitics and 0.592 ns with the
+  metal fill, 8 ps inside the 0.6 ns limit.
+- Hold into the banks' data pins is a thin margin at fast on every part (+0.034 ns on the
+  standard part), and the route stage's estimate does not see it: each part's ECO stage names
+  the pins that sign-off's extraction read short (flow/eco_hold.tcl), and the loads whose
+  drivers it read over their capacitance limits (flow/eco_load.tcl).
 - Sign-off's mutant runs count survivors that only conformance runs catch, since sign-off's
-  bench takes 12 runs (34 of the deep-log part's sample, caught by `delay_readback`); `make
-  conformance-faults` shows each caught. The coverage of branches misses pin_locate's clear
-  branch and the slip monitor's held cycle for the same reason (99.1% and 99.5%).
+  bench takes 12 runs (34 of the deep-log part's sample, caught by `delay_readback`, and the
+  standard part's control mutant 93, caught by `slip_time`); `make conformance-faults` shows
+  each caught. The coverage of branches misses pin_locate's clear branch and the slip monitor's
+  held cycle for the same reason (99.1% and 99.5%).
 - The slip monitor's hold starts after three quiet cycles, so ten or more common pauses
   within one window could still set `lane_slipped` (the interface's Slip detection limits).
-- The SPI inputs' 1.5 ns bound is the thinnest setup margin of every part (+0.064 ns).
+- A memory guard that pauses a sign-off run keeps the memory it holds: run 77 was killed while
+  the deep-log part's run was paused at 8 GiB.
+- The SPI inputs' 1.5 ns bound is the thinnest setup margin of every part (+0.065 ns).
 - The grade's `log_hold` paths were timed on run 54's layout (+0.531 ns into `port_skid`) and
   not again.
 - The bench's S2 assertion follows the setting in use as the bench's own record, checked
@@ -523,7 +542,7 @@ Known weaknesses:
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants) of the three parts side by side, on
 their source copies. Then, for the standard part: its bench runs in the simulator, with
-release 1.2's LOG_SITE_OFF runs and the nine conformance runs, the conformance runs' bad
+release 1.2's LOG_SITE_OFF runs and the ten conformance runs, the conformance runs' bad
 inputs (`make conformance-faults`), the proofs and their bad inputs, the flow through
 placement (which fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
 or an unconnected supply), equivalence of the placed netlist with the RTL, the early sign-off
