@@ -8,10 +8,13 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # The kit gives the pad ring's corner and filler cells only in a library that repeats every pad
-# with other contents, which the equivalence checker refuses. A run-time copy keeps the first cells.
+# with other contents, which the equivalence checker refuses, and which beside a corner's pad
+# Liberty defines each pad twice. A run-time copy keeps the first cells. Synthesis, sign-off's
+# configurations, the hand-off views and the own checks read the copy.
 RING_LIBERTY = $(DESIGN_DIR)/lib/sg13g2_io_ring.lib
 
-$(RING_LIBERTY): $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_dummy.lib
+# The rule is a pattern, so that every part's build folder can make its own copy.
+%/lib/sg13g2_io_ring.lib: $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_dummy.lib
 	@mkdir -p $(dir $@)
 	awk '/cell \(sg13g2_IOPad/ { exit } { print } END { print "}" }' $< > $@
 
