@@ -230,10 +230,10 @@ site-off-formal site-off-formal-faults: eco-source deep-source
 # equivalence of the placed netlist, the early sign-off run on the placed design and the
 # floorplan targets.
 # A step of our own that fails passes CI only while signoff/pending lists it by its name.
-ci-function: eco-source
+ci-function: eco-source $(RING_LIBERTY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_function
 
-ci-early: place eco-source
+ci-early: place eco-source $(RING_LIBERTY)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_early
 
 ci-eq: place

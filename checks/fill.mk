@@ -17,7 +17,7 @@ FILL_LEF ?= $(addprefix $(FILL_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef
 FILL_LIBERTY ?= $(FILL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $(FILL_PLATFORM)/lib/$(LOG_SRAM)_slow_1p08V_125C.lib \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib tests/bondpad_70x70.lib
+    $(RING_LIBERTY) tests/bondpad_70x70.lib
 
 # FAST CORNER
 # FILL_CORNERS="slow fast" times the fill at fast as well, from the same shapes. The fast
@@ -28,7 +28,7 @@ FILL_SPEF_fast ?= $(FILL_DIR)/fast_1p32V_m40C.spef
 FILL_LIBERTY_fast ?= $(FILL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $(FILL_PLATFORM)/lib/$(LOG_SRAM)_fast_1p32V_m55C.lib \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib tests/bondpad_70x70.lib
+    $(RING_LIBERTY) tests/bondpad_70x70.lib
 
 fill_prefix = $(if $(filter slow,$(1)),fill,fill_$(1))
 fill_reference = $(if $(filter slow,$(1)),$(FILL_REFERENCE_SPEF),$(FILL_REFERENCE_SPEF_$(1)))

@@ -16,7 +16,7 @@ IR_BURST_LEF ?= $(addprefix $(IR_BURST_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_std
 IR_BURST_LIBERTY ?= $(IR_BURST_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
     $(IR_BURST_PLATFORM)/lib/$(LOG_SRAM)_typ_1p20V_25C.lib \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib tests/bondpad_70x70.lib
+    $(RING_LIBERTY) tests/bondpad_70x70.lib
 
 check-ir-burst:
 	@mkdir -p $(IR_BURST_DIR)

@@ -1,7 +1,7 @@
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(LOG_SRAM)_slow_1p08V_125C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib
+read_liberty $::env(CHECK_RING_LIBERTY)
 read_liberty tests/bondpad_70x70.lib
 read_verilog $::env(CHECK_NETLIST)
 link_design collagen_chip

@@ -10,7 +10,7 @@ lassign [dict get $corner_views $corner] cells pads macro
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/$pads.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$macro.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib
+read_liberty $::env(CHECK_RING_LIBERTY)
 read_liberty tests/bondpad_70x70.lib
 
 # DESIGN

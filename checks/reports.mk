@@ -70,6 +70,7 @@ GROUP_REPORTS = $(foreach mode,$(GROUP_MODES),$(addprefix groups_$(mode)_,$(GROU
 # $(1) mode, $(2) corner
 group_session = rm -f $(REPORTS_DIR)/groups_$(1)_$(2).rpt; \
     REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_GROUPS="$(GROUPS_$(1))" REPORT_NETLIST=$(FINAL_NETLIST) \
+    CHECK_RING_LIBERTY=$(RING_LIBERTY) \
     REPORT_SPEF=$(SPEF_$(2)) REPORT_SDC="$(GROUP_SDC_$(1))" REPORT_SDF=$(REPORT_SDF) REPORT_DIR=$(REPORTS_DIR) \
     $(CHECK_STA) -threads 1 -no_init -no_splash -exit checks/report_groups.tcl > $(REPORTS_DIR)/groups_$(1)_$(2).log 2>&1; \
     status=$$?; \
@@ -103,7 +104,7 @@ report-groups-fault:
 # Every scan lockup latch drives only scan data pins of scan flip-flops whose SCE is 0 under
 # the func constraints, which is the proof behind their exceptions in func.
 check-lockups:
-	@$(call check_session,lockup_fanout,lockup_fanout,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SDC="$(FUNC_SDC)" \
+	@$(call check_session,lockup_fanout,lockup_fanout,CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SDC="$(FUNC_SDC)" CHECK_RING_LIBERTY=$(RING_LIBERTY) \
 	    $(CHECK_STA) -threads 1 -no_init -no_splash -exit checks/lockup_fanout.tcl)
 	@$(call check_verdict,lockup_fanout,lockup_fanout)
 

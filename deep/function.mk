@@ -56,6 +56,6 @@ deep-sim-%: $(DEEP_DESIGN)
 	@$(call deep_sim,$*)
 
 # CONTINUOUS INTEGRATION
-ci-deep-function: $(DEEP_DESIGN)
+ci-deep-function: $(DEEP_DESIGN) $(DEEP_BUILD)/lib/sg13g2_io_ring.lib
 	signoff run $(DEEP_SIGNOFF_CONFIG) $(DEEP_SIGNOFF_VARS) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_deep_function

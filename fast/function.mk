@@ -81,6 +81,6 @@ fast-bench-faults: $(FAST_DESIGN)
 	@$(call fast_bench_expect_fail,,workload,while LOG_PORT[1] was 0,+skid=0)
 
 # CONTINUOUS INTEGRATION
-ci-fast-function: $(FAST_DESIGN)
+ci-fast-function: $(FAST_DESIGN) $(FAST_BUILD)/lib/sg13g2_io_ring.lib
 	signoff run $(FAST_SIGNOFF_CONFIG) $(FAST_SIGNOFF_VARS) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_fast_function

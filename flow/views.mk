@@ -14,7 +14,7 @@ VIEWS_LEFS = $(addprefix $(PLATFORM_HOME)/lef/,sg13g2_tech.lef sg13g2_stdcell.le
 
 # CORNERS
 # Each corner's Liberty files are those that sign-off reads: the cells, the pads at the
-# corner, the SRAM, the ring's placeholder pads and the bond pad.
+# corner, the SRAM, the ring's corner and filler cells and the bond pad.
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views_pads_slow_1p08V_125C = slow_1p08V_3p0V_125C
 views_pads_typ_1p20V_25C = typ_1p2V_3p3V_25C
@@ -25,7 +25,7 @@ views_sram_fast_1p32V_m40C = fast_1p32V_m55C
 views_liberty = $(PLATFORM_HOME)/lib/sg13g2_stdcell_$(1).lib \
     $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_$(views_pads_$(1)).lib \
     $(PDK_LIBS)/sg13g2_sram/lib/$(VIEWS_SRAM)_$(views_sram_$(1)).lib \
-    $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_dummy.lib \
+    $(RING_LIBERTY) \
     tests/bondpad_70x70.lib
 
 VIEWS_MODES = func shift

@@ -51,10 +51,12 @@ sdc = ["constraints/collagen_shift.sdc"]
 name = ["u_pad_log_data_*/pad", "u_pad_clk_out/pad", "u_pad_log_valid/pad", "u_pad_site_fail_*/pad", "u_pad_spi_miso/pad"]
 reason = "the board's 10 pF load is over the output pads' Liberty capacitance limit, inside the range of their delay tables"
 
+# The corner cell's Liberty is the build's copy of the kit's ring library, cut before its
+# first pad cell, so that each corner reads every pad cell from its own Liberty alone.
 [[macro]]
 name = "sg13g2_Corner"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib"
+lib = "$fast_build/lib/sg13g2_io_ring.lib"
 model = ["$fast_build/src/tb/cells/sg13g2_corner.v"]
 
 [[macro]]
