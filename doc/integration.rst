@@ -11,10 +11,14 @@ Pad order
 
 The die is 4,002 by 1,754 um. Each pad cell is 80 by 180 um and the corner
 cells are 180 um square. A 70 um bond pad lies outside every pad cell, on the
-line through the cell's centre. A 1 um IO filler stands between an IOVDD and an
-IOVSS pad wherever they would abut, because the kit's rules fail at that joint.
-The other gaps in the rows hold IO fillers, which carry no net and are not
-listed.
+line through the cell's centre. A 1 um IO filler stands between two pads
+wherever the kit's rules fail at their joint: an IOVDD pad with an IOVDD,
+IOVSS, VDD, VSS or input pad on its right in the cells' own frame (Cnt.b, and
+TV2.b beside IOVDD and VDD), and a VDD pad with an IOVDD or VDD pad on its
+right (TV2.b). Every row places the cells so that their right lies towards the
+next pad, so in this ring a filler stands between each IOVDD and IOVSS pair
+and between the west IOVDD pad and ``clk_core`` above it. The other gaps in
+the rows hold IO fillers, which carry no net and are not listed.
 
 The build writes the pad order from the final layout (``make pad-order``) and
 fails unless every port is on its side and the lanes run rx0, rx1, rx2 and seq
@@ -216,23 +220,23 @@ between an IOVDD and an IOVSS pad.
    * - 1, 2
      - VDD, VSS
      - sg13g2_IOPadVdd, sg13g2_IOPadVss
-     - 397, 477
+     - 396, 476
    * - 3
      - ``rst_n``
      - sg13g2_IOPadIn
-     - 557
+     - 556
    * - 4
      - ``spi_sclk``
      - sg13g2_IOPadIn
-     - 637
+     - 636
    * - 5
      - ``spi_cs_n``
      - sg13g2_IOPadIn
-     - 717
+     - 716
    * - 6
      - IOVDD
      - sg13g2_IOPadIOVdd
-     - 797
+     - 796
    * - 7
      - ``clk_core``
      - sg13g2_IOPadIn

@@ -197,23 +197,23 @@ VSS pair at the north end of the row.
    * - 1, 2
      - VDD, VSS
      - sg13g2_IOPadVdd, sg13g2_IOPadVss
-     - 673, 753
+     - 672, 752
    * - 3
      - ``rst_n``
      - sg13g2_IOPadIn
-     - 833
+     - 832
    * - 4
      - ``spi_sclk``
      - sg13g2_IOPadIn
-     - 913
+     - 912
    * - 5
      - ``spi_cs_n``
      - sg13g2_IOPadIn
-     - 993
+     - 992
    * - 6
      - IOVDD
      - sg13g2_IOPadIOVdd
-     - 1073
+     - 1072
    * - 7
      - ``clk_core``
      - sg13g2_IOPadIn

@@ -141,8 +141,9 @@ utl::info FLW 866 "Moved $rehung leaves that stood across a macro from their dri
 
 # LANE CAPTURE LEAVES
 # The falling-edge capture registers of each lane share one leaf beside the lane's clock pad.
-# The input pad falls about 0.6 ns slower than it rises, so this leaf runs ahead of the rest of
-# the lane's tree, to keep the capture edge within the skew limit of the lane's mean arrival.
+# The input pad falls about 0.6 ns slower than it rises at slow, so this leaf runs ahead of the
+# rest of the lane's tree, to keep the capture edge within the skew limit of the lane's mean
+# arrival. It hangs from the output of the lane's clock mux, the top of the lane's tree.
 foreach lane {rx0 rx1 rx2 seq} {
     set mux [$block findInst u_core.u_clk_${lane}_mux.u_cell]
     set root [output_net $mux]
@@ -162,19 +163,7 @@ foreach lane {rx0 rx1 rx2 seq} {
     if {[llength $edges] != 1} {
         utl::error FLW 857 "The capture registers of lane $lane see both edges of its clock."
     }
-    # The leaf hangs halfway down the lane's tree on the way to the first capture register,
-    # so that its edge follows the depth of that tree.
-    set path {}
-    set step [[lindex $sinks 0] getNet]
-    while {$step ne $root} {
-        lappend path $step
-        set step [[[[$step getFirstOutput] getInst] findITerm A] getNet]
-    }
     set source $root
-    if {[llength $path] > 2} {
-        set source [lindex $path [expr {[llength $path] / 2}]]
-    }
-    set edges [expr {$edges ^ [inversions $source $root]}]
     set cell [expr {$edges ? "sg13g2_inv_4" : "sg13g2_buf_4"}]
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_capture_$lane]
     set net [odb::dbNet_create $block clknet_capture_$lane]

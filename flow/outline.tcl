@@ -6,11 +6,11 @@ namespace eval outline {
     variable pad_width 80.0
     variable south_signal_pads 32
     variable south_supply_pairs 5
-    variable south_io_pairs 2
+    variable south_gaps 2
 
-    # The kit's IOVdd and IOVss pads break Cnt.b where they abut, so a 1 um filler goes
-    # between them.
-    variable io_pair_gap 1.0
+    # The kit's IOVdd pad breaks Cnt.b where it abuts an IOVss pad on its right, as the south
+    # row places them twice, so a 1 um filler goes between them (pad_ring.tcl).
+    variable pad_gap 1.0
 
     # power ring between the pads' inner edge and the core
     variable ring_space 35.0
@@ -51,7 +51,7 @@ namespace eval outline {
 
     variable pad_edge [expr {$seal_ring_offset + $bond_pad_size + $pad_length}]
     variable south_pads [expr {$south_signal_pads + 2 * $south_supply_pairs}]
-    variable south_row [expr {$south_pads * $pad_width + $south_io_pairs * $io_pair_gap}]
+    variable south_row [expr {$south_pads * $pad_width + $south_gaps * $pad_gap}]
     variable die_width [expr {2 * $pad_edge + $south_row}]
 
     variable core_x [snap_up [expr {$pad_edge + $ring_space}] $site_width]

@@ -17,8 +17,47 @@ namespace eval pad_ring {
         expr {[lsearch -exact {VDD VSS IOVDD IOVSS} $token] >= 0}
     }
 
-    proc is_io_pair {first second} {
-        expr {[lsort [list $first $second]] eq {IOVDD IOVSS}}
+    # ABUTMENT
+    # Pairs of the kit's pad cells that break its rules where the first abuts the second on
+    # its right, in the cell's own frame: Cnt.b on the right of IOVdd, and TV2.b between
+    # IOVdd and Vdd cells (runs/pad_ring_drc.rst). A filler goes between such a pair. Each row's
+    # orientation puts the cell's right in the direction of rising offsets, so the pad placed
+    # first is the left one.
+    variable gap_pairs {
+        {sg13g2_IOPadIOVdd sg13g2_IOPadIOVdd} {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+        {sg13g2_IOPadIOVdd sg13g2_IOPadIn} {sg13g2_IOPadIOVdd sg13g2_IOPadVdd}
+        {sg13g2_IOPadIOVdd sg13g2_IOPadVss} {sg13g2_IOPadVdd sg13g2_IOPadIOVdd}
+        {sg13g2_IOPadVdd sg13g2_IOPadVdd}
+    }
+    variable rising_orients {R0 MX R90 MXR90}
+
+    proc token_master {token} {
+        variable supply_masters
+        if {[is_supply $token]} {
+            return [dict get $supply_masters $token]
+        }
+        return [[[signal_pad $token] getMaster] getName]
+    }
+
+    proc needs_gap {first second} {
+        variable gap_pairs
+        if {$first eq "" || $second eq ""} {
+            return 0
+        }
+        expr {[lsearch -exact $gap_pairs [list [token_master $first] [token_master $second]]] >= 0}
+    }
+
+    proc check_row {row} {
+        variable rising_orients
+        foreach candidate [[ord::get_db_block] getRows] {
+            if {[$candidate getName] eq $row} {
+                if {[lsearch -exact $rising_orients [$candidate getOrient]] < 0} {
+                    utl::error FLW 807 "Row $row has orientation [$candidate getOrient], for which the pad gaps are not set."
+                }
+                return
+            }
+        }
+        utl::error FLW 808 "No row $row for the pad ring."
     }
 
     # the pad cell whose pad pin carries the port
@@ -60,17 +99,18 @@ namespace eval pad_ring {
     proc group_width {group} {
         set width [expr {[llength $group] * $outline::pad_width}]
         for {set index 1} {$index < [llength $group]} {incr index} {
-            if {[is_io_pair [lindex $group $index-1] [lindex $group $index]]} {
-                set width [expr {$width + $outline::io_pair_gap}]
+            if {[needs_gap [lindex $group $index-1] [lindex $group $index]]} {
+                set width [expr {$width + $outline::pad_gap}]
             }
         }
         return $width
     }
 
     # Groups are spread evenly along the row, and the pads of a group abut but for the
-    # filler between IOVDD and IOVSS. A side of one group can instead centre its anchor pad
+    # fillers that the kit's rules ask for. A side of one group can instead centre its anchor pad
     # on the edge. Offsets run from the die origin.
     proc place_side {side row groups row_start row_end {anchor ""}} {
+        check_row $row
         set used_width 0.0
         foreach group $groups {
             set used_width [expr {$used_width + [group_width $group]}]
@@ -93,8 +133,8 @@ namespace eval pad_ring {
         foreach group $groups {
             set previous ""
             foreach token $group {
-                if {[is_io_pair $previous $token]} {
-                    set offset [expr {$offset + $outline::io_pair_gap}]
+                if {[needs_gap $previous $token]} {
+                    set offset [expr {$offset + $outline::pad_gap}]
                 }
                 if {[is_supply $token]} {
                     set inst [supply_pad $token $side]
