@@ -31,6 +31,11 @@ FAST_ECO_HOLD_PINS = u_core.g_bank[0].u_bank.u_high.u_macro/A_DIN[2]
 # of it a 1.1 mm wire to the farthest of its three loads.
 FAST_ECO_LOAD_PINS = _35069_/A1
 
+# Run 83's layout: in the 125 MHz mode at slow, the path from the delay register delays[67] to
+# lane 1's aligned fail_out[1] missed setup by 0.124 ns. Its first stage drove 207 fF, a 0.7 mm
+# wire, from a register of the smallest drive (1.18 ns), and a NOR2 on it 93 fF (1.08 ns).
+FAST_ECO_SIZE_CELLS = u_core.u_csr.delays[67]$$$$_DFFE_PN0P_ sg13g2_sdfrbpq_2 _30394_ sg13g2_nor2_2
+
 FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NETLIST=$(FAST_LAYOUT_NETLIST) \
     LAYOUT_SDC=$(FAST_FLOW_SDC) LAYOUT_SDC_INPUTS="$(FAST_FLOW_SDC) constraints/collagen_deep_func.sdc" \
     LAYOUT_TIMING_SDC="$(FAST_MODE_SDC)" \
@@ -41,7 +46,7 @@ FAST_LAYOUT_ARGS = LAYOUT_BUILD=$(FAST_BUILD) DESIGN_DIR=$(FAST_BUILD) LAYOUT_NE
     ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) $(FAST_PASS_INPUTS) flow/fast_route_gate.tcl" \
     LOG_SRAM=$(FAST_SRAM) LAYOUT_CELL_AREA=$(DEEP_CELL_AREA) \
     $(FAST_PART_SETTINGS) LAYOUT_PART_SETTINGS="$(FAST_PART_SETTINGS)" \
-    ECO_HOLD_PINS="$(FAST_ECO_HOLD_PINS)" ECO_LOAD_PINS="$(FAST_ECO_LOAD_PINS)" \
+    ECO_HOLD_PINS="$(FAST_ECO_HOLD_PINS)" ECO_LOAD_PINS="$(FAST_ECO_LOAD_PINS)" ECO_SIZE_CELLS='$(FAST_ECO_SIZE_CELLS)' \
     SYNTH_DIR=$(FAST_BUILD)/synth RING_LIBERTY=$(FAST_BUILD)/lib/sg13g2_io_ring.lib \
     RTL_LIST=$(FAST_LAYOUT_SOURCE)/rtl/files.f \
     RTL_FILES="$$(sed -e 's://.*$$::' -e 's:\#.*$$::' $(FAST_LAYOUT_SOURCE)/rtl/files.f 2>/dev/null | \

@@ -29,7 +29,11 @@ ECO_HOLD_PINS ?= u_core.g_bank[3].u_bank.u_high.u_macro/A_DIN[37]
 # Load pins that move behind a buffer at their driver, where sign-off's extraction read the
 # driver over its capacitance limit; the standard part lists none.
 ECO_LOAD_PINS ?=
-LAYOUT_ECO_FIXES ?= $(if $(strip $(ECO_HOLD_PINS)),flow/eco_hold.tcl) $(if $(strip $(ECO_LOAD_PINS)),flow/eco_load.tcl)
+# Instances that take a stronger cell of the same function, where sign-off's extraction found a
+# path short of setup, as pairs of instance and cell; the standard part lists none.
+ECO_SIZE_CELLS ?=
+LAYOUT_ECO_FIXES ?= $(if $(strip $(ECO_HOLD_PINS)),flow/eco_hold.tcl) $(if $(strip $(ECO_LOAD_PINS)),flow/eco_load.tcl) \
+    $(if $(strip $(ECO_SIZE_CELLS)),flow/eco_size.tcl)
 PNR_EXTRACT_ARGS ?=
 
 FLOORPLAN_SCRIPTS = flow/outline.tcl flow/dont_touch.tcl flow/pad_ring.tcl flow/tracks.tcl \
@@ -91,7 +95,7 @@ $(LAYOUT_STAMPS)/final.sha256: $(LAYOUT_STAMPS)/eco.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum $(FINAL_SCRIPTS) flow/picture.tcl && $(call layout_settings,FINAL) | sha256sum)
 
 $(LAYOUT_STAMPS)/eco.sha256: $(LAYOUT_STAMPS)/route.sha256 FORCE
-	$(call content_stamp,cat $< && sha256sum $(ECO_SCRIPTS) $(LAYOUT_ECO_FIXES)$(if $(strip $(ECO_HOLD_PINS)), && echo '$(ECO_HOLD_PINS)')$(if $(strip $(ECO_LOAD_PINS)), && echo '$(ECO_LOAD_PINS)'))
+	$(call content_stamp,cat $< && sha256sum $(ECO_SCRIPTS) $(LAYOUT_ECO_FIXES)$(if $(strip $(ECO_HOLD_PINS)), && echo '$(ECO_HOLD_PINS)')$(if $(strip $(ECO_LOAD_PINS)), && echo '$(ECO_LOAD_PINS)')$(if $(strip $(ECO_SIZE_CELLS)), && echo '$(ECO_SIZE_CELLS)'))
 
 # FLOORPLAN
 # pads, scan flops, macros, rows and the power grid
@@ -208,7 +212,7 @@ $(ECO_DIR)/$(TOP).odb: $(LAYOUT_STAMPS)/eco.sha256 | $(ROUTE_DB) layout-tool
 	rm -f $@
 	LAYOUT_ECO_IN=$(abspath $(ROUTE_DB)) LAYOUT_ECO_OUT=$(abspath $@) LAYOUT_REPORT=$(abspath $(@D))/eco.rpt \
 	    LAYOUT_ECO_FIXES="$(abspath $(LAYOUT_ECO_FIXES))" ECO_HOLD_PINS='$(ECO_HOLD_PINS)' ECO_LOAD_PINS='$(ECO_LOAD_PINS)' \
-	    $(call LAYOUT_RUN,flow/eco.tcl)
+	    ECO_SIZE_CELLS='$(ECO_SIZE_CELLS)' $(call LAYOUT_RUN,flow/eco.tcl)
 	@test -f $@
 
 eco: $(ECO_DIR)/$(TOP).odb
