@@ -123,6 +123,30 @@ check-tm2-spacing:
 	@$(call check_session,tm2_spacing,tm2_spacing,$(CHECK_PYTHON) checks/tm2_spacing.py $(TM2_LAYOUT))
 	@$(call check_verdict,tm2_spacing,tm2_spacing)
 
+# The kit's main and maximal rule decks on the pad ring, cut out of the final layout, against
+# the same decks on each pad-ring cell alone with its bond pad (checks/pad_ring_drc.py). The
+# runner starts PAD_DRC_JOBS deck processes at a time.
+PAD_DRC_LAYOUT ?= $(FINAL_GDS)
+PAD_DRC_DIR ?= $(CHECKS_DIR)/pad_ring_drc
+PAD_DRC_JOBS ?= 4
+
+check-pad-ring-drc:
+	@$(call check_session,pad_ring_drc,pad_ring_drc,PAD_DRC_JOBS=$(PAD_DRC_JOBS) PAD_DRC_PYTHON=$(CHECK_PYTHON) \
+	    $(CHECK_PYTHON) checks/pad_ring_drc.py $(PAD_DRC_LAYOUT) $(PAD_DRC_DIR))
+	@$(call check_verdict,pad_ring_drc,pad_ring_drc)
+
+# Every ordered pair of the pad cells that the chip uses, abutting in the cells' own frame, and
+# the rules that the decks find at each joint: the table behind the pad ring's fillers.
+PAD_PAIRS_DIR ?= $(CHECKS_DIR)/pad_pairs
+
+pad-pairs:
+	@mkdir -p $(PAD_PAIRS_DIR)
+	@$(CHECK_PYTHON) checks/pad_pairs.py $(PAD_PAIRS_DIR)/pairs.gds all
+	@CHECK_REPORT=$(PAD_PAIRS_DIR)/pairs.rpt PAD_DRC_JOBS=$(PAD_DRC_JOBS) PAD_DRC_PYTHON=$(CHECK_PYTHON) \
+	    $(CHECK_PYTHON) checks/pad_ring_drc.py $(PAD_PAIRS_DIR)/pairs.gds $(PAD_PAIRS_DIR)/run
+	@tail -n 1 $(PAD_PAIRS_DIR)/pairs.rpt
+	@$(CHECK_PYTHON) checks/pad_pairs.py --table $(PAD_PAIRS_DIR)/pairs.gds $(PAD_PAIRS_DIR)/run/cut | tee $(PAD_PAIRS_DIR)/pairs.txt
+
 # BENCH AND SIMULATIONS
 # The bench's latency is taken at zero delay, and the routed timing of each corner adds the
 # delays of the layout at the pins.
@@ -161,15 +185,15 @@ checks-ci: check-floorplan
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares SPARES_DEF=$(FLOORPLAN_DEF) SPARES_CONNECTIONS=
 
 checks: check-floorplan check-lane-spread check-output-skew check-spi-miso check-clock-tree check-signal-layers \
-    check-tm2-spacing check-latency check-reset-xcheck check-scan-flush check-lockups check-spares
+    check-tm2-spacing check-pad-ring-drc check-latency check-reset-xcheck check-scan-flush check-lockups check-spares
 
 # AFTER SIGN-OFF
 # Runs once a whole sign-off run has left its parasitics in PARASITICS_DIR. The latency run of
 # the bench comes first, then every check runs even after a miss, and the target fails if any
 # of them did. Old reports are removed first, so that a check that stops early cannot show a
 # verdict from an earlier run.
-SIGNOFF_CHECKS = floorplan lane-spread output-skew spi-miso clock-tree signal-layers tm2-spacing latency reset-xcheck scan-flush \
-    lockups spares fill-timing
+SIGNOFF_CHECKS = floorplan lane-spread output-skew spi-miso clock-tree signal-layers tm2-spacing pad-ring-drc latency reset-xcheck \
+    scan-flush lockups spares fill-timing
 
 signoff_reports_floorplan = floorplan
 signoff_reports_lane-spread = lane_spread_slow lane_spread_fast
@@ -179,6 +203,7 @@ signoff_reports_clock-tree = clock_tree_func_slow clock_tree_func_fast $(addpref
 signoff_reports_signal-layers = signal_layers
 signoff_reports_spares = spares
 signoff_reports_tm2-spacing = tm2_spacing
+signoff_reports_pad-ring-drc = pad_ring_drc
 signoff_reports_latency = latency_pins_slow latency_pins_fast latency
 signoff_reports_reset-xcheck = reset_xcheck
 signoff_reports_scan-flush = scan_chains scan_flush
@@ -330,6 +355,16 @@ check-spares-fault: $(SPARES_GONE_CASE) $(SPARES_MOVED_CASE) $(SPARES_EXTRA_CASE
 	@$(call expect_miss,check-spares,SPARES_CONNECTIONS=$(SPARES_EXTRA_CASE),MISS $(SPARES_EXTRA_PIN) is on net [^ ]* not on [^ ]* as the connection table lists)
 	@$(if $(SPARES_CONNECTIONS),$(call expect_miss,check-spares,SPARES_CONNECTIONS=$(SPARES_DROPPED_CASE),MISS $(SPARES_DROPPED_PIN) .* the connection table does not list it))
 
+# Two of the kit's pad cells that abut, an IOVDD pad with an input pad on its right.
+PAD_DRC_CASE = $(CHECKS_DIR)/faults/pad_pairs_iovdd_in.gds
+
+$(PAD_DRC_CASE): checks/pad_pairs.py
+	@mkdir -p $(dir $@)
+	@$(CHECK_PYTHON) checks/pad_pairs.py $@ IOVdd:In
+
+check-pad-ring-drc-fault: $(PAD_DRC_CASE)
+	@$(call expect_miss,check-pad-ring-drc,PAD_DRC_LAYOUT=$(PAD_DRC_CASE),MISS Cnt.b: 82 markers)
+
 check-tm2-spacing-fault:
 	@$(call expect_miss,check-tm2-spacing,TM2_LAYOUT=tests/cases/tm2_close.def,MISS 4.000 um between TopMetal2 lines)
 
@@ -384,10 +419,12 @@ checks-faults-ci: check-floorplan-fault check-tm2-spacing-fault check-latency-fa
 
 checks-faults: checks-faults-ci check-lane-spread-fault check-output-skew-fault check-spi-miso-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-latency-routed-fault \
-    pad-order-fault reports-fault report-groups-fault check-lockups-fault fill-timing-fault check-spares-fault views-fault
+    pad-order-fault reports-fault report-groups-fault check-lockups-fault fill-timing-fault check-spares-fault views-fault \
+    check-pad-ring-drc-fault
 
 .PHONY: signoff-checks check-floorplan check-lane-spread check-output-skew check-spi-miso check-clock-tree check-signal-layers \
     check-tm2-spacing check-latency check-reset-xcheck check-scan-flush checks-ci checks checks-faults-ci checks-faults \
     check-floorplan-fault check-lane-spread-fault check-output-skew-fault check-spi-miso-fault check-clock-tree-fault \
     check-parasitics-fault check-signal-layers-fault check-tm2-spacing-fault check-latency-fault \
-    check-latency-routed-fault check-reset-xcheck-fault check-scan-flush-fault check-spares check-spares-fault
+    check-latency-routed-fault check-reset-xcheck-fault check-scan-flush-fault check-spares check-spares-fault \
+    check-pad-ring-drc check-pad-ring-drc-fault pad-pairs
