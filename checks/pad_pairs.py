@@ -57,11 +57,11 @@ def table(path, run_dir):
     edges = [(line.split()[0], line.split()[1], float(line.split()[2])) for line in open(path + ".pairs")]
     found, _ = markers(run_dir)
     rules = {(left, right): set() for left, right, _ in edges}
-    for rule, cell, x, y in found:
-        if cell != "pad_pairs" or x is None:
+    for rule, cell, box in found:
+        if cell not in ("pad_pairs", "pad_ring_cut"):
             continue
         for left, right, edge in edges:
-            if abs(x - edge) < 3.0:
+            if abs(box.center().x - edge) < 3.0:
                 rules[(left, right)].add(rule)
     for (left, right), names in rules.items():
         print(f"{left:8s} {right:8s} {' '.join(sorted(names)) if names else '-'}")
