@@ -32,8 +32,14 @@ ECO_LOAD_PINS ?=
 # Instances that take a stronger cell of the same function, where sign-off's extraction found a
 # path short of setup, as pairs of instance and cell; the standard part lists none.
 ECO_SIZE_CELLS ?=
+# Clock gates whose branch of the tree is rebuilt, as pairs of gate and clock. On the standard
+# part's layout of run 83 the tree builder gave the eight registers of lane 0's alignment row 65
+# a branch of ten levels that ran out 1.4 mm and back, and they came 3.06 to 3.33 ns after
+# clk_core at slow, against 2.39 ns for the earliest sink (skew limit 0.6 ns). The derivatives
+# list none.
+ECO_CLOCK_GATES ?= u_core.g_lane[0].u_align.g_row[65].u_gate.u_cell clk_core
 LAYOUT_ECO_FIXES ?= $(if $(strip $(ECO_HOLD_PINS)),flow/eco_hold.tcl) $(if $(strip $(ECO_LOAD_PINS)),flow/eco_load.tcl) \
-    $(if $(strip $(ECO_SIZE_CELLS)),flow/eco_size.tcl)
+    $(if $(strip $(ECO_SIZE_CELLS)),flow/eco_size.tcl) $(if $(strip $(ECO_CLOCK_GATES)),flow/eco_clock_branch.tcl)
 PNR_EXTRACT_ARGS ?=
 
 FLOORPLAN_SCRIPTS = flow/outline.tcl flow/dont_touch.tcl flow/pad_ring.tcl flow/tracks.tcl \
@@ -95,7 +101,7 @@ $(LAYOUT_STAMPS)/final.sha256: $(LAYOUT_STAMPS)/eco.sha256 FORCE
 	$(call content_stamp,cat $< && sha256sum $(FINAL_SCRIPTS) flow/picture.tcl && $(call layout_settings,FINAL) | sha256sum)
 
 $(LAYOUT_STAMPS)/eco.sha256: $(LAYOUT_STAMPS)/route.sha256 FORCE
-	$(call content_stamp,cat $< && sha256sum $(ECO_SCRIPTS) $(LAYOUT_ECO_FIXES)$(if $(strip $(ECO_HOLD_PINS)), && echo '$(ECO_HOLD_PINS)')$(if $(strip $(ECO_LOAD_PINS)), && echo '$(ECO_LOAD_PINS)')$(if $(strip $(ECO_SIZE_CELLS)), && echo '$(ECO_SIZE_CELLS)'))
+	$(call content_stamp,cat $< && sha256sum $(ECO_SCRIPTS) $(LAYOUT_ECO_FIXES)$(if $(strip $(ECO_HOLD_PINS)), && echo '$(ECO_HOLD_PINS)')$(if $(strip $(ECO_LOAD_PINS)), && echo '$(ECO_LOAD_PINS)')$(if $(strip $(ECO_SIZE_CELLS)), && echo '$(ECO_SIZE_CELLS)')$(if $(strip $(ECO_CLOCK_GATES)), && echo '$(ECO_CLOCK_GATES)'))
 
 # FLOORPLAN
 # pads, scan flops, macros, rows and the power grid
@@ -212,7 +218,7 @@ $(ECO_DIR)/$(TOP).odb: $(LAYOUT_STAMPS)/eco.sha256 | $(ROUTE_DB) layout-tool
 	rm -f $@
 	LAYOUT_ECO_IN=$(abspath $(ROUTE_DB)) LAYOUT_ECO_OUT=$(abspath $@) LAYOUT_REPORT=$(abspath $(@D))/eco.rpt \
 	    LAYOUT_ECO_FIXES="$(abspath $(LAYOUT_ECO_FIXES))" ECO_HOLD_PINS='$(ECO_HOLD_PINS)' ECO_LOAD_PINS='$(ECO_LOAD_PINS)' \
-	    ECO_SIZE_CELLS='$(ECO_SIZE_CELLS)' $(call LAYOUT_RUN,flow/eco.tcl)
+	    ECO_SIZE_CELLS='$(ECO_SIZE_CELLS)' ECO_CLOCK_GATES='$(ECO_CLOCK_GATES)' $(call LAYOUT_RUN,flow/eco.tcl)
 	@test -f $@
 
 eco: $(ECO_DIR)/$(TOP).odb
