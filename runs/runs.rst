@@ -614,3 +614,57 @@ compares them.
      - not run
      - 711,138
      - `rejoin pauses <rejoin_pause.rst>`_
+   * - three parts, pad ring fillers from the pad pairs' table and the corner cells' Liberty cut before the pads, lane capture leaves halfway down each lane's tree (run 82)
+     - to GDS; early sign-off runs fail ``clocks`` on every part: capture registers 0.557 to 0.666 ns from their lane's mean arrival at slow (limit 0.5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `pad ring joints <pad_ring_drc.rst>`_
+   * - three parts, lane capture leaves at the lane clock muxes (run 83)
+     - early sign-off runs pass every item on the standard and deep-log parts; the grade misses setup in the 125 MHz mode at one endpoint
+     - 0, 0; grade -0.124 (fast mode)
+     - 0, 0; grade -0.124
+     - +0.025, +0.023, +0.034
+     - n/a
+     - n/a
+     - n/a
+     - `pad ring joints <pad_ring_drc.rst>`_
+   * - standard and deep-log parts, whole sign-off runs with ``--record`` on run 83's layouts (run 84)
+     - SIGNOFF PASS, 30 checks each, side by side in about two hours
+     - 0 (shift, latches borrowing); func +0.009 and +0.017
+     - 0
+     - +0.025, +0.023 (slow)
+     - n/a
+     - 0 of 863 rules
+     - 700,640; 715,930
+     - `pad ring joints <pad_ring_drc.rst>`_
+   * - grade, ECO stage with ECO_SIZE_CELLS and its early sign-off run; pad ring DRC of the three parts (run 84)
+     - 12 nets rerouted, 0 router markers; early run passes every item; pad ring: 0 Cnt.b and TV2.b, Pad.d1R 42, 40 and 44 markers at 10.97 um
+     - 0 (shift); fast mode +0.054, func +0.012
+     - 0
+     - +0.034 (fast)
+     - n/a
+     - pad ring only
+     - n/a
+     - `pad ring joints <pad_ring_drc.rst>`_
+   * - three parts, own checks on the early runs' parasitics; pad pairs probe (run 85)
+     - standard part: clk_core skew 0.942 ns at slow (miss); deep-log part: every check passes, burst IR drop 3.947% on VSS (miss); grade: fill timing in func -0.006 ns and burst IR drop 3.251% (misses)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `pad ring joints <pad_ring_drc.rst>`_
+   * - standard part, ECO stage with ECO_CLOCK_GATES, early sign-off run and own checks (run 86)
+     - 12 nets rerouted, 0 router markers; early run passes every item; clk_core skew 0.520 ns at slow
+     - 0 (shift); func +0.009
+     - 0
+     - +0.025 (slow)
+     - n/a
+     - n/a
+     - n/a
+     - `pad ring joints <pad_ring_drc.rst>`_
