@@ -223,3 +223,15 @@ The own checks on run 86's layout, with its early run's parasitics, pass
 all 13 and the latency run: clk_core's skew is 0.537 ns at slow with the
 fill (+7.9% net capacitance), where setup keeps +0.019 ns and hold
 +0.007 ns.
+
+Standard part signed off (run 87)
+---------------------------------
+
+``signoff run`` with ``--record`` on the standard part's layout after run 86's
+ECO stage: SIGNOFF PASS with 30 checks. Func setup +0.009 ns at slow (the
+output window, ``log_data[5]``), hold +0.025 ns at slow and +0.028 ns at
+fast; 0 DRC markers of 863 rules with density; LVS passes (25 of 25 items);
+workload IR drop 1.036% on VDD and 0.728% on VSS; 63.85 mW at typical. Its
+figures are the standard part's rows of runs/signoff.csv. The verdict line::
+
+    SIGNOFF PASS collagen: 30 passed; not applicable: frozen, levels, faults, record

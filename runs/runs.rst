@@ -668,3 +668,12 @@ compares them.
      - n/a
      - n/a
      - `pad ring joints <pad_ring_drc.rst>`_
+   * - standard part, whole sign-off run with ``--record`` on run 86's layout (run 87)
+     - SIGNOFF PASS, 30 checks, in about two hours beside CI
+     - 0 (shift, latches borrowing); func +0.009
+     - 0
+     - +0.025 (slow), +0.028 (fast)
+     - n/a
+     - 0 of 863 rules
+     - 700,510
+     - `pad ring joints <pad_ring_drc.rst>`_

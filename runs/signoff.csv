@@ -2,37 +2,37 @@ name,figure,value
 collagen,bench_drain_cycles_per_record,16
 collagen,bench_site_flag_latency_cycles,9.63
 collagen,bench_vector_cycles_per_record,1
-collagen,cell_area_um2,707329
+collagen,cell_area_um2,700513
 collagen,core_area_um2,3.43381e+06
 collagen,die_area_um2,7.01951e+06
 collagen,excepted_endpoints,311
 collagen,exceptions,26
-collagen,hold_slack_ns,0.033944
+collagen,hold_slack_ns,0.025353
 collagen,max_delays_ns,10.196
 collagen,multicycles,-1
 collagen,period_ns,8.696
-collagen,power_mw,55.4786
+collagen,power_mw,63.8546
 collagen,setup_slack_ns,0
 collagen,synth_cells,23880
 collagen,timed_endpoints,34193
-collagen,wire_length_um,3.72458e+06
+collagen,wire_length_um,3.73037e+06
 collagen_deep,bench_drain_cycles_per_record,16
 collagen_deep,bench_site_flag_latency_cycles,9.67
 collagen_deep,bench_vector_cycles_per_record,1
-collagen_deep,cell_area_um2,709695
+collagen_deep,cell_area_um2,715930
 collagen_deep,core_area_um2,5.25025e+06
 collagen_deep,die_area_um2,9.22861e+06
 collagen_deep,excepted_endpoints,1341
 collagen_deep,exceptions,28
-collagen_deep,hold_slack_ns,0.034564
+collagen_deep,hold_slack_ns,0.023287
 collagen_deep,max_delays_ns,10.196
 collagen_deep,multicycles,2
 collagen_deep,period_ns,8.696
-collagen_deep,power_mw,55.4693
+collagen_deep,power_mw,64.4181
 collagen_deep,setup_slack_ns,0
 collagen_deep,synth_cells,25154
 collagen_deep,timed_endpoints,35009
-collagen_deep,wire_length_um,3.66548e+06
+collagen_deep,wire_length_um,3.68263e+06
 collagen_eco,bench_drain_cycles_per_record,16
 collagen_eco,bench_site_flag_latency_cycles,9.63
 collagen_eco,bench_vector_cycles_per_record,1

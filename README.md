@@ -20,7 +20,8 @@ patches in deep/, and its layout runs the same flow with its own macro and outli
 ([picture](doc/layout_deep.png)). The 125 MHz grade is the deep-log part with the patches in
 fast/ on top, on the same outline ([picture](doc/layout_fast.png)). The standard part's bench is the locked one with
 eco/tb.patch, and every part's bench gets the conformance tests of bench/. The picture below
-is the standard part; the three pictures come from the layouts of runs 74 and 76.
+is the standard part; the three pictures come from the layouts of run 83, after the ECO stages
+of run 86 (standard part) and run 84 (grade).
 
 Releases 1.0 to 2.0.1 rebuild from their tags (`v1.0`, `v1.1`, `v1.2`, `v2.0`, `v2.0.1`).
 Release 1.2's metal ECO, that is eco/rtl.patch, eco/model.patch, eco/site_off.csv,
@@ -37,89 +38,90 @@ Runs that decided something are recorded in [runs/](runs/runs.rst).
 ## Targets and results
 
 The tables give the layouts that this repository builds: the standard part of release 1.3,
-the deep-log part of release 2.1 and the 125 MHz grade of release 3.0, each laid out anew
-after the slip monitor's third mend, in run 74 (standard part, sources of commit 463b38e,
-whose build inputs later commits keep) and runs 74 and 76 (deep-log part and grade, commit
-6ba9a25). Earlier releases' figures are in their run records (runs/release_1_0.rst to
-runs/release_3_0.rst), and the layouts before this round in runs/mends.rst and
-runs/common_pause.rst.
+the deep-log part of release 2.1 and the 125 MHz grade of release 3.0, each laid out anew in
+run 83 with the pad ring's fillers, the corner cells' own pad Liberty and the lane capture
+leaves at the lane clock muxes, and finished by the ECO stages of run 86 (standard part) and
+run 84 (grade), on the sources of commit d9762df. Earlier releases' figures are in their run
+records (runs/release_1_0.rst to runs/release_3_0.rst), this round's runs in [Pad ring joints
+and the pad cells' Liberty](runs/pad_ring_drc.rst), and the layouts before it in runs/mends.rst,
+runs/common_pause.rst and runs/rejoin_pause.rst. A **miss** in a table is a limit that the
+layout does not meet; the known issues below list each one.
 
 ### Standard part (release 1.3)
 
-Figures come from run 75, the whole sign-off run with `--record` on run 74's layout (SIGNOFF
-PASS, 30 checks, on the sources of commit 463b38e), and from run 78, the own checks on the same
-layout with the parasitics of run 74's early sign-off run, which extracts as run 75 does.
+Figures come from run 87, the whole sign-off run with `--record` on the layout of run 83 with
+run 86's ECO stage (SIGNOFF PASS, 30 checks), from run 86, that layout's early sign-off run and the own
+checks with its parasitics, which extract as run 87 does, and from run 86's pad ring DRC.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.60 at slow, 10.05 at fast (9.63 in the RTL plus 8.454 and 3.609 ns of layout delay) | `make check-latency`, run 78 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eleven conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, `make eco-sim` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%); survivors 3 and 17 are proven equivalent (`make formal`), and control survivor 93 (the hold's no-step term) is caught by `slip_time`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 75 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches (the clear branch of pin_locate and the slip monitor's held cycle, which only conformance runs reach) | sign-off `coverage`, run 75 |
-| Size | about 30,000 cells (estimate) | 23,880 synthesized (sign-off's count); 36,882 placed standard cells | sign-off `size`, `make check-spares` |
-| Utilization | 53% | 54.1% at placement | `make check-floorplan`, run 78 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.065 ns at slow (`spi_cs_n` into its synchronizer under the 1.5 ns input bound), output window +0.270 ns; hold +0.034 ns at fast (log write data into bank 3); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 75 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.426 ns at slow, -0.445 ns at fast | `make check-output-skew`, run 78 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.291 ns at slow, 28.702 ns at fast | `make check-spi-miso`, run 78 |
-| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.36 to 2.71 ns, 0.348 ns at slow; 1.02 to 1.20 ns, 0.179 ns at fast | `make check-clock-tree`, run 78 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.65 ns, 0.140 ns at slow | `make check-clock-tree`, run 78 |
-| Lane spread per lane | 0.8 ns | 0.725 ns at slow (rx2), 0.271 ns at fast | `make check-lane-spread`, run 78 |
-| Routing | no marker | 0 router markers, 0 antenna violations | sign-off `routing`, `antenna`, run 75 |
-| DRC | no marker | 0 markers of 863 rules with density (1,295 `Pad.fR` markers inside the kit's pad cells not counted) | sign-off `drc`, run 75 |
-| LVS | match | 161,712 instances, 37,577 nets and 67 ports compared | sign-off `lvs`, run 75 |
-| Signal layers | Metal1 to Metal5 | 588,022 shapes of 36,902 signal nets | `make check-signal-layers`, run 78 |
-| Static IR drop | 3% | workload: 0.981% on VDD, 0.733% on VSS | sign-off `ir`, run 75 |
-| Power | none set | 55.48 mW on the workload at typical | sign-off `power`, run 75 |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.62 at slow (9.63 in the RTL plus 8.649 ns of layout delay), 3.699 ns of layout delay at fast | `make check-latency`, run 86 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eleven conformance runs and release 1.2's LOG_SITE_OFF runs in the simulator | sign-off `bench`, `gatesim`, run 87; `make eco-sim` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 19 of 20 (95%); survivors 3 and 17 are proven equivalent (`make formal`), and control survivor 93 (the hold's no-step term) is caught by `slip_time`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 87 |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches (the clear branch of pin_locate and the slip monitor's held cycle, which only conformance runs reach) | sign-off `coverage`, run 87 |
+| Size | about 30,000 cells (estimate) | 23,880 synthesized (sign-off's count); 36,121 placed standard cells | sign-off `size`, `make check-spares`, run 86 |
+| Utilization | 53% | 54.1% at placement | `make check-floorplan`, run 86 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.009 ns at slow (the output window, `log_data[5]`); hold +0.025 ns at slow (`site_fail[3]`'s output window) and +0.028 ns at fast; shift 0 ns on lockup latches that borrow | sign-off `slack`, run 87 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.423 ns at slow, -0.444 ns at fast | `make check-output-skew`, run 86 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.203 ns at slow, 28.683 ns at fast | `make check-spi-miso`, run 86 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.38 to 2.90 ns, 0.520 ns at slow; 1.04 to 1.26 ns, 0.223 ns at fast | `make check-clock-tree`, run 86 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.36 ns, 0.167 ns at slow | `make check-clock-tree`, run 86 |
+| Lane spread per lane | 0.8 ns | 0.701 ns at slow (rx2), 0.265 ns at fast | `make check-lane-spread`, run 86 |
+| Routing | no marker | 0 router markers, 0 of 36,204 signal nets open, 0 shorts, 0 antenna violations | sign-off `routing`, `antenna`, run 87 |
+| DRC | no marker | 0 markers of 863 rules with density | sign-off `drc`, run 87 |
+| Pad ring DRC, the kit's main and maximal decks on the cut-out ring | no marker | 0 Cnt.b, 0 TV2.b; **miss**: 42 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ; 10.97 um) | `make check-pad-ring-drc`, run 86 |
+| LVS | match | passes, 25 of 25 items | sign-off `lvs`, run 87 |
+| Signal layers | Metal1 to Metal5 | 583,554 shapes of 36,141 signal nets | `make check-signal-layers`, run 86 |
+| Static IR drop | 3% | workload: 1.036% on VDD, 0.728% on VSS | sign-off `ir`, run 87 |
+| Power | none set | 63.85 mW on the workload at typical | sign-off `power`, run 87 |
 | Die area | 7,020,000 um2 | 7,019,508 um2 (4,002 x 1,754 um) | sign-off `goals` |
-| Scan shift through every chain | 16 chains | 16 chains of up to 406 flops, all 6,483 scan flops on them; the 4 LOG_SITE_OFF registers stay off them, held at 0 in test mode | `make check-scan-flush`, run 78 |
-| Spare cells | every row site within 250 um of an island | 38 islands of 684 spare and tie cells (1.85% of 36,882), every site within 246.9 um | `make check-spares`, run 78 |
-| Metal fill in the timing | every limit holds, at slow | holds: +8.0% net capacitance; setup +0.069 ns, hold +0.090 ns; clk_core skew 0.350 ns, lane spread 0.738 ns, window -0.440 ns | `make fill-timing`, run 78 |
+| Scan shift through every chain | 16 chains | 16 chains of up to 406 flops, all 6,483 scan flops on them; the 4 LOG_SITE_OFF registers stay off them, held at 0 in test mode | `make check-scan-flush`, run 86 |
+| Spare cells | every row site within 250 um of an island | 38 islands of 684 spare and tie cells (1.89% of 36,121), every site within 246.9 um | `make check-spares`, run 86 |
+| Metal fill in the timing | every limit holds, at slow | holds: +7.9% net capacitance; setup +0.019 ns, hold +0.007 ns; clk_core skew 0.537 ns, lane spread 0.716 ns, window -0.439 ns | `make fill-timing`, run 86 |
 
 ### Deep-log part (release 2.1)
 
-Figures come from run 77, the whole sign-off run with `--record` on run 76's layout (SIGNOFF
-PASS, 30 checks, at commit 6ba9a25), and from run 78, the own checks on the same layout with
-the parasitics of run 76's early run, which extracts as run 77 does.
+Figures come from run 84, the whole sign-off run with `--record` on run 83's layout (SIGNOFF
+PASS, 30 checks), from run 85, the own checks on the same layout with the parasitics of run
+83's early sign-off run, which extracts as run 84 does, and from run 84's pad ring DRC.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Vector throughput | 1 record per vector cycle | 1.000 vector cycles per record | bench `workload` |
 | Drain throughput | 16 core cycles per record | 16.000 | bench `workload` |
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | LOG_LEVEL reads 4,096, the 4,099th step is the first lost | bench `burst` |
-| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.71 at slow (9.030 ns of layout delay); 3.875 ns of layout delay at fast | `make check-latency`, run 78 |
-| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eleven conformance runs in the simulator | sign-off `bench`, `gatesim`, run 77 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%); survivors 3 and 17 are proven equivalent (`make formal`), 34 (a delay register's read) is caught by `delay_readback` and control survivor 93 by `slip_time`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 77 |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off `coverage`, run 77 |
-| Size | about 30,000 cells (estimate) | 25,154 synthesized (sign-off's count); 36,420 placed standard cells | sign-off `size`, `make check-spares` |
-| Utilization | 53% | 53.2% at placement | `make check-floorplan`, run 78 |
-| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.065 ns at slow (`spi_mosi` into its synchronizer), output window +0.280 ns; hold +0.035 ns at fast (`site_fail[1]`'s register); shift 0 ns on lockup latches that borrow | sign-off `slack`, run 77 |
-| Output window against clk_out | +/-1.0 ns at 10 pF | -0.407 ns at slow, -0.440 ns at fast | `make check-output-skew`, run 78 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.532 ns at slow, 28.793 ns at fast | `make deep-check-spi-miso`, run 78 |
-| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.66 to 3.07 ns, 0.407 ns at slow; 1.16 to 1.29 ns, 0.133 ns at fast | `make check-clock-tree`, run 78 |
-| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.74 ns, 0.179 ns at slow | `make check-clock-tree`, run 78 |
-| Lane spread per lane | 0.8 ns | 0.702 ns at slow (rx1), 0.265 ns at fast | `make check-lane-spread`, run 78 |
-| Routing, DRC, LVS | no marker, match | 0 router markers, 0 antenna violations; 0 DRC markers of 863 rules with density (1,295 `Pad.fR` in the pad cells not counted); 233,907 instances, 37,132 nets and 67 ports compared | sign-off `routing`, `antenna`, `drc`, `lvs`, run 77 |
-| Signal layers | Metal1 to Metal5 | 580,272 shapes of 36,313 signal nets | `make check-signal-layers`, run 78 |
-| Static IR drop | 3% | workload: 0.754% on VDD, 0.650% on VSS; all-fail burst: 1.925% on VDD, 2.840% on VSS | sign-off `ir`, run 77; `make check-ir-burst`, run 78 |
-| Power | none set | 55.47 mW on the workload at typical | sign-off `power`, run 77 |
+| Site-flag latency, lane clock pin to `site_fail` pin | 12 core cycles at each corner | 10.82 at slow (10.009 ns of layout delay); 4.224 ns of layout delay at fast | `make check-latency`, run 85 |
+| Bench | all runs pass | 12 of 12 on the RTL and the netlist; the eleven conformance runs in the simulator | sign-off `bench`, `gatesim`, run 84 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%); survivors 3 and 17 are proven equivalent (`make formal`), 34 (a delay register's read) is caught by `delay_readback` and control survivor 93 by `slip_time`, which sign-off's 12-run bench leaves out | sign-off `mutants`, run 84 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | sign-off `coverage`, run 84 |
+| Size | about 30,000 cells (estimate) | 25,154 synthesized (sign-off's count); 36,806 placed standard cells | sign-off `size`, `make check-spares`, run 85 |
+| Utilization | 53% | 53.2% at placement | `make check-floorplan`, run 85 |
+| Setup and hold, func and shift, slow/typical/fast | 0 | met: func setup +0.017 ns at slow (the output window, `log_data[0]`); hold +0.023 ns at slow (`site_fail[2]`'s output window) and +0.049 ns at fast; shift 0 ns on lockup latches that borrow | sign-off `slack`, run 84 |
+| Output window against clk_out | +/-1.0 ns at 10 pF | -0.421 ns at slow, -0.448 ns at fast | `make check-output-skew`, run 85 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | 32.534 ns at slow, 28.801 ns at fast | `make deep-check-spi-miso`, run 85 |
+| clk_core insertion, skew (macro clock pins counted) | 3.5 ns, 0.6 ns | 2.57 to 3.02 ns, 0.451 ns at slow; 1.15 to 1.31 ns, 0.155 ns at fast | `make check-clock-tree`, run 85 |
+| Lane clock insertion, skew | 3.5 ns, 0.5 ns | at most 1.41 ns, 0.175 ns at slow | `make check-clock-tree`, run 85 |
+| Lane spread per lane | 0.8 ns | 0.704 ns at slow (rx1), 0.267 ns at fast | `make check-lane-spread`, run 85 |
+| Routing, DRC, LVS | no marker, match | 0 router markers, 0 antenna violations; 0 DRC markers of 863 rules with density; LVS passes (25 of 25 items) | sign-off `routing`, `antenna`, `drc`, `lvs`, run 84 |
+| Pad ring DRC, the kit's main and maximal decks on the cut-out ring | no marker | 0 Cnt.b, 0 TV2.b; **miss**: 40 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ; 10.97 um) | `make check-pad-ring-drc`, run 84 |
+| Signal layers | Metal1 to Metal5 | 581,132 shapes of 36,700 signal nets | `make check-signal-layers`, run 85 |
+| Static IR drop | 3% | workload: 0.747% on VDD, 0.644% on VSS; **miss** in the all-fail burst: 2.613% on VDD, 3.947% on VSS | sign-off `ir`, run 84; `make check-ir-burst`, run 85 |
+| Power | none set | 64.42 mW on the workload at typical | sign-off `power`, run 84 |
 | Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | sign-off `goals` |
-| Scan shift through every chain | 16 chains, every register | 16 chains of up to 416 flops, all 6,645 flops on them | `make check-scan-flush`, run 78 |
-| Spare cells | every row site within 250 um of an island | 47 islands of 846 spare and tie cells, every site within 245.4 um | `make check-spares`, run 78 |
-| Metal fill in the timing | every limit holds, at slow and fast | holds: +9.8% net capacitance; setup +0.067 ns, hold +0.079 ns at slow; hold +0.052 ns at fast; clk_core skew 0.420 ns, spread 0.723 ns, window -0.413 ns at slow | `make fill-timing`, run 78 |
+| Scan shift through every chain | 16 chains, every register | 16 chains of up to 416 flops, all 6,645 flops on them | `make check-scan-flush`, run 85 |
+| Spare cells | every row site within 250 um of an island | 47 islands of 846 spare and tie cells, every site within 245.4 um | `make check-spares`, run 85 |
+| Metal fill in the timing | every limit holds, at slow and fast | holds: +9.5% net capacitance; setup +0.017 ns, hold +0.015 ns at slow; hold +0.083 ns at fast; clk_core skew 0.426 ns, spread 0.723 ns, window -0.428 ns at slow | `make fill-timing`, run 85 |
 
 ### 125 MHz grade (release 3.0)
 
-The grade's new layout (runs 74 and 76) has no whole sign-off run, so release 3.0 is not
-signed off on it. Its whole run (run 77) was killed by the kernel's memory limit after 57
-minutes, beside the two other parts' runs, with every check that had ended passed (rebuilt,
-lock, design, size, structure, placement, antenna, crossings, equiv). Figures come from run
-76's early sign-off run (`--only` parasitics, corners, slack, clocks, electrical: PARTIAL,
-every item passed), from run 80 (`--only` the checks other than DRC, of which grid, LVS and rtl passed before it was stopped for these records), and from run 78, the own checks
-on the same layout with the early run's parasitics, in func and again in fast. DRC has not run
-on this layout. Sign-off's function checks (bench, coverage, mutants) run on the grade's source
-copy in CI.
+The grade's layout of run 83, with run 84's ECO stage, has no whole sign-off run, so release
+3.0 is not signed off on it. Figures come from run 84's early sign-off run (`--only`
+parasitics, corners, slack, clocks, electrical: PARTIAL, every item passed), from run 85, the
+own checks on the same layout with that run's parasitics, in func and again in fast, and from
+run 84's pad ring DRC. Sign-off's DRC and LVS have not run on this layout. Sign-off's function
+checks (bench, coverage, mutants) run on the grade's source copy in CI.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -128,18 +130,19 @@ copy in CI.
 | Log capacity | 4,096 records, 4,098 steps kept with `log_hold` high from an empty log | 4,098 under both settings, the 4,099th lost | bench `hold +then=skid`, `burst` |
 | Drain port settings | setting 0 as release 2.0; setting 1 one beat of skid; change rule | every beat position, changes in mid-traffic both ways, `rst_n` in mid-traffic; proofs of setting 0, no loss, the case constant | `make fast-sim`, `fast-sim-115`, `fast-formal`, run 78 |
 | Bench | all runs pass | 12 of 12; the eleven conformance runs at 8.0 and 8.696 ns in the simulator | `make fast-sim`, `fast-sim-115` |
-| Site-flag latency | 12 core cycles at each corner | func 10.64, fast mode 10.54 at slow (the worst corner) | `make fast-checks`, run 78 |
-| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.065 ns at slow (`spi_mosi` into its synchronizer), output window +0.289 ns (func) and +0.331 ns (fast); hold +0.042 ns at fast and +0.097 ns at slow (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 76 (early) |
-| Output window against clk_out | +/-1.0 ns at 10 pF | func -0.401 ns at slow, -0.455 ns at fast; fast mode -0.414 and -0.461 ns | `make check-output-skew`, run 78 |
-| `spi_miso` after a `spi_sclk` fall | 35 ns | func 32.624 ns at slow, 28.809 ns at fast; fast 30.536 and 26.721 ns | `make fast-check-spi-miso`, run 78 |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 2.34 to 2.90 ns, 0.559 ns at slow; 1.01 to 1.24 ns, 0.225 ns at fast | `make check-clock-tree`, run 78 |
-| Lane spread per lane | 0.8 ns | 0.641 ns at slow (rx1), 0.251 ns at fast; fast mode 0.650 and 0.255 ns | `make check-lane-spread`, run 78 |
-| Static IR drop | 3% | all-fail burst at 125 MHz: 1.610% VDD, 2.192% VSS; the workload's did not end in run 80 | `make check-ir-burst`, run 78 |
-| Routing, LVS | no marker, match | 0 router markers, 0 antenna violations at the route and ECO stages; LVS passes (25 of 25 items); DRC not run | runs 74, 76; sign-off `lvs`, run 80 |
-| Size, utilization | about 30,000 cells; 53% | 25,271 synthesized; 36,988 placed standard cells; 53.2% at placement | synthesis, `make check-spares`, `check-floorplan`, run 78 |
+| Site-flag latency | 12 core cycles at each corner | func 10.68, fast mode 10.59 at slow (the worst corner) | `make fast-checks`, run 85 |
+| Setup and hold, func, fast and shift, slow/typical/fast | 0 | met in every mode and corner: setup +0.012 ns in func and +0.054 ns in fast at slow (the output window, `log_data[2]`), +0.106 ns on the direct `log_hold` path in func; hold +0.034 ns at fast and +0.037 ns at slow (log write data into a bank); shift 0 ns on latches that borrow | sign-off `slack`, run 84 (early) |
+| Output window against clk_out | +/-1.0 ns at 10 pF | func -0.403 ns at slow, -0.453 ns at fast; fast mode the same | `make check-output-skew`, run 85 |
+| `spi_miso` after a `spi_sclk` fall | 35 ns | func 32.416 ns at slow, 28.757 ns at fast; fast 30.328 and 26.669 ns | `make fast-check-spi-miso`, run 85 |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | at most 2.82 ns at slow, 1.20 ns at fast; skew 0.431 ns at slow with the fill | `make check-clock-tree`, `fill-timing`, run 85 |
+| Lane spread per lane | 0.8 ns | 0.663 ns at slow (rx2), 0.257 ns at fast | `make check-lane-spread`, run 85 |
+| Static IR drop | 3% | **miss** in the all-fail burst at 125 MHz: 2.431% on VDD, 3.251% on VSS; the workload's not run on this layout | `make check-ir-burst`, run 85 |
+| Routing, DRC, LVS | no marker, match | 0 router markers, 0 antenna violations at the route and ECO stages; sign-off's DRC and LVS not run | runs 83, 84 |
+| Pad ring DRC, the kit's main and maximal decks on the cut-out ring | no marker | 0 Cnt.b, 0 TV2.b; **miss**: 44 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ; 10.97 um) | `make check-pad-ring-drc`, run 84 |
+| Size, utilization | about 30,000 cells; 53% | 25,271 synthesized; 35,988 placed standard cells; 53.2% at placement | synthesis, `make check-spares`, `check-floorplan`, run 85 |
 | Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | outline |
-| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains of up to 416 flops, all 6,648 flops; 47 islands, every site within 245.4 um; 580,620 shapes of 36,882 nets on Metal1 to Metal5; no TM2.bR fault | run 78 |
-| Metal fill in the timing | every limit holds, at slow and fast | holds in both modes: setup +0.066 ns and hold +0.158 ns at slow, hold +0.060 ns at fast, clk_core skew 0.592 ns, lane spread 0.650 ns, window -0.414 ns at slow with the fill (+9.3% net capacitance) | `make fill-timing`, run 78 |
+| Scan shift, spares, signal layers, TopMetal2 | as the deep-log part | 16 chains of up to 416 flops, all 6,648 flops; 47 islands, every site within 245.4 um; 573,927 shapes of 35,882 nets on Metal1 to Metal5; no TM2.bR fault | run 85 |
+| Metal fill in the timing | every limit holds, at slow and fast | **miss** in func at slow: setup -0.006 ns on the direct `log_hold` path into `log_data[14]`'s register (+0.106 ns without the fill); every other limit holds in func and fast: hold +0.017 ns at slow, +0.040 ns at fast, clk_core skew 0.431 ns, lane spread 0.673 ns, window -0.412 ns at slow with the fill (+9.6% net capacitance) | `make fill-timing`, run 85 |
 
 ## Releases 1.3, 2.1 and 3.0 (in progress)
 
@@ -175,19 +178,39 @@ back. Two further runs catch mutants that sign-off's 12-run bench let survive: `
 checks the step in the drop cycle of a stopped lane (the step's ready term), and
 `delay_readback` writes each delay register and reads every one back (the delay read mux).
 
-The layouts of this round (run 74 for the standard part, runs 74 and 76 for the deep-log part
-and the grade) take four changes of the flow:
+The layouts of this round are those of run 83, for all three parts, with the ECO stages of
+run 84 (the grade) and run 86 (the standard part). The round's pad ring and Liberty work is
+recorded in [Pad ring joints and the pad cells' Liberty](runs/pad_ring_drc.rst). They take
+these changes of the flow:
 
 - After the clock tree is built, a tree buffer whose stage lies more than 0.08 ns over the
   tree's median gets the next drive up (T9: the standard part's clk_core skew with the metal
   fill, 0.623 ns on run 58's layout).
+- The pad ring puts a 1 um IO filler between two of the kit's pad cells wherever the kit's
+  decks find a fault at their joint: an IOVDD pad followed by an IOVDD, IOVSS, VDD, VSS or
+  input pad, and a VDD pad followed by an IOVDD or VDD pad, in the cells' own frame. In this
+  ring that is each IOVDD and IOVSS pair and the west IOVDD pad below `clk_core`.
+- The corner cell's Liberty, in the sign-off configurations, the hand-off views and the own
+  checks, is the build's copy of the kit's ring library, cut before its first pad cell, so
+  that each corner reads every pad cell from its own pad Liberty alone.
+- The falling-edge capture registers of each lane share one leaf, hung from the output of the
+  lane's clock mux, ahead of the rest of the lane's tree, since the input pad falls about
+  0.6 ns slower than it rises at slow.
 - The ECO stage puts a delay cell in front of each pin that ECO_HOLD_PINS names: pins that
   sign-off's extraction read short of hold where the flow's estimate had met it (one bank
   data pin on the standard part and one on the grade, and the deep-log part's site_fail[3]).
   A register kept whole for its pad still takes the delay cell in front of it.
 - The ECO stage moves each load pin that ECO_LOAD_PINS names behind a buffer placed at its
   driver, where sign-off's extraction read the driver a few femtofarads over its capacitance
-  limit (the deep-log part's bank 3 A_DOUT[26], the grade's bank 0 read_data[16]).
+  limit (the deep-log part's and the grade's one load each).
+- The ECO stage gives each instance that ECO_SIZE_CELLS names the kit's cell of the same
+  function with another drive: on the grade, the register `delays[67]` and a NOR2 on its path
+  to lane 1's aligned `fail_out[1]`, which missed setup in the 125 MHz mode by 0.124 ns on
+  run 83's layout.
+- The ECO stage rebuilds the tree branch below each clock gate that ECO_CLOCK_GATES names as a
+  chain of buffers at the gate's sinks, as long as brings their mean arrival to the clock's
+  median: on the standard part, lane 0's alignment row 65, whose branch of 27 buffers ran out
+  1.4 mm and back and put clk_core's skew at 0.942 ns at slow on run 83's layout.
 - The grade fences its divider register and clock mux below the clk_out pad, so that the
   clk_div tree does not cross a bank.
 
@@ -203,36 +226,71 @@ writes the views, model comparison and reports in func and again in fast.
 
 Status:
 
-- Standard part, release 1.3: signed off. Run 75's whole sign-off run ended SIGNOFF PASS with
-  30 checks on run 74's layout, and every own check, bad input and proof of `make
-  signoff-base-checks` passes on it (run 78), the metal fill's timing among them. Its hand-off
-  reports (`make reports`, run 81) miss one limit: `log_hold` into `log_data[15]`'s register
-  has -0.114 ns of setup at slow against `clk_out`, behind a slew buffer and a hold delay cell
-  (see Open). No `--release` run has run, so no tag is set.
-- Deep-log part, release 2.1: signed off. Run 77's whole sign-off run ended SIGNOFF PASS with
-  30 checks on run 76's layout, and every own check, bad input and proof passes on it (run 78).
-  No `--release` run has run, so no tag is set.
-- 125 MHz grade, release 3.0: not signed off. Its whole sign-off run (run 77) was killed by the
-  kernel's memory limit beside the two other parts' runs. Run 76's early run and run 80 pass
-  every check that ended (slack in every mode and corner, clocks, electrical, grid, LVS, rtl),
-  and every own check passes in func and in fast (run 78), but DRC has not run on this layout.
+- Standard part, release 1.3: signed off. Run 87's whole sign-off run ended SIGNOFF PASS with
+  30 checks on the layout of run 83 with run 86's ECO stage, `corners` among them with no cell
+  defined twice, and every own check passes on it (run 86); the pad ring's Pad.d1R markers are
+  its one listed miss. No `--release` run has run, so no tag is set.
+- Deep-log part, release 2.1: signed off. Run 84's whole sign-off run ended SIGNOFF PASS with
+  30 checks on run 83's layout, `corners` among them with no cell defined twice. Its own
+  checks on the same layout pass (run 85), but for two misses listed below: the all-fail
+  burst's IR drop and the pad ring's Pad.d1R markers. No `--release` run has run, so no tag is
+  set.
+- 125 MHz grade, release 3.0: not signed off. Run 84's early sign-off run on its layout after
+  the ECO stage passes every item (slack in every mode and corner, clocks, corners,
+  electrical, parasitics), but its whole sign-off run has not run on this layout, so DRC, LVS
+  and the rest of sign-off have not judged it. Its own checks pass in func and in fast (run
+  85) but for three misses listed below.
+
+Known issues, by the name of the item:
+
+- `check-pad-ring-drc`, Pad.d1R, on all three parts: the maximal deck's recommended space of
+  11.2 um from a pad opening to Activ inside the chip. 42 markers on the standard part, 40 on
+  the deep-log part, 44 on the grade, each at 10.97 um, where a bond pad's opening corner lies
+  beside the guard ring of the filler, corner or pad cell next to its own pad cell; each pad
+  cell's own guard ring lies 8.14 um from its own bond pad's opening, which the kit's cells
+  show alone and the check lists without counting. Meeting it would move every bond pad 3.1 um
+  outwards on all three parts. No Cnt.b or TV2.b marker remains in any ring (run 84).
+- `check-ir-burst` on the deep-log part and the grade: in the all-fail burst the VSS drop is
+  3.947% on the deep-log part and 3.251% on the grade at 125 MHz, against 3% (VDD 2.613% and
+  2.431%). The check charges each pad cell's Liberty power, 105 mW in the grade's pad cells,
+  most of it the 3.3 V output drivers', to the core grid at the pads; the worst point on VSS
+  is at the `clk_out` pad on the grade (run 85). On the grade's placed design CI reads 3.010%
+  on VSS, and its step passes while signoff/pending lists `fast-ir-burst`. The workload's drop
+  in sign-off's `ir` check is 0.747% on the deep-log part.
+- `fill-timing` on the grade, func mode: with the metal fill, setup at slow on the direct
+  `log_hold` path into `log_data[14]`'s register is -0.006 ns (+0.106 ns on sign-off's
+  parasitics without the fill, run 85). The fast mode holds with the fill (setup +0.056 ns).
+- `corners:shadowed/slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C` of `collagen`,
+  `collagen_deep` and `collagen_fast`: met. Each corner reads the seven pad cells from its own
+  pad Liberty alone; `corners` passes in runs 87 and 84 (whole runs) and in the grade's
+  early run 84, and every figure of this round comes from that Liberty.
+- Kit DRC Cnt.b at (227.600, 837.003) um on the standard part and (227.600, 1,113.003) um on
+  the deep-log part and the grade: met. A filler now stands between the west IOVDD pad and
+  `clk_core`'s pad, and the kit's main and maximal decks on the cut-out ring find no Cnt.b or
+  TV2.b marker (run 84).
 
 Open:
 
-- The grade's whole sign-off run on its new layout, and DRC on it. A whole run needs about
-  three hours with no more than one other sign-off run beside it.
-- The deep-log part's and the grade's hand-off views, model comparison, reports and cell
-  classes on the new layouts (run 81 was stopped after the standard part's).
-- The standard part's `log_hold` setup of -0.114 ns at slow in `make reports`. Sign-off's
-  slack and the own output-window check pass, and the flow's repair did not see the path. A
-  larger drive for the slew buffer `load_slew13213` by ECO, with the layout signed off again, is
-  the likely mend; the deep-log part and the grade have not been read for the same path.
+- The grade's whole sign-off run on its layout of this round, with DRC and LVS. A whole run
+  needs about three hours with no more than one other sign-off run beside it.
+- The three misses above, and the grade's own checks' bad inputs (`make fast-checks-faults`),
+  proofs and bench runs of `make signoff-fast-checks`, which did not run in this round.
+- The own checks of this round ran with the parasitics of the early sign-off runs (runs 83,
+  84 and 86), which extract as the whole runs do, and without the pad ring DRC, which ran on
+  its own (run 84). The bad inputs, proofs and bench runs of `make signoff-base-checks` and
+  `make signoff-deep-checks` did not run again; CI runs the bad inputs of the placed-design
+  checks, and `make check-pad-ring-drc-fault` ran (run 84).
+- The hand-off views, model comparison, reports and cell classes of the three parts have not
+  run on the layouts of this round. On run 74's layout, `make reports` found `log_hold` into
+  `log_data[15]`'s register at -0.114 ns of setup at slow against `clk_out`; that path has not
+  been read on the new layouts.
 - The `--release` runs of the three parts, and `make signoff` over the three parts from a clean
-  checkout (about six and a half hours), have not run.
-- The grade's clk_core skew is 0.559 ns at slow on sign-off's parasitics and 0.592 ns with the
-  metal fill, 8 ps inside the 0.6 ns limit.
-- Hold into the banks' data pins is a thin margin at fast on every part (+0.034 ns on the
-  standard part), and the route stage's estimate does not see it: each part's ECO stage names
+  checkout (about seven hours), have not run.
+- The output window is the thinnest setup margin of every part at slow: +0.009 ns on the
+  standard part, +0.017 ns on the deep-log part, +0.012 ns on the grade (`log_data`); with
+  the metal fill the grade's direct `log_hold` path misses by 0.006 ns (above).
+- Hold is a thin margin at slow and fast on every part (+0.025 ns on the standard part, at the
+  output window), and the route stage's estimate does not see it: each part's ECO stage names
   the pins that sign-off's extraction read short (flow/eco_hold.tcl), and the loads whose
   drivers it read over their capacitance limits (flow/eco_load.tcl).
 - Sign-off's mutant runs count survivors that only conformance runs catch, since sign-off's
@@ -244,9 +302,6 @@ Open:
   within one window could still set `lane_slipped` (the interface's Slip detection limits).
 - A memory guard that pauses a sign-off run keeps the memory it holds: run 77 was killed while
   the deep-log part's run was paused at 8 GiB.
-- The SPI inputs' 1.5 ns bound is the thinnest setup margin of every part (+0.065 ns).
-- The grade's `log_hold` paths were timed on run 54's layout (+0.531 ns into `port_skid`) and
-  not again.
 - The bench's S2 assertion follows the setting in use as the bench's own record, checked
   against every LOG_PORT read; the proof `skid_case` covers the register itself.
 - Written at once after `power_up`, with no session started, a delay register read 0 where
@@ -567,6 +622,7 @@ sign-off run, the floorplan and spare checks and the burst IR drop at placement
 | `make eq` | equivalence of a netlist with the RTL |
 | `make formal`, `make formal-faults` | the proofs, and each proof on its bad input |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
+| `make check-pad-ring-drc`, `make pad-pairs` | the kit's main and maximal rule decks on the pad ring cut out of the final GDS, against each pad-ring cell alone (`check-pad-ring-drc-fault` for its bad input); every ordered pair of the chip's pad cells, abutting, and the rules broken at each joint |
 | `make check-spi-miso` | the time from a `spi_sclk` fall to the `spi_miso` change at the pins, at slow and fast (`deep-check-spi-miso`, `fast-check-spi-miso` for the other parts) |
 | `make signoff` | the three parts to GDS and through their whole sign-off runs into build/signoff/collagen/, collagen_deep/ and collagen_fast/, each followed by its own checks, bad inputs and proofs; the memory is logged to build/signoff/memory.log (schedule below) |
 | `make scan-reach` | the log writer's stuck-at faults that one scan capture reaches, with and without the test-mode hold |
@@ -593,8 +649,9 @@ deep-log part side by side, then the grade beside the earlier parts' own checks,
 grade's own checks. A sign-off run peaks in its DRC decks: run 68 put the standard and
 deep-log parts side by side, with their own checks beside them, and the machine peaked at
 41.6 GiB of its 47 GiB (135 and 162 minutes); run 59 put the standard part and the grade side
-by side and peaked at 43.2 GiB (the grade's run took 171 minutes). The own checks take 46, 76
-and 97 minutes at two threads, so the whole schedule takes about six and a half hours. A
+by side and peaked at 43.2 GiB (the grade's run took 171 minutes). The own checks took 46, 76
+and 97 minutes at two threads before the pad ring DRC joined them, which takes about 15
+minutes a part at four deck processes, so the whole schedule takes about seven hours. A
 `--release` run must run alone or beside one other run, and no run may be started beside a
 sign-off run that rebuilds the source copy the run reads (`make eco-source`,
 `deep-source`, `fast-source` rewrite their copies when eco/, deep/, fast/ or bench/ change).
