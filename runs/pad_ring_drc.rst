@@ -235,3 +235,12 @@ workload IR drop 1.036% on VDD and 0.728% on VSS; 63.85 mW at typical. Its
 figures are the standard part's rows of runs/signoff.csv. The verdict line::
 
     SIGNOFF PASS collagen: 30 passed; not applicable: frozen, levels, faults, record
+
+Grade's routing, LVS and DRC (run 88)
+-------------------------------------
+
+``signoff run --only routing,antenna,lvs,drc`` on the grade's layout after
+run 84's ECO stage: SIGNOFF PARTIAL with all four passed. DRC ran the 863
+KLayout rules with density and found 0 markers (1,377 ``Pad.fR`` markers
+where a bond pad meets its I/O cell, inside the kit's cells, not counted);
+LVS passes 25 of 25 items. The grade's whole run has not run on this layout.

@@ -677,3 +677,12 @@ compares them.
      - 0 of 863 rules
      - 700,510
      - `pad ring joints <pad_ring_drc.rst>`_
+   * - grade, sign-off ``--only`` routing, antenna, LVS and DRC on run 84's layout (run 88)
+     - PARTIAL, all four pass: 0 DRC markers of 863 rules with density, LVS 25 of 25 items, in 81 minutes beside run 87
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 of 863 rules
+     - n/a
+     - `pad ring joints <pad_ring_drc.rst>`_

@@ -120,8 +120,9 @@ The grade's layout of run 83, with run 84's ECO stage, has no whole sign-off run
 3.0 is not signed off on it. Figures come from run 84's early sign-off run (`--only`
 parasitics, corners, slack, clocks, electrical: PARTIAL, every item passed), from run 85, the
 own checks on the same layout with that run's parasitics, in func and again in fast, and from
-run 84's pad ring DRC. Sign-off's DRC and LVS have not run on this layout. Sign-off's function
-checks (bench, coverage, mutants) run on the grade's source copy in CI.
+run 84's pad ring DRC, and from run 88, sign-off `--only` routing, antenna, LVS and DRC on the
+same layout. Sign-off's function checks (bench, coverage, mutants) run on the grade's source
+copy in CI.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -137,7 +138,7 @@ checks (bench, coverage, mutants) run on the grade's source copy in CI.
 | clk_core insertion, skew | 3.5 ns, 0.6 ns | at most 2.82 ns at slow, 1.20 ns at fast; skew 0.431 ns at slow with the fill | `make check-clock-tree`, `fill-timing`, run 85 |
 | Lane spread per lane | 0.8 ns | 0.663 ns at slow (rx2), 0.257 ns at fast | `make check-lane-spread`, run 85 |
 | Static IR drop | 3% | **miss** in the all-fail burst at 125 MHz: 2.431% on VDD, 3.251% on VSS; the workload's not run on this layout | `make check-ir-burst`, run 85 |
-| Routing, DRC, LVS | no marker, match | 0 router markers, 0 antenna violations at the route and ECO stages; sign-off's DRC and LVS not run | runs 83, 84 |
+| Routing, DRC, LVS | no marker, match | 0 router markers at the route and ECO stages; sign-off's routing (5 of 5 items), antenna (0 nets) and LVS (25 of 25 items) pass; sign-off's DRC passes: 0 markers of 863 rules with density (1,377 `Pad.fR` markers where a bond pad meets its I/O cell, inside the kit's cells, not counted) | runs 83, 84; sign-off `--only` routing, antenna, lvs, drc, run 88 |
 | Pad ring DRC, the kit's main and maximal decks on the cut-out ring | no marker | 0 Cnt.b, 0 TV2.b; **miss**: 44 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ; 10.97 um) | `make check-pad-ring-drc`, run 84 |
 | Size, utilization | about 30,000 cells; 53% | 25,271 synthesized; 35,988 placed standard cells; 53.2% at placement | synthesis, `make check-spares`, `check-floorplan`, run 85 |
 | Die area | 9,228,612 um2 | 9,228,612 um2 (4,002 x 2,306 um) | outline |
@@ -237,9 +238,10 @@ Status:
   set.
 - 125 MHz grade, release 3.0: not signed off. Run 84's early sign-off run on its layout after
   the ECO stage passes every item (slack in every mode and corner, clocks, corners,
-  electrical, parasitics), but its whole sign-off run has not run on this layout, so DRC, LVS
-  and the rest of sign-off have not judged it. Its own checks pass in func and in fast (run
-  85) but for three misses listed below.
+  electrical, parasitics), and run 88 passes routing, antenna and LVS on it, and DRC with 0 markers of 863 rules,
+  but its whole sign-off run has not run on this layout, so the rest of sign-off has not
+  judged it. Its own checks pass in func and in fast (run 85) but for three misses listed
+  below.
 
 Known issues, by the name of the item:
 
@@ -271,8 +273,8 @@ Known issues, by the name of the item:
 
 Open:
 
-- The grade's whole sign-off run on its layout of this round, with DRC and LVS. A whole run
-  needs about three hours with no more than one other sign-off run beside it.
+- The grade's whole sign-off run on its layout of this round (run 88 passed routing, antenna, LVS and DRC alone). A whole run needs
+  about three hours with no more than one other sign-off run beside it.
 - The three misses above, and the grade's own checks' bad inputs (`make fast-checks-faults`),
   proofs and bench runs of `make signoff-fast-checks`, which did not run in this round.
 - The own checks of this round ran with the parasitics of the early sign-off runs (runs 83,
